@@ -1,0 +1,84 @@
+// ============================================================================
+// rneq_slicer.sv: PAM4 decisions and the east output register
+// ============================================================================
+
+module rneq_slicer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             soft_valid,
+  input  logic             soft_capture,
+  input  logic             soft_first,
+  input  logic [31:0][9:0] soft_data,
+  input  logic [9:0]       thresh_low,
+  input  logic [9:0]       thresh_mid,
+  input  logic [9:0]       thresh_high,
+  output logic [63:0]      sym_data,
+  output logic             sym_valid,
+  output logic [63:0]      decision_data,
+  output logic             decision_write,
+  output logic             decision_first
+);
+
+  // --------------------------------------------------------------------------
+  // Thresholds and Gray code
+  // --------------------------------------------------------------------------
+
+  logic [63:0] decisions;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      logic       above_low;
+      logic       above_mid;
+      logic       above_high;
+      logic [1:0] level;
+
+      above_low  = $signed(soft_data[i]) >= $signed(thresh_low);
+      above_mid  = $signed(soft_data[i]) >= $signed(thresh_mid);
+      above_high = $signed(soft_data[i]) >= $signed(thresh_high);
+      level      = {1'b0, above_low} + {1'b0, above_mid} + {1'b0, above_high};
+
+      decisions[2*i+1] = level[1];
+      decisions[2*i]   = level[1] ^ level[0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  logic [63:0] data_q;
+  logic        valid_q;
+  logic        capture_q;
+  logic        first_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !soft_valid) begin
+      data_q <= '0;
+    end else begin
+      data_q <= decisions;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q   <= 1'b0;
+      capture_q <= 1'b0;
+      first_q   <= 1'b0;
+    end else begin
+      valid_q   <= soft_valid;
+      capture_q <= soft_valid & soft_capture;
+      first_q   <= soft_valid & soft_first;
+    end
+  end
+
+  // The synchronized reset asserts without a clock edge, and the gate keeps
+  // the pins at zero from that moment rather than from the next edge.
+  assign sym_data  = data_q & {64{rst_n}};
+  assign sym_valid = valid_q & rst_n;
+
+  // Decision writer
+  assign decision_data  = data_q;
+  assign decision_write = capture_q;
+  assign decision_first = first_q;
+
+endmodule

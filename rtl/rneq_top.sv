@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rneq_top #(
-  parameter int WARMUP_STEPS = 3
+  parameter int WARMUP_STEPS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -350,9 +350,7 @@ module rneq_top #(
   logic [3:0][3:0]  slice_scan_in;
   logic [3:0][3:0]  slice_scan_out;
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice0 (
+  rneq_slice u_slice0 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -386,9 +384,7 @@ module rneq_top #(
     .bist_fail    (memory_fail[5:4])
   );
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice1 (
+  rneq_slice u_slice1 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -422,9 +418,7 @@ module rneq_top #(
     .bist_fail    (memory_fail[7:6])
   );
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice2 (
+  rneq_slice u_slice2 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -458,9 +452,7 @@ module rneq_top #(
     .bist_fail    (memory_fail[9:8])
   );
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice3 (
+  rneq_slice u_slice3 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rneq_window #(
-  parameter int WARMUP_STEPS = 3
+  parameter int WARMUP_STEPS = 5
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,

@@ -148,8 +148,8 @@ Bit    Name                Meaning
 11     BIST_FAIL           some fail bit is set
 =====  ==================  ===========================================================
 
-The COMMAND bits are listed below. A write with no bit or several bits set
-gets an ERROR response and does nothing.
+The COMMAND bits are listed below. A write with no bit, several bits or a
+bit above 4 set gets an ERROR response and does nothing.
 
 =====  ==========  =====================================================================
 Bit    Name        Action, and the cases that get an ERROR response
@@ -168,7 +168,15 @@ Bit    Name        Action, and the cases that get an ERROR response
 A MASTER[k] write gets an ERROR response while the trainer owns the master
 weights, or while a COMMIT is in progress. A MEM_DATA_LO read gets an ERROR
 response while a snapshot, training or BIST runs, or when MEM_ADDR names a
-memory above 11. An IDLE write of 0 gets an ERROR response.
+memory above 11. An IDLE write whose bits 3:0 are zero gets an ERROR
+response. A MASTER[k] write takes bits 15:0 and ignores the rest, and a read
+returns the weight in bits 15:0 with zeros above. ``sym_data`` is zero
+whenever ``sym_valid`` is low. TRAIN_DONE is set when the trainer's drain
+ends and cleared by SNAPSHOT. BIST_DONE stays set once a run has ended since
+reset. A TAP BIST start is ignored while a snapshot, training or BIST runs,
+or when an AHB SNAPSHOT, TRAIN or BIST command is decoded in the same cycle,
+and a TAP start that lands during a MEM_DATA_LO read makes that read get an
+ERROR response.
 
 4 Requests that meet
 ====================
@@ -243,7 +251,10 @@ Reset       Effect at the ports
 
 The TAP has a 4-bit instruction register. After Test-Logic-Reset it holds
 IDCODE. Test mode is on exactly while the instruction register holds
-SCAN_MODE. ``tdo`` changes on the falling edge of ``tck``.
+SCAN_MODE. ``tdo`` changes on the falling edge of ``tck`` and is low outside
+the Shift-IR and Shift-DR states and while ``trst_n`` is low. BIST_RUN
+raises a request at Update-IR that falls at the next Capture-IR or at a TAP
+reset, and the core starts a run on its rising edge.
 
 ===========  ======  ==========  =========================================================
 Instruction  Code    Data reg.   Function

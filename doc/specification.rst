@@ -181,10 +181,11 @@ the master weights are zero.
 Only the weight controller writes a bank. A load rounds the 22 master
 weights, writes them over the load bus into the inactive bank of all four
 slices (one weight per cycle), and then requests a switch that names the
-bank just written. The switch flips the bank tag at the next accepted word.
-The old bank is still read by windows in flight for a fixed drain of 64
-cycles after the switch, and is not written before the drain ends. A load
-started while a switch drains waits for the drain. The active bank therefore
+bank just written. The switch sets the bank tag of the next accepted word.
+The old bank is still read by windows in flight, so a drain of 64 cycles
+follows the switch request, and the old bank is not written before it ends.
+The drain counts cycles, not words, so a switch also completes without
+traffic. A load started while a switch drains waits for the drain. The active bank therefore
 always holds the rounded master weights once a load has switched.
 
 4.4 Ownership of the master weights
@@ -233,14 +234,21 @@ The first of them also carries a first-word tag. Tags travel through the
 pipeline with the data, and each writer (top samples, top decisions, each
 slice) loads address 0 on the first-word tag and advances its own address
 counter on each tagged word, so every writer stores word i at index i
-whatever happened before. A SNAPSHOT command while a switch is pending or
-draining waits for the drain. The snapshot is complete 64 cycles after its
-256th word is accepted, and a complete snapshot is held until the next
-SNAPSHOT, a COMMIT or a BIST run.
+whatever happened before. A SNAPSHOT command while a load, switch or drain
+is in progress waits for it to end. The snapshot is complete 64 cycles after
+its 256th word is accepted, and a complete snapshot is held until the next
+SNAPSHOT, a COMMIT or a BIST run. A snapshot that starts with no traffic
+waits for its words or for an ABORT.
 
-An ABORT command or an idle flush ends a running snapshot. Words already
-tagged still complete their writes, and no more words are tagged. The
+An ABORT command, or an idle flush after the first tagged word and before
+the 256th, ends a running snapshot. Words already tagged still complete
+their writes, no more words are tagged, and the snapshot stays busy for 64
+cycles. An ABORT while the snapshot waits for a drain ends it at once. The
 snapshot is then marked aborted and is not valid for training.
+
+A snapshot without AUTO_TRAIN and a COMMIT may overlap. The COMMIT loads at
+once and its switch waits for the snapshot to end. The snapshot then ends
+not valid, because its words used the old set.
 
 6 Trainer
 =========

@@ -72,6 +72,7 @@ module rneq_capture (
   logic [5:0]  complete_count;
   logic        stop;
   logic        tag_word;
+  logic        commit_seen;
 
   // A flush after a tagged word breaks the run of consecutive words.
   assign stop     = abort || (flush && snapshot_count != 9'd0);
@@ -93,12 +94,18 @@ module rneq_capture (
       snapshot_aborted <= 1'b0;
       auto_train_start <= 1'b0;
       auto_abort       <= 1'b0;
+      commit_seen      <= 1'b0;
     end else begin
       auto_train_start <= 1'b0;
       auto_abort       <= 1'b0;
 
       if (commit || bist_start) begin
         snapshot_valid <= 1'b0;
+      end
+
+      // A snapshot that a COMMIT overtakes was captured with the old set
+      if (commit && snap_state != SNAP_IDLE) begin
+        commit_seen <= 1'b1;
       end
 
       unique case (snap_state)
@@ -109,6 +116,7 @@ module rneq_capture (
             snapshot_count   <= 9'd0;
             snapshot_valid   <= 1'b0;
             snapshot_aborted <= 1'b0;
+            commit_seen      <= 1'b0;
           end
         end
 
@@ -147,7 +155,7 @@ module rneq_capture (
           end
           if (complete_count == 6'd63) begin
             snap_state <= SNAP_IDLE;
-            if (!snapshot_aborted && !abort) begin
+            if (!snapshot_aborted && !abort && !commit_seen && !commit) begin
               snapshot_valid   <= 1'b1;
               auto_train_start <= auto_train;
             end

@@ -732,12 +732,8 @@ module rneq_top #(
       .q   (head_q[j])
     );
 
-    rneq_lockup u_tail_lockup (
-      .clk (core_clk),
-      .d   (slice_scan_out[j/4][j%4]),
-      .q   (tail_d[j])
-    );
-
+    // The slice chain already ends in its own lockup latch
+    assign tail_d[j]               = slice_scan_out[j/4][j%4];
     assign slice_scan_in[j/4][j%4] = head_q[j];
   end
 

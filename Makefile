@@ -1,0 +1,207 @@
+# ============================================================================
+# Makefile: Lescar-RNEQ implementation flow
+# ============================================================================
+
+include tools/tools.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR     := $(CURDIR)/flow
+SIGNOFF_SDC_DIR     ?= /opt/signoff
+
+BUILD  := build
+SLICE  := rneq_slice
+TOP    := rneq_top
+LEVELS := $(SLICE) $(TOP)
+RTL    := $(sort $(wildcard rtl/*.sv))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the sums of a stage's inputs and changes only when they do,
+# so a fresh checkout with new file dates rebuilds nothing.
+# $(call stamp,INPUTS,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
+	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(call stage,LEVEL,SCRIPT,LOG,WORDS)
+define stage
+	@echo "== $(1) $(notdir $(basename $(2)))"
+	@LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) SDC_FILE=$(abspath $($(1)_SDC)) \
+	  NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
+	  MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" MACRO_LIBS="$(abspath $($(1)_MACRO_LIBS))" \
+	  $(4) $(call run_pnr,$(2),$(3)) || { tail -20 $(3); exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+$(SLICE)_SDC        := constraints/$(SLICE)_func.sdc
+$(SLICE)_MACRO_LEFS :=
+$(SLICE)_MACRO_LIBS :=
+$(SLICE)_BLACKBOXES :=
+
+$(TOP)_SDC          := constraints/$(TOP)_func.sdc
+$(TOP)_MACRO_LEFS   := $(BUILD)/$(SLICE)/$(SLICE).lef
+$(TOP)_MACRO_LIBS   := $(BUILD)/$(SLICE)/$(SLICE).lib
+$(TOP)_BLACKBOXES   := $(SLICE)
+
+FLOW_COMMON := flow/common.tcl flow/kit.tcl $(PNR_INPUTS)
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+
+# Synthesis
+$$($(1)_DIR)/synth.sha: FORCE
+	$$(call stamp,$$(RTL) $$($(1)_SDC) $$(SYNTH_INPUTS) flow/kit.tcl,$$(TOOL_VERSIONS) $$(WARMUP_STEPS))
+$$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.sha $$($(1)_MACRO_LIBS)
+	@echo "== $(1) synthesis"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(abspath $$(@D)) SYNTH_SDC=$$($(1)_SDC) \
+	  SYNTH_RTL=rtl/$(1).sv SYNTH_LIBRARY_DIR=rtl SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SYNTH_PARAMETERS="$$(if $$(WARMUP_STEPS),WARMUP_STEPS=$$(WARMUP_STEPS))" \
+	  SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  SIGNOFF_SDC_DIR=$$(SIGNOFF_SDC_DIR) \
+	  $$(call run_synth,$$(@D)/synth.log) || { tail -20 $$(@D)/synth.log; exit 1; }
+
+# Floorplan, macros and taps
+$$($(1)_DIR)/floorplan.sha: FORCE
+	$$(call stamp,flow/floorplan.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC),$$(TOOL_VERSIONS))
+$$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.sha $$($(1)_DIR)/synth/$(1).v $$($(1)_MACRO_LEFS)
+	$$(call stage,$(1),flow/floorplan.tcl,$$($(1)_DIR)/floorplan.log)
+
+# Pins
+$$($(1)_DIR)/pins.sha: FORCE
+	$$(call stamp,flow/pins.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/2_pins.odb: $$($(1)_DIR)/pins.sha $$($(1)_DIR)/1_floorplan.odb
+	$$(call stage,$(1),flow/pins.tcl,$$($(1)_DIR)/pins.log)
+
+# Power grid
+$$($(1)_DIR)/pdn.sha: FORCE
+	$$(call stamp,flow/pdn.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/pdn.sha $$($(1)_DIR)/2_pins.odb
+	$$(call stage,$(1),flow/pdn.tcl,$$($(1)_DIR)/pdn.log)
+
+# Scan flop swap
+$$($(1)_DIR)/scan.sha: FORCE
+	$$(call stamp,flow/scan_swap.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/scan.sha $$($(1)_DIR)/3_pdn.odb
+	$$(call stage,$(1),flow/scan_swap.tcl,$$($(1)_DIR)/scan.log)
+
+# Placement
+$$($(1)_DIR)/place.sha: FORCE
+	$$(call stamp,flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC))
+$$($(1)_DIR)/5_1_gpl.odb: $$($(1)_DIR)/place.sha $$($(1)_DIR)/4_scan.odb
+	$$(call stage,$(1),flow/place.tcl,$$($(1)_DIR)/gpl.log,PLACE_PART=global)
+$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_1_gpl.odb
+	$$(call stage,$(1),flow/place.tcl,$$($(1)_DIR)/place.log,PLACE_PART=detail)
+
+.PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) gpl-$(1) place-$(1)
+synth-$(1):     $$($(1)_DIR)/synth/$(1).v
+floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
+pins-$(1):      $$($(1)_DIR)/2_pins.odb
+pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
+scan-$(1):      $$($(1)_DIR)/4_scan.odb
+gpl-$(1):       $$($(1)_DIR)/5_1_gpl.odb
+place-$(1):     $$($(1)_DIR)/5_place.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+
+# The views are timed without the driving cell at the ports, which a model
+# would count into every arc.
+VIEW_FILTER := -e 'set_driving_cell'
+$(BUILD)/$(SLICE)/views.sha: FORCE
+	$(call stamp,flow/views.tcl $(FLOW_COMMON) $($(SLICE)_SDC),$(VIEW_FILTER))
+$(BUILD)/$(SLICE)/$(SLICE).lef: $(BUILD)/$(SLICE)/views.sha $(BUILD)/$(SLICE)/5_place.odb
+	@grep -v -F $(VIEW_FILTER) $($(SLICE)_SDC) > $(BUILD)/$(SLICE)/views.sdc
+	$(call stage,$(SLICE),flow/views.tcl,$(BUILD)/$(SLICE)/views.log,VIEW_SDC=$(abspath $(BUILD)/$(SLICE)/views.sdc))
+$(BUILD)/$(SLICE)/$(SLICE).lib: $(BUILD)/$(SLICE)/$(SLICE).lef
+
+# ----------------------------------------------------------------------------
+# Main targets
+# ----------------------------------------------------------------------------
+
+.PHONY: place slice top views-slice early-defs clean-slice clean-top
+place: place-$(SLICE) place-$(TOP)
+slice: place-$(SLICE)
+top:   place-$(TOP)
+views-slice: $(BUILD)/$(SLICE)/$(SLICE).lef
+
+# Pictures of the placed levels, drawn by the open layout viewer
+.PHONY: images
+images: $(BUILD)/$(SLICE)/5_place.png $(BUILD)/$(TOP)/5_place.png
+$(BUILD)/%/5_place.png: $(BUILD)/%/5_place.odb flow/image.tcl
+	@DEF_FILE=$(abspath $(@D)/5_place.def) IMAGE_FILE=$(abspath $@) \
+	  MACRO_LEFS="$(abspath $($*_MACRO_LEFS))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
+
+clean-slice:
+	rm -rf $(BUILD)/$(SLICE)
+clean-top:
+	rm -rf $(BUILD)/$(TOP)
+
+# DEFs for the early sign-off run of each placed level
+early-defs: $(BUILD)/$(SLICE)/5_place.def $(BUILD)/$(TOP)/5_place.def
+$(BUILD)/%/5_place.def: $(BUILD)/%/5_place.odb ;
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+KIT_LIBS  := $(shell echo 'source flow/kit.tcl; puts "$$libs_ss $$sram_lib"' | tclsh)
+KIT_LEFS  := $(shell echo 'source flow/kit.tcl; puts "$$cell_lefs $$sram_lef"' | tclsh)
+EQUIV_DIR := $(BUILD)/$(SLICE)/equiv
+
+.PHONY: ci ci-slice-gpl ci-equivalence
+ci: ci-slice-gpl ci-equivalence check-floorplan-slice check-floorplan-broken
+
+ci-slice-gpl: gpl-$(SLICE)
+
+# The placed netlist against the RTL with scan held off. The scan outputs
+# leave both sides, because the chains are not stitched yet.
+ci-equivalence: $(BUILD)/$(SLICE)/5_1_gpl.odb $(EQUIV_INPUTS)
+	@echo "== $(SLICE) equivalence"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@$(call run_reference,$(SLICE),$(KIT_LIBS),scan_out,$(EQUIV_DIR)/in/ref.v,rtl/$(SLICE).sv,rtl,$(EQUIV_DIR)/reference.log) \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@python3 tools/strip_ports.py $(BUILD)/$(SLICE)/5_1_gpl.v $(EQUIV_DIR)/in/net.v $(SLICE) scan_out
+	@cp -r $(BUILD)/$(SLICE)/synth/stages $(EQUIV_DIR)/in/stages
+	@$(call write_equiv_job,$(EQUIV_DIR),$(SLICE),$(KIT_LIBS),clk)
+	@$(call run_equiv,$(EQUIV_DIR),$(abspath $(EQUIV_DIR))/equiv.log) || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@tail -1 $(EQUIV_DIR)/equiv.log
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(addprefix --lef ,$(KIT_LEFS))
+
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-broken
+check-floorplan: check-floorplan-slice check-floorplan-top
+check-floorplan-slice: $(BUILD)/$(SLICE)/5_place.def
+	$(CHECK_FLOORPLAN) --level $(SLICE) --def $< --settings flow/$(SLICE).cfg.tcl
+check-floorplan-top: $(BUILD)/$(TOP)/5_place.def
+	$(CHECK_FLOORPLAN) --level $(TOP) --def $< --settings flow/$(TOP).cfg.tcl \
+	  --lef $(BUILD)/$(SLICE)/$(SLICE).lef
+
+# The check must fail on a copy of the slice DEF with a turned memory and a
+# stray pin, and fail by its verdict (exit 1) rather than by a crash.
+check-floorplan-broken: $(BUILD)/$(SLICE)/5_place.def
+	@sed -f tests/cases/check_floorplan_broken.sed $< > $(BUILD)/$(SLICE)/broken.def
+	@cmp -s $< $(BUILD)/$(SLICE)/broken.def && { echo "the broken copy equals the DEF"; exit 1; } || true
+	@$(CHECK_FLOORPLAN) --level $(SLICE) --def $(BUILD)/$(SLICE)/broken.def --settings flow/$(SLICE).cfg.tcl; \
+	  status=$$?; if [ $$status -eq 1 ]; then echo "broken DEF rejected, as it must be"; \
+	  else echo "check gave $$status on the broken DEF"; exit 1; fi

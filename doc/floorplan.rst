@@ -1,0 +1,284 @@
+.. ===========================================================================
+.. floorplan.rst: floorplan, pins and power grid of both levels
+.. ===========================================================================
+
+=====================
+Lescar-RNEQ floorplan
+=====================
+
+1 Design
+========
+
+Lescar-RNEQ is laid out in two levels. The slice ``rneq_slice`` is hardened
+once and placed four times, in orientation R0, in a row along the north edge
+of the top ``rneq_top``, east of the 40 x 40 um keep-out of the lane PLL in
+the north-west corner. The top's own logic lies in a strip along the south
+edge, which carries the data path from west to east, and in the west region
+below the keep-out, which also holds the four top memories. Samples enter on
+the west edge, symbols leave on the east edge, and AHB, TAP and scan pins sit
+on the south edge. Nothing but power and the clock crosses the channels
+between slices.
+
+The table gives the main figures. They are derived in sections 2 and 3 from
+the first synthesis at the RTL default of ``WARMUP_STEPS`` (D = 5).
+
+==========================  =====================  ==============================
+Item                        Value                  Note
+==========================  =====================  ==============================
+Top outline                 331.560 x 165.780 um   2:1, 54,966 um2
+Slice outline               63.936 x 143.640 um    53.9% starting utilization
+Channels between slices     9.792 um               at most 10 um
+Strip                       y 0 to 22.140 um       full width east of x 46.080
+West region                 x 0 to 46.080 um       y 0 to 125.780 um
+PLL keep-out                x 0 to 40, y 125.780   to the north-west corner
+Top memories                4 x fakeram_256x64     upright, in the west region
+==========================  =====================  ==============================
+
+2 Slice
+=======
+
+2.1 Content
+-----------
+
+The slice outline is sized from its synthesized netlist with the scan twins
+of its flops, because the twins replace the flops before placement. The
+table gives the first synthesis count.
+
+=============================  ===========  =========================================
+Quantity                       Value        Source
+=============================  ===========  =========================================
+Cells                          20,874       synthesis, D = 5
+Registers                      4,382        4,378 flops and 4 lockup latches
+Cell area                      3,188.6 um2  synthesis, without the memories
+Scan twins                     +319.2 um2   4,378 x (0.3645 - 0.2916) um2
+Memories                       1,404.5 um2  2 x 16.72 x 42.0 um
+Total at the start             4,912.3 um2
+=============================  ===========  =========================================
+
+2.2 Outline
+-----------
+
+At 54% starting utilization the core needs 4,912.3 / 0.54 = 9,096.8 um2. The
+width is a multiple of 1.728 um, the least common multiple of the 0.576 um
+grid of the layers that cross the boundary and the 0.054 um site, so rows end
+flush at both edges. Section 3.1 fixes it at 63.936 um (37 steps). The core
+is then 142.28 um high. A margin of 1.080 um (four rows) below the core keeps
+the south pins clear of the M5 straps, and the height rounds up to the
+0.54 um grid at 143.640 um. The core is 63.936 x 142.560 um, or 9,114.7 um2,
+and the starting utilization is 53.9%.
+
+The utilization at placement is held to 54% within 3 points. A width step of
+1.728 um moves the core by 2.7%, which half a step of rounding turns into
+0.7 points. Placement repair has added about 2% of cell area (0.8 points),
+and the RTL can move by some 1.5 points before the outline is frozen.
+
+2.3 Memories
+------------
+
+The two capture memories stand upright in the north corners, where only the
+capture logic and the read bus reach them, and leave the south of the slice
+to the recursion, which takes the window at the south pins and returns soft
+values there. Their pins face the logic between them. The lower edges lie on
+a 2.16 um grid (rows of 0.27 um and M4 tracks of 0.048 um), so the M4 pins
+sit on tracks, which leaves 0.12 um to the north edge.
+
+The table lists the placements.
+
+=============================  ========  =========  ===========  ============
+Instance                       x (um)    y (um)     Orientation  Pins face
+=============================  ========  =========  ===========  ============
+``g_memory[0].u_sram.u_ram``   0.000     101.520    MY           east
+``g_memory[1].u_sram.u_ram``   47.216    101.520    R0           west
+=============================  ========  =========  ===========  ============
+
+2.4 Pins
+--------
+
+Every signal pin of the slice is on its south edge, on M3 or M5, at least
+two tracks apart, and no pin lies within 2 um of a corner. The pins face the
+strip, where the window registers and the soft value registers of the top
+stand below each slice.
+
+2.5 Power grid
+--------------
+
+The slice grid ends on M6, whose straps are the slice's supply pins. The top
+lands its M7 straps on them (section 3.6). The table gives the straps, which
+come in VDD and VSS pairs at half the pitch.
+
+=======  ==============  ==========  ==========  =================================
+Layer    Use             Width (um)  Pitch (um)  Joined to
+=======  ==============  ==========  ==========  =================================
+M1, M2   rails           0.018       0.54        each other and M5
+M5       vertical        0.120       2.160       M2, M6, memory pins on M4
+M6       horizontal      0.288       4.320       M5, pins of the slice
+=======  ==============  ==========  ==========  =================================
+
+3 Top
+=====
+
+3.1 Outline
+-----------
+
+The outline follows from the row of slices and the 2:1 ratio. With slice
+width w and height h, channel c, west region width Wr and east margin e,
+
+.. code-block:: text
+
+   W = Wr + 4 w + 3 c + e
+   H = S + h
+   W = 2 H
+
+where S is the strip height. The west region must hold two columns of
+upright memories (2 x 16.72 um), the channel between them, and clear the
+keep-out, which gives Wr = 46.080 um (80 x 0.576). The slice pitch is the
+largest multiple of 0.576 um that leaves c at most 10 um: 73.728 um, so
+c = 9.792 um. With w = 63.936 and h = 143.640 um, W = 331.200 + e and
+S = 21.960 + e / 2. S rounds up to the 0.54 um grid at 22.140 um, so
+e = 0.360 um, H = 165.780 um and W = 331.560 um.
+
+The slice width was chosen so that S stays near 22 um. The strip and the
+west region then offer about 8,400 um2 of rows for the top's own cells
+(2,721 um2 after global placement), a third full, which leaves room for the
+east-west buses.
+
+3.2 Keep-out
+------------
+
+The keep-out covers x 0 to 40 um and y 125.780 to 165.780 um. It holds no
+rows (they are cut with a 1 um margin), a placement blockage, and a routing
+blockage on each layer from M1 to M9. The power grid is cut back from it on
+every layer, and no pin is placed on its edges.
+
+3.3 Slices
+----------
+
+The slices stand on the strip, flush with the north edge. Their origins lie
+on the 0.576 x 0.54 um grid, so all four see the same tracks. The channels
+hold no rows.
+
+========  ==========  =========  ===========  ==========================
+Instance  x (um)      y (um)     Orientation  Channel to the next (um)
+========  ==========  =========  ===========  ==========================
+u_slice0  46.080      22.140     R0           9.792
+u_slice1  119.808     22.140     R0           9.792
+u_slice2  193.536     22.140     R0           9.792
+u_slice3  267.264     22.140     R0           0.360 to the east edge
+========  ==========  =========  ===========  ==========================
+
+3.4 Memories
+------------
+
+The four top memories stand upright in two columns in the west region, with
+the pin edges of both columns facing an 11.504 um channel between them,
+which holds their collars and the capture registers. The input registers sit
+above them, below the keep-out, beside the sample pins. The lower edges lie
+on the 2.16 um grid, as in the slice.
+
+The table lists the placements.
+
+==============  ========  ========  ===========  ==========
+Instance        x (um)    y (um)    Orientation  Pins face
+==============  ========  ========  ===========  ==========
+u_sram0.u_ram   0.000     2.160     MY           east
+u_sram1.u_ram   0.000     45.360    MY           east
+u_sram2.u_ram   28.224    45.360    R0           west
+u_sram3.u_ram   28.224    2.160     R0           west
+==============  ========  ========  ===========  ==========
+
+3.5 Pins
+--------
+
+The table gives the edge and span of each group of top pins. The spans keep
+the sample pins above the memories and below the keep-out, the symbol pins
+beside the east end of the strip, and the south pins east of the memories.
+
+=======  ==============  ==================================================  ======  ========
+Edge     Span (um)       Ports                                               Count   Layers
+=======  ==============  ==================================================  ======  ========
+west     y 90 to 124     ``clk``, ``rst_n``, ``rx_*``                        195     M4, M6
+east     y 1 to 20       ``sym_*``                                           65      M4, M6
+south    x 47 to 330     ``hclk``, ``hresetn``, ``ahb_*``, ``tck``,          134     M5
+                         ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_*``
+=======  ==============  ==================================================  ======  ========
+
+3.6 Power grid and bumps
+------------------------
+
+The top grid feeds its own cells through M1 to M6, lands on the slices' M6
+pins with M7 straps over the slices, and spreads the current from the bumps
+through an M8 and M9 mesh. Over the slices M7 carries only power. The table
+gives the straps, in VDD and VSS pairs at half the pitch.
+
+=======  ==============  ==========  ==========  ==============================================
+Layer    Use             Width (um)  Pitch (um)  Placement
+=======  ==============  ==========  ==========  ==============================================
+M1, M2   rails           0.018       0.54        rows of the strip and the west region
+M5       vertical        0.120       5.400       top cells and memory pins, cut at the slices
+M6       horizontal      0.288       5.400       top cells, cut at the slices
+M7       vertical        0.544       10.800      everywhere, joined to the slices' M6 pins
+M8       horizontal      1.600       25.000      VDD at y = 20.78 + 25k, VSS 12.5 um above
+M9       vertical        1.600       50.000      VDD at x = 10 + 50i, VSS at x = 35 + 50i
+=======  ==============  ==========  ==========  ==============================================
+
+The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, and those
+between M8 and M9 one of 0.114 um, because the default arrays break the
+kit's via spacing.
+
+The bump grid is anchored at the keep-out. Each bump is a 16 um square pad
+on M9, centred on an M9 strap of its net. The table gives the pad centres,
+with H = 165.780 um.
+
+======  ===========================  ==============================  ===========
+Net     x (um)                       y (um)                          Pads
+======  ===========================  ==============================  ===========
+VDD     10 + 50i, i = 0 to 6         H - 20 - 50j = 145.78, 95.78,   21
+                                     45.78 (j = 0 to 2)
+VSS     35 + 50i, i = 0 to 5         as VDD                          18
+======  ===========================  ==============================  ===========
+
+The two pads at y = 145.78 um over the keep-out (VDD at x = 10, VSS at
+x = 35) feed the PLL and are no sources of this block, and the M9 straps
+under them stop below the keep-out. Every other pad lies wholly on the die
+and over the mesh, which gives 20 VDD and 17 VSS source points for the drop
+analysis.
+
+4 Routing layers
+================
+
+The table gives the layers of each level.
+
+=====  ===============  ===================  ==============================
+Level  Signals          Supply               Pins
+=====  ===============  ===================  ==============================
+slice  M2 to M6         M1, M2, M5, M6       signals on M3 and M5, supply M6
+top    M2 to M7         M1, M2, M5 to M9     signals on M4, M5, M6
+=====  ===============  ===================  ==============================
+
+Note that the top router must keep signals off M7 over the slices. The slice
+view blocks M1 to M6 over its whole outline.
+
+5 Checks
+========
+
+``make check-floorplan`` holds each placed level and the flow's settings to
+the targets below, and ``make check-floorplan-broken`` shows that the check
+rejects a slice DEF with a turned memory and a stray pin.
+
+===============================  ==========================================================
+Target                           Rule
+===============================  ==========================================================
+Slice utilization                cells, taps and memories over the core, 54% within 3 points
+Slice outline and slice origins  multiples of 0.576 um in x and 0.54 um in y
+Channels                         at most 10 um between neighbouring slices
+Top outline                      width twice the height within 0.576 um
+Keep-out                         no cell, pin, wire or grid shape in x 0 to 40 um, y H - 40
+                                 to H, with placement and M1 to M9 routing blockages
+Macro orientation                R0, R180, MX or MY, and R0 for every slice
+Pins                             slice pins on the south edge on M3 or M5, top pins on
+                                 the edges of section 3.5, west pins below the keep-out
+Routing layers                   settings and wires end at M6 (slice) and M7 (top), slice
+                                 grid at M6
+Scan                             every plain flop swapped for its scan twin, apart from
+                                 the TAP and the flops with an asynchronous reset
+===============================  ==========================================================

@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py: placed level held to floorplan and scan targets
+# ============================================================================
+
+import argparse
+import re
+import sys
+import tkinter
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+SLICE_UTILIZATION = 54.0
+SLICE_UTILIZATION_TOLERANCE = 3.0
+CHANNEL_MAX = 10.0
+GRID_X = 0.576
+GRID_Y = 0.54
+KEEPOUT_SIZE = 40.0
+LEGAL_ORIENTS = {"N", "S", "FN", "FS"}
+TOP_LAYER = {"rneq_slice": "M6", "rneq_top": "M7"}
+SLICE_PIN_LAYERS = {"M3", "M5"}
+TOP_PIN_SIDES = [
+    ("W", ["rx_*", "clk", "rst_n"]),
+    ("E", ["sym_*"]),
+    ("S", ["ahb_*", "hclk", "hresetn", "tck", "trst_n", "tms", "tdi", "tdo", "scan_*"]),
+]
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+PLAIN_FLOPS = re.compile(r"^DFF[HL]QNx\d_ASAP7_75t_")
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_settings(path):
+    interp = tkinter.Tcl()
+    interp.eval("source {%s}" % path)
+    settings = {}
+    for name in interp.eval("info vars").split():
+        if interp.eval("array exists %s" % name) == "1":
+            for key in interp.eval("array names %s" % name).split():
+                settings["%s(%s)" % (name, key)] = interp.eval("set %s(%s)" % (name, key))
+        else:
+            settings[name] = interp.eval("set %s" % name)
+    settings["_interp"] = interp
+    return settings
+
+
+def tcl_list(settings, text):
+    interp = settings["_interp"]
+    return list(interp.splitlist(text))
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        raise SystemExit("DEF has no %s section" % section)
+    return [part.strip() for part in match.group(1).split(";") if part.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise SystemExit("DEF has no UNITS")
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        raise SystemExit("DEF has no rectangular DIEAREA")
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    components = []
+    for item in statements(text, "COMPONENTS"):
+        words = item.split()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item)
+        components.append({
+            "name": words[1],
+            "master": words[2],
+            "placed": bool(place),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        })
+    design["components"] = components
+
+    pins = []
+    for item in statements(text, "PINS"):
+        name = item.split()[1]
+        use = re.search(r"\+\s+USE\s+(\w+)", item)
+        layer = re.search(r"\+\s+LAYER\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item)
+        pins.append({
+            "name": name,
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "shape": tuple(int(value) / scale for value in layer.groups()[1:]) if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        })
+    design["pins"] = pins
+
+    blockages = []
+    if re.search(r"^BLOCKAGES\s+\d+", text, re.M):
+        for item in statements(text, "BLOCKAGES"):
+            kind = "placement" if item.startswith("- PLACEMENT") else "routing"
+            layer = re.search(r"- LAYER\s+(\w+)", item)
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+            if rect:
+                blockages.append({
+                    "kind": kind,
+                    "layer": layer.group(1) if layer else None,
+                    "rect": tuple(int(value) / scale for value in rect.groups()),
+                })
+    design["blockages"] = blockages
+
+    wires = []
+    for section in ("SPECIALNETS", "NETS"):
+        if not re.search(r"^%s\s+\d+" % section, text, re.M):
+            continue
+        for item in statements(text, section):
+            net = item.split()[1]
+            for match in re.finditer(r"(?:ROUTED|FIXED|COVER|SHIELD|NEW)\s+(\w+)\s+(\d+)?(.*?)(?=\bNEW\b|$)",
+                                     item, re.S):
+                layer = match.group(1)
+                width = int(match.group(2)) / scale if match.group(2) else 0.0
+                points = []
+                last = [None, None]
+                for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", match.group(3)):
+                    last[0] = last[0] if x == "*" else int(x) / scale
+                    last[1] = last[1] if y == "*" else int(y) / scale
+                    points.append(tuple(last))
+                rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(3))
+                if rect:
+                    points = [(int(rect.group(1)) / scale, int(rect.group(2)) / scale),
+                              (int(rect.group(3)) / scale, int(rect.group(4)) / scale)]
+                via = re.search(r"\)\s+(\w+)\s*$", match.group(3).strip())
+                wires.append({"net": net, "special": section == "SPECIALNETS", "layer": layer,
+                              "width": width, "points": points, "via": via.group(1) if via else None})
+    design["wires"] = wires
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+def on_grid(value, step):
+    ratio = value / step
+    return abs(ratio - round(ratio)) < 1e-6
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def component_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def wire_box(wire):
+    xs = [point[0] for point in wire["points"]]
+    ys = [point[1] for point in wire["points"]]
+    half = wire["width"] / 2.0
+    return (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+
+
+def pin_box(pin):
+    x0, y0, x1, y1 = pin["shape"]
+    if pin["orient"] in ("S", "FS"):
+        y0, y1 = -y1, -y0
+    if pin["orient"] in ("S", "FN"):
+        x0, x1 = -x1, -x0
+    if pin["orient"] in ("E", "W", "FE", "FW"):
+        x0, y0, x1, y1 = y0, x0, y1, x1
+    return (pin["x"] + x0, pin["y"] + y0, pin["x"] + x1, pin["y"] + y1)
+
+
+def pin_side(pin, die):
+    box = pin_box(pin)
+    sides = []
+    if abs(box[0] - die[0]) < 1e-6:
+        sides.append("W")
+    if abs(box[2] - die[2]) < 1e-6:
+        sides.append("E")
+    if abs(box[1] - die[1]) < 1e-6:
+        sides.append("S")
+    if abs(box[3] - die[3]) < 1e-6:
+        sides.append("N")
+    return sides
+
+
+def layer_above(layer, top):
+    if layer not in LAYER_ORDER:
+        return False
+    return LAYER_ORDER.index(layer) > LAYER_ORDER.index(top)
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, condition, text):
+        print("%-4s %s" % ("ok" if condition else "FAIL", text))
+        if not condition:
+            self.failures.append(text)
+
+
+def check_macros(report, design, sizes, level):
+    macros = [c for c in design["components"] if c["master"] in sizes and sizes[c["master"]][0] > 10.0]
+    report.check(len(macros) > 0, "%s has %d macros" % (level, len(macros)))
+    die = design["die"]
+    for macro in macros:
+        report.check(macro["placed"] and macro["orient"] in LEGAL_ORIENTS,
+                     "macro %s orientation %s is R0, R180, MX or MY" % (macro["name"], macro["orient"]))
+        box = component_box(macro, sizes)
+        inside = box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]
+        report.check(inside, "macro %s lies inside the die" % macro["name"])
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            report.check(not overlaps(component_box(first, sizes), component_box(second, sizes)),
+                         "macros %s and %s do not overlap" % (first["name"], second["name"]))
+    return macros
+
+
+def check_layers(report, design, settings, level):
+    top = TOP_LAYER[level]
+    configured = settings["routing_layers"].split("-")[-1]
+    report.check(configured == top, "%s routes signals up to %s (settings: %s)" % (level, top, configured))
+    high = [w for w in design["wires"] if not w["special"] and layer_above(w["layer"], top)]
+    report.check(not high, "%s has no signal wire above %s (%d found)" % (level, top, len(high)))
+    high_pins = [p for p in design["pins"] if p["use"] == "SIGNAL" and p["layer"] and layer_above(p["layer"], top)]
+    report.check(not high_pins, "%s has no signal pin above %s (%d found)" % (level, top, len(high_pins)))
+    if level == "rneq_slice":
+        grid = [w for w in design["wires"] if w["special"] and layer_above(w["layer"], "M6")]
+        report.check(not grid, "slice grid stays at or below M6 (%d shapes above)" % len(grid))
+
+
+def check_scan(report, design, settings):
+    excluded = tcl_list(settings, settings.get("scan_exclude", ""))
+    plain = []
+    for component in design["components"]:
+        if PLAIN_FLOPS.match(component["master"]):
+            if not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), component["name"])
+                       for pattern in excluded):
+                plain.append(component["name"])
+    scan = [c for c in design["components"] if c["master"].startswith("SDF")]
+    report.check(len(scan) > 0 and not plain,
+                 "%d scan flops, %d plain flops left outside the exclusions%s"
+                 % (len(scan), len(plain), (": " + " ".join(plain[:5])) if plain else ""))
+
+
+def check_slice(report, design, settings, sizes):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    report.check(on_grid(width, GRID_X) and on_grid(height, GRID_Y),
+                 "slice outline %.3f x %.3f um lies on the %.3f x %.2f um grid" % (width, height, GRID_X, GRID_Y))
+    core = (die[0] + float(settings["core_margin(left)"]), die[1] + float(settings["core_margin(bottom)"]),
+            die[2] - float(settings["core_margin(right)"]), die[3] - float(settings["core_margin(top)"]))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    missing = sorted({c["master"] for c in design["components"] if c["master"] not in sizes})
+    report.check(not missing, "every master has a LEF size%s" % ((": " + " ".join(missing[:5])) if missing else ""))
+    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
+               for c in design["components"] if c["master"] in sizes)
+    utilization = 100.0 * used / core_area
+    report.check(abs(utilization - SLICE_UTILIZATION) <= SLICE_UTILIZATION_TOLERANCE,
+                 "slice utilization %.1f%% within %.0f +- %.0f points (cells, taps and memories over %.0f um2 of core)"
+                 % (utilization, SLICE_UTILIZATION, SLICE_UTILIZATION_TOLERANCE, core_area))
+    signal_pins = [p for p in design["pins"] if p["use"] == "SIGNAL"]
+    report.check(len(signal_pins) > 0, "slice has %d signal pins" % len(signal_pins))
+    for pin in signal_pins:
+        good = pin["x"] is not None and pin_side(pin, die) == ["S"] and pin["layer"] in SLICE_PIN_LAYERS
+        if not good:
+            report.check(False, "slice pin %s on the south edge on M3 or M5 (%s, %s)"
+                         % (pin["name"], pin["layer"], pin_side(pin, die) if pin["x"] is not None else "unplaced"))
+    report.check(all(p["x"] is not None and pin_side(p, die) == ["S"] and p["layer"] in SLICE_PIN_LAYERS
+                     for p in signal_pins), "every slice pin is on the south edge on M3 or M5")
+
+
+def check_top(report, design, settings, sizes, macros):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    report.check(abs(width - 2.0 * height) <= GRID_X,
+                 "top outline %.3f x %.3f um is 2:1 within one grid step" % (width, height))
+
+    keepout = (die[0], die[3] - KEEPOUT_SIZE, die[0] + KEEPOUT_SIZE, die[3])
+    cells = [c["name"] for c in design["components"]
+             if c["placed"] and c["master"] in sizes and overlaps(component_box(c, sizes), keepout)]
+    report.check(not cells, "no cell in the keep-out (%d found%s)"
+                 % (len(cells), (": " + " ".join(cells[:5])) if cells else ""))
+    pins = [p["name"] for p in design["pins"] if p["x"] is not None and p["shape"] and overlaps(pin_box(p), keepout)]
+    report.check(not pins, "no pin in the keep-out (%d found)" % len(pins))
+    wires = [w for w in design["wires"] if w["points"] and overlaps(wire_box(w), keepout)]
+    report.check(not wires, "no wire or grid shape in the keep-out on any layer (%d found%s)"
+                 % (len(wires), (", first %s on %s" % (wires[0]["net"], wires[0]["layer"])) if wires else ""))
+    placement = [b for b in design["blockages"] if b["kind"] == "placement" and b["rect"] == keepout]
+    report.check(bool(placement), "keep-out holds a placement blockage")
+    layers = {b["layer"] for b in design["blockages"] if b["kind"] == "routing" and b["rect"] == keepout}
+    report.check(set(LAYER_ORDER[:9]) <= layers,
+                 "keep-out holds a routing blockage on M1 to M9 (missing %s)"
+                 % " ".join(sorted(set(LAYER_ORDER[:9]) - layers)))
+
+    slices = sorted([m for m in macros if m["master"] == "rneq_slice"], key=lambda m: m["x"])
+    report.check(len(slices) == 4, "top holds four slices (%d found)" % len(slices))
+    for item in slices:
+        report.check(item["orient"] == "N", "slice %s is R0 (%s)" % (item["name"], item["orient"]))
+        report.check(on_grid(item["x"], GRID_X) and on_grid(item["y"], GRID_Y),
+                     "slice %s origin (%.3f, %.3f) lies on the %.3f x %.2f um grid"
+                     % (item["name"], item["x"], item["y"], GRID_X, GRID_Y))
+        report.check(not overlaps(component_box(item, sizes), keepout), "slice %s clears the keep-out" % item["name"])
+    for left, right in zip(slices, slices[1:]):
+        gap = right["x"] - component_box(left, sizes)[2]
+        report.check(0.0 <= gap <= CHANNEL_MAX + 1e-6,
+                     "channel %s to %s is %.3f um, at most %.0f" % (left["name"], right["name"], gap, CHANNEL_MAX))
+
+    signal_pins = [p for p in design["pins"] if p["use"] == "SIGNAL"]
+    wrong = []
+    for pin in signal_pins:
+        expected = None
+        for side, patterns in TOP_PIN_SIDES:
+            if any(re.fullmatch(pattern.replace("*", ".*"), re.sub(r"\[\d+\]$", "", pin["name"]))
+                   or re.fullmatch(pattern.replace("*", ".*"), pin["name"]) for pattern in patterns):
+                expected = side
+                break
+        if expected is None or pin["x"] is None or pin_side(pin, die) != [expected]:
+            wrong.append("%s(%s)" % (pin["name"], expected))
+            continue
+        if expected == "W" and pin_box(pin)[3] > keepout[1] + 1e-6:
+            wrong.append("%s(above the keep-out)" % pin["name"])
+    report.check(len(signal_pins) > 0 and not wrong,
+                 "%d top pins on their edges%s" % (len(signal_pins),
+                                                  (", wrong: " + " ".join(wrong[:8])) if wrong else ""))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    sizes = read_lef_sizes(arguments.lef)
+    design = read_def(arguments.def_file)
+    report = Report()
+    report.check(bool(design["components"]), "%s DEF holds %d components" % (arguments.level, len(design["components"])))
+    macros = check_macros(report, design, sizes, arguments.level)
+    check_layers(report, design, settings, arguments.level)
+    check_scan(report, design, settings)
+    if arguments.level == "rneq_slice":
+        check_slice(report, design, settings, sizes)
+    else:
+        check_top(report, design, settings, sizes, macros)
+
+    if report.failures:
+        print("%s: %d checks failed" % (arguments.level, len(report.failures)))
+        return 1
+    print("%s: all checks passed" % arguments.level)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

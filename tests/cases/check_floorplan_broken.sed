@@ -1,0 +1,9 @@
+# ============================================================================
+# check_floorplan_broken.sed: slice DEF with a turned memory and a stray pin
+# ============================================================================
+
+# First memory turned by 90 degrees
+0,/fakeram_256x64 + \(FIXED\|FIRM\|PLACED\) ( \([-0-9]*\) \([-0-9]*\) ) [A-Z]* ;/s//fakeram_256x64 + \1 ( \2 \3 ) E ;/
+
+# Pin of win_data[0] moved onto the west edge at mid height
+/^    - win_data\[0\] + NET/,/PLACED/s/PLACED ( [-0-9]* [-0-9]* ) N/PLACED ( 18 68580 ) E/

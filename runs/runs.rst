@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. runs.rst: table of implementation runs
+.. ===========================================================================
+
+=======================
+Lescar-RNEQ run table
+=======================
+
+1 Runs
+======
+
+Every run that reached a stage is listed below, newest last. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty of the
+specification, in the functional mode. Placement figures use estimated wires
+and ideal clocks. Hold is before any clock tree. Overflow and DRC count are
+given once the design is routed. Area is the placed standard-cell area in
+um2, without macros.
+
+====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================
+Run   Level  D   Stage      WNS (ps)  TNS (ps)    Hold(ps)  Overflow  DRC count  Util  Area      Record and change
+====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================
+s1    slice  3   placement  0.0       0           -8.7      n/a       n/a        55%   2,840     first outline 60.480 x 137.160 um
+s2    slice  5   synthesis  n/a       n/a         n/a       n/a       n/a        60%   n/a       R01: D = 5, outline too small
+s3    slice  5   placement  0.0       0           -8.7      n/a       n/a        55%   3,629     R02: outline 63.936 x 143.640 um
+t1    top    5   placement  -101.1    -2,559      -8.9      n/a       n/a        n/a   n/a       first die 317.52 x 158.76 um
+t2    top    5   placement  -86.8     -2,233      -8.9      n/a       n/a        n/a   n/a       die 331.56 x 165.78 um
+t3    top    5   placement  -85.6     -2,219      -8.9      n/a       n/a        n/a   n/a       R02: committed top constraints
+====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -732,8 +732,10 @@ module rneq_top #(
       .q   (head_q[j])
     );
 
-    // The slice chain already ends in its own lockup latch
-    assign tail_d[j]               = slice_scan_out[j/4][j%4];
+    // The slice chain ends in its own lockup latch. Test mode gates the
+    // tail so that the latch's half-cycle path is not timed at 1 GHz,
+    // where it carries nothing.
+    assign tail_d[j]               = slice_scan_out[j/4][j%4] & test_mode;
     assign slice_scan_in[j/4][j%4] = head_q[j];
   end
 

@@ -19,6 +19,44 @@ name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
+# Port budgets, from the top's timing
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name = ["win_*"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["wgt_*", "cap_read", "cap_select", "cap_addr*", "bist_enable", "bist_write", "bist_read", "bist_data", "bist_addr*", "bist_clear"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["soft_*"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["cap_rdata*", "bist_fail*"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.2]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

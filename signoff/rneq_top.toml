@@ -25,6 +25,16 @@ gds  = "build/rneq_slice/6_final.gds"
 lib  = { slow = "build/rneq_slice/rneq_slice_ss.lib", typical = "build/rneq_slice/rneq_slice_tt.lib", fast = "build/rneq_slice/rneq_slice_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# hresetn is released synchronously to hclk and is timed like the bus
+[[timing.port]]
+name     = ["hresetn"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 1.1]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

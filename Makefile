@@ -4,9 +4,12 @@
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := place
+
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR     := $(CURDIR)/flow
 SIGNOFF_SDC_DIR     ?= /opt/signoff
+PYTHON              ?= python3
 
 BUILD  := build
 SLICE  := rneq_slice
@@ -177,7 +180,7 @@ ci-equivalence: $(BUILD)/$(SLICE)/5_1_gpl.odb $(EQUIV_INPUTS)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(call run_reference,$(SLICE),$(KIT_LIBS),scan_out,$(EQUIV_DIR)/in/ref.v,rtl/$(SLICE).sv,rtl,$(EQUIV_DIR)/reference.log) \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	@python3 tools/strip_ports.py $(BUILD)/$(SLICE)/5_1_gpl.v $(EQUIV_DIR)/in/net.v $(SLICE) scan_out
+	@$(PYTHON) tools/strip_ports.py $(BUILD)/$(SLICE)/5_1_gpl.v $(EQUIV_DIR)/in/net.v $(SLICE) scan_out
 	@cp -r $(BUILD)/$(SLICE)/synth/stages $(EQUIV_DIR)/in/stages
 	@$(call write_equiv_job,$(EQUIV_DIR),$(SLICE),$(KIT_LIBS),clk)
 	@$(call run_equiv,$(EQUIV_DIR),$(abspath $(EQUIV_DIR))/equiv.log) || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
@@ -187,7 +190,7 @@ ci-equivalence: $(BUILD)/$(SLICE)/5_1_gpl.odb $(EQUIV_INPUTS)
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(addprefix --lef ,$(KIT_LEFS))
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(KIT_LEFS))
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-broken
 check-floorplan: check-floorplan-slice check-floorplan-top
@@ -205,3 +208,11 @@ check-floorplan-broken: $(BUILD)/$(SLICE)/5_place.def
 	@$(CHECK_FLOORPLAN) --level $(SLICE) --def $(BUILD)/$(SLICE)/broken.def --settings flow/$(SLICE).cfg.tcl; \
 	  status=$$?; if [ $$status -eq 1 ]; then echo "broken DEF rejected, as it must be"; \
 	  else echo "check gave $$status on the broken DEF"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+.PHONY: test
+test:
+	@PYTHON=$(PYTHON) bash tests/run_tests.sh

@@ -117,7 +117,7 @@ Offset    Name            Access  Reset        Fields
 0x014     SCALE           RW      4            2:0 hidden shift s
 0x018     IDLE            RW      2            3:0 idle flush count, 1 to 15
 0x01C     LEVEL           RW      32           7:0 PAM4 target amplitude
-0x020     LRATE           RW      16           4:0 learning-rate shift
+0x020     LRATE           RW      14           4:0 learning-rate shift
 0x024     THRESH_LO       RW      0x3C0        9:0 signed threshold (-64)
 0x028     THRESH_MID      RW      0            9:0 signed threshold
 0x02C     THRESH_HI       RW      0x040        9:0 signed threshold (64)

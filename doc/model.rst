@@ -180,42 +180,40 @@ Option                     Thresholds    SER
 SCALE 5 is clearly worse, because most of its weights end at -8 or +7. The
 other differences lie within the spread between training seeds (section 5).
 
-The reset value of LRATE (16) is not recommended, because the trainer drifts
-away from a good set at that value (section 7). LRATE 18 is recommended
-instead.
+LRATE resets to 14, the value that section 7 supports.
 
 7 Hardware trainer rounds
 =========================
 
 ``model/train_qat.py rounds`` applies training rounds of the specification,
 section 6, each on a snapshot of 256 fresh words taken with the current
-weights, and counts symbol errors on 200,000 symbols after every five rounds.
-Run ``rounds-1`` starts from the committed set (``--lrate 18 16 14 12 10
-8``, 30 rounds). Run ``rounds-2`` starts from it with wo[2] lowered by one
-(``--change 20:-1 --lrate 20 18 16 14 --rounds 40``). The table gives the
-error counts after 0, 5, 10 and more rounds.
+weights, and counts symbol errors on 200,000 symbols after a number of
+rounds. A wrong weight is planted with ``--change K:DELTA``.
 
-========  =====  ==================================================
-Run       LRATE  Errors after 0, 5, 10, ... rounds
-========  =====  ==================================================
-rounds-1  18     18, 18, 18, 18, 18, 18, 18
-rounds-1  16     18, 18, 24, 24, 57, 57, 57
-rounds-1  14     18, 57, 47, 209, 209, 90, 90
-rounds-1  12     18, 209, 193, 3090, 2776, 30011, 42540
-rounds-1  10     18, 8120, 46488, 48762, 44701, 43127, 39076
-rounds-1  8      18, 56865, 114351, 149847, 149847, 149847, 149847
-rounds-2  20     1164 at every count
-rounds-2  18     1164, 1164, 1164, 1164, 222, 222, 222, 566, 566
-rounds-2  16     1164, 222, 566, 413, 391, 4439, 10890, 10890, 15239
-rounds-2  14     1164, 4439, 15277, 31039, 48715, 41655, 57087, 60441, 65438
-========  =====  ==================================================
+Runs ``rounds-1`` and ``rounds-2`` used an earlier update rule, in which the
+hidden weights lacked the factor 2^-s of the state's shift. At SCALE 4 they
+moved 16 times too fast against the output weights, and training drifted
+away from the committed set at LRATE 16 (18 errors became 57) and diverged
+at 14 and below. The specification now shifts the hidden weights' update by
+LRATE + s. Runs ``rounds-3`` (``--lrate 12 14 16 --rounds 30 --every 10``)
+and ``rounds-4`` (the same with ``--change 20:-1``, wo[2] lowered by one)
+use that rule. The table gives their error counts after 0, 10, 20 and 30
+rounds.
 
-The trainer corrects a wrong weight at first but then moves the 4-bit
-weights away from the trained set, and it diverges at LRATE 14 and below. A
-likely cause is that the hidden weights are updated without the factor 2^-s
-of the shift, which the output weights do not have, so at SCALE 4 they move
-16 times too fast against the output weights. Field training should
-therefore run few rounds at LRATE 18 or above, with the error rate watched.
+========  =====  ==========================
+Run       LRATE  Errors after 0, 10, 20, 30
+========  =====  ==========================
+rounds-3  12     18, 24, 57, 57
+rounds-3  14     18, 18, 18, 18
+rounds-3  16     18, 18, 18, 18
+rounds-4  12     1164, 566, 61, 47
+rounds-4  14     1164, 1164, 222, 222
+rounds-4  16     1164, 1164, 1164, 1164
+========  =====  ==========================
+
+At LRATE 14 the trainer holds the committed set and repairs a wrong output
+weight, so 14 is the reset value. LRATE 12 repairs faster but drifts from a
+good set, and 16 is too slow to repair.
 
 8 Cross-check vectors
 =====================

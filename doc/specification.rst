@@ -281,8 +281,7 @@ with s[i][32] = s[i+1][0].
    G[b[u]]   += 16*delta[u] + 16*eps[u]
 
 The sums G are exact (40-bit accumulators cannot overflow), so their order
-is free. The factor of the shift s in the clamp's derivative is left to the
-learning rate.
+is free.
 
 6.2 Update and load
 -------------------
@@ -291,7 +290,13 @@ After the last index every master weight is updated as
 
 .. code-block:: text
 
-   m = min(max(m - (G >>> LRATE), -32768), 32767)
+   m = min(max(m - (G >>> (LRATE + s)), -32768), 32767)    for k = 0 to 17
+   m = min(max(m - (G >>> LRATE), -32768), 32767)          for k = 18 to 21
+
+The hidden weights (k = 0 to 17) take the further shift by s, the SCALE
+register, because the state is the pre-activation divided by 2^s, so their
+true gradient carries that factor. Without it they move 2^s times too fast
+against the output weights, and training diverges.
 
 and the new set is loaded and switched as in section 4.3. A snapshot taken
 with AUTO_TRAIN set starts training as soon as it is complete. A TRAIN

@@ -17,6 +17,7 @@ SLICES         = 4
 SLICE_SYMBOLS  = 8
 HIDDEN         = 3
 WEIGHTS        = 22
+HIDDEN_WEIGHTS = 18
 SNAPSHOT_WORDS = 256
 SNAPSHOT_TAIL  = 64
 MEMORIES       = 12
@@ -31,7 +32,7 @@ class Registers:
     scale: int = 4
     idle: int = 2
     level: int = 32
-    lrate: int = 16
+    lrate: int = 14
     thresh_lo: int = -64
     thresh_mid: int = 0
     thresh_hi: int = 64
@@ -397,15 +398,18 @@ def gradient(memories, weights, regs):
     return total
 
 
-def update_masters(masters, sums, lrate):
-    return [clamp(to_signed(m, 16) - (g >> lrate), -32768, 32767) for m, g in zip(masters, sums)]
+def update_masters(masters, sums, lrate, scale=0):
+    # Hidden weights carry the 2^-s of the state's shift in their gradient
+    shifts = [lrate + scale if k < HIDDEN_WEIGHTS else lrate for k in range(len(masters))]
+    return [clamp(to_signed(m, 16) - (g >> shift), -32768, 32767)
+            for m, g, shift in zip(masters, sums, shifts)]
 
 
 def train(memories, masters, regs):
     """One training round: returns the new master weights and the sums G."""
     weights = round_masters(masters)
     sums = gradient(memories, weights, regs)
-    return update_masters(masters, sums, regs.lrate), sums
+    return update_masters(masters, sums, regs.lrate, regs.scale), sums
 
 
 # ----------------------------------------------------------------------------

@@ -280,6 +280,13 @@ def test_update_saturation():
     assert model.update_masters([100], [-(5 << 16) - 1], 16) == [106]
 
 
+def test_update_hidden_shift():
+    sums = [-(1 << 20)] * 22
+    masters = model.update_masters([0] * 22, sums, 12, 4)
+    assert masters[:18] == [16] * 18
+    assert masters[18:] == [256] * 4
+
+
 # ----------------------------------------------------------------------------
 # Committed files
 # ----------------------------------------------------------------------------

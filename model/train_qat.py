@@ -349,7 +349,7 @@ def main():
     train.add_argument("--keep", type=int, default=6)
     train.add_argument("--iterations", type=int, default=800)
     train.add_argument("--rounds", type=int, default=0)
-    train.add_argument("--lrate", type=int, default=18)
+    train.add_argument("--lrate", type=int, default=14)
     train.add_argument("--jobs", type=int, default=2)
     train.add_argument("--output")
 
@@ -366,7 +366,7 @@ def main():
     rounds.add_argument("--seed", type=int, default=1)
     rounds.add_argument("--rounds", type=int, default=30)
     rounds.add_argument("--every", type=int, default=5)
-    rounds.add_argument("--lrate", type=int, nargs="+", default=[16])
+    rounds.add_argument("--lrate", type=int, nargs="+", default=[14])
     rounds.add_argument("--change", nargs="*", default=[], metavar="K:DELTA")
 
     vectors = commands.add_parser("vectors")

@@ -316,7 +316,7 @@ module rneq_regs #(
       scale       <= 3'd4;
       idle_limit  <= 4'd2;
       level       <= 8'd32;
-      lrate       <= 5'd16;
+      lrate       <= 5'd14;
       thresh_low  <= 10'h3C0;
       thresh_mid  <= 10'h000;
       thresh_high <= 10'h040;

@@ -627,6 +627,7 @@ module rneq_top #(
     .start              (train_start | auto_train_start),
     .clear_done         (snapshot_start),
     .level              (level),
+    .scale              (scale),
     .lrate              (lrate),
     .weights            (active_weights),
     .master_index       (trainer_read_master),

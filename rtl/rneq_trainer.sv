@@ -9,6 +9,7 @@ module rneq_trainer (
   input  logic              start,
   input  logic              clear_done,
   input  logic [7:0]        level,
+  input  logic [2:0]        scale,
   input  logic [4:0]        lrate,
   input  logic [21:0][3:0]  weights,
 
@@ -125,7 +126,7 @@ module rneq_trainer (
 
         TRAIN_UPDATE: begin
           update_count <= update_count + 5'd1;
-          if (update_count == 5'd25) begin
+          if (update_count == 5'd28) begin
             train_state  <= TRAIN_LOAD;
             ring_enable  <= 1'b0;
             load_request <= 1'b1;
@@ -239,13 +240,20 @@ module rneq_trainer (
     {frame_clamp, frame_state2} <= read_data[55:0];
   end
 
-  // Decisions and samples
+  // Decisions and samples. The slice number is held in a register here,
+  // because the sum behind fetch_slice is too slow for these multiplexers.
+  logic [1:0] arrival_slice;
+
+  always_ff @(posedge clk) begin
+    arrival_slice <= fetch_slice;
+  end
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
       unique case (arrival)
-        3'd2: frame_decision <= read_data[16*fetch_slice+4+:12];
+        3'd2: frame_decision <= read_data[16*arrival_slice+4+:12];
         3'd3: begin
-          unique case (fetch_slice)
+          unique case (arrival_slice)
             2'd0: sample_bits <= read_data[53:6];
             2'd1: sample_bits <= {sample_bits[47:10], read_data[63:54]};
             2'd2: sample_bits <= {sample_bits[47:26], read_data[63:38]};
@@ -253,7 +261,7 @@ module rneq_trainer (
           endcase
         end
         3'd4: begin
-          unique case (fetch_slice)
+          unique case (arrival_slice)
             2'd0: sample_bits <= sample_bits;
             2'd1: sample_bits <= {read_data[37:0], sample_bits[9:0]};
             2'd2: sample_bits <= {read_data[21:0], sample_bits[25:0]};
@@ -266,22 +274,115 @@ module rneq_trainer (
   end
 
   // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  // Products are sums of radix-4 Booth rows in carry-save form. A row holds
+  // its sign bit inverted, and the offset row of each sum takes back the 2^n
+  // that this adds. The +1 of a negated row sits in a free low bit of the
+  // next row, or in the offset row for the last digit.
+
+  // Digit {negative, two, one} of the bits {b(2i+1), b(2i), b(2i-1)}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
+    return {bits[2], two, one};
+  endfunction
+
+  function automatic logic [5:0] state_partial(input logic [3:0] value, input logic [2:0] digit);
+    logic [5:0] chosen;
+    logic [5:0] flipped;
+    chosen  = ({6{digit[0]}} & {2'b00, value}) | ({6{digit[1]}} & {1'b0, value, 1'b0});
+    flipped = chosen ^ {6{digit[2]}};
+    return {~flipped[5], flipped[4:0]};
+  endfunction
+
+  function automatic logic [12:0] error_partial(input logic [11:0] value, input logic [2:0] digit);
+    logic [12:0] chosen;
+    logic [12:0] flipped;
+    chosen  = ({13{digit[0]}} & {value[11], value}) | ({13{digit[1]}} & {value, 1'b0});
+    flipped = chosen ^ {13{digit[2]}};
+    return {~flipped[12], flipped[11:0]};
+  endfunction
+
+  function automatic logic [15:0] delta_partial(input logic [14:0] value, input logic [2:0] digit);
+    logic [15:0] chosen;
+    logic [15:0] flipped;
+    chosen  = ({16{digit[0]}} & {value[14], value}) | ({16{digit[1]}} & {value, 1'b0});
+    flipped = chosen ^ {16{digit[2]}};
+    return {~flipped[15], flipped[14:0]};
+  endfunction
+
+  function automatic logic [19:0] eps_partial(input logic [18:0] value, input logic [2:0] digit);
+    logic [19:0] chosen;
+    logic [19:0] flipped;
+    chosen  = ({20{digit[0]}} & {value[18], value}) | ({20{digit[1]}} & {value, 1'b0});
+    flipped = chosen ^ {20{digit[2]}};
+    return {~flipped[19], flipped[18:0]};
+  endfunction
+
+  // Carry-select sum in blocks of five bits, also used for narrower words.
+  // A plain + here is built by synthesis as a ripple chain that misses the
+  // clock.
+  function automatic logic [20:0] select_sum(input logic [19:0] a, input logic [19:0] b, input logic carry_in);
+    logic [5:0]  block;
+    logic [5:0]  block_zero;
+    logic [5:0]  block_one;
+    logic        carry;
+    logic [20:0] total;
+    block      = {1'b0, a[4:0]} + {1'b0, b[4:0]} + {5'd0, carry_in};
+    total[4:0] = block[4:0];
+    carry      = block[5];
+    for (int i = 1; i < 4; i++) begin
+      block_zero      = {1'b0, a[5*i+:5]} + {1'b0, b[5*i+:5]};
+      block_one       = {1'b0, a[5*i+:5]} + {1'b0, b[5*i+:5]} + 6'd1;
+      total[5*i+:5]   = carry ? block_one[4:0] : block_zero[4:0];
+      carry           = carry ? block_one[5] : block_zero[5];
+    end
+    total[20] = carry;
+    return total;
+  endfunction
+
+  // Offsets: minus the inverted sign weights of the rows, modulo the width
+  localparam logic [11:0] SOFT_OFFSET  = 12'hDA0;
+  localparam logic [14:0] DELTA_OFFSET = 15'h3000;
+  localparam logic [18:0] EPS_OFFSET   = 19'h08000;
+
+  // The back products are summed exactly, without wrapping, and this bias
+  // brings their inverted sign weights up to 2^25. Their sum is then never
+  // negative, and the accumulators take the 2^25 back from bit 20 up.
+  localparam logic [25:0] PRODUCT_BIAS = 26'h14D8000;
+  localparam logic [7:0]  BIAS_HIGH    = 8'd32;
+
+  // ==========================================================================
   // Front: error, delta and eps of one term
   // ==========================================================================
 
-  // Weights of the active set
-  logic signed [2:0][3:0]      wo;
-  logic signed [3:0]           bo;
-  logic signed [2:0][2:0][3:0] wh;
+  // Weights of the active set, which is steady while training runs. The
+  // output weights are held as Booth digits, one copy for the y rows and one
+  // for the delta rows, to keep the weight bus off the long paths. The delta
+  // copy is taken with each term and is zero where c[u](t) clamps.
+  logic [2:0][2:0][3:0] wh;
+  logic [2:0][1:0][2:0] soft_digit;
+  logic [2:0][1:0][2:0] delta_digit;
+  logic [3:0]           bo;
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
-      wo[u] = weights[18+u];
       for (int m = 0; m < 3; m++) begin
         wh[u][m] = weights[6*u+2+m];
       end
     end
-    bo = weights[21];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 3; v++) begin
+      soft_digit[v][0] <= booth_digit({weights[18+v][1:0], 1'b0});
+      soft_digit[v][1] <= booth_digit(weights[18+v][3:1]);
+    end
+    bo <= weights[21];
   end
 
   // Term inputs, taken from the frame buffer at slot 0
@@ -289,7 +390,6 @@ module rneq_trainer (
   logic [2:0][3:0]       front_h;
   logic [2:0][3:0]       front_h1;
   logic [2:0][3:0]       front_h2;
-  logic [2:0]            front_c;
   logic [2:0]            front_c1;
   logic [1:0]            front_d;
   logic [2:0][5:0]       front_x;
@@ -325,82 +425,137 @@ module rneq_trainer (
   );
 
   always_ff @(posedge front_clk) begin
+    for (int v = 0; v < 3; v++) begin
+      delta_digit[v][0] <= frame_clamp[step][v] ? 3'd0 : booth_digit({weights[18+v][1:0], 1'b0});
+      delta_digit[v][1] <= frame_clamp[step][v] ? 3'd0 : booth_digit(weights[18+v][3:1]);
+    end
     front_h  <= {frame_state2[step], frame_state01[step]};
     front_h1 <= {frame_state2[step-3'd1], frame_state01[step-3'd1]};
     front_h2 <= {frame_state2[term], frame_state01[term]};
-    front_c  <= frame_clamp[step];
     front_c1 <= frame_clamp[step-3'd1];
     front_d  <= {decision[1], ^decision};
     front_x  <= {frame_sample[step], frame_sample[step-3'd1], frame_sample[term]};
   end
 
-  // Three shared multipliers: wo*h at slot 1, e*wo at slot 3, and
-  // delta*wh for eps[0], eps[1], eps[2] at slots 4, 5 and 6
-  logic signed [2:0][14:0] front_a;
-  logic signed [2:0][3:0]  front_b;
-  logic signed [2:0][18:0] front_product;
-  logic signed [18:0]      front_sum;
+  // --------------------------------------------------------------------------
+  // Slot 1: rows of y - r
+  // --------------------------------------------------------------------------
 
-  logic signed [10:0]      soft_value;
-  logic signed [10:0]      target;
-  logic signed [11:0]      error;
-  logic signed [2:0][14:0] delta_next;
-  logic signed [2:0][18:0] eps_next;
+  // Rows of wo*h and 16*bo, and the target (2d - 3) * LEVEL as the rows of
+  // LEVEL and 2*LEVEL, negated for d >= 2. The +1 of both negations sits at
+  // bit 1 of the 16*bo row.
+  logic [11:0] soft_row [10];
+  logic [1:0]  soft_negatives;
+  logic        target_negative;
+  logic [11:0] target_single;
+  logic [11:0] target_double;
 
-  always_comb begin
-    for (int v = 0; v < 3; v++) begin
-      unique case (slot)
-        3'd1: begin
-          front_a[v] = {11'd0, front_h[v]};
-          front_b[v] = wo[v];
-        end
-        3'd3: begin
-          front_a[v] = {{3{error[11]}}, error};
-          front_b[v] = wo[v];
-        end
-        3'd4: begin
-          front_a[v] = delta_next[v];
-          front_b[v] = wh[v][0];
-        end
-        3'd5: begin
-          front_a[v] = delta_next[v];
-          front_b[v] = wh[v][1];
-        end
-        default: begin
-          front_a[v] = delta_next[v];
-          front_b[v] = wh[v][2];
-        end
-      endcase
-    end
+  assign soft_negatives  = {1'b0, soft_digit[0][1][2]} + {1'b0, soft_digit[1][1][2]} + {1'b0, soft_digit[2][1][2]};
+  assign target_negative = front_d[1];
+  assign target_single   = {4'd0, level};
+  assign target_double   = (front_d[1] == front_d[0]) ? {3'd0, level, 1'b0} : 12'd0;
+
+  for (genvar v = 0; v < 3; v++) begin : g_soft_row
+    assign soft_row[2*v]   = {6'd0, state_partial(front_h[v], soft_digit[v][0])};
+    assign soft_row[2*v+1] = {4'd0, state_partial(front_h[v], soft_digit[v][1]), 1'b0, soft_digit[v][0][2]};
   end
 
-  // The operands widen to the product by sign extension.
-  /* verilator lint_off WIDTHEXPAND */
-  always_comb begin
-    for (int v = 0; v < 3; v++) begin
-      front_product[v] = $signed(front_a[v]) * $signed(front_b[v]);
-    end
-  end
-  /* verilator lint_on WIDTHEXPAND */
+  assign soft_row[6] = {4'd0, ~bo[3], bo[2:0], 2'd0, target_negative, 1'b0};
+  assign soft_row[7] = SOFT_OFFSET | {8'd0, soft_negatives, 2'd0};
+  assign soft_row[8] = target_single ^ {12{target_negative}};
+  assign soft_row[9] = target_double ^ {12{target_negative}};
 
-  assign front_sum = front_product[0] + front_product[1] + front_product[2];
+  // Ten rows to two
+  logic [11:0] soft_sum_1a;
+  logic [11:0] soft_carry_1a;
+  logic [11:0] soft_sum_1b;
+  logic [11:0] soft_carry_1b;
+  logic [11:0] soft_sum_1c;
+  logic [11:0] soft_carry_1c;
+  logic [11:0] soft_sum_2a;
+  logic [11:0] soft_carry_2a;
+  logic [11:0] soft_sum_2b;
+  logic [11:0] soft_carry_2b;
+  logic [11:0] soft_sum_3;
+  logic [11:0] soft_carry_3;
+  logic [11:0] soft_sum_4;
+  logic [11:0] soft_carry_4;
+  logic [11:0] soft_sum_5;
+  logic [11:1] soft_carry_5;
 
-  // Target level (2d - 3) * LEVEL
-  logic [9:0] target_size;
+  assign soft_sum_1a   = soft_row[0] ^ soft_row[1] ^ soft_row[2];
+  assign soft_carry_1a = ((soft_row[0] & soft_row[1]) | (soft_row[0] & soft_row[2]) | (soft_row[1] & soft_row[2])) << 1;
+  assign soft_sum_1b   = soft_row[3] ^ soft_row[4] ^ soft_row[5];
+  assign soft_carry_1b = ((soft_row[3] & soft_row[4]) | (soft_row[3] & soft_row[5]) | (soft_row[4] & soft_row[5])) << 1;
+  assign soft_sum_1c   = soft_row[6] ^ soft_row[7] ^ soft_row[8];
+  assign soft_carry_1c = ((soft_row[6] & soft_row[7]) | (soft_row[6] & soft_row[8]) | (soft_row[7] & soft_row[8])) << 1;
 
-  assign target_size = (front_d[1] == front_d[0]) ? ({2'd0, level} + {1'd0, level, 1'b0}) : {2'd0, level};
+  assign soft_sum_2a   = soft_sum_1a ^ soft_carry_1a ^ soft_sum_1b;
+  assign soft_carry_2a = ((soft_sum_1a & soft_carry_1a) | (soft_sum_1a & soft_sum_1b) | (soft_carry_1a & soft_sum_1b)) << 1;
+  assign soft_sum_2b   = soft_carry_1b ^ soft_sum_1c ^ soft_carry_1c;
+  assign soft_carry_2b = ((soft_carry_1b & soft_sum_1c) | (soft_carry_1b & soft_carry_1c) | (soft_sum_1c & soft_carry_1c)) << 1;
+
+  assign soft_sum_3    = soft_sum_2a ^ soft_carry_2a ^ soft_sum_2b;
+  assign soft_carry_3  = ((soft_sum_2a & soft_carry_2a) | (soft_sum_2a & soft_sum_2b) | (soft_carry_2a & soft_sum_2b)) << 1;
+
+  assign soft_sum_4    = soft_sum_3 ^ soft_carry_3 ^ soft_carry_2b;
+  assign soft_carry_4  = ((soft_sum_3 & soft_carry_3) | (soft_sum_3 & soft_carry_2b) | (soft_carry_3 & soft_carry_2b)) << 1;
+
+  assign soft_sum_5    = soft_sum_4 ^ soft_carry_4 ^ soft_row[9];
+  assign soft_carry_5  = 11'((soft_sum_4 & soft_carry_4) | (soft_sum_4 & soft_row[9]) | (soft_carry_4 & soft_row[9]));
+
+  logic [11:0] soft_sum;
+  logic [11:1] soft_carry;
 
   always_ff @(posedge clk) begin
-    if (run && slot == 3'd1) begin
-      soft_value <= front_sum[10:0] + {{3{bo[3]}}, bo, 4'd0};
-      target     <= front_d[1] ? $signed({1'b0, target_size}) : -$signed({1'b0, target_size});
-    end
+    soft_sum   <= soft_sum_5;
+    soft_carry <= soft_carry_5;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot 2: error
+  // --------------------------------------------------------------------------
+
+  logic signed [11:0] error;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [20:0]        error_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign error_total = select_sum({8'd0, soft_sum}, {8'd0, soft_carry, 1'b0}, 1'b0);
+
+  always_ff @(posedge clk) begin
     if (run && slot == 3'd2) begin
-      error <= {soft_value[10], soft_value} - {target[10], target};
+      error <= error_total[11:0];
     end
   end
 
-  logic delta_clk;
+  // --------------------------------------------------------------------------
+  // Slot 3: delta
+  // --------------------------------------------------------------------------
+
+  logic                    delta_clk;
+  logic signed [2:0][14:0] delta_next;
+  logic [2:0][14:0]        delta_total;
+
+  for (genvar v = 0; v < 3; v++) begin : g_delta
+    logic [14:0] row_0;
+    logic [14:0] row_1;
+    logic [14:0] row_2;
+    logic [14:0] save_sum;
+    logic [13:0] save_carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign row_0      = {2'd0, error_partial(error, delta_digit[v][0])};
+    assign row_1      = {error_partial(error, delta_digit[v][1]), 1'b0, delta_digit[v][0][2]};
+    assign row_2      = DELTA_OFFSET | {12'd0, delta_digit[v][1][2], 2'd0};
+    assign save_sum   = row_0 ^ row_1 ^ row_2;
+    assign save_carry = 14'((row_0 & row_1) | (row_0 & row_2) | (row_1 & row_2));
+    assign total      = select_sum({5'd0, save_sum}, {5'd0, save_carry, 1'b0}, 1'b0);
+
+    assign delta_total[v] = total[14:0];
+  end
 
   rneq_clock_gate u_delta_gate (
     .clk         (clk),
@@ -410,24 +565,104 @@ module rneq_trainer (
   );
 
   always_ff @(posedge delta_clk) begin
-    for (int v = 0; v < 3; v++) begin
-      delta_next[v] <= front_c[v] ? 15'd0 : front_product[v][14:0];
+    delta_next <= delta_total;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slots 4 to 7: eps
+  // --------------------------------------------------------------------------
+
+  // eps[i] = sum over u of delta[u]*wh[u][i]: weights taken at slot 3 + i,
+  // rows at slot 4 + i, sum at slot 5 + i. A clamped eps[i] is summed from
+  // zero weights.
+  logic [1:0]      eps_weight;
+  logic [2:0][3:0] eps_factor;
+
+  assign eps_weight = (slot == 3'd3) ? 2'd0 : (slot == 3'd4) ? 2'd1 : 2'd2;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 3; u++) begin
+      eps_factor[u] <= front_c1[eps_weight] ? 4'd0 : wh[u][eps_weight];
     end
   end
 
-  for (genvar v = 0; v < 3; v++) begin : g_eps
+  logic [2:0][1:0][2:0] eps_digit;
+  logic [1:0]           eps_negatives;
+  logic [18:0]          eps_row [7];
+
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      eps_digit[u][0] = booth_digit({eps_factor[u][1:0], 1'b0});
+      eps_digit[u][1] = booth_digit(eps_factor[u][3:1]);
+    end
+  end
+
+  assign eps_negatives = {1'b0, eps_factor[0][3]} + {1'b0, eps_factor[1][3]} + {1'b0, eps_factor[2][3]};
+
+  for (genvar u = 0; u < 3; u++) begin : g_eps_row
+    assign eps_row[2*u]   = {3'd0, delta_partial(delta_next[u], eps_digit[u][0])};
+    assign eps_row[2*u+1] = {1'b0, delta_partial(delta_next[u], eps_digit[u][1]), 1'b0, eps_digit[u][0][2]};
+  end
+
+  assign eps_row[6] = EPS_OFFSET | {15'd0, eps_negatives, 2'd0};
+
+  // Seven rows to two
+  logic [18:0] eps_sum_1a;
+  logic [18:0] eps_carry_1a;
+  logic [18:0] eps_sum_1b;
+  logic [18:0] eps_carry_1b;
+  logic [18:0] eps_sum_2;
+  logic [18:0] eps_carry_2;
+  logic [18:0] eps_sum_3;
+  logic [18:0] eps_carry_3;
+  logic [18:0] eps_sum_4;
+  logic [18:1] eps_carry_4;
+
+  assign eps_sum_1a   = eps_row[0] ^ eps_row[1] ^ eps_row[2];
+  assign eps_carry_1a = ((eps_row[0] & eps_row[1]) | (eps_row[0] & eps_row[2]) | (eps_row[1] & eps_row[2])) << 1;
+  assign eps_sum_1b   = eps_row[3] ^ eps_row[4] ^ eps_row[5];
+  assign eps_carry_1b = ((eps_row[3] & eps_row[4]) | (eps_row[3] & eps_row[5]) | (eps_row[4] & eps_row[5])) << 1;
+
+  assign eps_sum_2    = eps_sum_1a ^ eps_carry_1a ^ eps_sum_1b;
+  assign eps_carry_2  = ((eps_sum_1a & eps_carry_1a) | (eps_sum_1a & eps_sum_1b) | (eps_carry_1a & eps_sum_1b)) << 1;
+
+  assign eps_sum_3    = eps_sum_2 ^ eps_carry_2 ^ eps_carry_1b;
+  assign eps_carry_3  = ((eps_sum_2 & eps_carry_2) | (eps_sum_2 & eps_carry_1b) | (eps_carry_2 & eps_carry_1b)) << 1;
+
+  assign eps_sum_4    = eps_sum_3 ^ eps_carry_3 ^ eps_row[6];
+  assign eps_carry_4  = 18'((eps_sum_3 & eps_carry_3) | (eps_sum_3 & eps_row[6]) | (eps_carry_3 & eps_row[6]));
+
+  logic [18:0] eps_sum;
+  logic [18:1] eps_carry;
+  logic [18:0] eps_total;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [20:0] eps_select;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    eps_sum   <= eps_sum_4;
+    eps_carry <= eps_carry_4;
+  end
+
+  assign eps_select = select_sum({1'b0, eps_sum}, {1'b0, eps_carry, 1'b0}, 1'b0);
+  assign eps_total  = eps_select[18:0];
+
+  // eps[2] goes straight to the back at slot 7
+  logic signed [1:0][18:0] eps_next;
+
+  for (genvar v = 0; v < 2; v++) begin : g_eps
     logic        eps_clk;
     logic [18:0] eps_value;
 
     rneq_clock_gate u_eps_gate (
       .clk         (clk),
-      .enable      (run && slot == 3'(v + 4)),
+      .enable      (run && slot == 3'(v + 5)),
       .test_enable (scan_en),
       .gated_clk   (eps_clk)
     );
 
     always_ff @(posedge eps_clk) begin
-      eps_value <= front_c1[v] ? 19'd0 : front_sum;
+      eps_value <= eps_total;
     end
 
     assign eps_next[v] = eps_value;
@@ -464,23 +699,31 @@ module rneq_trainer (
   );
 
   always_ff @(posedge back_clk) begin
-    back_error <= error;
     back_delta <= delta_next;
-    back_eps   <= eps_next;
+    back_eps   <= {eps_total, eps_next};
     back_x     <= front_x;
     back_h     <= front_h;
     back_h1    <= front_h1;
     back_h2    <= front_h2;
   end
 
+  // The rows of an operation read their factors one cycle after its issue,
+  // so the error is taken a slot later than the rest. It then still holds
+  // for operation 7 of unit 0, issued at slot 7.
+  always_ff @(posedge front_clk) begin
+    back_error <= error;
+  end
+
   // Unit u owns wx0[u], wx1[u], wh[u][0..2], b[u] and wo[u] (operations 0
   // to 6), and unit 0 also bo (operation 7). Unit 0 runs its eight
   // operations in slot order. Units 1 and 2 have seven accumulators and
   // follow a count modulo 7, so slot 7 repeats the operation of slot 0 and
-  // is left empty.
-  logic [2:0][2:0]         operation;
-  logic [2:0]              operation_valid;
-  logic signed [2:0][23:0] increment;
+  // is left empty. An operation is issued in one cycle, its rows are summed
+  // in the next, and its accumulator is at the ring head in the third.
+  logic [2:0][2:0]  operation;
+  logic [2:0]       operation_valid;
+  logic [2:0][25:0] product_sum;
+  logic [2:0][25:1] product_carry;
 
   assign operation[0]       = slot;
   assign operation[1]       = cycle7;
@@ -490,65 +733,120 @@ module rneq_trainer (
   assign operation_valid[2] = back_valid && (slot != 3'd7);
 
   for (genvar u = 0; u < 3; u++) begin : g_unit
-    logic signed [14:0] first_factor;
-    logic signed [18:0] second_factor;
-    logic signed [5:0]  first_input;
-    logic signed [5:0]  second_input;
-    logic signed [23:0] sum;
+
+    // ------------------------------------------------------------------------
+    // Issue: inputs and their digits
+    // ------------------------------------------------------------------------
+
+    // An empty slot has zero inputs, whose digits give zero rows.
+    logic [5:0] first_input;
+    logic [5:0] second_input;
+    logic       error_next;
 
     always_comb begin
-      first_factor  = back_delta[u];
-      second_factor = back_eps[u];
-      unique case (operation[u])
-        3'd0: begin
-          first_input  = back_x[1];
-          second_input = back_x[0];
-        end
-        3'd1: begin
-          first_input  = back_x[2];
-          second_input = back_x[1];
-        end
-        3'd2: begin
-          first_input  = {2'd0, back_h1[0]};
-          second_input = {2'd0, back_h2[0]};
-        end
-        3'd3: begin
-          first_input  = {2'd0, back_h1[1]};
-          second_input = {2'd0, back_h2[1]};
-        end
-        3'd4: begin
-          first_input  = {2'd0, back_h1[2]};
-          second_input = {2'd0, back_h2[2]};
-        end
-        3'd5: begin
-          first_input  = 6'sd16;
-          second_input = 6'sd16;
-        end
-        3'd6: begin
-          first_factor  = {{3{back_error[11]}}, back_error};
-          second_factor = 19'sd0;
-          first_input   = {2'd0, back_h[u]};
-          second_input  = 6'sd0;
-        end
-        default: begin
-          first_factor  = {{3{back_error[11]}}, back_error};
-          second_factor = 19'sd0;
-          first_input   = 6'sd16;
-          second_input  = 6'sd0;
-        end
-      endcase
+      first_input  = 6'd0;
+      second_input = 6'd0;
+      error_next   = 1'b0;
+      if (operation_valid[u]) begin
+        unique case (operation[u])
+          3'd0: begin
+            first_input  = back_x[1];
+            second_input = back_x[0];
+          end
+          3'd1: begin
+            first_input  = back_x[2];
+            second_input = back_x[1];
+          end
+          3'd2: begin
+            first_input  = {2'd0, back_h1[0]};
+            second_input = {2'd0, back_h2[0]};
+          end
+          3'd3: begin
+            first_input  = {2'd0, back_h1[1]};
+            second_input = {2'd0, back_h2[1]};
+          end
+          3'd4: begin
+            first_input  = {2'd0, back_h1[2]};
+            second_input = {2'd0, back_h2[2]};
+          end
+          3'd5: begin
+            first_input  = 6'd16;
+            second_input = 6'd16;
+          end
+          3'd6: begin
+            first_input  = {2'd0, back_h[u]};
+            error_next   = 1'b1;
+          end
+          default: begin
+            first_input  = 6'd16;
+            error_next   = 1'b1;
+          end
+        endcase
+      end
     end
 
-    /* verilator lint_off WIDTHEXPAND */
-    assign sum = first_factor * first_input + second_factor * second_input;
-    /* verilator lint_on WIDTHEXPAND */
+    logic [2:0][2:0] first_digit;
+    logic [2:0][2:0] second_digit;
+    logic            from_error;
+    logic [1:0]      last_negatives;
 
     always_ff @(posedge clk) begin
-      if (operation_valid[u]) begin
-        increment[u] <= sum;
-      end else begin
-        increment[u] <= 24'sd0;
-      end
+      first_digit[0]  <= booth_digit({first_input[1:0], 1'b0});
+      first_digit[1]  <= booth_digit(first_input[3:1]);
+      first_digit[2]  <= booth_digit(first_input[5:3]);
+      second_digit[0] <= booth_digit({second_input[1:0], 1'b0});
+      second_digit[1] <= booth_digit(second_input[3:1]);
+      second_digit[2] <= booth_digit(second_input[5:3]);
+      last_negatives  <= {first_input[5] & second_input[5], first_input[5] ^ second_input[5]};
+      from_error      <= error_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Rows and carry-save sum
+    // ------------------------------------------------------------------------
+
+    // first factor * first input + second factor * second input + 2^25
+    logic [14:0] first_factor;
+    logic [25:0] row [7];
+
+    assign first_factor = from_error ? {{3{back_error[11]}}, back_error} : back_delta[u];
+
+    assign row[0] = {10'd0, delta_partial(first_factor, first_digit[0])};
+    assign row[1] = {8'd0, delta_partial(first_factor, first_digit[1]), 1'b0, first_digit[0][2]};
+    assign row[2] = {6'd0, delta_partial(first_factor, first_digit[2]), 1'b0, first_digit[1][2], 2'd0};
+    assign row[3] = {6'd0, eps_partial(back_eps[u], second_digit[0])};
+    assign row[4] = {4'd0, eps_partial(back_eps[u], second_digit[1]), 1'b0, second_digit[0][2]};
+    assign row[5] = {2'd0, eps_partial(back_eps[u], second_digit[2]), 1'b0, second_digit[1][2], 2'd0};
+    assign row[6] = PRODUCT_BIAS | {20'd0, last_negatives, 4'd0};
+
+    logic [25:0] sum_1a;
+    logic [25:0] carry_1a;
+    logic [25:0] sum_1b;
+    logic [25:0] carry_1b;
+    logic [25:0] sum_2;
+    logic [25:0] carry_2;
+    logic [25:0] sum_3;
+    logic [25:0] carry_3;
+    logic [25:0] sum_4;
+    logic [25:1] carry_4;
+
+    assign sum_1a   = row[0] ^ row[1] ^ row[2];
+    assign carry_1a = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    assign sum_1b   = row[3] ^ row[4] ^ row[5];
+    assign carry_1b = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+
+    assign sum_2    = sum_1a ^ carry_1a ^ sum_1b;
+    assign carry_2  = ((sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b)) << 1;
+
+    assign sum_3    = sum_2 ^ carry_2 ^ carry_1b;
+    assign carry_3  = ((sum_2 & carry_2) | (sum_2 & carry_1b) | (carry_2 & carry_1b)) << 1;
+
+    assign sum_4    = sum_3 ^ carry_3 ^ row[6];
+    assign carry_4  = 25'((sum_3 & carry_3) | (sum_3 & row[6]) | (carry_3 & row[6]));
+
+    always_ff @(posedge clk) begin
+      product_sum[u]   <= sum_4;
+      product_carry[u] <= carry_4;
     end
   end
 
@@ -556,9 +854,12 @@ module rneq_trainer (
   // Accumulator rings
   // --------------------------------------------------------------------------
 
-  // Each ring turns by one every cycle while training runs, and its head
-  // takes the increment of the previous cycle. No accumulator needs a
-  // multiplexer, and the update later reads them at the head in turn.
+  // Each ring turns by one every cycle while training runs. An accumulator
+  // adds its product in four parts of 10 bits, bits 9:0 at the head and the
+  // others at the next three positions, each with the carry of the part
+  // before. From bit 20 up it adds the product's bits 25:20 less the bias.
+  // No accumulator needs a multiplexer, and the update later reads them at
+  // the head in turn.
   logic ring_clk;
 
   rneq_clock_gate u_ring_gate (
@@ -568,33 +869,125 @@ module rneq_trainer (
     .gated_clk   (ring_clk)
   );
 
-  logic signed [7:0][39:0] ring0;
-  logic signed [6:0][39:0] ring1;
-  logic signed [6:0][39:0] ring2;
-  logic signed [2:0][39:0] head;
-
-  assign head[0] = ring0[0];
-  assign head[1] = ring1[0];
-  assign head[2] = ring2[0];
+  logic [7:0][39:0] ring0;
+  logic [6:0][39:0] ring1;
+  logic [6:0][39:0] ring2;
 
   // Odd ring positions hold the complement. The kit has only flops with an
   // inverting output, so the stages then join without inverters.
+  logic [2:0][39:0] head;
+  logic [2:0][39:0] first_value;
+  logic [2:0][39:0] second_value;
+  logic [2:0][39:0] third_value;
+
+  // Values at the head and the three positions after it
+  assign head[0]         = ring0[0];
+  assign first_value[0]  = ~ring0[7];
+  assign second_value[0] = ring0[6];
+  assign third_value[0]  = ~ring0[5];
+  assign head[1]         = ring1[0];
+  assign first_value[1]  = ring1[6];
+  assign second_value[1] = ~ring1[5];
+  assign third_value[1]  = ring1[4];
+  assign head[2]         = ring2[0];
+  assign first_value[2]  = ring2[6];
+  assign second_value[2] = ~ring2[5];
+  assign third_value[2]  = ring2[4];
+
+  // A carry between parts is 0 to 2, kept as two bits of weight 1
+  logic [2:0][9:0]  part_0;
+  logic [2:0][9:0]  part_1;
+  logic [2:0][9:0]  part_2;
+  logic [2:0][9:0]  part_3;
+  logic [2:0][1:0]  carry_1_next;
+  logic [2:0][1:0]  carry_2_next;
+  logic [2:0][1:0]  carry_3_next;
+  logic [2:0][7:0]  high_step_next;
+  logic [2:0][1:0]  carry_1;
+  logic [2:0][1:0]  carry_2;
+  logic [2:0][1:0]  carry_3;
+  logic [2:0][19:10] middle_sum;
+  logic [2:0][19:10] middle_carry;
+  logic [2:0][7:0]  high_step;
+  logic [2:0][7:0]  high_step_late;
+  logic [2:0]       high_sign;
+
+  for (genvar u = 0; u < 3; u++) begin : g_part
+    logic [9:0]  low_carry;
+    logic [9:0]  save_0;
+    logic [9:0]  major_0;
+    logic [11:0] total_0;
+    logic [9:0]  save_1;
+    logic [9:0]  major_1;
+    logic [11:0] total_1;
+    logic [9:0]  step_extended;
+    logic [11:0] total_2;
+
+    // Head: bits 9:0
+    assign low_carry = {product_carry[u][9:1], 1'b0};
+    assign save_0    = head[u][9:0] ^ product_sum[u][9:0] ^ low_carry;
+    assign major_0   = (head[u][9:0] & product_sum[u][9:0]) | (head[u][9:0] & low_carry) |
+                       (product_sum[u][9:0] & low_carry);
+    assign total_0   = {2'd0, save_0} + {1'd0, major_0, 1'b0};
+
+    assign part_0[u]         = total_0[9:0];
+    assign carry_1_next[u]   = {total_0[11], total_0[11] | total_0[10]};
+    assign high_step_next[u] = {2'd0, product_sum[u][25:20]} + {2'd0, product_carry[u][25:20]} - BIAS_HIGH;
+
+    // Bits 19:10
+    assign save_1  = first_value[u][19:10] ^ middle_sum[u] ^ middle_carry[u];
+    assign major_1 = (first_value[u][19:10] & middle_sum[u]) | (first_value[u][19:10] & middle_carry[u]) |
+                     (middle_sum[u] & middle_carry[u]);
+    assign total_1 = {2'd0, save_1} + {1'd0, major_1, carry_1[u][0]} + {11'd0, carry_1[u][1]};
+
+    assign part_1[u]       = total_1[9:0];
+    assign carry_2_next[u] = {total_1[11], total_1[11] | total_1[10]};
+
+    // Bits 29:20
+    assign step_extended = {{2{high_step_late[u][7]}}, high_step_late[u]};
+    assign total_2       = {2'd0, second_value[u][29:20]} + {2'd0, step_extended} + {11'd0, carry_2[u][0]} +
+                           {11'd0, carry_2[u][1]};
+
+    assign part_2[u]       = total_2[9:0];
+    assign carry_3_next[u] = {total_2[11], total_2[11] | total_2[10]};
+
+    // Bits 39:30
+    assign part_3[u] = third_value[u][39:30] + {10{high_sign[u]}} + {9'd0, carry_3[u][0]} + {9'd0, carry_3[u][1]};
+  end
+
+  // Clearing zeroes each accumulator as it moves into the head
   always_ff @(posedge ring_clk) begin
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 1; i < 4; i++) begin
       ring0[i] <= ~ring0[i+1];
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 1; i < 3; i++) begin
       ring1[i] <= ~ring1[i+1];
       ring2[i] <= ~ring2[i+1];
     end
-    if (clear) begin
-      ring0[7] <= '1;
-      ring1[6] <= '0;
-      ring2[6] <= '0;
-    end else begin
-      ring0[7] <= ~(ring0[0] + {{16{increment[0][23]}}, increment[0]});
-      ring1[6] <= ring1[0] + {{16{increment[1][23]}}, increment[1]};
-      ring2[6] <= ring2[0] + {{16{increment[2][23]}}, increment[2]};
+    ring0[0] <= clear ? 40'd0 : ~ring0[1];
+    ring1[0] <= clear ? 40'd0 : ~ring1[1];
+    ring2[0] <= clear ? 40'd0 : ~ring2[1];
+    ring0[7] <= ~{head[0][39:10], part_0[0]};
+    ring0[6] <= {first_value[0][39:20], part_1[0], first_value[0][9:0]};
+    ring0[5] <= ~{second_value[0][39:30], part_2[0], second_value[0][19:0]};
+    ring0[4] <= {part_3[0], third_value[0][29:0]};
+    ring1[6] <= {head[1][39:10], part_0[1]};
+    ring1[5] <= ~{first_value[1][39:20], part_1[1], first_value[1][9:0]};
+    ring1[4] <= {second_value[1][39:30], part_2[1], second_value[1][19:0]};
+    ring1[3] <= ~{part_3[1], third_value[1][29:0]};
+    ring2[6] <= {head[2][39:10], part_0[2]};
+    ring2[5] <= ~{first_value[2][39:20], part_1[2], first_value[2][9:0]};
+    ring2[4] <= {second_value[2][39:30], part_2[2], second_value[2][19:0]};
+    ring2[3] <= ~{part_3[2], third_value[2][29:0]};
+    for (int u = 0; u < 3; u++) begin
+      carry_1[u]        <= carry_1_next[u];
+      middle_sum[u]     <= product_sum[u][19:10];
+      middle_carry[u]   <= product_carry[u][19:10];
+      high_step[u]      <= high_step_next[u];
+      carry_2[u]        <= carry_2_next[u];
+      high_step_late[u] <= high_step[u];
+      carry_3[u]        <= carry_3_next[u];
+      high_sign[u]      <= high_step_late[u][7];
     end
   end
 
@@ -602,22 +995,23 @@ module rneq_trainer (
   // Update of the master weights
   // ==========================================================================
 
-  // Update cycles 1 to 8 read unit 0, 9 to 15 unit 1 and 16 to 22 unit 2.
-  // The head holds the accumulator of the operation issued one cycle
-  // before, so its number is one behind the counters.
-  logic [1:0]         update_unit;
-  logic [2:0]         head_operation;
-  logic [4:0]         head_weight;
-  logic               update_read;
+  // Update cycles 2 to 9 read unit 0, 10 to 16 unit 1 and 17 to 23 unit 2,
+  // each accumulator after the last part of its last add. The head holds the
+  // accumulator of the operation issued two cycles before, so its number is
+  // two behind the counters.
+  logic [1:0] update_unit;
+  logic [2:0] head_operation;
+  logic [4:0] head_weight;
+  logic       update_read;
 
-  assign update_read = (train_state == TRAIN_UPDATE) && (update_count >= 5'd1) && (update_count <= 5'd22);
-  assign update_unit = (update_count <= 5'd8) ? 2'd0 : (update_count <= 5'd15) ? 2'd1 : 2'd2;
+  assign update_read = (train_state == TRAIN_UPDATE) && (update_count >= 5'd2) && (update_count <= 5'd23);
+  assign update_unit = (update_count <= 5'd9) ? 2'd0 : (update_count <= 5'd16) ? 2'd1 : 2'd2;
 
   always_comb begin
     if (update_unit == 2'd0) begin
-      head_operation = slot - 3'd1;
+      head_operation = slot - 3'd2;
     end else begin
-      head_operation = (cycle7 == 3'd0) ? 3'd6 : cycle7 - 3'd1;
+      head_operation = (cycle7 < 3'd2) ? cycle7 + 3'd5 : cycle7 - 3'd2;
     end
     if (head_operation == 3'd7) begin
       head_weight = 5'd21;
@@ -628,59 +1022,117 @@ module rneq_trainer (
     end
   end
 
-  // Shift and read the master weight, then subtract and saturate. A step
-  // beyond 18 bits saturates the result whatever the master weight, so it
-  // is clipped there first.
-  logic signed [39:0] shifted;
-  logic signed [17:0] step_clipped;
+  // Take the accumulator, shift it and read the master weight, then
+  // subtract and saturate. A step beyond 18 bits saturates the result
+  // whatever the master weight, so it is clipped there first.
+  logic               update_valid;
   logic               fetch_valid;
+  logic               difference_valid;
+  logic signed [39:0] update_value;
+  logic [4:0]         update_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= update_read;
+    end
+  end
+
+  // Hidden weights shift by LRATE + SCALE, because the state is the
+  // pre-activation shifted by SCALE; output weights shift by LRATE. The
+  // coarse part of the shift is taken here and the fine part next cycle.
+  logic signed [39:0] update_head;
+  logic [5:0]         hidden_shift;
+  logic [5:0]         head_shift;
+  logic [2:0]         fine_shift;
+
+  assign update_head = (update_unit == 2'd0) ? head[0] : (update_unit == 2'd1) ? head[1] : head[2];
+  assign head_shift  = (head_operation < 3'd6) ? hidden_shift : {1'b0, lrate};
+
+  always_ff @(posedge clk) begin
+    hidden_shift <= {1'b0, lrate} + {3'd0, scale};
+  end
+
+  always_ff @(posedge clk) begin
+    update_value <= update_head >>> {head_shift[5:3], 3'd0};
+    update_index <= head_weight;
+    fine_shift   <= head_shift[2:0];
+  end
+
+  logic signed [17:0] shifted;
+  logic signed [17:0] step_clipped;
   logic signed [17:0] fetched_step;
   logic signed [15:0] fetched_master;
   logic [4:0]         fetched_index;
-  logic signed [18:0] difference;
 
-  logic signed [39:0] update_head;
+  assign master_index = update_index;
+  assign shifted      = 18'(update_value >>> fine_shift);
 
-  assign update_head  = (update_unit == 2'd0) ? head[0] : (update_unit == 2'd1) ? head[1] : head[2];
-  assign master_index = head_weight;
-  assign shifted      = update_head >>> lrate;
+  // The step fits 18 bits when the value's bits from 17 + the fine shift up all
+  // equal its sign. This is found beside the shift, not after it.
+  logic [39:17] sign_differs;
+  logic [7:0]   overflow_mask;
+  logic         overflow;
+
+  assign sign_differs  = update_value[39:17] ^ {23{update_value[39]}};
+  assign overflow_mask = 8'hFF << fine_shift;
+  assign overflow      = (|sign_differs[39:25]) | (|(sign_differs[24:17] & overflow_mask));
 
   always_comb begin
-    if (shifted > 40'sd131071) begin
-      step_clipped = 18'sd131071;
-    end else if (shifted < -40'sd131072) begin
+    if (!overflow) begin
+      step_clipped = shifted;
+    end else if (update_value[39]) begin
       step_clipped = -18'sd131072;
     end else begin
-      step_clipped = shifted[17:0];
+      step_clipped = 18'sd131071;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_valid  <= 1'b0;
-      master_write <= 1'b0;
+      fetch_valid      <= 1'b0;
+      difference_valid <= 1'b0;
+      master_write     <= 1'b0;
     end else begin
-      fetch_valid  <= update_read;
-      master_write <= fetch_valid;
+      fetch_valid      <= update_valid;
+      difference_valid <= fetch_valid;
+      master_write     <= difference_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     fetched_step   <= step_clipped;
     fetched_master <= master_value;
-    fetched_index  <= head_weight;
+    fetched_index  <= update_index;
   end
 
-  assign difference = {{3{fetched_master[15]}}, fetched_master} - {fetched_step[17], fetched_step};
+  // m - step as m + ~step + 1, low ten bits first
+  logic [10:0] difference_low;
+  logic [8:0]  difference_master;
+  logic [8:0]  difference_step;
+  logic [4:0]  difference_index;
+  logic [8:0]  difference_high;
+  logic [18:0] difference;
 
   always_ff @(posedge clk) begin
-    master_write_index <= fetched_index;
-    if (difference > 19'sd32767) begin
-      master_write_value <= 16'h7FFF;
-    end else if (difference < -19'sd32768) begin
+    difference_low    <= {1'b0, fetched_master[9:0]} + {1'b0, ~fetched_step[9:0]} + 11'd1;
+    difference_master <= {{3{fetched_master[15]}}, fetched_master[15:10]};
+    difference_step   <= ~{fetched_step[17], fetched_step[17:10]};
+    difference_index  <= fetched_index;
+  end
+
+  assign difference_high = difference_master + difference_step + {8'd0, difference_low[10]};
+  assign difference      = {difference_high, difference_low[9:0]};
+
+  always_ff @(posedge clk) begin
+    master_write_index <= difference_index;
+    if (difference[18:15] == 4'b0000 || difference[18:15] == 4'b1111) begin
+      master_write_value <= difference[15:0];
+    end else if (difference[18]) begin
       master_write_value <= 16'h8000;
     end else begin
-      master_write_value <= difference[15:0];
+      master_write_value <= 16'h7FFF;
     end
   end
 

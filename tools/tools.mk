@@ -62,3 +62,12 @@ write_equiv_job = sed -e "s|@TOP@|$(2)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 # $(call run_equiv,FOLDER,LOG): the checker refuses paths through links and
 # inputs in its own folder, so it runs in the real folder on files one below.
 run_equiv       = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done

@@ -227,9 +227,10 @@ alone does at the ports.
 Reset       Effect at the ports
 ==========  ===================================================================================
 ``rst_n``   Asserted asynchronously, released through a two-flop synchronizer on ``clk``. While
-            low and for two ``clk`` edges after it rises, no word is accepted, ``sym_valid`` and
-            ``sym_data`` are zero, and every AHB access gets an ERROR response without waiting for
-            the core. It clears the pipeline, windows, capture, trainer, BIST results, both banks,
+            low and for two ``clk`` edges after it rises, no word is accepted and every AHB access
+            gets an ERROR response without waiting for the core. ``sym_valid`` and ``sym_data`` are
+            zero from the first ``clk`` edge after ``rst_n`` falls, since they leave straight from
+            registers, until the first word's decisions. It clears the pipeline, windows, capture, trainer, BIST results, both banks,
             the master weights and every register. The first word accepted is the one sampled on
             the third ``clk`` edge after ``rst_n`` rises. An AHB access in flight when ``rst_n``
             falls ends with ERROR.

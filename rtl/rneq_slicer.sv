@@ -71,10 +71,10 @@ module rneq_slicer (
     end
   end
 
-  // The synchronized reset asserts without a clock edge, and the gate keeps
-  // the pins at zero from that moment rather than from the next edge.
-  assign sym_data  = data_q & {64{rst_n}};
-  assign sym_valid = valid_q & rst_n;
+  // Straight from the flops: a reset gate here would put the whole reset
+  // tree into the 500 ps output budget.
+  assign sym_data  = data_q;
+  assign sym_valid = valid_q;
 
   // Decision writer
   assign decision_data  = data_q;

@@ -147,9 +147,17 @@ views-slice: $(BUILD)/$(SLICE)/$(SLICE).lef
 .PHONY: images
 images: $(BUILD)/$(SLICE)/5_place.png $(BUILD)/$(TOP)/5_place.png
 $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.odb flow/image.tcl
-	@DEF_FILE=$(abspath $(@D)/5_place.def) IMAGE_FILE=$(abspath $@) \
+	@DEF_FILE=$(abspath $(@D)/5_place.def) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1600 \
 	  MACRO_LEFS="$(abspath $($*_MACRO_LEFS))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
+
+# The small picture of the README, committed with this rule as its source
+doc/images/rneq_top.png: $(BUILD)/$(TOP)/5_place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	@DEF_FILE=$(abspath $(BUILD)/$(TOP)/5_place.def) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=800 \
+	  MACRO_LEFS="$(abspath $($(TOP)_MACRO_LEFS))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(TOP)/readme_image.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(TOP)/readme_image.log; exit 1; }
 
 clean-slice:
 	rm -rf $(BUILD)/$(SLICE)

@@ -13,4 +13,9 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width 1600 $::env(IMAGE_FILE)
+# The small picture leaves the supply nets out, so that the blocks show
+set options [list -width $::env(IMAGE_WIDTH)]
+if {$::env(IMAGE_WIDTH) < 1000} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+save_image {*}$options $::env(IMAGE_FILE)

@@ -15,6 +15,7 @@ import tkinter
 SLICE_UTILIZATION = 54.0
 SLICE_UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MAX = 10.0
+SLVT_LIMIT = 35.0
 GRID_X = 0.576
 GRID_Y = 0.54
 KEEPOUT_SIZE = 40.0
@@ -277,6 +278,18 @@ def check_scan(report, design, settings):
                  % (len(scan), len(plain), (": " + " ".join(plain[:5])) if plain else ""))
 
 
+def check_threshold_mix(report, design, level):
+    flavours = {"R": 0, "L": 0, "SL": 0}
+    for component in design["components"]:
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", component["master"])
+        if match:
+            flavours[match.group(1)] += 1
+    cells = sum(flavours.values())
+    share = 100.0 * flavours["SL"] / cells if cells else 100.0
+    report.check(cells > 0 and share <= SLVT_LIMIT,
+                 "%s SLVT cells %d of %d (%.1f%%), at most %.0f%%" % (level, flavours["SL"], cells, share, SLVT_LIMIT))
+
+
 def check_slice(report, design, settings, sizes):
     die = design["die"]
     width = die[2] - die[0]
@@ -381,6 +394,7 @@ def main():
     macros = check_macros(report, design, sizes, arguments.level)
     check_layers(report, design, settings, arguments.level)
     check_scan(report, design, settings)
+    check_threshold_mix(report, design, arguments.level)
     if arguments.level == "rneq_slice":
         check_slice(report, design, settings, sizes)
     else:

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan_broken.sed: slice DEF with a turned memory and a stray pin
+# check_floorplan_broken.sed: slice DEF broken in three targets
 # ============================================================================
 
 # First memory turned by 90 degrees
@@ -7,3 +7,6 @@
 
 # Pin of win_data[0] moved onto the west edge at mid height
 /^    - win_data\[0\] + NET/,/PLACED/s/PLACED ( [-0-9]* [-0-9]* ) N/PLACED ( 18 68580 ) E/
+
+# Every RVT cell swapped for its SLVT twin
+s/^\(    - [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)R /\1SL /

@@ -25,4 +25,6 @@ s3    slice  5   placement  0.0       0           -8.7      n/a       n/a       
 t1    top    5   placement  -101.1    -2,559      -8.9      n/a       n/a        n/a   n/a       first die 317.52 x 158.76 um
 t2    top    5   placement  -86.8     -2,233      -8.9      n/a       n/a        n/a   n/a       die 331.56 x 165.78 um
 t3    top    5   placement  -85.6     -2,219      -8.9      n/a       n/a        n/a   n/a       R02: committed top constraints
+s4    slice  5   placement  0.0       0           -8.7      n/a       n/a        55%   3,629     rerun with the current RTL, unchanged
+t4    top    5   placement  +112.3    0           -8.9      n/a       n/a        n/a   n/a       R03: trainer rebuilt, sym_* from registers
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -70,8 +70,11 @@ step "floorplan check rejects a broken layout" make -s check-floorplan-broken PY
 # ----------------------------------------------------------------------------
 
 step "slice early sign-off on its placed layout" signoff_early signoff/rneq_slice.toml build/rneq_slice/5_place.def
-step "top synthesis" make -s synth-rneq_top PYTHON="$PYTHON"
-step "top early sign-off on its netlist" signoff_early signoff/rneq_top.toml build/rneq_top/synth/rneq_top.v
+# The top is synthesized here with the slice as a bare black box, because
+# its timing views come only from the routed slice, which the landing tests
+# do not build.
+step "top synthesis" make -s synth-rneq_top BUILD=build/ci rneq_top_MACRO_LIBS= rneq_top_MACRO_LIBS_FAST= rneq_top_MACRO_LEFS= PYTHON="$PYTHON"
+step "top early sign-off on its netlist" signoff_early signoff/rneq_top.toml build/ci/rneq_top/synth/rneq_top.v
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

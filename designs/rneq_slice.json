@@ -52,7 +52,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=stop_restart",
+      "+test=switch",
+      "+test=train",
+      "+test=contend",
+      "+test=saturate",
+      "+test=resets",
+      "+test=ahb_map",
+      "+test=tap",
+      "+test=abort"
     ],
     "timescale": "1ns/1ps"
   },

@@ -85,3 +85,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by placement after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["g_chain*.u_lockup.u_latch"]
+reason = "lockup latches at the ends of the four scan chains, for the crossing into the top's tree"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice's clock gates take scan_en as their test enable, so test mode has no load inside the slice; the pin stays in the partition's test interface"

@@ -37,6 +37,7 @@ define stage
 	@LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) SDC_FILE=$(abspath $($(1)_SDC)) \
 	  NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
 	  MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" MACRO_LIBS="$(abspath $($(1)_MACRO_LIBS))" \
+	  MACRO_LIBS_FAST="$(abspath $($(1)_MACRO_LIBS_FAST))" \
 	  $(4) $(call run_pnr,$(2),$(3)) || { tail -20 $(3); exit 1; }
 endef
 
@@ -47,15 +48,30 @@ FORCE:
 # Levels
 # ----------------------------------------------------------------------------
 
-$(SLICE)_SDC        := constraints/$(SLICE)_func.sdc
-$(SLICE)_MACRO_LEFS :=
-$(SLICE)_MACRO_LIBS :=
-$(SLICE)_BLACKBOXES :=
+MODES := func shift capture mbist
 
-$(TOP)_SDC          := constraints/$(TOP)_func.sdc
-$(TOP)_MACRO_LEFS   := $(BUILD)/$(SLICE)/$(SLICE).lef
-$(TOP)_MACRO_LIBS   := $(BUILD)/$(SLICE)/$(SLICE).lib
-$(TOP)_BLACKBOXES   := $(SLICE)
+$(SLICE)_SDC             := constraints/$(SLICE)_func.sdc
+$(SLICE)_MACRO_LEFS      :=
+$(SLICE)_MACRO_LIBS      :=
+$(SLICE)_MACRO_LIBS_FAST :=
+$(SLICE)_MACRO_GDS       :=
+$(SLICE)_BLACKBOXES      :=
+
+# The top sees the routed slice through its views, the slow one for setup
+# and the fast one for hold.
+$(TOP)_SDC               := constraints/$(TOP)_func.sdc
+$(TOP)_MACRO_LEFS        := $(BUILD)/$(SLICE)/$(SLICE).lef
+$(TOP)_MACRO_LIBS        := $(BUILD)/$(SLICE)/$(SLICE)_ss.lib
+$(TOP)_MACRO_LIBS_FAST   := $(BUILD)/$(SLICE)/$(SLICE)_ff.lib
+$(TOP)_MACRO_GDS         := $(BUILD)/$(SLICE)/6_final.gds
+$(TOP)_BLACKBOXES        := $(SLICE)
+
+# The views are timed without the driving cell at the ports, which a model
+# would count into every arc.
+VIEW_FILTER := -e 'set_driving_cell'
+
+# The clock tree starts from the stitched chains once that stage exists.
+CTS_INPUT := $(if $(wildcard flow/scan.mk),5_3_stitch,5_place)
 
 FLOW_COMMON := flow/common.tcl flow/kit.tcl $(PNR_INPUTS)
 
@@ -107,7 +123,55 @@ $$($(1)_DIR)/5_1_gpl.odb: $$($(1)_DIR)/place.sha $$($(1)_DIR)/4_scan.odb
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_1_gpl.odb
 	$$(call stage,$(1),flow/place.tcl,$$($(1)_DIR)/place.log,PLACE_PART=detail)
 
+# Clock tree, setup and hold repair in every mode
+$$($(1)_DIR)/cts.sha: FORCE
+	$$(call stamp,flow/cts.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(foreach mode,$$(MODES),constraints/$(1)_$$(mode).sdc),$$(CTS_INPUT))
+$$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/cts.sha $$($(1)_DIR)/$$(CTS_INPUT).odb $$($(1)_MACRO_LIBS_FAST)
+	$$(call stage,$(1),flow/cts.tcl,$$($(1)_DIR)/cts.log,CTS_INPUT=$$(CTS_INPUT))
+
+# Global and detailed route, fill
+$$($(1)_DIR)/route.sha: FORCE
+	$$(call stamp,flow/route.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.sha $$($(1)_DIR)/6_cts.odb
+	$$(call stage,$(1),flow/route.tcl,$$($(1)_DIR)/route.log)
+
+# Extraction, final timing, DEF, netlist, SPEF and SDC
+$$($(1)_DIR)/final.sha: FORCE
+	$$(call stamp,flow/final.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.sha $$($(1)_DIR)/7_route.odb
+	$$(call stage,$(1),flow/final.tcl,$$($(1)_DIR)/final.log)
+$$($(1)_DIR)/8_final.def $$($(1)_DIR)/8_final.v $$($(1)_DIR)/8_final.spef $$($(1)_DIR)/8_final.sdc: $$($(1)_DIR)/8_final.odb ;
+
+# GDS, merged by the open layout viewer
+$$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/8_final.def flow/gds_merge.py $$($(1)_MACRO_GDS) $$($(1)_MACRO_LEFS)
+	@echo "== $(1) gds"
+	@klayout -zz -rd design=$(1) -rd def_file=$$(abspath $$<) -rd tech_file=$$(KIT_LYT) \
+	  -rd lef_files="$$(KIT_TECH_LEF) $$(KIT_LEFS) $$(abspath $$($(1)_MACRO_LEFS))" \
+	  -rd gds_files="$$(KIT_GDS) $$(abspath $$($(1)_MACRO_GDS))" -rd allow_empty="$$(KIT_SRAM)" \
+	  -rd out_file=$$(abspath $$@) -r flow/gds_merge.py > $$($(1)_DIR)/gds.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/gds.log; exit 1; }
+	@tail -1 $$($(1)_DIR)/gds.log
+
+# Files under the names of the sign-off configuration
+$$($(1)_DIR)/6_final.def: $$($(1)_DIR)/8_final.def
+	cp $$< $$@
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/8_final.gds
+	cp $$< $$@
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth/$(1).v
+	cp $$< $$@
+
+# Abstract and timing views, one corner a session
+$$($(1)_DIR)/views.sha: FORCE
+	$$(call stamp,flow/views.tcl $$(FLOW_COMMON) $$($(1)_SDC),$$(VIEW_FILTER))
+$$($(1)_DIR)/$(1)_ss.lib: $$($(1)_DIR)/views.sha $$($(1)_DIR)/8_final.odb $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LIBS_FAST)
+	@grep -v -F $$(VIEW_FILTER) $$($(1)_SDC) > $$($(1)_DIR)/views.sdc
+	$$(call view_stage,$(1),FF,$$($(1)_MACRO_LIBS_FAST))
+	$$(call view_stage,$(1),TT,$$(subst _ss.lib,_tt.lib,$$($(1)_MACRO_LIBS)))
+	$$(call view_stage,$(1),SS,$$($(1)_MACRO_LIBS))
+$$($(1)_DIR)/$(1)_tt.lib $$($(1)_DIR)/$(1)_ff.lib $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_ss.lib ;
+
 .PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) gpl-$(1) place-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) signoff-files-$(1)
 synth-$(1):     $$($(1)_DIR)/synth/$(1).v
 floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
 pins-$(1):      $$($(1)_DIR)/2_pins.odb
@@ -115,25 +179,52 @@ pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
 scan-$(1):      $$($(1)_DIR)/4_scan.odb
 gpl-$(1):       $$($(1)_DIR)/5_1_gpl.odb
 place-$(1):     $$($(1)_DIR)/5_place.odb
+cts-$(1):       $$($(1)_DIR)/6_cts.odb
+route-$(1):     $$($(1)_DIR)/7_route.odb
+final-$(1):     $$($(1)_DIR)/8_final.odb
+gds-$(1):       $$($(1)_DIR)/8_final.gds
+views-$(1):     $$($(1)_DIR)/$(1)_ss.lib
+signoff-files-$(1): $$($(1)_DIR)/6_final.def $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/1_synth.v
 endef
+
+# $(call view_stage,LEVEL,CORNER,MACRO_VIEWS)
+view_stage = $(call stage,$(1),flow/views.tcl,$(BUILD)/$(1)/views_$(2).log,VIEW_CORNER=$(2) \
+  VIEW_SDC=$(abspath $(BUILD)/$(1)/views.sdc) MACRO_VIEWS="$(abspath $(3))")
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 -include flow/scan.mk
 
 # ----------------------------------------------------------------------------
-# Slice views for the top
+# Kit files of the GDS merge
 # ----------------------------------------------------------------------------
 
-# The views are timed without the driving cell at the ports, which a model
-# would count into every arc.
-VIEW_FILTER := -e 'set_driving_cell'
-$(BUILD)/$(SLICE)/views.sha: FORCE
-	$(call stamp,flow/views.tcl $(FLOW_COMMON) $($(SLICE)_SDC),$(VIEW_FILTER))
-$(BUILD)/$(SLICE)/$(SLICE).lef: $(BUILD)/$(SLICE)/views.sha $(BUILD)/$(SLICE)/5_place.odb
-	@grep -v -F $(VIEW_FILTER) $($(SLICE)_SDC) > $(BUILD)/$(SLICE)/views.sdc
-	$(call stage,$(SLICE),flow/views.tcl,$(BUILD)/$(SLICE)/views.log,VIEW_SDC=$(abspath $(BUILD)/$(SLICE)/views.sdc))
-$(BUILD)/$(SLICE)/$(SLICE).lib: $(BUILD)/$(SLICE)/$(SLICE).lef
+KIT_LYT      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS      := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_TECH_LEF := $(shell echo 'source flow/kit.tcl; puts $$tech_lef' | tclsh)
+KIT_SRAM     := $(shell echo 'source flow/kit.tcl; puts $$sram_master' | tclsh)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,\
+  6_final.gds 8_final.v 8_final.spef 8_final.sdc $(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/8_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/8_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/8_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
 
 # ----------------------------------------------------------------------------
 # Main targets
@@ -141,9 +232,9 @@ $(BUILD)/$(SLICE)/$(SLICE).lib: $(BUILD)/$(SLICE)/$(SLICE).lef
 
 .PHONY: place slice top views-slice early-defs clean-slice clean-top
 place: place-$(SLICE) place-$(TOP)
-slice: place-$(SLICE)
-top:   place-$(TOP)
-views-slice: $(BUILD)/$(SLICE)/$(SLICE).lef
+slice: signoff-files-$(SLICE) views-$(SLICE)
+top:   slice signoff-files-$(TOP) views-$(TOP)
+views-slice: views-$(SLICE)
 
 # Pictures of the placed levels, drawn by the open layout viewer
 .PHONY: images

@@ -28,7 +28,7 @@ Item                        Value                  Note
 Top outline                 331.560 x 165.780 um   2:1, 54,966 um2
 Slice outline               63.936 x 143.640 um    53.9% starting utilization
 Channels between slices     9.792 um               at most 10 um
-Strip                       y 0 to 22.140 um       full width east of x 46.080
+Strip                       y 0 to 22.140 um       full width
 West region                 x 0 to 46.080 um       y 0 to 125.780 um
 PLL keep-out                x 0 to 40, y 125.780   to the north-west corner
 Top memories                4 x fakeram_256x64     upright, in the west region
@@ -175,15 +175,22 @@ which holds their collars and the capture registers. The input registers sit
 above them, below the keep-out, beside the sample pins. The lower edges lie
 on the 2.16 um grid, as in the slice.
 
+The columns start above the strip, at y = 23.760 um, so that the strip runs
+the full width of the die. With the columns on the south edge, every wire
+from the west region to the strip had to pass between the east column and
+``u_slice0``, where global routing found 1,359 nets for 1,158 tracks. With
+the columns raised the west region meets the strip over its whole width,
+and the upper column ends at y = 108.960 um, 16.8 um below the keep-out.
+
 The table lists the placements.
 
 ==============  ========  ========  ===========  ==========
 Instance        x (um)    y (um)    Orientation  Pins face
 ==============  ========  ========  ===========  ==========
-u_sram0.u_ram   0.000     2.160     MY           east
-u_sram1.u_ram   0.000     45.360    MY           east
-u_sram2.u_ram   28.224    45.360    R0           west
-u_sram3.u_ram   28.224    2.160     R0           west
+u_sram0.u_ram   0.000     23.760    MY           east
+u_sram1.u_ram   0.000     66.960    MY           east
+u_sram2.u_ram   28.224    66.960    R0           west
+u_sram3.u_ram   28.224    23.760    R0           west
 ==============  ========  ========  ===========  ==========
 
 3.5 Pins
@@ -217,13 +224,24 @@ M1, M2   rails           0.018       0.54        rows of the strip and the west 
 M5       vertical        0.120       5.400       top cells and memory pins, cut at the slices
 M6       horizontal      0.288       5.400       top cells, cut at the slices
 M7       vertical        0.544       10.800      everywhere, joined to the slices' M6 pins
-M8       horizontal      1.600       25.000      VDD at y = 20.78 + 25k, VSS 12.5 um above
+M8       horizontal      1.600       12.500      VDD at y = 8.28 + 12.5k, VSS 6.25 um above
 M9       vertical        1.600       50.000      VDD at x = 10 + 50i, VSS at x = 35 + 50i
 =======  ==============  ==========  ==========  ==============================================
 
 The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, and those
 between M8 and M9 one of 0.114 um, because the default arrays break the
-kit's via spacing.
+kit's via spacing. The M6 straps stop 1 um short of the west and east
+edges, where the sample and symbol pins stand on M6. Straps that ran to the
+edge left 27 short and spacing markers on 17 of those pins in the first
+routed top.
+
+The M8 straps come every 12.5 um, so that both nets cross the strip. At a
+pitch of 25 um the strip had a VDD strap only, and the drop estimate of the
+final stage (default activity, 31 mW of the top's own cells, slow corner,
+fed over the M9 straps) read 1.9% on VDD and 2.9% on VSS. At 12.5 um it
+reads 1.5% and 1.4%. The estimate leaves out the current of the slices,
+which enters the grid at their M6 pins, so it does not stand in for the
+drop at the workload.
 
 The bump grid is anchored at the keep-out. Each bump is a 16 um square pad
 on M9, centred on an M9 strap of its net. The table gives the pad centres,
@@ -256,7 +274,9 @@ top    M2 to M7         M1, M2, M5 to M9     signals on M4, M5, M6
 =====  ===============  ===================  ==============================
 
 Note that the top router must keep signals off M7 over the slices. The slice
-view blocks M1 to M6 over its whole outline.
+view blocks M1 to M6 over its whole outline, and the routing stage blocks M7
+over each slice while it routes. The blockages overlap the M7 straps, so
+they are removed from the routed database once the wires stand.
 
 5 Checks
 ========

@@ -48,7 +48,37 @@ foreach {name cells halo connects} $macro_grids {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Edges with pins
+# ----------------------------------------------------------------------------
+
+# Straps on a pin layer stop short of the die edges that the pins of that
+# layer stand on. The obstructions only steer the grid and go again after it.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set edge_obstructions {}
+foreach {layer_name clearance} $grid_edge_clearance {
+  set layer [$tech findLayer $layer_name]
+  set gap   [expr {round($clearance * $dbu)}]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set bands [list [$die xMin] [$die yMin] [expr {[$die xMin] + $gap}] [$die yMax] \
+                    [expr {[$die xMax] - $gap}] [$die yMin] [$die xMax] [$die yMax]]
+  } else {
+    set bands [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $gap}] \
+                    [$die xMin] [expr {[$die yMax] - $gap}] [$die xMax] [$die yMax]]
+  }
+  foreach {x0 y0 x1 y1} $bands {
+    lappend edge_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+}
+
 pdngen
+
+foreach obstruction $edge_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # ----------------------------------------------------------------------------
 # Checks

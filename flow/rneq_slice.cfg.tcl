@@ -53,6 +53,10 @@ set grid_connects {
   {M2 M5}      -
   {M5 M6}      -
 }
+# Straps on these layers stop short of the die edges, which hold pins of
+# the same layer.
+#   layer   clearance
+set grid_edge_clearance {}
 #   grid    cells            halo   layers     cut pitch
 set macro_grids {
   sram     fakeram_256x64   1.0    {{M4 M5}   -}
@@ -68,3 +72,42 @@ set place_density        0.62
 set routing_layers       M2-M6
 set setup_margin         0.0
 set repair_design_args   {}
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+
+set timing_modes         {func shift capture mbist}
+set sram_clock_pin       clk
+set port_buffer_cell     BUFx4_ASAP7_75t_R
+set clock_wire_layer     M5
+set cts_buffers          {BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_max_skew         30
+set hold_margin          10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+#   layers   capacity cut
+set route_adjustments {
+  M2-M6      0.25
+}
+#   block    power-only layers over it
+set route_block_layers {}
+set clock_routing_layers   M4-M6
+
+# Every threshold flavour has its own fillers, because a gap takes the
+# implant of its row segment.
+set fill_cells             {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Supply of the slow corner, in V, and strap resistance in ohm per um where
+# the platform gives none, for the drop estimate.
+set supply_voltage       0.630
+#   layer   resistance
+set supply_layer_rc {}

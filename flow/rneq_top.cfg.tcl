@@ -21,17 +21,20 @@ set keepout_halo          1.000
 
 # Slices stand in a row on the north edge, on the 0.576 x 0.54 um grid, with
 # 9.792 um channels. The memories stand upright in two columns below the
-# keep-out, pins facing the channel between the columns.
+# keep-out, pins facing the channel between the columns. The columns start
+# above the strip, so that the strip runs the full width of the die. With the
+# columns on the south edge, 1,359 nets from the west region had to pass a
+# gap beside u_slice0 that holds 1,158 tracks, and global routing failed.
 #   instance          x         y        orientation
 set macro_places {
   u_slice0           46.080    22.140   R0
   u_slice1          119.808    22.140   R0
   u_slice2          193.536    22.140   R0
   u_slice3          267.264    22.140   R0
-  u_sram0.*           0.000     2.160   MY
-  u_sram1.*           0.000    45.360   MY
-  u_sram2.*          28.224    45.360   R0
-  u_sram3.*          28.224     2.160   R0
+  u_sram0.*           0.000    23.760   MY
+  u_sram1.*           0.000    66.960   MY
+  u_sram2.*          28.224    66.960   R0
+  u_sram3.*          28.224    23.760   R0
 }
 
 # Channels between slices hold no rows.
@@ -70,7 +73,7 @@ set grid_straps {
   M5        0.120     5.400     0.300
   M6        0.288     5.400     0.513
   M7        0.544    10.800     2.000
-  M8        1.600    25.000    19.700
+  M8        1.600    12.500     7.200
   M9        1.600    50.000    10.000
 }
 #   layers     cut pitch
@@ -81,6 +84,12 @@ set grid_connects {
   {M6 M7}      {0.34 0.08}
   {M7 M8}      -
   {M8 M9}      0.114
+}
+# Straps on these layers stop short of the die edges, which hold pins of
+# the same layer.
+#   layer   clearance
+set grid_edge_clearance {
+  M6       1.000
 }
 #   grid    cells            halo   layers     cut pitch
 set macro_grids {
@@ -98,3 +107,48 @@ set place_density        0.45
 set routing_layers       M2-M7
 set setup_margin         0.0
 set repair_design_args   {}
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+
+set timing_modes         {func shift capture mbist}
+set sram_clock_pin       clk
+set port_buffer_cell     BUFx4_ASAP7_75t_R
+set clock_wire_layer     M5
+set cts_buffers          {BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_max_skew         30
+set hold_margin          10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+#   layers   capacity cut
+set route_adjustments {
+  M2-M7      0.25
+}
+# M7 over the slices carries only the straps that land on their M6 pins.
+#   block          power-only layers over it
+set route_block_layers {
+  rneq_slice     M7
+}
+set clock_routing_layers   M4-M7
+
+# Every threshold flavour has its own fillers, because a gap takes the
+# implant of its row segment.
+set fill_cells             {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Supply of the slow corner, in V, and strap resistance in ohm per um where
+# the platform gives none, for the drop estimate.
+set supply_voltage       0.630
+#   layer   resistance
+set supply_layer_rc {
+  M8       8.4e-3
+  M9       8.9e-3
+}

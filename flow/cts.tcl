@@ -1,0 +1,191 @@
+# ============================================================================
+# cts.tcl: clock tree, then setup and hold repair in every scene
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scenes.tcl
+
+open_stage $build_dir/$::env(CTS_INPUT).odb
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers
+
+# Options that only some tree builders take come from the hook.
+set cts_tool_args {}
+run_hook cts_setup
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own. Placement repair leaves
+# some inputs straight on logic, and the buffering command skips inputs under
+# case analysis, so the buffers are put in one at a time.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+set port_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set first_inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match BUF* [[$first_inst getMaster] getName]]} {
+    lappend port_buffers [get_cells [$first_inst getName]]
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+    -buffer_name port_buffer -net_name port_net]
+  lappend port_buffers $buffer
+}
+# Timing repair would take some buffers out again on short paths.
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+puts "port buffers: [llength $port_buffers] kept"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Memories off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would balance the memories on a macro tree of their own,
+# far earlier than the registers around them. Their clock pins are taken off
+# here and hung on the nearest register leaf of the same clock once the tree
+# stands.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "memory [$inst getName] has no clock"
+  }
+  lappend memory_pins $pin $net
+  $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the trunks are routed.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_args
+
+# ----------------------------------------------------------------------------
+# Memories onto the register tree
+# ----------------------------------------------------------------------------
+
+# Leaves are followed through buffers only, so that no memory lands behind
+# a clock gate.
+proc buffered_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach {pin root} $memory_pins {
+  lassign [pin_centre $pin] x y
+  set best_net      NULL
+  set best_distance 0
+  foreach net [buffered_nets $root] {
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isInputSignal] || [$master isBlock] || ![$master isSequential]} {
+        continue
+      }
+      lassign [pin_centre $load] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best_net eq "NULL" || $distance < $best_distance} {
+        set best_net      $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "no register leaf of [$root getName] for [[$pin getInst] getName]"
+  }
+  $pin connect $best_net
+  puts [format "memory %s clocked from %s, %.1f um away" [[$pin getInst] getName] \
+    [$best_net getName] [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Scenes behind the tree
+# ----------------------------------------------------------------------------
+
+open_scenes
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_scenes cts_tree
+report_to cts_clock {
+  report_clock_latency
+  report_clock_skew
+  report_clock_skew -hold
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_held_ports
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+run_hook cts_repair
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_scenes cts_summary
+report_to cts_timing {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout}
+}
+report_to cts_hold {
+  report_checks -path_delay min -group_path_count 20
+}
+report_to cts_area {
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_clock_latency
+  report_clock_skew
+}
+
+close_stage 6_cts

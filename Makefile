@@ -6,6 +6,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
+export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR     := $(CURDIR)/flow
 SIGNOFF_SDC_DIR     ?= /opt/signoff

@@ -58,8 +58,14 @@ reset synchronizers. The 16 chains then shift with ``scan_en`` high. Chain j
 runs from ``scan_in[j]`` through a head segment of top registers, a lockup
 latch, chain j mod 4 of slice j/4, the slice's own lockup latch and a tail
 segment of top registers to ``scan_out[j]``. ``scan_out`` is zero outside
-test mode. The chains are stitched by placement in the layout flow, so their
-lengths are given with the layout.
+test mode. The chains are stitched by placement in the layout flow. Every
+chain holds 1,358 registers (a head of 131, a slice chain of 1,094 or 1,095
+and a tail that makes up the difference), and each inverts 1,357 times,
+because the kit's scan flops have an inverting output only. Besides the 16
+head latches and the four end latches of each slice, nine lockup latches
+stand where a chain leaves a segment of registers clocked by ``tck`` or by
+the fabric tree. The scan test note gives the stitching order and the
+shift simulation.
 
 3.3 Memory BIST
 ---------------
@@ -72,7 +78,9 @@ register give done and one fail bit a memory (memories 0 to 3 in the top,
 4 Status of the views
 =====================
 
-Both levels are placed at 1.0 GHz. Clock trees, routing, GDS and the
-hand-off views other than the slice's placement-stage LEF and Liberty are
-not built yet, and the chains are not yet stitched, so this document gives
-no chain lengths and no BIST result on the final netlist.
+Both levels are routed and streamed to GDS, and ``make handoff`` collects
+their GDS, LEF, Liberty, netlist, SPEF and SDC into ``build/handoff``. The
+block is not signed off: the open items stand in the project's pending list
+and in its README. The BIST result on the final netlist is not yet shown by
+simulation; the RTL simulation of the TAP-driven run passes over all twelve
+memories.

@@ -195,6 +195,8 @@ view_stage = $(call stage,$(1),flow/views.tcl,$(BUILD)/$(1)/views_$(2).log,VIEW_
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 -include flow/scan.mk
+-include flow/flat.mk
+-include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge

@@ -1,0 +1,232 @@
+.. ===========================================================================
+.. checks.rst: reset and BIST simulations of the final netlists
+.. ===========================================================================
+
+=====================================
+Lescar-RNEQ final netlist simulations
+=====================================
+
+1 Netlists under test
+=====================
+
+Two checks simulate the routed design as the router writes it, with the
+clock trees, repair buffers and fill cells in place. The top netlist
+``build/rneq_top/8_final.v`` holds ``rneq_top`` with the four slice
+instances ``u_slice0`` to ``u_slice3`` and the four top memories
+``u_sram0`` to ``u_sram3``. The slice netlist ``build/rneq_slice/8_final.v``
+holds ``rneq_slice`` with its two memories, so twelve memories are
+simulated in all. The netlists contain the cells below.
+
+===============  ==============  ===================  ==========
+Netlist          Logic cells     Fill, tap, decap     Memories
+===============  ==============  ===================  ==========
+``rneq_top``     22,886          33,783               4
+``rneq_slice``   23,020          30,873               2 each
+===============  ==============  ===================  ==========
+
+The cells run from the kit's Verilog models with specify blocks off, so
+the simulation has zero delay. The kit provides RVT models only, and the
+LVT and SLVT models are renamed copies of them. Every memory runs the
+project's write-replace model (``sim/fakeram_256x64.v``). The simulation is
+four-state and no register is given a start value, so every flop, latch
+and memory word starts at X.
+
+2 Four-state reset
+==================
+
+2.1 Stimulus
+------------
+
+The reset check applies the three resets of the Lescar-RNEQ interface,
+section 6, with the core and fabric clocks running and the test clock
+stopped. The resets have no value before time 0, so each one first goes
+from X to its level at time 0. The stimulus is listed below.
+
+==================  ============================================================
+Signal              Drive
+==================  ============================================================
+``clk``             1.0 ns period from time 0
+``hclk``            2.0 ns period, first edge at 0.3 ns
+``tck``             held low throughout
+``tms``             high throughout
+``tdi``             low throughout
+``trst_n``          low from time 0, released at 17.2 ns
+``rst_n``           low from time 0, released at 21.3 ns, between ``clk`` edges
+``hresetn``         low from time 0, released 0.1 ns after the ``hclk`` edge at
+                    21.3 ns
+``rx_valid``        low
+``ahb_hsel``        low, with ``ahb_hready`` high
+``scan_en``         low, with ``scan_in`` zero
+==================  ============================================================
+
+Note that ``trst_n`` is released with ``tms`` high and no ``tck`` edge, so
+the TAP must stay in Test-Logic-Reset by its asynchronous reset alone.
+
+2.2 Expected outputs
+--------------------
+
+The outputs are sampled at every falling ``clk`` edge of two windows. The
+first window has 10 samples, from 5 ns to 14 ns, while every reset is
+asserted. The second window has 50 samples and starts 10 ``clk`` and
+10 ``hclk`` cycles after the later release, at 42 ns. An output passes a
+window only if it has the expected value at every sample, which gives
+14 checks. The expected values are given in the table.
+
+===================  ============  ======================================================
+Output               Expected      Reason
+===================  ============  ======================================================
+``sym_valid``        0             no word is sent
+``sym_data``         0             zero while ``sym_valid`` is low
+``ahb_hreadyout``    1             slave idle after ``hresetn``
+``ahb_hresp``        0             slave idle after ``hresetn``
+``ahb_hrdata``       known         no value is specified after release
+``tdo``              0             low outside Shift-IR and Shift-DR
+``scan_out``         0             test mode is off after ``trst_n`` (DR-2)
+===================  ============  ======================================================
+
+2.3 Result
+----------
+
+The check passes on the final netlists, and the runs are listed below.
+The run time is the wall time of the script, with the cell models prepared
+and the simulation built from scratch.
+
+============================  =====================  ====  ==========
+Run                           Verdict                Exit  Wall time
+============================  =====================  ====  ==========
+all resets applied            14 passed, 0 failed    0     1.0 s
+``trst_n`` never asserted     0 passed, 14 failed    1     1.4 s
+``rst_n`` never asserted      10 passed, 4 failed    1     1.0 s
+``hresetn`` never asserted    8 passed, 6 failed     1     1.0 s
+============================  =====================  ====  ==========
+
+The run without ``trst_n`` is the seen-to-fail run of the check. Every
+output is X in both windows there, because test mode stays unknown and
+the clock multiplexers and reset bypasses that it
+selects pass X to every tree and reset. Without ``rst_n`` only
+``sym_valid`` and ``sym_data`` fail, and without ``hresetn`` only the three
+AHB outputs fail, which shows that each reset reaches the outputs of its
+own domain.
+
+3 Memory BIST through the TAP
+=============================
+
+3.1 Sequence
+------------
+
+The BIST check runs the memory test of the Lescar-RNEQ interface,
+section 7.2, started and read through the TAP of section 7.1. All clocks
+run: ``clk`` at 1.0 ns, ``hclk`` at 2.0 ns and ``tck`` at 10 ns with
+unrelated phases. ``tms`` and ``tdi`` change on the falling ``tck`` edge,
+and ``tdo`` is read on the rising edge. The AHB master loops
+``ahb_hreadyout`` back to ``ahb_hready`` as a single-slave bus does. The
+steps are:
+
+1. ``rst_n`` is released at 20.2 ns, ``hresetn`` just after the next
+   rising ``hclk`` edge and ``trst_n`` on the next falling ``tck`` edge.
+2. The BIST register (offset 0x030) is read over AHB.
+3. BIST_RUN (0101) is shifted into the instruction register and the TAP
+   returns to Run-Test/Idle.
+4. The BIST register is read over AHB every 50 ``clk`` cycles until busy
+   is low and done is high, for at most 6,000 ns.
+5. BIST_STATUS (0110) is loaded and its 13 bits are shifted out.
+
+3.2 Checks
+----------
+
+The check has eight parts, which are listed below. It passes only if all
+eight pass.
+
+==============================  ======================================================
+Check                           Pass condition
+==============================  ======================================================
+AHB BIST before a run           OKAY response, value 0x00000000
+IR capture on BIST_RUN          the two low bits shifted out are 01
+AHB BIST busy in run            bit 0 high in at least one poll
+AHB BIST done                   bit 0 low and bit 1 high within 6,000 ns
+AHB BIST fail bits              bits 27:16 zero
+TAP BIST_STATUS done            bit 0 high
+TAP BIST_STATUS fail bits       bits 12:1 zero
+TAP and AHB agree               TAP bits 12:1 equal AHB bits 27:16
+==============================  ======================================================
+
+3.3 Result
+----------
+
+The check passes on the final netlists with all twelve memories clean.
+The run ended 2,642 ns after Update-IR, which agrees with the expected
+length of about 2,600 cycles for March C- on 256 words. The poll interval
+of about 66 ns (40 polls) sets the resolution of this figure. The runs
+are listed below.
+
+=========================  ===========  ================  ====  ==========
+Memory model               AHB BIST     TAP BIST_STATUS   Exit  Wall time
+=========================  ===========  ================  ====  ==========
+write-replace              0x00000002   done 1, fail 000  0     2.3 s
+OR-write                   0x0FFF0002   done 1, fail FFF  1     2.3 s
+=========================  ===========  ================  ====  ==========
+
+The OR-write model (``tests/cases/fakeram_256x64_orwrite.v``) is the
+seen-to-fail run. It ORs every write into the old word, as the kit's own
+model does (DR-5). A write can then never clear a bit, and a word that
+starts at X stays X, so the read phases fail on every memory. All twelve
+fail bits are set and the check ends with 6 passed and 2 failed.
+
+4 Running the checks
+====================
+
+The make targets below run the checks. Each one reads the final netlists
+and fails at once if either is missing. The netlists are not listed as
+prerequisites, because their rules would run the layout again.
+
+=============================  ==================================================================
+Target                         Action
+=============================  ==================================================================
+``reset-four-state``           four-state reset check, passes on ``14 passed, 0 failed``
+``reset-four-state-broken``    reset check with ``RESET_SKIP=trst_n``, passes only if all 14 fail
+``bist-final``                 BIST check, passes on ``8 passed, 0 failed``
+``bist-final-broken``          BIST check with the OR-write model, passes only if all twelve
+                               fail bits are set through the TAP and over AHB
+=============================  ==================================================================
+
+The scripts take the settings below from the environment.
+
+====================  ==================================  ======================================
+Variable              Default                             Use
+====================  ==================================  ======================================
+``RESET_SKIP``        empty                               ``rst_n``, ``hresetn`` or ``trst_n``,
+                                                          held high from time 0
+``BIST_SRAM_MODEL``   ``sim/fakeram_256x64.v``            memory model of all twelve memories
+``RESET_WORK``        ``build/reset_four_state``          work folder of the reset check
+``BIST_WORK``         ``build/bist_final``                work folder of the BIST check
+``RESET_TIMEOUT``     1200 s                              limit of the reset simulation
+``BIST_TIMEOUT``      1200 s                              limit of the BIST simulation
+``SIM_THREADS``       4                                   threads of the simulator
+====================  ==================================  ======================================
+
+A script exits with 0 on a pass and 1 on a failed check. It exits with 2
+when an input is missing or when the simulation ends without its closing
+line ``N passed, N failed``, which covers a build error, a crash and a
+timeout.
+
+5 Limits
+========
+
+The checks have the limits below.
+
+- The simulation has zero delay and no back-annotated timing, so setup,
+  hold and reset recovery are left to static timing.
+- The cell models resolve X by their own tables. A model that is optimistic
+  about X (for example a clock gate whose latch is X while the clock is low)
+  can hide an unknown that silicon would show.
+- The reset check watches the top outputs only. Registers that are not
+  reset by design (the AHB crossing registers, the TAP shift registers and
+  much of the data path) are not examined, and no word is streamed.
+- Each reset is released at a single phase of its clock, and no reset is
+  asserted during operation.
+- The BIST check starts the run from the TAP only. The AHB COMMAND start,
+  the requests that meet a run and BIST during streaming are covered by the
+  function bench only.
+- The memories run a behavioural model. March C- with solid words finds
+  the OR-write fault of the kit's model but says nothing about the macro's
+  own timing or its real cell faults.

@@ -1,0 +1,61 @@
+# ============================================================================
+# checks.mk: reset and BIST simulations of the final netlists
+# ============================================================================
+
+FINAL_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_final.v)
+
+# The final netlists are tested in the recipes and not listed as
+# prerequisites, because their rules would run the router again whenever a
+# stage stamp has changed.
+define need_final_netlists
+	@for netlist in $(FINAL_NETLISTS); do \
+	  test -f $$netlist || { echo "missing $$netlist, the layout must be run first"; exit 1; }; \
+	done
+endef
+
+.PHONY: reset-four-state reset-four-state-broken bist-final bist-final-broken
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+reset-four-state: tests/reset_four_state.sh tests/reset_four_state_tb.sv sim/fakeram_256x64.v
+	$(need_final_netlists)
+	@echo "== four-state reset of the final netlists"
+	@RESET_BUILD=$(BUILD) RESET_WORK=$(BUILD)/reset_four_state bash tests/reset_four_state.sh
+
+# Without trst_n the TAP, test mode and every clock multiplexer stay X, so
+# every output must fail, tdo and scan_out among them.
+reset-four-state-broken: tests/reset_four_state.sh tests/reset_four_state_tb.sv sim/fakeram_256x64.v
+	$(need_final_netlists)
+	@echo "== four-state reset with trst_n never asserted"
+	@RESET_BUILD=$(BUILD) RESET_WORK=$(BUILD)/reset_four_state_broken RESET_SKIP=trst_n \
+	  bash tests/reset_four_state.sh > $(BUILD)/reset_four_state_broken.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^0 passed, 14 failed$$' $(BUILD)/reset_four_state_broken.log; then \
+	    echo "every output is unknown without trst_n, as it must be"; \
+	  else tail -5 $(BUILD)/reset_four_state_broken.log; \
+	    echo "reset check gave $$status without trst_n"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Memory BIST through the TAP
+# ----------------------------------------------------------------------------
+
+bist-final: tests/bist_final.sh tests/bist_final_tb.sv sim/fakeram_256x64.v
+	$(need_final_netlists)
+	@echo "== TAP BIST over twelve memories of the final netlists"
+	@BIST_BUILD=$(BUILD) BIST_WORK=$(BUILD)/bist_final bash tests/bist_final.sh
+
+# With the OR-write model March C- must fail on all twelve memories, seen
+# both through the TAP and over AHB.
+bist-final-broken: tests/bist_final.sh tests/bist_final_tb.sv tests/cases/fakeram_256x64_orwrite.v
+	$(need_final_netlists)
+	@echo "== TAP BIST with the OR-write memory model"
+	@BIST_BUILD=$(BUILD) BIST_WORK=$(BUILD)/bist_final_broken \
+	  BIST_SRAM_MODEL=tests/cases/fakeram_256x64_orwrite.v \
+	  bash tests/bist_final.sh > $(BUILD)/bist_final_broken.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && \
+	     grep -q '^TAP BIST_STATUS done 1 fail bits 111111111111$$' $(BUILD)/bist_final_broken.log && \
+	     grep -q 'register 0fff0002$$' $(BUILD)/bist_final_broken.log; then \
+	    echo "all twelve fail bits are set with the OR-write model, as they must be"; \
+	  else tail -5 $(BUILD)/bist_final_broken.log; \
+	    echo "BIST check gave $$status with the OR-write model"; exit 1; fi

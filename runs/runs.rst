@@ -27,4 +27,8 @@ t2    top    5   placement  -86.8     -2,233      -8.9      n/a       n/a       
 t3    top    5   placement  -85.6     -2,219      -8.9      n/a       n/a        n/a   n/a       R02: committed top constraints
 s4    slice  5   placement  0.0       0           -8.7      n/a       n/a        55%   3,629     rerun with the current RTL, unchanged
 t4    top    5   placement  +112.3    0           -8.9      n/a       n/a        n/a   n/a       R03: trainer rebuilt, sym_* from registers
+b5    slice  5   routed     +23.1     0           +11.8     none      0          57%   3,740     R04: stitched, clock tree, routed, GDS
+t7    top    5   routed     +37.2     0           +14.7     none      0          79%   3,560     R06: memories raised, M8 every 12.5 um
+so1   slice  5   sign-off   +31.3     0           +11.7     none      0          57%   3,740     R05: 23 passed, 5 failed
+so2   top    5   sign-off   +62.7     0           +14.6     none      0          79%   3,560     R06: 24 passed, 5 failed
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

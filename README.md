@@ -22,39 +22,43 @@ changed only the final netlist's listing of fill and tap cells.
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
-| Setup and hold closed in all four modes | slice: setup +31.3 ps, hold +11.7 ps in every mode, signed-off timing; top: setup +37.2 ps (func), +11.7 ps (shift, capture), hold +15.2 ps in the flow's timing, sign-off open | R05; flow run t7 |
-| Latency at most 33 cycles at depth 3, plus 2 per added step (37 at depth 5) | 33 at full rate, 36 worst over all runs (idle flush); 32 at the planned depth | bench, all runs |
-| Throughput 32 symbols per cycle | 32.0 | bench, workload run |
-| SLVT at most 35% of cells | slice 1.2%, top 8.6% | routed layouts, t7 and b5 |
-| Starting utilization 54% in slices | 53.9% at the start, 55.2% placed | R02 |
+| Setup and hold closed in all four modes | slice: setup +31.3 ps, hold +11.7 ps; top: setup +62.7 ps, hold +14.6 ps, each the worst over the four modes and three corners in sign-off's timing | R05, R06 |
+| Latency at most 33 cycles at depth 3, plus 2 per added step | 33 at full rate and 36 worst over all runs (idle flush) at depth 5, so 32 at the planned depth | R06, bench |
+| Throughput 32 symbols per cycle | 32.0 | R06, workload run |
+| SLVT at most 35% of cells | slice 1.2%, top 8.6% | routed layouts b5 and t7 |
+| Starting utilization 54% in slices | 53.9% at the start, 55.2% placed, 56.9% routed | R02, R05 |
 | Channels between partitions at most 10 um | 9.792 um | floorplan check |
-| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice, 2.0% top at the workload) | slice 0.20%; top not yet run with its bumps | R05 |
+| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the workload) | slice 0.20%; top 3.06% on VSS and 2.47% on VDD, **missed** | R05, R06 |
 | 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | scan stitch report |
-| About 118,000 cells | 117,976 logic cells, D = 5 | R01, flow runs b5 and t7 |
+| About 118,000 cells | 117,976 logic cells at depth 5 | R01, b5, t7 |
 
 ## Status
 
-Both levels are synthesized, placed, stitched, clock-tree built, routed and
-streamed to GDS by `make place`, `make slice` and `make top`, at full size
-and 1.0 GHz. The slice's first whole sign-off run passed 23 checks, and the
-five that failed there have been mended since (see runs/r05_slice_signoff.rst);
-it is not yet signed off. The top has not had a whole sign-off run that
-passes: its clock check fails on 36 clock pins at 66 ps of slew against
-60 ps, and its IR drop with the bump sources is not yet measured. The items
-still open stand in `signoff/pending`. The design is not signed off.
+The design is not signed off. Both levels are synthesized, placed,
+stitched, clock-tree built, routed and streamed to GDS at full size and
+1.0 GHz, with no router or DRC marker. The top's first whole sign-off run
+(R06) passed 24 checks and missed five, which stand in `signoff/pending`
+with their figures: the 16 head lockup latches that scan stitching rewires
+fail the equivalence and RTL comparisons, the IR drop at the west memories
+is 3.06% against 2.0%, 36 clock pins reach 66 ps of slew against 60 ps, and
+the slice level is not yet passed. The slice's first whole run (R05) missed
+five checks, which were mended since; its second run is recorded in runs/.
 
-The testbench's 11 runs pass, and the mutant check catches 30 of 30 mutants
-over all modules and 18 of 20 in control logic. The shift simulation passes
-through all 16 stitched chains. Flat timing across both levels, the
-four-state reset simulation and the TAP-driven BIST run on the final
-netlist are not yet written.
+The testbench's 11 runs pass, the mutant check catches 30 of 30 mutants
+over all modules and 18 of 20 in control logic, and line and branch
+coverage are 96.8% and 93.9%. The project's own checks pass: the scan shift
+through all 16 stitched chains, the four-state reset simulation of the
+routed netlists with `tck` held low, and the TAP-driven BIST run over all
+twelve memories on the routed netlists. Flat timing across both levels is
+being added.
 
 ## Building and testing
 
 The flow needs the sign-off command `signoff`, the synthesis, place and
 route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
-OpenROAD (pictures), Verilator and Python 3 with NumPy. `make place` builds
-both levels from synthesis through placement into `build/`. The landing
+OpenROAD (pictures), KLayout (the GDS merge), Verilator and Python 3 with
+NumPy. `make slice` and `make top` build each level from synthesis to GDS
+and views into `build/`, and `make handoff` collects the hand-off views. The landing
 tests run with
 
     make test

@@ -320,3 +320,13 @@ check-floorplan-broken: $(BUILD)/$(SLICE)/5_place.def
 .PHONY: test
 test:
 	@PYTHON=$(PYTHON) bash tests/run_tests.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS and views, the sign-off command on
+# each and the project's own checks; only SIGNOFF PASS counts.
+.PHONY: signoff
+signoff:
+	@PYTHON=$(PYTHON) bash tests/run_signoff.sh

@@ -53,7 +53,7 @@ mkdir -p build/ci
 
 step "model self-tests" "$PYTHON" model/test_model.py
 step "slice lock, design, bench" signoff_checks signoff/rneq_slice.toml build/ci/slice_bench lock,design,bench
-step "top lock, design, bench, mutants" signoff_checks signoff/rneq_top.toml build/ci/top_bench lock,design,bench,mutants
+step "top lock, design, bench, mutants, coverage" signoff_checks signoff/rneq_top.toml build/ci/top_bench lock,design,bench,mutants,coverage
 step "BIST fails with an OR-write memory model" bash tests/bist_orwrite.sh
 
 # ----------------------------------------------------------------------------

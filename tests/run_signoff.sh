@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_signoff.sh: both levels to GDS, sign-off and own checks
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+PYTHON=${PYTHON:-python3}
+JOBS=${JOBS:-8}
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "-- $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# Only SIGNOFF PASS counts here: OPEN and FAIL both leave the step failed
+signoff_level() {
+  local level=$1
+  signoff run "signoff/$level.toml" -j "$JOBS" > "build/signoff/$level.log" 2>&1
+  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "build/signoff/$level.log"
+  grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
+}
+
+mkdir -p build/signoff
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+step "slice to GDS and views" make -s slice PYTHON="$PYTHON"
+step "top to GDS" make -s top PYTHON="$PYTHON"
+step "hand-off views" make -s handoff PYTHON="$PYTHON"
+
+# ----------------------------------------------------------------------------
+# Sign-off, the slice first, since the top's levels check reads its report
+# ----------------------------------------------------------------------------
+
+step "slice sign-off" signoff_level rneq_slice
+step "top sign-off" signoff_level rneq_top
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+step "floorplan and scan targets" make -s check-floorplan PYTHON="$PYTHON"
+step "scan shift through all 16 chains" make -s scan-shift-check PYTHON="$PYTHON"
+step "four-state reset simulation" make -s reset-four-state PYTHON="$PYTHON"
+step "TAP-driven BIST on the final netlists" make -s bist-final PYTHON="$PYTHON"
+step "flat timing across both levels" make -s flat-timing PYTHON="$PYTHON"
+
+echo
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

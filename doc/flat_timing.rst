@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. flat_timing.rst: flat timing of the top with its four slices
+.. ===========================================================================
+
+=============================
+Lescar-RNEQ flat timing
+=============================
+
+1 Design
+========
+
+The top ``rneq_top`` contains four copies of the hardened slice
+``rneq_slice`` (``u_slice0`` to ``u_slice3``) beside its own logic and four
+``fakeram_256x64`` memories. The top's own timing reads the slices through
+their Liberty views. That leaves out the paths inside the slices and counts
+whatever pessimism the views carry. Flat timing reads both routed netlists
+and both sets of parasitics instead, so that every path from the top's
+ports and registers into and through the slices is timed on the real wires
+and clock trees.
+
+2 Method
+========
+
+``make flat-timing`` runs ``flow/flat_timing.tcl`` through the router once
+for each mode (``func``, ``shift``, ``capture`` and ``mbist``) and each
+corner (SS and FF). Every session does the following:
+
+1. It reads the kit's LEFs and the corner's LVT, RVT and SLVT libraries
+   with ``fakeram_256x64.lib``. The memory has a typical view only, and the
+   constraints give it the 10% derate.
+2. It reads the slice netlist (``build/rneq_slice/8_final.v``) and the top
+   netlist (``build/rneq_top/8_final.v``) and links ``rneq_top`` with its
+   hierarchy kept.
+3. It reads the top's SPEF, and the slice's SPEF once for each copy with
+   ``read_spef -path``. The extraction rules of ASAP7 are the same for both
+   corners, so one SPEF for each level serves both.
+4. It reads the mode's top constraints (``constraints/rneq_top_MODE.sdc``)
+   with ``::clock_tree_built`` set to 1, sets every clock propagated and
+   reads the parasitics again, because a load set after them is otherwise
+   timed without its wire.
+5. It writes the worst setup and hold slack and their totals, and the worst
+   paths and clock skew, to ``build/flat/``.
+
+Note that each mode has its own session. The port budgets count from the
+mean clock arrival of the tree, which the constraints take from every scene
+loaded at the time. With ``shift`` loaded ahead of ``func`` in one session,
+the ``tck`` reference of ``func`` moved, and the setup slack of ``tdo`` fell
+from 38 ps in a session of its own to -405 ps.
+
+The target fails (non-zero exit) when any setup or hold slack is negative,
+when a net with a load has no parasitics or only part of them, or when a
+session cannot run or leaves no summary line. Unloaded outputs (spare
+carry pins of full adders and one dangling repair buffer in each slice, 70
+drivers in all) are not annotated by extraction and are not counted.
+
+3 Results
+=========
+
+The table gives the results of ``make flat-timing`` on the routed levels
+of the hand-off, in ps. Every loaded net was annotated.
+
+=======  ======  =========  =========  ========  ========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=======  ======  =========  =========  ========  ========
+func     SS      23.13      0          36.72     0
+shift    SS      33.75      0          36.72     0
+capture  SS      33.75      0          36.72     0
+mbist    SS      23.13      0          36.72     0
+func     FF      135.21     0          11.83     0
+shift    FF      121.86     0          11.83     0
+capture  FF      121.86     0          11.83     0
+mbist    FF      135.21     0          11.83     0
+=======  ======  =========  =========  ========  ========
+
+The eight sessions took 67 s in all on four threads. The worst setup
+path in ``func`` and ``mbist`` lies inside each slice, from the capture
+unit's state line to an output register of layer 5, and equals the
+slice's own figure (23.1 ps). In the test modes the worst setup path is
+``u_tap.tdo`` to the ``tdo`` pin. The worst hold path is inside each slice,
+from ``valid_pipe[28]`` to the first sample line, and also equals the
+slice's own figure (11.8 ps at FF). The paths across the slice boundary
+have more slack than these, so the views hid no miss at this layout.
+
+4 Failing run
+=============
+
+``make flat-timing-broken`` copies the functional constraints with the
+``clk`` period cut from 1000 to 800 ps and times ``func`` at SS. The
+target must fail by its verdict, and it did:
+
+.. code-block:: text
+
+   mode     corner   setup ps    setup TNS    hold ps     hold TNS  unannotated
+   func     SS        -349.93   -338552.75      36.72         0.00            0
+   setup fails: func SS
+   flat timing FAILED
+   cut clock rejected, as it must be
+
+A session given a SPEF that does not exist stops at ``read_spef`` with a
+non-zero exit and writes no summary line, which the target counts as a
+failure.
+
+5 Not checked
+=============
+
+The following are not checked here:
+
+* Recovery, removal, clock gating checks, pulse width, slew, capacitance and
+  fanout limits. Only setup and hold slack are judged.
+* A typical corner, and separate minimum and maximum parasitics. ASAP7 has
+  one set of extraction rules.
+* Crosstalk and signal integrity. Coupling is counted as capacitance to
+  ground.
+* The slice's own constraints. The top's files govern the flat run, so the
+  case analysis of the slice's BIST enables in ``mbist`` is not applied, and
+  the slice's memory paths are timed with both input sets of the collar.
+* Leaf cells without a timing view. The fillers, decaps and taps left in
+  the netlists are linked by their LEF masters, and any other cell that
+  lacked Liberty would be linked the same way, untimed.

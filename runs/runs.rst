@@ -31,4 +31,6 @@ b5    slice  5   routed     +23.1     0           +11.8     none      0         
 t7    top    5   routed     +37.2     0           +14.7     none      0          79%   3,560     R06: memories raised, M8 every 12.5 um
 so1   slice  5   sign-off   +31.3     0           +11.7     none      0          57%   3,740     R05: 23 passed, 5 failed
 so2   top    5   sign-off   +62.7     0           +14.6     none      0          79%   3,560     R06: 24 passed, 5 failed
+so3   slice  5   sign-off   +31.3     0           +11.7     none      0          57%   3,740     R07: 26 passed, mutants missed
+ir1   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,560     R08: one VSS bump removed
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

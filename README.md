@@ -22,13 +22,13 @@ changed only the final netlist's listing of fill and tap cells.
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
-| Setup and hold closed in all four modes | slice: setup +31.3 ps, hold +11.7 ps; top: setup +62.7 ps, hold +14.6 ps, each the worst over the four modes and three corners in sign-off's timing | R05, R06 |
+| Setup and hold closed in all four modes | slice: setup +31.3 ps, hold +11.7 ps; top: setup +62.7 ps, hold +14.6 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +23.1 ps and +11.8 ps | R07, R06, flat timing |
 | Latency at most 33 cycles at depth 3, plus 2 per added step | 33 at full rate and 36 worst over all runs (idle flush) at depth 5, so 32 at the planned depth | R06, bench |
 | Throughput 32 symbols per cycle | 32.0 | R06, workload run |
 | SLVT at most 35% of cells | slice 1.2%, top 8.6% | routed layouts b5 and t7 |
-| Starting utilization 54% in slices | 53.9% at the start, 55.2% placed, 56.9% routed | R02, R05 |
+| Starting utilization 54% in slices | 53.9% at the start, 55.2% placed, 56.9% routed | R02, R07 |
 | Channels between partitions at most 10 um | 9.792 um | floorplan check |
-| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the workload) | slice 0.20%; top 3.06% on VSS and 2.47% on VDD, **missed** | R05, R06 |
+| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the workload) | slice 0.20%; top 3.06% on VSS and 2.47% on VDD, **missed** | R07, R06 |
 | 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | scan stitch report |
 | About 118,000 cells | 117,976 logic cells at depth 5 | R01, b5, t7 |
 
@@ -36,21 +36,28 @@ changed only the final netlist's listing of fill and tap cells.
 
 The design is not signed off. Both levels are synthesized, placed,
 stitched, clock-tree built, routed and streamed to GDS at full size and
-1.0 GHz, with no router or DRC marker. The top's first whole sign-off run
-(R06) passed 24 checks and missed five, which stand in `signoff/pending`
-with their figures: the 16 head lockup latches that scan stitching rewires
-fail the equivalence and RTL comparisons, the IR drop at the west memories
-is 3.06% against 2.0%, 36 clock pins reach 66 ps of slew against 60 ps, and
-the slice level is not yet passed. The slice's first whole run (R05) missed
-five checks, which were mended since; its second run is recorded in runs/.
+1.0 GHz, with no router or DRC marker. The open items stand in
+`signoff/pending` with their figures:
 
-The testbench's 11 runs pass, the mutant check catches 30 of 30 mutants
-over all modules and 18 of 20 in control logic, and line and branch
+- The slice's second whole sign-off run (R07) passed 26 of 27 checks. Its
+  own mutant draw catches 22 of 30 mutants (bar 85%): the survivors flip
+  single bits of the recursion's carry-save rows and Booth-coded weights,
+  which the bench's few weight sets do not reach.
+- The top's first whole run (R06) passed 24 checks and missed five: the 16
+  head lockup latches that scan stitching rewires fail the equivalence and
+  RTL comparisons, the IR drop at the west memories is 3.06% against 2.0%,
+  36 clock pins reach 66 ps of slew against 60 ps, and the slice level is
+  not yet passed.
+
+The testbench's 11 runs pass. Over the whole design the mutant check
+catches 30 of 30 mutants and 18 of 20 in control logic, and line and branch
 coverage are 96.8% and 93.9%. The project's own checks pass: the scan shift
 through all 16 stitched chains, the four-state reset simulation of the
-routed netlists with `tck` held low, and the TAP-driven BIST run over all
-twelve memories on the routed netlists. Flat timing across both levels is
-being added.
+routed netlists with `tck` held low, the TAP-driven BIST run over all twelve
+memories on the routed netlists, flat timing across both levels in every
+mode at SS and FF (+23.1 ps setup, +11.8 ps hold), and the floorplan and
+scan target check. The RTL is not yet frozen, because the head lockup
+latches need a change.
 
 ## Building and testing
 

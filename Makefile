@@ -57,6 +57,7 @@ $(SLICE)_MACRO_LIBS      :=
 $(SLICE)_MACRO_LIBS_FAST :=
 $(SLICE)_MACRO_GDS       :=
 $(SLICE)_BLACKBOXES      :=
+$(SLICE)_RTL             := $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/$(SLICE).json"))["files"])')
 
 # The top sees the routed slice through its views, the slow one for setup
 # and the fast one for hold.
@@ -66,6 +67,7 @@ $(TOP)_MACRO_LIBS        := $(BUILD)/$(SLICE)/$(SLICE)_ss.lib
 $(TOP)_MACRO_LIBS_FAST   := $(BUILD)/$(SLICE)/$(SLICE)_ff.lib
 $(TOP)_MACRO_GDS         := $(BUILD)/$(SLICE)/6_final.gds
 $(TOP)_BLACKBOXES        := $(SLICE)
+$(TOP)_RTL               := $(RTL)
 
 # The views are timed without the driving cell at the ports, which a model
 # would count into every arc.
@@ -81,7 +83,7 @@ $(1)_DIR := $(BUILD)/$(1)
 
 # Synthesis
 $$($(1)_DIR)/synth.sha: FORCE
-	$$(call stamp,$$(RTL) $$($(1)_SDC) $$(SYNTH_INPUTS) flow/kit.tcl,$$(TOOL_VERSIONS) $$(WARMUP_STEPS))
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_INPUTS) flow/kit.tcl,$$(TOOL_VERSIONS) $$(WARMUP_STEPS))
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.sha $$($(1)_MACRO_LIBS)
 	@echo "== $(1) synthesis"
 	@rm -rf $$(@D) && mkdir -p $$(@D)

@@ -11,11 +11,18 @@ Lescar-RNEQ scan chains
 
 Lescar-RNEQ has 16 scan chains that shift on ``tck`` while the TAP holds
 SCAN_MODE and ``scan_en`` is high. Chain j enters at ``scan_in[j]``, runs
-through a head segment of top flops into the head lockup latch
+through a head segment of top flops and the AND gate
+``g_chain[j].u_head_gate`` into the head lockup latch
 ``g_chain[j].u_head_lockup``, through chain j mod 4 of slice j/4 and that
 chain's end latch ``g_chain[j mod 4].u_lockup``, and then through a tail
 segment of top flops that ends at the tail register ``tail_q[j]``.
 ``scan_out[j]`` is the AND of the tail register and test mode.
+
+The head gate passes the chain only while ``scan_en`` is high. It holds the
+slice's scan input low in functional mode, so the stitched head segment
+changes nothing that the slice sees, and the top's netlist stays equal to
+its RTL in that mode. The gate is a kit AND2 cell behind the wrapper
+``rneq_scan_gate``, so that stitching can find it by name.
 
 The chains are stitched by placement in stage ``5_3_stitch`` of each level,
 which reads the legal placement ``5_place`` and writes the database, DEF and
@@ -124,10 +131,11 @@ flops from the west until it holds 131. The head snakes row by row towards
 the slice pin that its lockup drives, and the tail snakes down towards the
 tail registers near the south edge.
 
-The head lockups are moved to just south of the slice pins they drive
-(within 2.4 um of the pin), because their path into the slice has half a
-period of the core clock in ``func`` and the slice leaves 320 ps from its
-pin to the first chain flop. The farthest flop before a head lockup stands
+Stitching rewires the data input of each head gate from ``scan_in[j]`` to
+the last flop of the head. The head lockups and their gates are moved to
+just south of the slice pins they drive (within 2.4 um of the pin), because
+the latch's path into the slice has half a period of its clock and the
+slice leaves 320 ps from its pin to the first chain flop. The farthest flop before a head lockup stands
 164 um away, on a full-cycle path that met with 143 ps to spare.
 
 3.3 Synchronizers and cells left out

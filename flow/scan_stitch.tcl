@@ -284,6 +284,7 @@ proc first_and_last {units} {
 
 set chain_lockups {}
 set head_lockups  {}
+set head_gates    {}
 set tail_registers {}
 foreach inst [$block getInsts] {
   set name [plain_name $inst]
@@ -291,6 +292,8 @@ foreach inst [$block getInsts] {
     dict set chain_lockups $index $inst
   } elseif {[regexp {^g_chain\[(\d+)\]\.u_head_lockup\.} $name -> index]} {
     dict set head_lockups $index $inst
+  } elseif {[regexp {^g_chain\[(\d+)\]\.u_head_gate\.} $name -> index]} {
+    dict set head_gates $index $inst
   } elseif {[regexp {^tail_q\[(\d+)\]} $name -> index]} {
     dict set tail_registers $index $inst
   }
@@ -335,6 +338,9 @@ if {[dict size $head_lockups] == 0} {
   set chains [dict size $head_lockups]
   if {[dict size $tail_registers] != $chains} {
     error "$chains head lockups but [dict size $tail_registers] tail registers"
+  }
+  if {[dict size $head_gates] != $chains} {
+    error "$chains head lockups but [dict size $head_gates] head gates"
   }
   set slice_lengths {}
   set slice_report [open $::env(SLICE_CHAINS)]
@@ -435,19 +441,24 @@ if {[dict size $head_lockups] == 0} {
     lappend head_units {*}[snake $head_core $direction]
     set tail_units [snake $tail_units down]
 
-    # Head from the input pin to the head lockup
+    # Head from the input pin to the scan enable gate of the head lockup.
+    # The gate keeps the slice input at 0 in functional mode, so only its
+    # data input is rewired.
     set segment_lockups($chain) {}
     set wire($chain) 0
-    set input  [$latch findITerm D]
+    set gate   [dict get $head_gates $chain]
+    set input  [$gate findITerm B]
     set source [$input getNet]
     $input disconnect
     $input connect [stitch $chain $source $head_units]
 
-    # The head lockup moves just south of its slice pin, because its path
-    # into the slice has half a cycle of the core clock in func.
+    # The head lockup and its gate move just south of their slice pin,
+    # because the latch's path into the slice has half a cycle of the core
+    # clock in shift.
     set master [$latch getMaster]
-    $latch setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}] \
-      [expr {$slice_south - 2 * [$master getHeight]}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+    $latch setLocation $x [expr {$slice_south - 2 * [$master getHeight]}]
+    $gate setLocation $x [expr {$slice_south - 3 * [$master getHeight]}]
 
     # Tail from the gated slice output to the tail register
     set register [dict get $tail_registers $chain]

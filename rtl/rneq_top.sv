@@ -722,14 +722,24 @@ module rneq_top #(
   // Chain j enters slice j/4 at its chain j%4. Both lockup latches take
   // the core tree clock, which also clocks the top flops of the head and
   // tail segments that are stitched in by placement.
+  logic [15:0] head_d;
   logic [15:0] head_q;
   logic [15:0] tail_d;
   logic [15:0] tail_q;
 
   for (genvar j = 0; j < 16; j++) begin : g_chain
+    // The slice's scan input sees the chain only while scan_en is high, so
+    // the head segment that stitching puts in front of the latch changes
+    // nothing in functional mode.
+    rneq_scan_gate u_head_gate (
+      .scan_en (scan_en),
+      .d       (scan_in[j]),
+      .q       (head_d[j])
+    );
+
     rneq_lockup u_head_lockup (
       .clk (core_clk),
-      .d   (scan_in[j]),
+      .d   (head_d[j]),
       .q   (head_q[j])
     );
 

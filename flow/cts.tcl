@@ -110,6 +110,15 @@ proc buffered_nets {root} {
   return $found
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -136,10 +145,33 @@ foreach {pin root} $memory_pins {
   if {$best_net eq "NULL"} {
     error "no register leaf of [$root getName] for [[$pin getInst] getName]"
   }
-  $pin connect $best_net
-  puts [format "memory %s clocked from %s, %.1f um away" [[$pin getInst] getName] \
-    [$best_net getName] [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+
+  # A memory clock pin loads as much as 40 registers, so each memory gets a
+  # leaf buffer of its own beside the register leaf's buffer, on the same
+  # input net. It then sees the registers' insertion delay, and the leaf's
+  # slew stays as built.
+  set leaf_driver [driver_of $best_net]
+  set clock_net   $best_net
+  if {$leaf_driver ne ""} {
+    set leaf_buffer [$leaf_driver getInst]
+    set input_net   [[$leaf_buffer findITerm A] getNet]
+    set name        [string map {\\ {} . _ [ _ ] _} [[$pin getInst] getName]]
+    set buffer      [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$name]
+    set clock_net   [odb::dbNet_create $block clknet_memory_$name]
+    $clock_net setSigType CLOCK
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $clock_net
+  }
+  $pin connect $clock_net
+  puts [format "memory %s clocked from %s, %.1f um from its nearest leaf register" \
+    [[$pin getInst] getName] [$clock_net getName] \
+    [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Scenes behind the tree

@@ -224,8 +224,9 @@ M1, M2   rails           0.018       0.54        rows of the strip and the west 
 M5       vertical        0.120       5.400       top cells and memory pins, cut at the slices
 M6       horizontal      0.288       5.400       top cells, cut at the slices
 M7       vertical        0.544       10.800      everywhere, joined to the slices' M6 pins
-M8       horizontal      1.600       12.500      VDD at y = 8.28 + 12.5k, VSS 6.25 um above
-M9       vertical        1.600       50.000      VDD at x = 10 + 50i, VSS at x = 35 + 50i
+M8       horizontal      1.800       6.250       VDD at y = 8.28 + 6.25k, VSS 3.125 um above
+M9       vertical        1.800       50.000      four straps 4 um apart under each bump column,
+                                                 VDD at x = 10 + 50i, VSS at x = 35 + 50i
 =======  ==============  ==========  ==========  ==============================================
 
 The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, and those
@@ -235,16 +236,16 @@ edges, where the sample and symbol pins stand on M6. Straps that ran to the
 edge left 27 short and spacing markers on 17 of those pins in the first
 routed top.
 
-The M8 straps come every 12.5 um, so that both nets cross the strip. At a
-pitch of 25 um the strip had a VDD strap only, and the drop estimate of the
-final stage (default activity, 31 mW of the top's own cells, slow corner,
-fed over the M9 straps) read 1.9% on VDD and 2.9% on VSS. At 12.5 um it
-reads 1.5% and 1.4%. The estimate leaves out the current of the slices,
-which enters the grid at their M6 pins, so it does not stand in for the
-drop at the workload.
+M8 and M9 carry no signals, so they are filled as densely as the kit
+allows. The deck limits both layers to 2 um a strap, so each bump column
+stands on four straps of 1.8 um at a 4 um pitch, and the M8 straps of both
+nets alternate every 3.125 um. With one 1.6 um M9 strap under each column
+and M8 at a pitch of 12.5 um, the drop at the workload was 3.06% on VSS and
+2.47% on VDD, nearly all of it in the mesh between the bumps and the
+south-west corner of the die (runs R06 and R09).
 
 The bump grid is anchored at the keep-out. Each bump is a 16 um square pad
-on M9, centred on an M9 strap of its net. The table gives the pad centres,
+on M9, centred between the middle two M9 straps of its column. The table gives the pad centres,
 with H = 165.780 um.
 
 ======  ===========================  ==============================  ===========
@@ -258,8 +259,8 @@ VSS     35 + 50i, i = 0 to 5         as VDD                          18
 The two pads at y = 145.78 um over the keep-out (VDD at x = 10, VSS at
 x = 35) feed the PLL and are no sources of this block, and the M9 straps
 under them stop below the keep-out. Every other pad lies wholly on the die
-and over the mesh, which gives 20 VDD and 17 VSS source points for the drop
-analysis.
+and over the mesh. The drop analysis takes three points on each of the four
+straps under a pad, 12 a pad, from 20 VDD and 17 VSS pads.
 
 4 Routing layers
 ================

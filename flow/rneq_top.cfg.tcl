@@ -66,15 +66,20 @@ set pin_excludes           {}
 
 set grid_pin_layers {M9}
 
-# Straps come in VDD and VSS pairs at half the pitch. The M9 pairs stand
-# under the bump columns (VDD at x = 10 + 50i, VSS at x = 35 + 50i).
+# Straps come in VDD and VSS pairs at half the pitch. Each bump column
+# (VDD at x = 10 + 50i, VSS at x = 35 + 50i) stands on four M9 straps. The
+# deck limits M8 and M9 to 2 um a strap, and the grid generator drops a
+# strap that comes closer than about 2 um to another of its own net.
 #   layer   width    pitch     offset
 set grid_straps {
   M5        0.120     5.400     0.300
   M6        0.288     5.400     0.513
   M7        0.544    10.800     2.000
-  M8        1.600    12.500     7.200
-  M9        1.600    50.000    10.000
+  M8        1.800     6.250     7.200
+  M9        1.800    50.000     4.000
+  M9        1.800    50.000     8.000
+  M9        1.800    50.000    12.000
+  M9        1.800    50.000    16.000
 }
 #   layers     cut pitch
 set grid_connects {

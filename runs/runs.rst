@@ -33,4 +33,5 @@ so1   slice  5   sign-off   +31.3     0           +11.7     none      0         
 so2   top    5   sign-off   +62.7     0           +14.6     none      0          79%   3,560     R06: 24 passed, 5 failed
 so3   slice  5   sign-off   +31.3     0           +11.7     none      0          57%   3,740     R07: 26 passed, mutants missed
 ir1   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,560     R08: one VSS bump removed
+ir2   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,560     R09: M8 and M9 drawn wider in R06's DEF
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -68,50 +68,88 @@ reason = "the chains are stitched by placement after synthesis"
 # Power
 # ----------------------------------------------------------------------------
 
-# Three points on the M9 strap under each 16 um bump pad (VDD at x = 10 + 50i,
-# VSS at x = 35 + 50i, y = H - 20 - 50j). The two pads over the PLL keep-out
-# feed the PLL and are no sources of this block.
+# Twelve points under each 16 um bump pad, three on each of its four M9
+# straps (VDD pads at x = 10 + 50i, VSS at x = 35 + 50i, y = H - 20 - 50j).
+# The two pads over the PLL keep-out feed the PLL and are no sources of
+# this block.
 [power]
 sources.VDD = [
-  ["M9", 10.00, 89.78], ["M9", 10.00, 95.78], ["M9", 10.00, 101.78],
-  ["M9", 10.00, 39.78], ["M9", 10.00, 45.78], ["M9", 10.00, 51.78],
-  ["M9", 60.00, 139.78], ["M9", 60.00, 145.78], ["M9", 60.00, 151.78],
-  ["M9", 60.00, 89.78], ["M9", 60.00, 95.78], ["M9", 60.00, 101.78],
-  ["M9", 60.00, 39.78], ["M9", 60.00, 45.78], ["M9", 60.00, 51.78],
-  ["M9", 110.00, 139.78], ["M9", 110.00, 145.78], ["M9", 110.00, 151.78],
-  ["M9", 110.00, 89.78], ["M9", 110.00, 95.78], ["M9", 110.00, 101.78],
-  ["M9", 110.00, 39.78], ["M9", 110.00, 45.78], ["M9", 110.00, 51.78],
-  ["M9", 160.00, 139.78], ["M9", 160.00, 145.78], ["M9", 160.00, 151.78],
-  ["M9", 160.00, 89.78], ["M9", 160.00, 95.78], ["M9", 160.00, 101.78],
-  ["M9", 160.00, 39.78], ["M9", 160.00, 45.78], ["M9", 160.00, 51.78],
-  ["M9", 210.00, 139.78], ["M9", 210.00, 145.78], ["M9", 210.00, 151.78],
-  ["M9", 210.00, 89.78], ["M9", 210.00, 95.78], ["M9", 210.00, 101.78],
-  ["M9", 210.00, 39.78], ["M9", 210.00, 45.78], ["M9", 210.00, 51.78],
-  ["M9", 260.00, 139.78], ["M9", 260.00, 145.78], ["M9", 260.00, 151.78],
-  ["M9", 260.00, 89.78], ["M9", 260.00, 95.78], ["M9", 260.00, 101.78],
-  ["M9", 260.00, 39.78], ["M9", 260.00, 45.78], ["M9", 260.00, 51.78],
-  ["M9", 310.00, 139.78], ["M9", 310.00, 145.78], ["M9", 310.00, 151.78],
-  ["M9", 310.00, 89.78], ["M9", 310.00, 95.78], ["M9", 310.00, 101.78],
-  ["M9", 310.00, 39.78], ["M9", 310.00, 45.78], ["M9", 310.00, 51.78],
+  ["M9", 4.00, 89.78], ["M9", 4.00, 95.78], ["M9", 4.00, 101.78], ["M9", 8.00, 89.78], ["M9", 8.00, 95.78], ["M9", 8.00, 101.78],
+  ["M9", 12.00, 89.78], ["M9", 12.00, 95.78], ["M9", 12.00, 101.78], ["M9", 16.00, 89.78], ["M9", 16.00, 95.78], ["M9", 16.00, 101.78],
+  ["M9", 4.00, 39.78], ["M9", 4.00, 45.78], ["M9", 4.00, 51.78], ["M9", 8.00, 39.78], ["M9", 8.00, 45.78], ["M9", 8.00, 51.78],
+  ["M9", 12.00, 39.78], ["M9", 12.00, 45.78], ["M9", 12.00, 51.78], ["M9", 16.00, 39.78], ["M9", 16.00, 45.78], ["M9", 16.00, 51.78],
+  ["M9", 54.00, 139.78], ["M9", 54.00, 145.78], ["M9", 54.00, 151.78], ["M9", 58.00, 139.78], ["M9", 58.00, 145.78], ["M9", 58.00, 151.78],
+  ["M9", 62.00, 139.78], ["M9", 62.00, 145.78], ["M9", 62.00, 151.78], ["M9", 66.00, 139.78], ["M9", 66.00, 145.78], ["M9", 66.00, 151.78],
+  ["M9", 54.00, 89.78], ["M9", 54.00, 95.78], ["M9", 54.00, 101.78], ["M9", 58.00, 89.78], ["M9", 58.00, 95.78], ["M9", 58.00, 101.78],
+  ["M9", 62.00, 89.78], ["M9", 62.00, 95.78], ["M9", 62.00, 101.78], ["M9", 66.00, 89.78], ["M9", 66.00, 95.78], ["M9", 66.00, 101.78],
+  ["M9", 54.00, 39.78], ["M9", 54.00, 45.78], ["M9", 54.00, 51.78], ["M9", 58.00, 39.78], ["M9", 58.00, 45.78], ["M9", 58.00, 51.78],
+  ["M9", 62.00, 39.78], ["M9", 62.00, 45.78], ["M9", 62.00, 51.78], ["M9", 66.00, 39.78], ["M9", 66.00, 45.78], ["M9", 66.00, 51.78],
+  ["M9", 104.00, 139.78], ["M9", 104.00, 145.78], ["M9", 104.00, 151.78], ["M9", 108.00, 139.78], ["M9", 108.00, 145.78], ["M9", 108.00, 151.78],
+  ["M9", 112.00, 139.78], ["M9", 112.00, 145.78], ["M9", 112.00, 151.78], ["M9", 116.00, 139.78], ["M9", 116.00, 145.78], ["M9", 116.00, 151.78],
+  ["M9", 104.00, 89.78], ["M9", 104.00, 95.78], ["M9", 104.00, 101.78], ["M9", 108.00, 89.78], ["M9", 108.00, 95.78], ["M9", 108.00, 101.78],
+  ["M9", 112.00, 89.78], ["M9", 112.00, 95.78], ["M9", 112.00, 101.78], ["M9", 116.00, 89.78], ["M9", 116.00, 95.78], ["M9", 116.00, 101.78],
+  ["M9", 104.00, 39.78], ["M9", 104.00, 45.78], ["M9", 104.00, 51.78], ["M9", 108.00, 39.78], ["M9", 108.00, 45.78], ["M9", 108.00, 51.78],
+  ["M9", 112.00, 39.78], ["M9", 112.00, 45.78], ["M9", 112.00, 51.78], ["M9", 116.00, 39.78], ["M9", 116.00, 45.78], ["M9", 116.00, 51.78],
+  ["M9", 154.00, 139.78], ["M9", 154.00, 145.78], ["M9", 154.00, 151.78], ["M9", 158.00, 139.78], ["M9", 158.00, 145.78], ["M9", 158.00, 151.78],
+  ["M9", 162.00, 139.78], ["M9", 162.00, 145.78], ["M9", 162.00, 151.78], ["M9", 166.00, 139.78], ["M9", 166.00, 145.78], ["M9", 166.00, 151.78],
+  ["M9", 154.00, 89.78], ["M9", 154.00, 95.78], ["M9", 154.00, 101.78], ["M9", 158.00, 89.78], ["M9", 158.00, 95.78], ["M9", 158.00, 101.78],
+  ["M9", 162.00, 89.78], ["M9", 162.00, 95.78], ["M9", 162.00, 101.78], ["M9", 166.00, 89.78], ["M9", 166.00, 95.78], ["M9", 166.00, 101.78],
+  ["M9", 154.00, 39.78], ["M9", 154.00, 45.78], ["M9", 154.00, 51.78], ["M9", 158.00, 39.78], ["M9", 158.00, 45.78], ["M9", 158.00, 51.78],
+  ["M9", 162.00, 39.78], ["M9", 162.00, 45.78], ["M9", 162.00, 51.78], ["M9", 166.00, 39.78], ["M9", 166.00, 45.78], ["M9", 166.00, 51.78],
+  ["M9", 204.00, 139.78], ["M9", 204.00, 145.78], ["M9", 204.00, 151.78], ["M9", 208.00, 139.78], ["M9", 208.00, 145.78], ["M9", 208.00, 151.78],
+  ["M9", 212.00, 139.78], ["M9", 212.00, 145.78], ["M9", 212.00, 151.78], ["M9", 216.00, 139.78], ["M9", 216.00, 145.78], ["M9", 216.00, 151.78],
+  ["M9", 204.00, 89.78], ["M9", 204.00, 95.78], ["M9", 204.00, 101.78], ["M9", 208.00, 89.78], ["M9", 208.00, 95.78], ["M9", 208.00, 101.78],
+  ["M9", 212.00, 89.78], ["M9", 212.00, 95.78], ["M9", 212.00, 101.78], ["M9", 216.00, 89.78], ["M9", 216.00, 95.78], ["M9", 216.00, 101.78],
+  ["M9", 204.00, 39.78], ["M9", 204.00, 45.78], ["M9", 204.00, 51.78], ["M9", 208.00, 39.78], ["M9", 208.00, 45.78], ["M9", 208.00, 51.78],
+  ["M9", 212.00, 39.78], ["M9", 212.00, 45.78], ["M9", 212.00, 51.78], ["M9", 216.00, 39.78], ["M9", 216.00, 45.78], ["M9", 216.00, 51.78],
+  ["M9", 254.00, 139.78], ["M9", 254.00, 145.78], ["M9", 254.00, 151.78], ["M9", 258.00, 139.78], ["M9", 258.00, 145.78], ["M9", 258.00, 151.78],
+  ["M9", 262.00, 139.78], ["M9", 262.00, 145.78], ["M9", 262.00, 151.78], ["M9", 266.00, 139.78], ["M9", 266.00, 145.78], ["M9", 266.00, 151.78],
+  ["M9", 254.00, 89.78], ["M9", 254.00, 95.78], ["M9", 254.00, 101.78], ["M9", 258.00, 89.78], ["M9", 258.00, 95.78], ["M9", 258.00, 101.78],
+  ["M9", 262.00, 89.78], ["M9", 262.00, 95.78], ["M9", 262.00, 101.78], ["M9", 266.00, 89.78], ["M9", 266.00, 95.78], ["M9", 266.00, 101.78],
+  ["M9", 254.00, 39.78], ["M9", 254.00, 45.78], ["M9", 254.00, 51.78], ["M9", 258.00, 39.78], ["M9", 258.00, 45.78], ["M9", 258.00, 51.78],
+  ["M9", 262.00, 39.78], ["M9", 262.00, 45.78], ["M9", 262.00, 51.78], ["M9", 266.00, 39.78], ["M9", 266.00, 45.78], ["M9", 266.00, 51.78],
+  ["M9", 304.00, 139.78], ["M9", 304.00, 145.78], ["M9", 304.00, 151.78], ["M9", 308.00, 139.78], ["M9", 308.00, 145.78], ["M9", 308.00, 151.78],
+  ["M9", 312.00, 139.78], ["M9", 312.00, 145.78], ["M9", 312.00, 151.78], ["M9", 316.00, 139.78], ["M9", 316.00, 145.78], ["M9", 316.00, 151.78],
+  ["M9", 304.00, 89.78], ["M9", 304.00, 95.78], ["M9", 304.00, 101.78], ["M9", 308.00, 89.78], ["M9", 308.00, 95.78], ["M9", 308.00, 101.78],
+  ["M9", 312.00, 89.78], ["M9", 312.00, 95.78], ["M9", 312.00, 101.78], ["M9", 316.00, 89.78], ["M9", 316.00, 95.78], ["M9", 316.00, 101.78],
+  ["M9", 304.00, 39.78], ["M9", 304.00, 45.78], ["M9", 304.00, 51.78], ["M9", 308.00, 39.78], ["M9", 308.00, 45.78], ["M9", 308.00, 51.78],
+  ["M9", 312.00, 39.78], ["M9", 312.00, 45.78], ["M9", 312.00, 51.78], ["M9", 316.00, 39.78], ["M9", 316.00, 45.78], ["M9", 316.00, 51.78],
 ]
 sources.VSS = [
-  ["M9", 35.00, 89.78], ["M9", 35.00, 95.78], ["M9", 35.00, 101.78],
-  ["M9", 35.00, 39.78], ["M9", 35.00, 45.78], ["M9", 35.00, 51.78],
-  ["M9", 85.00, 139.78], ["M9", 85.00, 145.78], ["M9", 85.00, 151.78],
-  ["M9", 85.00, 89.78], ["M9", 85.00, 95.78], ["M9", 85.00, 101.78],
-  ["M9", 85.00, 39.78], ["M9", 85.00, 45.78], ["M9", 85.00, 51.78],
-  ["M9", 135.00, 139.78], ["M9", 135.00, 145.78], ["M9", 135.00, 151.78],
-  ["M9", 135.00, 89.78], ["M9", 135.00, 95.78], ["M9", 135.00, 101.78],
-  ["M9", 135.00, 39.78], ["M9", 135.00, 45.78], ["M9", 135.00, 51.78],
-  ["M9", 185.00, 139.78], ["M9", 185.00, 145.78], ["M9", 185.00, 151.78],
-  ["M9", 185.00, 89.78], ["M9", 185.00, 95.78], ["M9", 185.00, 101.78],
-  ["M9", 185.00, 39.78], ["M9", 185.00, 45.78], ["M9", 185.00, 51.78],
-  ["M9", 235.00, 139.78], ["M9", 235.00, 145.78], ["M9", 235.00, 151.78],
-  ["M9", 235.00, 89.78], ["M9", 235.00, 95.78], ["M9", 235.00, 101.78],
-  ["M9", 235.00, 39.78], ["M9", 235.00, 45.78], ["M9", 235.00, 51.78],
-  ["M9", 285.00, 139.78], ["M9", 285.00, 145.78], ["M9", 285.00, 151.78],
-  ["M9", 285.00, 89.78], ["M9", 285.00, 95.78], ["M9", 285.00, 101.78],
-  ["M9", 285.00, 39.78], ["M9", 285.00, 45.78], ["M9", 285.00, 51.78],
+  ["M9", 29.00, 89.78], ["M9", 29.00, 95.78], ["M9", 29.00, 101.78], ["M9", 33.00, 89.78], ["M9", 33.00, 95.78], ["M9", 33.00, 101.78],
+  ["M9", 37.00, 89.78], ["M9", 37.00, 95.78], ["M9", 37.00, 101.78], ["M9", 41.00, 89.78], ["M9", 41.00, 95.78], ["M9", 41.00, 101.78],
+  ["M9", 29.00, 39.78], ["M9", 29.00, 45.78], ["M9", 29.00, 51.78], ["M9", 33.00, 39.78], ["M9", 33.00, 45.78], ["M9", 33.00, 51.78],
+  ["M9", 37.00, 39.78], ["M9", 37.00, 45.78], ["M9", 37.00, 51.78], ["M9", 41.00, 39.78], ["M9", 41.00, 45.78], ["M9", 41.00, 51.78],
+  ["M9", 79.00, 139.78], ["M9", 79.00, 145.78], ["M9", 79.00, 151.78], ["M9", 83.00, 139.78], ["M9", 83.00, 145.78], ["M9", 83.00, 151.78],
+  ["M9", 87.00, 139.78], ["M9", 87.00, 145.78], ["M9", 87.00, 151.78], ["M9", 91.00, 139.78], ["M9", 91.00, 145.78], ["M9", 91.00, 151.78],
+  ["M9", 79.00, 89.78], ["M9", 79.00, 95.78], ["M9", 79.00, 101.78], ["M9", 83.00, 89.78], ["M9", 83.00, 95.78], ["M9", 83.00, 101.78],
+  ["M9", 87.00, 89.78], ["M9", 87.00, 95.78], ["M9", 87.00, 101.78], ["M9", 91.00, 89.78], ["M9", 91.00, 95.78], ["M9", 91.00, 101.78],
+  ["M9", 79.00, 39.78], ["M9", 79.00, 45.78], ["M9", 79.00, 51.78], ["M9", 83.00, 39.78], ["M9", 83.00, 45.78], ["M9", 83.00, 51.78],
+  ["M9", 87.00, 39.78], ["M9", 87.00, 45.78], ["M9", 87.00, 51.78], ["M9", 91.00, 39.78], ["M9", 91.00, 45.78], ["M9", 91.00, 51.78],
+  ["M9", 129.00, 139.78], ["M9", 129.00, 145.78], ["M9", 129.00, 151.78], ["M9", 133.00, 139.78], ["M9", 133.00, 145.78], ["M9", 133.00, 151.78],
+  ["M9", 137.00, 139.78], ["M9", 137.00, 145.78], ["M9", 137.00, 151.78], ["M9", 141.00, 139.78], ["M9", 141.00, 145.78], ["M9", 141.00, 151.78],
+  ["M9", 129.00, 89.78], ["M9", 129.00, 95.78], ["M9", 129.00, 101.78], ["M9", 133.00, 89.78], ["M9", 133.00, 95.78], ["M9", 133.00, 101.78],
+  ["M9", 137.00, 89.78], ["M9", 137.00, 95.78], ["M9", 137.00, 101.78], ["M9", 141.00, 89.78], ["M9", 141.00, 95.78], ["M9", 141.00, 101.78],
+  ["M9", 129.00, 39.78], ["M9", 129.00, 45.78], ["M9", 129.00, 51.78], ["M9", 133.00, 39.78], ["M9", 133.00, 45.78], ["M9", 133.00, 51.78],
+  ["M9", 137.00, 39.78], ["M9", 137.00, 45.78], ["M9", 137.00, 51.78], ["M9", 141.00, 39.78], ["M9", 141.00, 45.78], ["M9", 141.00, 51.78],
+  ["M9", 179.00, 139.78], ["M9", 179.00, 145.78], ["M9", 179.00, 151.78], ["M9", 183.00, 139.78], ["M9", 183.00, 145.78], ["M9", 183.00, 151.78],
+  ["M9", 187.00, 139.78], ["M9", 187.00, 145.78], ["M9", 187.00, 151.78], ["M9", 191.00, 139.78], ["M9", 191.00, 145.78], ["M9", 191.00, 151.78],
+  ["M9", 179.00, 89.78], ["M9", 179.00, 95.78], ["M9", 179.00, 101.78], ["M9", 183.00, 89.78], ["M9", 183.00, 95.78], ["M9", 183.00, 101.78],
+  ["M9", 187.00, 89.78], ["M9", 187.00, 95.78], ["M9", 187.00, 101.78], ["M9", 191.00, 89.78], ["M9", 191.00, 95.78], ["M9", 191.00, 101.78],
+  ["M9", 179.00, 39.78], ["M9", 179.00, 45.78], ["M9", 179.00, 51.78], ["M9", 183.00, 39.78], ["M9", 183.00, 45.78], ["M9", 183.00, 51.78],
+  ["M9", 187.00, 39.78], ["M9", 187.00, 45.78], ["M9", 187.00, 51.78], ["M9", 191.00, 39.78], ["M9", 191.00, 45.78], ["M9", 191.00, 51.78],
+  ["M9", 229.00, 139.78], ["M9", 229.00, 145.78], ["M9", 229.00, 151.78], ["M9", 233.00, 139.78], ["M9", 233.00, 145.78], ["M9", 233.00, 151.78],
+  ["M9", 237.00, 139.78], ["M9", 237.00, 145.78], ["M9", 237.00, 151.78], ["M9", 241.00, 139.78], ["M9", 241.00, 145.78], ["M9", 241.00, 151.78],
+  ["M9", 229.00, 89.78], ["M9", 229.00, 95.78], ["M9", 229.00, 101.78], ["M9", 233.00, 89.78], ["M9", 233.00, 95.78], ["M9", 233.00, 101.78],
+  ["M9", 237.00, 89.78], ["M9", 237.00, 95.78], ["M9", 237.00, 101.78], ["M9", 241.00, 89.78], ["M9", 241.00, 95.78], ["M9", 241.00, 101.78],
+  ["M9", 229.00, 39.78], ["M9", 229.00, 45.78], ["M9", 229.00, 51.78], ["M9", 233.00, 39.78], ["M9", 233.00, 45.78], ["M9", 233.00, 51.78],
+  ["M9", 237.00, 39.78], ["M9", 237.00, 45.78], ["M9", 237.00, 51.78], ["M9", 241.00, 39.78], ["M9", 241.00, 45.78], ["M9", 241.00, 51.78],
+  ["M9", 279.00, 139.78], ["M9", 279.00, 145.78], ["M9", 279.00, 151.78], ["M9", 283.00, 139.78], ["M9", 283.00, 145.78], ["M9", 283.00, 151.78],
+  ["M9", 287.00, 139.78], ["M9", 287.00, 145.78], ["M9", 287.00, 151.78], ["M9", 291.00, 139.78], ["M9", 291.00, 145.78], ["M9", 291.00, 151.78],
+  ["M9", 279.00, 89.78], ["M9", 279.00, 95.78], ["M9", 279.00, 101.78], ["M9", 283.00, 89.78], ["M9", 283.00, 95.78], ["M9", 283.00, 101.78],
+  ["M9", 287.00, 89.78], ["M9", 287.00, 95.78], ["M9", 287.00, 101.78], ["M9", 291.00, 89.78], ["M9", 291.00, 95.78], ["M9", 291.00, 101.78],
+  ["M9", 279.00, 39.78], ["M9", 279.00, 45.78], ["M9", 279.00, 51.78], ["M9", 283.00, 39.78], ["M9", 283.00, 45.78], ["M9", 283.00, 51.78],
+  ["M9", 287.00, 39.78], ["M9", 287.00, 45.78], ["M9", 287.00, 51.78], ["M9", 291.00, 39.78], ["M9", 291.00, 45.78], ["M9", 291.00, 51.78],
 ]
 
 # ----------------------------------------------------------------------------

@@ -12,13 +12,11 @@ OUT=build/signoff/top_bump_removed
 # so its loss should show in the drop of VSS.
 mkdir -p "$OUT.config"
 CONFIG="$OUT.config/rneq_top.toml"
-sed -e '/\["M9", 85\.00, 89\.78\]/s/\["M9", 85\.00, 89\.78\], *//' \
-    -e '/\["M9", 85\.00, 95\.78\]/s/\["M9", 85\.00, 95\.78\], *//' \
-    -e '/\["M9", 85\.00, 101\.78\]/s/\["M9", 85\.00, 101\.78\], *//' \
+sed -E 's/\["M9", (79\.00|83\.00|87\.00|91\.00), (89\.78|95\.78|101\.78)\],? *//g' \
     signoff/rneq_top.toml > "$CONFIG"
 removed=$(( $(grep -o '"M9"' signoff/rneq_top.toml | wc -l) - $(grep -o '"M9"' "$CONFIG" | wc -l) ))
-if [ "$removed" -ne 3 ]; then
-  echo "expected to remove 3 source points, removed $removed"
+if [ "$removed" -ne 12 ]; then
+  echo "expected to remove 12 source points, removed $removed"
   exit 2
 fi
 

@@ -62,24 +62,24 @@ of the hand-off, in ps. Every loaded net was annotated.
 =======  ======  =========  =========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  ======  =========  =========  ========  ========
-func     SS      23.13      0          36.72     0
-shift    SS      33.75      0          36.72     0
-capture  SS      33.75      0          36.72     0
-mbist    SS      23.13      0          36.72     0
-func     FF      135.21     0          11.83     0
-shift    FF      121.86     0          11.83     0
-capture  FF      121.86     0          11.83     0
-mbist    FF      135.21     0          11.83     0
+func     SS      33.18      0          28.79     0
+shift    SS      17.82      0          28.79     0
+capture  SS      17.82      0          28.79     0
+mbist    SS      33.18      0          28.79     0
+func     FF      136.07     0          10.60     0
+shift    FF      126.97     0          10.60     0
+capture  FF      126.97     0          10.60     0
+mbist    FF      136.07     0          10.60     0
 =======  ======  =========  =========  ========  ========
 
-The eight sessions took 67 s in all on four threads. The worst setup
-path in ``func`` and ``mbist`` lies inside each slice, from the capture
-unit's state line to an output register of layer 5, and equals the
-slice's own figure (23.1 ps). In the test modes the worst setup path is
-``u_tap.tdo`` to the ``tdo`` pin. The worst hold path is inside each slice,
-from ``valid_pipe[28]`` to the first sample line, and also equals the
-slice's own figure (11.8 ps at FF). The paths across the slice boundary
-have more slack than these, so the views hid no miss at this layout.
+The eight sessions took 59 s in all on four threads, on the layouts of run
+R10. The worst setup path in ``func`` and ``mbist`` and the worst hold path
+both lie inside each slice, between two registers of the Booth-coded
+weight pipeline (``u_weights.output_booth``), and equal the slice's own
+figures (33.2 ps at SS and 10.6 ps at FF). In the test modes the worst
+setup path is ``u_tap.tdo`` to the ``tdo`` pin (17.8 ps). The paths across
+the slice boundary have more slack than these, so the views hid no miss at
+this layout.
 
 4 Failing run
 =============

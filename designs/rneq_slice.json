@@ -63,7 +63,8 @@
       "+test=resets",
       "+test=ahb_map",
       "+test=tap",
-      "+test=abort"
+      "+test=abort",
+      "+test=datapath"
     ],
     "timescale": "1ns/1ps"
   },

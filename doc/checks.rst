@@ -15,13 +15,13 @@ clock trees, repair buffers and fill cells in place. The top netlist
 instances ``u_slice0`` to ``u_slice3`` and the four top memories
 ``u_sram0`` to ``u_sram3``. The slice netlist ``build/rneq_slice/8_final.v``
 holds ``rneq_slice`` with its two memories, so twelve memories are
-simulated in all. The netlists contain the cells below.
+simulated in all. The layouts of run R10 contain the cells below.
 
 ===============  ==============  ===================  ==========
 Netlist          Logic cells     Fill, tap, decap     Memories
 ===============  ==============  ===================  ==========
-``rneq_top``     22,886          33,783               4
-``rneq_slice``   23,020          30,873               2 each
+``rneq_top``     25,313          37,256               4
+``rneq_slice``   22,715          31,273               2 each
 ===============  ==============  ===================  ==========
 
 The cells run from the kit's Verilog models with specify blocks off, so

@@ -2,18 +2,18 @@ name,figure,value
 rneq_slice,bench_latency_cycles,35
 rneq_slice,bench_throughput_symbols_per_cycle,32
 rneq_slice,bench_warmup_steps,5
-rneq_slice,cell_area_um2,3739.87
+rneq_slice,cell_area_um2,3692.34
 rneq_slice,core_area_um2,9114.72
 rneq_slice,die_area_um2,9183.77
 rneq_slice,excepted_endpoints,0
 rneq_slice,exceptions,9
-rneq_slice,hold_slack_ns,0.011701
+rneq_slice,hold_slack_ns,0.010448
 rneq_slice,period_ns,1
-rneq_slice,power_mw,16.3417
-rneq_slice,setup_slack_ns,0.031271
+rneq_slice,power_mw,16.3406
+rneq_slice,setup_slack_ns,0.042076
 rneq_slice,synth_cells,20872
 rneq_slice,timed_endpoints,36254
-rneq_slice,wire_length_um,129548
+rneq_slice,wire_length_um,129573
 rneq_top,bench_latency_cycles,35
 rneq_top,bench_throughput_symbols_per_cycle,32
 rneq_top,bench_warmup_steps,5

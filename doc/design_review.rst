@@ -39,7 +39,7 @@ DR-7   medium    Two loaders and repeated switches could activate a mixed bank  
                                                                                       second COMMIT in progress gets ERROR
 DR-8   medium    The latency goal saw only the gap-free run                           every streaming run prints its worst latency, and the goal      the goal ``latency_at_planned_depth_cycles``
                                                                                       reads the largest
-DR-9   medium    Without bump sources the top's IR drop read under 1%                 bump pattern fixed, IR split 0.4% slice and 2.0% top, sources   the top's ``ir`` check; run R08 with a bump
+DR-9   medium    Without bump sources the top's IR drop read under 1%                 bump pattern fixed, IR split 0.4% slice and 2.0% top, sources   the top's ``ir`` check; run R12 with a bump
                                                                                       from the first grid                                              removed (``tests/bump_removed.sh``)
 DR-10  medium    Slice origins off the routing grid; ``tdo`` timing                   outlines and origins on 0.576 x 0.54 um; ``tdo`` register       floorplan check script; ``tdo`` output path at
                                                                                       beside its pin                                                   sign-off

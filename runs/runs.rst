@@ -37,4 +37,6 @@ ir2   top    5   ir only    n/a       n/a         n/a       n/a       n/a       
 b6    slice  5   routed     +33.2     0           +10.6     none      0          56%   3,737     R10: a clock leaf buffer for each memory
 t8    top    5   routed     +35.3     0           +15.3     none      0          79%   3,667     R10: head gates, memory leaves, wider mesh
 so4   slice  5   sign-off   +42.1     0           +10.4     none      0          56%   3,692     R11: SIGNOFF PASS, 27 passed
+so5   top    5   sign-off   +63.1     0           +14.8     none      0          79%   3,615     R12: SIGNOFF PASS, 29 passed
+ir3   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,615     R12: one VSS bump removed
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

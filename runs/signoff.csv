@@ -17,17 +17,17 @@ rneq_slice,wire_length_um,129573
 rneq_top,bench_latency_cycles,35
 rneq_top,bench_throughput_symbols_per_cycle,32
 rneq_top,bench_warmup_steps,5
-rneq_top,cell_area_um2,3560.42
+rneq_top,cell_area_um2,3615.39
 rneq_top,core_area_um2,54607.9
 rneq_top,die_area_um2,54966
-rneq_top,excepted_endpoints,4584
+rneq_top,excepted_endpoints,4588
 rneq_top,exceptions,39
-rneq_top,hold_slack_ns,0.014649
+rneq_top,hold_slack_ns,0.01483
 rneq_top,latency_at_planned_depth_cycles,32
 rneq_top,max_delays_ns,6.5
 rneq_top,period_ns,1
-rneq_top,power_mw,92.6657
-rneq_top,setup_slack_ns,0.062713
-rneq_top,synth_cells,14365
-rneq_top,timed_endpoints,37742
-rneq_top,wire_length_um,362270
+rneq_top,power_mw,92.809
+rneq_top,setup_slack_ns,0.063133
+rneq_top,synth_cells,14405
+rneq_top,timed_endpoints,37694
+rneq_top,wire_length_um,369315

@@ -18,11 +18,15 @@ mkdir -p "$work"
 # Build
 # ----------------------------------------------------------------------------
 
+# The bench's run procedures compile into one very large function, which
+# the C++ compiler spends about nine minutes optimizing. Unoptimized, the
+# build takes about a minute and the tap run a few seconds.
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module rneq_tb \
-    -j 3 --Mdir "$work/obj" \
+    -j 8 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir "$work/obj" \
     "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
     "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+    "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$model" $files > "$work/build.log" 2>&1; then
   tail -n 20 "$work/build.log"

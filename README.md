@@ -7,9 +7,9 @@ partitions, each running a quantized three-unit recurrent network unrolled
 over its window, and presents 32 PAM4 decisions a cycle. A snapshot path
 and an on-chip trainer fine-tune the weights in the field, an AHB-Lite port
 loads them offline, and full scan, March C- memory BIST and an IEEE 1149.1
-TAP give production test. The block holds 117,976 logic cells after
-synthesis (116,173 placed cells in the routed layouts) and twelve
-256 x 64 SRAMs, at a warm-up depth of five steps.
+TAP give production test. The block holds 116,173 placed cells, without
+fill and taps, and twelve 256 x 64 SRAMs, at a warm-up depth of five
+steps.
 
 ![Top level after placement: PLL keep-out (north-west), four slices, four top SRAMs (west), data path strip (south)](doc/images/rneq_top.png)
 
@@ -32,7 +32,7 @@ configuration of the commit that records R12. The runs are recorded in
 | Channels between partitions at most 10 um | 9.792 um | floorplan check |
 | Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the workload) | slice 0.20%; top 1.60% on VSS and 1.25% on VDD | R11, R12 |
 | 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | scan stitch report of R10 |
-| About 118,000 cells | 117,976 logic cells at synthesis, 116,173 placed | R01, R10 |
+| About 118,000 cells | 116,173 placed cells, without fill and taps (top 25,313 and four slices of 22,715) | R11, R12 |
 
 ## Status
 

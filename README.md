@@ -62,6 +62,9 @@ Open points that no check fails:
 
 - No ECO stage was needed, because no violation was left after routing, so
   none is in the flow.
+- `make signoff` was not run as one command on these layouts. Its steps
+  (both levels to GDS, both whole sign-off runs and the own checks) were
+  run one by one on the same files.
 - The flow opens all four modes in one session, so a generated clock's
   latency there mixes modes and corners. The flow's own slack reads 28 ps
   below sign-off's on setup, and within 1 ps on hold.

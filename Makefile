@@ -199,6 +199,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/scan.mk
 -include flow/flat.mk
 -include tests/checks.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge
@@ -208,28 +209,6 @@ KIT_LYT      := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_GDS      := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 KIT_TECH_LEF := $(shell echo 'source flow/kit.tcl; puts $$tech_lef' | tclsh)
 KIT_SRAM     := $(shell echo 'source flow/kit.tcl; puts $$sram_master' | tclsh)
-
-# ----------------------------------------------------------------------------
-# Hand-off
-# ----------------------------------------------------------------------------
-
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES = $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,\
-  6_final.gds 8_final.v 8_final.spef 8_final.sdc $(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib))
-
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@rm -rf $(HANDOFF)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/8_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/8_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/8_final.sdc $(HANDOFF)/$$level/$$level.sdc; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
 
 # ----------------------------------------------------------------------------
 # Main targets

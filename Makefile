@@ -200,6 +200,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/flat.mk
 -include tests/checks.mk
 -include flow/handoff.mk
+-include flow/test_note.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge

@@ -198,6 +198,76 @@ module bist_final_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Memory accesses
+  // --------------------------------------------------------------------------
+
+  // The counts are printed only and judge nothing. The enable at each macro
+  // pin is sampled on the falling edge of clk, half a cycle before the macro
+  // takes it.
+  localparam int MEMORIES = 12;
+
+  logic [MEMORIES-1:0] memory_enable;
+  logic [MEMORIES-1:0] memory_write;
+  int                  clk_cycle = 0;
+  int                  accesses [MEMORIES];
+  int                  writes   [MEMORIES];
+  int                  first_access [MEMORIES];
+  int                  last_access  [MEMORIES];
+  string               memory_name  [MEMORIES] = '{
+    "u_sram0.u_ram", "u_sram1.u_ram", "u_sram2.u_ram", "u_sram3.u_ram",
+    "u_slice0.g_memory[0].u_sram.u_ram", "u_slice0.g_memory[1].u_sram.u_ram",
+    "u_slice1.g_memory[0].u_sram.u_ram", "u_slice1.g_memory[1].u_sram.u_ram",
+    "u_slice2.g_memory[0].u_sram.u_ram", "u_slice2.g_memory[1].u_sram.u_ram",
+    "u_slice3.g_memory[0].u_sram.u_ram", "u_slice3.g_memory[1].u_sram.u_ram"
+  };
+
+  assign memory_enable = {
+    u_top.u_slice3.\g_memory[1].u_sram.u_ram .ce_in, u_top.u_slice3.\g_memory[0].u_sram.u_ram .ce_in,
+    u_top.u_slice2.\g_memory[1].u_sram.u_ram .ce_in, u_top.u_slice2.\g_memory[0].u_sram.u_ram .ce_in,
+    u_top.u_slice1.\g_memory[1].u_sram.u_ram .ce_in, u_top.u_slice1.\g_memory[0].u_sram.u_ram .ce_in,
+    u_top.u_slice0.\g_memory[1].u_sram.u_ram .ce_in, u_top.u_slice0.\g_memory[0].u_sram.u_ram .ce_in,
+    u_top.\u_sram3.u_ram .ce_in, u_top.\u_sram2.u_ram .ce_in,
+    u_top.\u_sram1.u_ram .ce_in, u_top.\u_sram0.u_ram .ce_in
+  };
+
+  assign memory_write = {
+    u_top.u_slice3.\g_memory[1].u_sram.u_ram .we_in, u_top.u_slice3.\g_memory[0].u_sram.u_ram .we_in,
+    u_top.u_slice2.\g_memory[1].u_sram.u_ram .we_in, u_top.u_slice2.\g_memory[0].u_sram.u_ram .we_in,
+    u_top.u_slice1.\g_memory[1].u_sram.u_ram .we_in, u_top.u_slice1.\g_memory[0].u_sram.u_ram .we_in,
+    u_top.u_slice0.\g_memory[1].u_sram.u_ram .we_in, u_top.u_slice0.\g_memory[0].u_sram.u_ram .we_in,
+    u_top.\u_sram3.u_ram .we_in, u_top.\u_sram2.u_ram .we_in,
+    u_top.\u_sram1.u_ram .we_in, u_top.\u_sram0.u_ram .we_in
+  };
+
+  initial begin
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      accesses[memory]     = 0;
+      writes[memory]       = 0;
+      first_access[memory] = -1;
+      last_access[memory]  = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_cycle++;
+  end
+
+  always @(negedge clk) begin
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      if (memory_enable[memory] === 1'b1) begin
+        accesses[memory]++;
+        if (memory_write[memory] === 1'b1) begin
+          writes[memory]++;
+        end
+        if (first_access[memory] < 0) begin
+          first_access[memory] = clk_cycle;
+        end
+        last_access[memory] = clk_cycle;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Test sequence
   // --------------------------------------------------------------------------
 
@@ -210,6 +280,8 @@ module bist_final_tb;
   bit          busy_seen;
   bit          done_seen;
   int          polls;
+  int          started_cycle;
+  int          ended_cycle;
 
   initial begin
 
@@ -230,6 +302,7 @@ module bist_final_tb;
     // BIST_RUN into the instruction register
     tap_shift(1'b1, 32'(BIST_RUN), 4, captured);
     started = $realtime;
+    started_cycle = clk_cycle;
     judge("IR capture on BIST_RUN", captured[1:0] === 2'b01, $sformatf("captured %b", captured[3:0]));
 
     // Poll the BIST register over AHB until the run ends
@@ -248,6 +321,7 @@ module bist_final_tb;
       end
     end
     ended = $realtime;
+    ended_cycle = clk_cycle;
     judge("AHB BIST busy in run", busy_seen, $sformatf("%0d polls", polls));
     judge("AHB BIST done", done_seen,
           $sformatf("run ended %0.0f ns after Update-IR, register %h", ended - started, register));
@@ -263,6 +337,13 @@ module bist_final_tb;
     judge("TAP BIST_STATUS fail bits", status[12:1] === 12'h0, $sformatf("fail bits %b", status[12:1]));
     judge("TAP and AHB agree", status[12:1] === register[27:16],
           $sformatf("TAP %b AHB %b", status[12:1], register[27:16]));
+
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      $display("MEMORY %2d  %-34s fail %b  accesses %0d  writes %0d  cycles %0d to %0d",
+               memory, memory_name[memory], status[memory + 1], accesses[memory], writes[memory],
+               first_access[memory], last_access[memory]);
+    end
+    $display("CYCLES BIST_RUN loaded at clk cycle %0d, done seen at clk cycle %0d", started_cycle, ended_cycle);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin

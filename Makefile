@@ -102,7 +102,7 @@ $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.sha $$($(1)_DIR)/synth/$(1)
 
 # Pins
 $$($(1)_DIR)/pins.sha: FORCE
-	$$(call stamp,flow/pins.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/pins.tcl flow/$(1).cfg.tcl flow/$(1).pins $$(FLOW_COMMON))
 $$($(1)_DIR)/2_pins.odb: $$($(1)_DIR)/pins.sha $$($(1)_DIR)/1_floorplan.odb
 	$$(call stage,$(1),flow/pins.tcl,$$($(1)_DIR)/pins.log)
 

@@ -26,14 +26,11 @@ set macro_places {
 # Pins
 # ----------------------------------------------------------------------------
 
-#   edge     span     ports
-set pin_sides {
-  bottom   *        *
-}
+# Every port has its place in the pin-order file, by interface and bit.
+set pin_order_file         rneq_slice.pins
 set pin_layers_horizontal  {M4}
 set pin_layers_vertical    {M3 M5}
 set pin_corner_avoidance   2.000
-set pin_excludes           {}
 
 # ----------------------------------------------------------------------------
 # Power grid

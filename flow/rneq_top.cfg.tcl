@@ -49,16 +49,11 @@ set channels {
 # Pins
 # ----------------------------------------------------------------------------
 
-#   edge     span       ports
-set pin_sides {
-  left     90-124     {clk rst_n rx_*}
-  right    1-20       {sym_*}
-  bottom   47-330     {hclk hresetn ahb_* tck trst_n tms tdi tdo scan_*}
-}
+# Every port has its place in the pin-order file, by interface and bit.
+set pin_order_file         rneq_top.pins
 set pin_layers_horizontal  {M4 M6}
 set pin_layers_vertical    {M5}
 set pin_corner_avoidance   2.000
-set pin_excludes           {}
 
 # ----------------------------------------------------------------------------
 # Power grid

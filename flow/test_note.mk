@@ -1,0 +1,41 @@
+# ============================================================================
+# test_note.mk: test note tables from the build results
+# ============================================================================
+
+TEST_NOTE_DIR          := doc/test_note
+TEST_NOTE_WORK         := $(BUILD)/test_note
+TEST_NOTE_BIST         ?= $(BUILD)/bist_final/run.log
+TEST_NOTE_BIST_BROKEN  ?= $(BUILD)/bist_final_broken/run.log
+TEST_NOTE_SHIFT        ?= $(BUILD)/scan_shift/run.log
+TEST_NOTE_SHIFT_BROKEN ?= $(BUILD)/scan_shift_broken/run.log
+
+TEST_NOTE := $(PYTHON) scripts/test_note.py --build $(BUILD) \
+  --bist $(TEST_NOTE_BIST) --bist-broken $(TEST_NOTE_BIST_BROKEN) \
+  --shift $(TEST_NOTE_SHIFT) --shift-broken $(TEST_NOTE_SHIFT_BROKEN)
+
+.PHONY: test-note test-note-broken
+
+# The logs must come from bist-final, bist-final-broken, scan-shift-check
+# and scan-shift-broken on the present build. The script stops on a log
+# older than the netlists it names, and writes nothing.
+test-note: scripts/test_note.py
+	@echo "== test note tables from $(BUILD)"
+	@$(TEST_NOTE) --out $(TEST_NOTE_DIR)
+
+# Each bad chain table must stop the script with exit 1 and its own message.
+test-note-broken: scripts/test_note.py
+	@echo "== test note script on bad chain tables"
+	@mkdir -p $(TEST_NOTE_WORK)/bad
+	@awk '!/^#/ && $$1 == 5 { at = index($$0, $$2); $$0 = substr($$0, 1, at - 1) "x" substr($$0, at) } 1' \
+	  $(BUILD)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/unparsable.txt
+	@awk '!/^#/ && $$1 == 5 { at = index($$0, $$8); $$0 = substr($$0, 1, at - 1) "moved_" substr($$0, at) } 1' \
+	  $(BUILD)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/wrong_first.txt
+	@for case in unparsable:'unparsable line' wrong_first:'chain 5 first: chain table gives' missing:'missing input'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  $(TEST_NOTE) --top-chains $(TEST_NOTE_WORK)/bad/$$name.txt --out $(TEST_NOTE_WORK)/bad/out \
+	    > $(TEST_NOTE_WORK)/bad/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "$$expected" $(TEST_NOTE_WORK)/bad/$$name.log; then \
+	    echo "$$name: stopped with exit 1, as it must"; \
+	  else cat $(TEST_NOTE_WORK)/bad/$$name.log; echo "$$name: script gave $$status"; exit 1; fi; \
+	done
+	@test ! -e $(TEST_NOTE_WORK)/bad/out || { echo "the script wrote tables from a bad input"; exit 1; }

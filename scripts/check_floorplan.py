@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 import tkinter
@@ -28,6 +29,10 @@ TOP_PIN_SIDES = [
     ("S", ["ahb_*", "hclk", "hresetn", "tck", "trst_n", "tms", "tdi", "tdo", "scan_*"]),
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+EDGE_SIDES = {"left": "W", "right": "E", "bottom": "S", "top": "N"}
+PIN_SPAN_TOLERANCE = 1.0
+GRID_NEAR_EDGE = 2.0
+GRID_STRAP_WIDTH = 0.1
 PLAIN_FLOPS = re.compile(r"^DFF[HL]QNx\d_ASAP7_75t_")
 
 
@@ -52,6 +57,42 @@ def read_settings(path):
 def tcl_list(settings, text):
     interp = settings["_interp"]
     return list(interp.splitlist(text))
+
+
+def expand_ports(item):
+    match = re.fullmatch(r"([A-Za-z_][\w+]*)\[(\d+):(\d+)\]", item)
+    if match:
+        first, last = int(match.group(2)), int(match.group(3))
+        step = 1 if last >= first else -1
+        return ["%s[%d]" % (name, bit) for bit in range(first, last + step, step)
+                for name in match.group(1).split("+")]
+    match = re.fullmatch(r"([A-Za-z_][\w+]*)\[(\d+)\]", item)
+    if match:
+        return ["%s[%s]" % (name, match.group(2)) for name in match.group(1).split("+")]
+    if re.fullmatch(r"[A-Za-z_]\w*", item):
+        return [item]
+    raise SystemExit("pin order: cannot read port item %r" % item)
+
+
+def read_pin_order(settings, settings_path):
+    if "pin_order_file" not in settings:
+        raise SystemExit("settings name no pin_order_file")
+    path = os.path.join(os.path.dirname(os.path.abspath(settings_path)), settings["pin_order_file"])
+    groups = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            words = tcl_list(settings, line)
+            if len(words) < 5 or words[0] not in EDGE_SIDES:
+                raise SystemExit("%s line %d: edge, from, to, layers and ports expected" % (path, number))
+            ports = []
+            for item in words[4:]:
+                ports.extend(expand_ports(item))
+            groups.append({"line": number, "edge": words[0], "from": float(words[1]), "to": float(words[2]),
+                           "layers": tcl_list(settings, words[3]), "ports": ports})
+    return path, groups
 
 
 def read_lef_sizes(paths):
@@ -89,6 +130,12 @@ def read_def(path):
     if not die:
         raise SystemExit("DEF has no rectangular DIEAREA")
     design["die"] = tuple(int(value) / scale for value in die.groups())
+    design["scale"] = scale
+    tracks = {}
+    for axis, start, count, step, layer in re.findall(
+            r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\w+)", text, re.M):
+        tracks.setdefault((layer, axis), []).append((int(start), int(count), int(step)))
+    design["tracks"] = tracks
 
     components = []
     for item in statements(text, "COMPONENTS"):
@@ -374,6 +421,78 @@ def check_top(report, design, settings, sizes, macros):
                                                   (", wrong: " + " ".join(wrong[:8])) if wrong else ""))
 
 
+def on_track(design, layer, axis, position):
+    units = round(position * design["scale"])
+    for start, count, step in design["tracks"].get((layer, axis), []):
+        if start <= units <= start + (count - 1) * step and (units - start) % step == 0:
+            return True
+    return False
+
+
+def check_pin_order(report, design, settings, settings_path):
+    path, groups = read_pin_order(settings, settings_path)
+    die = design["die"]
+    pins = {p["name"]: p for p in design["pins"] if p["use"] == "SIGNAL"}
+    listed = set()
+    for group in groups:
+        edge = group["edge"]
+        axis = "Y" if edge in ("left", "right") else "X"
+        label = "%s line %d (%s, %s)" % (os.path.basename(path), group["line"], edge, group["ports"][0])
+        missing = [name for name in group["ports"] if name not in pins or pins[name]["x"] is None]
+        report.check(not missing, "%s: %d ports placed%s" % (label, len(group["ports"]) - len(missing),
+                     (", missing " + " ".join(missing[:5])) if missing else ""))
+        listed.update(group["ports"])
+        placed = [pins[name] for name in group["ports"] if name not in missing]
+        faults = []
+        positions = []
+        for index, pin in enumerate(placed):
+            box = pin_box(pin)
+            along = (box[1] + box[3]) / 2.0 if axis == "Y" else (box[0] + box[2]) / 2.0
+            positions.append(along)
+            layer = group["layers"][group["ports"].index(pin["name"]) % len(group["layers"])]
+            if pin_side(pin, die) != [EDGE_SIDES[edge]]:
+                faults.append("%s off the %s edge" % (pin["name"], edge))
+            if pin["layer"] != layer:
+                faults.append("%s on %s, not %s" % (pin["name"], pin["layer"], layer))
+            if not on_track(design, pin["layer"], axis, along):
+                faults.append("%s at %.3f off the %s tracks" % (pin["name"], along, pin["layer"]))
+            low, high = sorted((group["from"], group["to"]))
+            if not low - PIN_SPAN_TOLERANCE <= along <= high + PIN_SPAN_TOLERANCE:
+                faults.append("%s at %.3f outside %.3f to %.3f" % (pin["name"], along, low, high))
+        report.check(not faults, "%s: edge, layers, tracks and span%s"
+                     % (label, (": " + "; ".join(faults[:4])) if faults else ""))
+        sign = 1.0 if group["to"] >= group["from"] else -1.0
+        swapped = ["%s before %s" % (second["name"], first["name"])
+                   for first, second, a, b in zip(placed, placed[1:], positions, positions[1:])
+                   if sign * (b - a) <= 0.0]
+        report.check(not swapped, "%s: %d ports in order%s" % (label, len(placed),
+                     (", out of order: " + "; ".join(swapped[:4])) if swapped else ""))
+    stray = sorted(set(pins) - listed)
+    report.check(not stray, "every signal pin is in %s%s" % (os.path.basename(path),
+                 (", not listed: " + " ".join(stray[:5])) if stray else ""))
+
+    # Straps that reach within a few um of an edge must leave the pins of
+    # their layer one track clear.
+    grid = [w for w in design["wires"] if w["special"] and w["points"] and not w["via"]
+            and w["width"] >= GRID_STRAP_WIDTH]
+    clashes = []
+    for name in listed & set(pins):
+        pin = pins[name]
+        if pin["x"] is None or not pin["shape"]:
+            continue
+        box = pin_box(pin)
+        vertical = pin_side(pin, die) in (["S"], ["N"])
+        pitch = 0.048
+        reach = (box[0] - pitch, box[1] - GRID_NEAR_EDGE, box[2] + pitch, box[3] + GRID_NEAR_EDGE) if vertical \
+            else (box[0] - GRID_NEAR_EDGE, box[1] - pitch, box[2] + GRID_NEAR_EDGE, box[3] + pitch)
+        for wire in grid:
+            if wire["layer"] == pin["layer"] and overlaps(wire_box(wire), reach):
+                clashes.append("%s and %s on %s" % (name, wire["net"], pin["layer"]))
+                break
+    report.check(not clashes, "pins stand clear of the grid's straps (%d too close%s)"
+                 % (len(clashes), (": " + "; ".join(clashes[:3])) if clashes else ""))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -399,6 +518,7 @@ def main():
         check_slice(report, design, settings, sizes)
     else:
         check_top(report, design, settings, sizes, macros)
+    check_pin_order(report, design, settings, arguments.settings)
 
     if report.failures:
         print("%s: %d checks failed" % (arguments.level, len(report.failures)))

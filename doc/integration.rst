@@ -10,13 +10,13 @@ Lescar-RNEQ integration notes
 ========
 
 Lescar-RNEQ is one lane's recurrent neural equalizer. The chip carries eight
-instances, one per lane, each a hard block of 331.560 x 165.780 um with its
-own 40 x 40 um keep-out for the lane PLL in its north-west corner. The block
-is delivered as GDS, LEF, Liberty, netlist, SPEF and SDC of the top
-``rneq_top``, with the same views of the slice ``rneq_slice`` that it
-contains. The functional behaviour is given in the functional
-specification, the ports and registers in the interface document, and the
-outline, pins and power grid in the floorplan document.
+instances, one for each lane, each a hard block ``rneq_top`` of 331.560 x
+165.780 um with its own 40 x 40 um keep-out for the lane PLL in its
+north-west corner. The block contains four instances of the hard slice
+``rneq_slice`` (63.936 x 143.640 um) and twelve 256 x 64 memories. The
+functions are given in the Lescar-RNEQ functional specification, the ports
+and registers in the Lescar-RNEQ interface, and the outline, pins and power
+grid in the Lescar-RNEQ floorplan.
 
 2 Connections
 =============
@@ -30,57 +30,161 @@ Item                     Requirement
 ``rx_*``                 from the front end on the west edge, valid 400 ps after ``clk``
 ``sym_*``                to the lane's back end on the east edge, required 500 ps before ``clk``
 ``hclk``, ``ahb_*``      500 MHz fabric clock and AHB-Lite bus on the south edge, 1.1 ns budgets
-``hresetn``              asserted at any time, released synchronously to ``hclk``
-``rst_n``                asserted at any time, released at any time; the block synchronizes it
-``trst_n``               low at power-up, released while ``tms`` is high
-``tck``, TAP, scan       100 MHz test clock and pins on the south edge, 4.5 ns budgets
-Supply                   VDD and VSS bumps on a 50 um pitch over the block; M8 and M9 are the
-                         block's, and the two bumps over the keep-out feed the PLL only
+``tck``, TAP, scan       100 MHz test clock and its pins on the south edge, 4.5 ns budgets
+Resets                   ``rst_n``, ``hresetn`` and ``trst_n`` on the edges of their clocks (section 3)
+Supply                   VDD and VSS bumps over the block on M9 (section 4)
 =======================  ==========================================================================
 
-3 Test
-======
+The unused AHB inputs ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock``
+may be tied to any value.
 
-3.1 TAP
--------
+3 Clocks and resets
+===================
 
-The TAP is the block's own, with a 4-bit instruction register. Its
-instructions are IDCODE (0001, reads 0x1A5C0001), SCAN_MODE (0100),
-BIST_RUN (0101), BIST_STATUS (0110) and BYPASS (1111 and every unused code).
-The chip may chain the eight lanes' TAPs. ``tdo`` changes on the falling
-edge of ``tck``.
+The three clocks are asynchronous to each other, and every crossing between
+them is synchronized inside the block. The table gives the resets.
 
-3.2 Scan
---------
+===========  ==========  =======================================================================
+Reset        Clock       Requirement
+===========  ==========  =======================================================================
+``rst_n``    ``clk``     asserted and released at any time. The release is synchronized on
+                         ``clk``, except in test mode, where the pin drives the core reset
+``hresetn``  ``hclk``    released synchronously to ``hclk``, as AHB-Lite requires
+``trst_n``   ``tck``     low at power-up, released while ``tms`` is high
+===========  ==========  =======================================================================
 
-SCAN_MODE puts ``tck`` on every clock tree of the block and bypasses the
-reset synchronizers. The 16 chains then shift with ``scan_en`` high. Chain j
-runs from ``scan_in[j]`` through a head segment of top registers, a lockup
-latch, chain j mod 4 of slice j/4, the slice's own lockup latch and a tail
-segment of top registers to ``scan_out[j]``. ``scan_out`` is zero outside
-test mode. The chains are stitched by placement in the layout flow. Every
-chain holds 1,358 registers (a head of 131, a slice chain of 1,094 or 1,095
-and a tail that makes up the difference), and each inverts 1,357 times,
-because the kit's scan flops have an inverting output only. Besides the 16
-head latches and the four end latches of each slice, nine lockup latches
-stand where a chain leaves a segment of registers clocked by ``tck`` or by
-the fabric tree. The scan test note gives the stitching order and the
-shift simulation.
+The chip must hold ``trst_n`` low from power-up, because test mode, which
+selects the clock of both internal trees, is unknown until the TAP is
+reset. Test mode must
+change only while ``clk`` and ``hclk`` are held low, because the clock muxes
+can glitch when their select changes under a running clock.
 
-3.3 Memory BIST
----------------
+4 Power and bumps
+=================
+
+The block is fed from a grid of 16 um square bumps on M9 at a pitch of 50
+um, anchored at the keep-out. The table gives the pad centres relative to
+the block's origin.
+
+======  ===================  =====================  ====
+Net     x (um)               y (um)                 Pads
+======  ===================  =====================  ====
+VDD     10 + 50i, i = 0..6   145.78, 95.78, 45.78   21
+VSS     35 + 50i, i = 0..5   145.78, 95.78, 45.78   18
+======  ===================  =====================  ====
+
+The two pads at y = 145.78 um over the keep-out (VDD at x = 10 um and VSS
+at x = 35 um) feed the lane PLL only. The block's M9 straps stop below the
+keep-out, so these pads are not connected to the block and are not among
+its sources in the drop analysis, which takes 20 VDD and 17 VSS pads. The
+chip must connect them to the PLL's supply.
+
+The figures below come from the sign-off runs R11 (slice) and R12 (top).
+
+==========================================  ==========================  ====
+Figure                                      Value                       Run
+==========================================  ==========================  ====
+Power at the workload                       92.8 mW                     R12
+Static IR drop of the top                   1.60% on VSS, 1.25% on VDD  R12
+Static IR drop of the slice                 0.20%                       R11
+==========================================  ==========================  ====
+
+5 Eight lanes
+=============
+
+Each lane is a separate instance with its own PLL keep-out and its own
+pair of PLL pads, so every lane needs a PLL placed in its north-west
+corner. To keep one bump grid across the chip, lanes placed side by side
+must stand at a pitch that is a multiple of 50 um, at least 350 um in x
+and 200 um in y.
+
+The eight TAPs can be chained, with ``tck``, ``tms`` and ``trst_n`` shared
+and the ``tdo`` of each lane driving the ``tdi`` of the next. Each TAP then
+adds 4 bits to the instruction path and 1 bit (bypass) to the data path,
+and all eight report the same IDCODE. ``tdo`` is driven low outside the
+shift states and is never high impedance, so the lanes' ``tdo`` pins cannot
+share one wire. SCAN_MODE must be loaded into every lane before its chains
+shift.
+
+The 16 scan inputs and outputs of each lane are not shared inside the
+block. A chain continued at chip level from one lane into another needs a
+lockup latch between them that opens on the falling edge of ``tck``,
+because each lane's trees are balanced only within the lane.
+
+6 Test access
+=============
+
+The TAP has a 4-bit instruction register with IDCODE (0001, reading
+0x1A5C0001), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS (0110) and
+BYPASS (1111 and every unused code). SCAN_MODE puts ``tck`` on every clock
+tree of the block, bypasses the core reset synchronizer and enables
+``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain
+runs through a head of top registers, a lockup latch, one chain of one
+slice, the slice's end latch and a tail of top registers. In the present
+build every chain holds 1,358 registers, and the chains contain 36 lockup
+latches. Of these, 16 head latches and 16 slice end latches come from the
+RTL, and 4 were added by stitching where a head passes from the fabric
+tree or from ``tck`` to the core tree.
 
 BIST_RUN, or the BIST command over AHB, runs March C- over all twelve
 memories at the core clock in about 2,600 cycles. BIST_STATUS and the BIST
-register give done and one fail bit a memory (memories 0 to 3 in the top,
-4 + 2k and 5 + 2k in slice k).
+register give done and one fail bit for each memory (memories 0 to 3 in the
+top, 4 + 2k and 5 + 2k in slice k). The TAP-driven run on the final
+netlists passes on all twelve memories, and the same run with a faulty
+memory model sets all twelve fail bits.
 
-4 Status of the views
-=====================
+The Lescar-RNEQ test note gives the instructions, the test mode, every
+chain and lockup latch, the shift and BIST procedures and their simulation
+results.
 
-Both levels are routed and streamed to GDS, and ``make handoff`` collects
-their GDS, LEF, Liberty, netlist, SPEF and SDC into ``build/handoff``. The
-block is not signed off: the open items stand in the project's pending list
-and in its README. The BIST result on the final netlist is not yet shown by
-simulation; the RTL simulation of the TAP-driven run passes over all twelve
-memories.
+7 Views
+=======
+
+Both levels are signed off. The whole sign-off runs ended in SIGNOFF PASS
+for the slice (R11, 27 checks passed) and for the top (R12, 29 checks
+passed, with the slice's verdict), both on the layouts of R10, with no DRC
+or router violation. The views are written from those layouts and are
+collected by ``make handoff`` for each level. The table describes them, and
+its last column gives the layouts that a view now comes from, or "in work"
+for a view whose writer is not yet part of the flow.
+
+=======================  =============================================================  ==========
+View                     Content                                                        Source
+=======================  =============================================================  ==========
+GDS                      routed layout with the kit's cells merged in, the top with     R10
+                         the slice's layout. The memory cells ``fakeram_256x64`` are
+                         empty, because the kit has an abstract of them only
+LEF                      abstract with pins and obstructions. The slice blocks M1 to    R10
+                         M6 over its whole outline
+Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R10
+                         and 25 C, and 0.77 V and 0 C
+Netlist                  routed Verilog netlist with clock trees, repair buffers and    R10
+                         fill, tap and decap cells
+SPEF                     parasitics extracted from the routed layout                    R10
+SDC                      one file for each mode (``func``, ``shift``, ``capture``,      in work
+                         ``mbist``), with the port budgets written out as numbers
+Black-box Verilog        ports of the level only, in the order of the netlist           in work
+Pin-order file           order of the pins along each edge                              in work
+Pin table                every pin with its layer and position, from the final DEF      in work
+=======================  =============================================================  ==========
+
+The slack figures come from the sign-off runs. The table
+gives the worst slack over the four modes and three corners.
+
+=====  ===========  ==========  ====
+Level  Setup (ps)   Hold (ps)   Run
+=====  ===========  ==========  ====
+slice  +42.1        +10.4       R11
+top    +63.1        +14.8       R12
+=====  ===========  ==========  ====
+
+8 Not covered
+=============
+
+The following are not covered by the block's own checks:
+
+- The chaining of the eight TAPs and chains across lanes, which has not
+  been simulated.
+- The PLL, its supply and the two pads over the keep-out.
+- The memory layout inside the GDS, which the chip must supply for
+  ``fakeram_256x64``.

@@ -94,10 +94,50 @@ Instance                       x (um)    y (um)     Orientation  Pins face
 2.4 Pins
 --------
 
-Every signal pin of the slice is on its south edge, on M3 or M5, at least
-two tracks apart, and no pin lies within 2 um of a corner. The pins face the
-strip, where the window registers and the soft value registers of the top
-stand below each slice.
+Every signal pin of the slice is on its south edge, facing the strip of the
+top, which holds the registers that drive and take them. The pins take M3
+and M5 in turn, stand on their tracks at least two tracks from the next pin
+of the same layer and keep 2 um from the corners. No pin stands within one
+track of an M5 strap, because the via stacks under each strap leave M3 fill
+at the first row.
+
+The order follows the data along the strip, which runs from west to east.
+The window enters with its bits in stream order, so the window of each
+slice continues that of its western neighbour, and the soft values leave on
+the east half towards the decision registers of the top under the slice.
+The capture read data and the shared memory, BIST and weight controls come
+from the west region of the top and take the west end. The clock enters at
+the centre of the edge, so that the slice's own tree starts symmetric. Each
+scan chain is stitched in one quarter of the slice and snakes back to the
+edge, so its input stands at the west end of its quarter and its output at
+the east end.
+
+The table gives the order from west to east, as written in the pin-order
+file ``flow/rneq_slice.pins``. Ports of a group are spread evenly between
+the two positions, and a pin that meets a strap or a pin of another group
+moves on to the next free track in its direction.
+
+=============  =======  ====================================================  =================================
+x (um)         Layers   Ports, in order                                       Reason
+=============  =======  ====================================================  =================================
+2.0 to 12.4    M3, M5   ``cap_rdata[0]`` to ``cap_rdata[63]``                 capture logic in the west region
+12.6 to 16.4   M3, M5   ``cap_read``, ``cap_select``, ``cap_addr[0:7]``,      memory controls from the west
+                        ``bist_enable``, ``bist_write``, ``bist_read``,
+                        ``bist_data``, ``bist_clear``, ``bist_addr[0:7]``,
+                        ``bist_fail[0:1]``
+16.6 to 18.8   M3, M5   ``wgt_write``, ``wgt_bank``, ``wgt_addr[0:4]``,       weight control in the west
+                        ``wgt_data[0:3]``, ``wgt_scale[0:2]``
+19.0 to 31.4   M3, M5   ``win_valid``, ``win_bank``, ``win_capture``,         window from the west, stream order
+                        ``win_first``, ``win_data[0:83]``
+31.968         M5       ``clk``                                               centre of the edge
+32.4 to 33.2   M3, M5   ``rst_n``, ``test_mode``, ``scan_en``                 beside the clock
+33.6 to 61.9   M3, M5   ``soft_valid``, ``soft_capture``, ``soft_first``,     decision registers under the slice
+                        ``soft_data[0:79]``
+2.5 to 13.5    M5       ``scan_in[0]``, ``scan_out[0]``                       ends of the chain's quarter
+18.4 to 29.5   M5       ``scan_in[1]``, ``scan_out[1]``                       as above
+34.3 to 45.5   M5       ``scan_in[2]``, ``scan_out[2]``                       as above
+50.2 to 61.4   M5       ``scan_in[3]``, ``scan_out[3]``                       as above
+=============  =======  ====================================================  =================================
 
 2.5 Power grid
 --------------
@@ -196,18 +236,84 @@ u_sram3.u_ram   28.224    23.760    R0           west
 3.5 Pins
 --------
 
-The table gives the edge and span of each group of top pins. The spans keep
-the sample pins above the memories and below the keep-out, the symbol pins
-beside the east end of the strip, and the south pins east of the memories.
+Every top pin has its place in the pin-order file ``flow/rneq_top.pins``,
+which spreads each group evenly between two positions, in its listed order,
+on the tracks of its layers. Pins of one layer stay two tracks apart, and no
+pin stands within one track of an M5 strap (south edge) or an M6 strap
+(west and east edges). The tables give the order on each edge.
 
-=======  ==============  ==================================================  ======  ========
-Edge     Span (um)       Ports                                               Count   Layers
-=======  ==============  ==================================================  ======  ========
-west     y 90 to 124     ``clk``, ``rst_n``, ``rx_*``                        195     M4, M6
-east     y 1 to 20       ``sym_*``                                           65      M4, M6
-south    x 47 to 330     ``hclk``, ``hresetn``, ``ahb_*``, ``tck``,          134     M5
-                         ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_*``
-=======  ==============  ==================================================  ======  ========
+The west span runs from y = 110 um, 1 um above the halo of the upper memory
+column (which ends at y = 108.960 um), to y = 124 um, 1.78 um below the
+keep-out. Its 195 pins are about 0.072 um apart on M4 and M6 in turn, so
+pins of one layer stand 0.144 um apart, more than two tracks of either
+layer. ``rx_data`` runs in bit order from south to north. The input and
+hold registers stand beside the pins, and the window takes the stream bits
+in rising order from ``u_slice0`` to ``u_slice3``, so the low bits, which go
+least far east, enter nearest the strip. ``rx_valid`` stands at the south
+end, beside ``rx_data[0]``, because its register feeds the window control
+and the clock gate of the hold registers, which stand at the south end of
+the west region next to the strip. ``rst_n`` stands south of it, towards
+the core reset synchronizer by the strip. ``clk`` stands at the north end,
+under the keep-out, which holds the lane PLL that drives it.
+
+The table gives the west and east edges, from south to north.
+
+=====  ==============  =======  ==============================================  ====
+Edge   y (um)          Layers   Ports, in order                                 Pins
+=====  ==============  =======  ==============================================  ====
+west   110 to 124      M4, M6   ``rst_n``, ``rx_valid``, ``rx_data[0:191]``,    195
+                                ``clk``
+east   2 to 20         M4, M6   ``sym_data[0:63]``, ``sym_valid``               65
+=====  ==============  =======  ==============================================  ====
+
+The symbol pins spread over the strip height beside the east end of the
+strip, below ``u_slice3``, so that the symbol bus can take every horizontal
+track of the strip on its way east.
+
+The south edge holds the TAP, the AHB port and the scan pins. The TAP
+stands at the west corner, below its own logic in the west region, and the
+AHB port below the west end of ``u_slice0``, next to the register file in
+the west region. ``scan_en`` stands at the middle of the edge, because it
+reaches every part of the die. Stitching cuts the top flops into 16 regions
+of equal count in one order, north to south down the west region and then
+west to east along the strip, and chain j takes its head and tail from
+region j (see *Lescar-RNEQ scan chains*, section 3.2). Each pair
+``scan_in[j]``, ``scan_out[j]`` therefore stands where region j meets the
+south edge. The regions of chains 0 to 5 lie in the west region, and their
+pairs share the edge below it in chain order. The positions of chains 6 to
+15 are the middles of their regions in the layout of run R10, rounded to
+0.5 um.
+
+The table gives the south edge from west to east.
+
+=================  ======  =======================================================  ====
+x (um)             Layers  Ports, in order                                          Pins
+=================  ======  =======================================================  ====
+2.2 to 4.6         M5      ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``           5
+6.0 to 38.0        M5      ``scan_in[j]``, ``scan_out[j]`` for j = 0 to 5           12
+43.0 to 45.0       M5      ``scan_in[6]``, ``scan_out[6]``                          2
+47.0 to 110.0      M5      ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hready``,     96
+                           ``ahb_htrans[0:1]``, ``ahb_hwrite``,
+                           ``ahb_hsize[0:2]``, ``ahb_hburst[0:2]``,
+                           ``ahb_hprot[0:3]``, ``ahb_hmastlock``,
+                           ``ahb_haddr[0:11]``, ``ahb_hwdata[0:31]``,
+                           ``ahb_hreadyout``, ``ahb_hresp``,
+                           ``ahb_hrdata[0:31]``
+95.0 to 97.0       M5      ``scan_in[7]``, ``scan_out[7]``                          2
+127.0 to 129.0     M5      ``scan_in[8]``, ``scan_out[8]``                          2
+165.78             M5      ``scan_en``                                              1
+170.5 to 172.5     M5      ``scan_in[9]``, ``scan_out[9]``                          2
+209.0 to 211.0     M5      ``scan_in[10]``, ``scan_out[10]``                        2
+243.5 to 245.5     M5      ``scan_in[11]``, ``scan_out[11]``                        2
+267.5 to 269.5     M5      ``scan_in[12]``, ``scan_out[12]``                        2
+283.5 to 285.5     M5      ``scan_in[13]``, ``scan_out[13]``                        2
+300.5 to 302.5     M5      ``scan_in[14]``, ``scan_out[14]``                        2
+314.5 to 316.5     M5      ``scan_in[15]``, ``scan_out[15]``                        2
+=================  ======  =======================================================  ====
+
+The scan pair of chain 7 stands inside the AHB span. The scan pins are
+placed first, and the AHB pins that meet them move on to the next free
+track.
 
 3.6 Power grid and bumps
 ------------------------
@@ -284,7 +390,8 @@ they are removed from the routed database once the wires stand.
 
 ``make check-floorplan`` holds each placed level and the flow's settings to
 the targets below, and ``make check-floorplan-broken`` shows that the check
-rejects a slice DEF with a turned memory and a stray pin.
+rejects a slice DEF with a turned memory, a stray pin and a pin out of
+order.
 
 ===============================  ==========================================================
 Target                           Rule
@@ -298,6 +405,10 @@ Keep-out                         no cell, pin, wire or grid shape in x 0 to 40 u
 Macro orientation                R0, R180, MX or MY, and R0 for every slice
 Pins                             slice pins on the south edge on M3 or M5, top pins on
                                  the edges of section 3.5, west pins below the keep-out
+Pin order                        every signal pin in the pin-order file, each group on
+                                 its edge, layers in turn, tracks and span (1 um
+                                 tolerance) in the listed order, one track clear of the
+                                 straps within 2 um of the edge
 Routing layers                   settings and wires end at M6 (slice) and M7 (top), slice
                                  grid at M6
 Scan                             every plain flop swapped for its scan twin, apart from

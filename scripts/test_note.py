@@ -8,6 +8,7 @@ import datetime
 import os
 import re
 import sys
+import textwrap
 
 CHAINS = 16
 SLICE_CHAINS = 4
@@ -496,6 +497,11 @@ def table(headers, rows):
     return "\n".join([rule, line(headers), rule] + [line(row) for row in rows] + [rule]) + "\n"
 
 
+def prose(text):
+    return "\n\n".join(textwrap.fill(part, 76, break_on_hyphens=False, break_long_words=False)
+                       for part in text.strip().split("\n\n")) + "\n\n"
+
+
 def literal(name):
     return f"``{name}``"
 
@@ -525,17 +531,17 @@ def chains_page(top_rows, trailer, segments, chains):
     else:
         size = f"of {number(min(lengths))} to {number(max(lengths))} registers"
     reported = sorted({int(top_rows[chain][2]) for chain in range(CHAINS)})
-    text = (f"The stitched netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
-            f"The table gives the registers of each segment, the inverting cells on the path from "
-            f"``scan_in`` to ``scan_out`` and the polarity that ``scan_out`` shows. The top lockup "
-            f"column counts the head lockup and the latches added by stitching "
-            f"({trailer[3]} in this build).\n\n"
-            f"The inversions are counted in the stitched netlist, one for every register (from ``QN`` "
-            f"to the next ``SI``) and one for every inverting gate, the output gate of ``scan_out`` "
-            f"among them. The chain "
-            f"table gives {' or '.join(number(value) for value in reported)} instead, because it takes "
-            f"the output gate as undoing the tail register's inversion. Both counts have the same "
-            f"parity on every chain, which the script checks.\n\n")
+    text = prose(f"The stitched netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
+                 f"The table gives the registers of each segment, the inverting cells on the path from "
+                 f"``scan_in`` to ``scan_out`` and the polarity that ``scan_out`` shows. The top lockup "
+                 f"column counts the head lockup and the latches added by stitching "
+                 f"({trailer[3]} in this build).\n\n"
+                 f"The inversions are counted in the stitched netlist, one for every register (from ``QN`` "
+                 f"to the next ``SI``) and one for every inverting gate, the output gate of ``scan_out`` "
+                 f"among them. The chain table gives {' or '.join(number(value) for value in reported)} "
+                 f"instead, because it takes "
+                 f"the output gate as undoing the tail register's inversion. Both counts have the same "
+                 f"parity on every chain, which the script checks.\n\n")
     headers = ["Chain", "Input", "Output", "Length", "Head", "Slice segment", "Slice", "Tail",
                "Inversions", "Polarity", "Top lockups"]
     return text + table(headers, rows)
@@ -547,15 +553,15 @@ def segments_page(segments, slice_rows):
         segment = segments[chain]
         rows.append([chain, literal(segment["head"][0]["name"]), literal(segment["head"][-1]["name"]),
                      literal(segment["tail"][0]["name"]), literal(segment["tail"][-1]["name"])])
-    text = "The first and last registers of each top segment are listed below.\n\n"
+    text = prose("The first and last registers of each top segment are listed below.\n\n")
     text += table(["Chain", "Head first", "Head last", "Tail first", "Tail last"], rows)
     rows = []
     for index in range(SLICE_CHAINS):
         fields = slice_rows[index]
         rows.append([index, number(int(fields[1])), literal(fields[4]), literal(fields[5])])
-    text += ("\nEvery slice instance holds the same four chains. Top chain j runs through chain "
-             "j mod 4 of ``u_slice`` j/4, and its registers carry that instance name in front of "
-             "the names below.\n\n")
+    text += "\n" + prose("Every slice instance holds the same four chains. Top chain j runs through chain "
+                         "j mod 4 of ``u_slice`` j/4, and its registers carry that instance name in front of "
+                         "the names below.\n\n")
     text += table(["Slice chain", "Length", "First", "Last"], rows)
     return text
 
@@ -606,11 +612,11 @@ def lockups_page(chains, final_top, final_slice):
         return "head" if "u_head_lockup" in name else ("slice" if name.startswith("``u_slice") else "added")
     rows.sort(key=lambda row: (order[kind(row)], row[1]))
     counts = {key: sum(kind(row) == key for row in rows) for key in order}
-    text = (f"The chains hold {len(rows)} lockup latches: {counts['head']} head lockups, "
-            f"{counts['added']} added by stitching and {counts['slice']} slice end latches "
-            f"(four in each slice instance). Every one is present under the same name in the final "
-            f"netlist of its level. The clock column gives the tree on which each latch stands, "
-            f"and the last column the trees of the registers before and after it.\n\n")
+    text = prose(f"The chains hold {len(rows)} lockup latches: {counts['head']} head lockups, "
+                 f"{counts['added']} added by stitching and {counts['slice']} slice end latches "
+                 f"(four in each slice instance). Every one is present under the same name in the final "
+                 f"netlist of its level. The clock column gives the tree on which each latch stands, "
+                 f"and the last column the trees of the registers before and after it.\n\n")
     return text + table(["Latch", "Chain", "Clock", "Opens on", "Bridges"], rows)
 
 
@@ -623,10 +629,10 @@ def bist_page(good, broken):
         rows.append([index, literal(fields[1]), fields[2], "pass" if fields[2] == "0" else "fail",
                      number(int(fields[3])), number(int(fields[4])),
                      f"{number(first)} to {number(last)}", broken_fields[2]])
-    text = (f"The table gives each memory's fail bit as read through BIST_STATUS, the clock cycles "
-            f"in which the BIST enabled the memory (with the writes among them) and the span of "
-            f"those cycles, counted in ``clk`` cycles from the start of the simulation. The last "
-            f"column gives the fail bit of the run with the OR-write model.\n\n")
+    text = prose(f"The table gives each memory's fail bit as read through BIST_STATUS, the clock cycles "
+                 f"in which the BIST enabled the memory (with the writes among them) and the span of "
+                 f"those cycles, counted in ``clk`` cycles from the start of the simulation. The last "
+                 f"column gives the fail bit of the run with the OR-write model.\n\n")
     text += table(["Memory", "Instance", "Fail", "Result", "Cycles", "Writes", "Span (clk cycle)",
                    "OR-write fail"], rows)
     runs = []
@@ -637,16 +643,16 @@ def bist_page(good, broken):
                      f"0x{run['done'][2].upper()}", f"{number(done_ns)} ns",
                      f"{run['passed']} passed, {run['failed']} failed",
                      literal(run["log"]), run["time"]])
-    text += ("\nThe runs are listed below. Both read the final netlists of the present build. The "
-             "done time is that of the first AHB poll that saw done, so it is resolved to the poll "
-             "interval.\n\n")
+    text += "\n" + prose("The runs are listed below. Both read the final netlists of the present build. The "
+                         "done time is that of the first AHB poll that saw done, so it is resolved to the poll "
+                         "interval.\n\n")
     text += table(["Run", "Memory model", "BIST_STATUS", "BIST register", "Done seen",
                    "Result", "Log", "Log written"], runs)
     loaded, seen = good["cycles"]
     last = max(int(fields[6]) for fields in good["memories"].values())
-    text += (f"\nIn the {good['role']} run BIST_RUN was loaded at ``clk`` cycle {number(loaded)}, "
-             f"the last memory access fell in cycle {number(last)}, {number(last - loaded)} cycles "
-             f"later, and the poll saw done in cycle {number(seen)}.\n")
+    text += "\n" + prose(f"In the {good['role']} run BIST_RUN was loaded at ``clk`` cycle {number(loaded)}, "
+                         f"the last memory access fell in cycle {number(last)}, {number(last - loaded)} cycles "
+                         f"later, and the poll saw done in cycle {number(seen)}.\n")
     return text
 
 
@@ -660,8 +666,8 @@ def shift_page(good, broken):
                      ", ".join(failing) if failing else "none",
                      " to ".join(str(value) for value in dict.fromkeys([checked[0], checked[-1]])),
                      literal(run["log"]), run["time"]])
-    text = ("The shift runs are listed below, each on the stitched netlists of the present build. "
-            "The checked column gives the bits compared on each chain.\n\n")
+    text = prose("The shift runs are listed below, each on the stitched netlists of the present build. "
+                 "The checked column gives the bits compared on each chain.\n\n")
     return text + table(["Run", "Top netlist", "Result", "Failing chains", "Checked", "Log",
                          "Log written"], rows)
 
@@ -736,7 +742,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for name, text in pages.items():
         with open(os.path.join(args.out, name), "w", encoding="utf-8") as file:
-            file.write(text)
+            file.write(text.rstrip("\n") + "\n")
     print(f"test_note: {len(pages)} tables written to {args.out}")
     return 0
 

@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. handoff.rst: hand-off views of both levels and their read-back
+.. ===========================================================================
+
+=========================
+Lescar-RNEQ hand-off set
+=========================
+
+1 Design
+========
+
+Lescar-RNEQ reaches the chip as two hardened levels: the slice
+``rneq_slice`` and the top ``rneq_top``, which holds four slices. Each
+level is delivered with the views that an integrator needs to place, route,
+time and simulate it without the project's flow, its sign-off helpers or
+its constraints sources. ``make handoff`` writes them to ``build/handoff``
+from the layout's results in ``build/LEVEL``, and ``make readback`` reads
+them back as an integrator would.
+
+2 Views
+=======
+
+The table lists the files of each level in ``build/handoff/LEVEL``.
+
+==========================  ====================================================  =======================================
+File                        Content                                               Made from
+==========================  ====================================================  =======================================
+``LEVEL.gds``               merged layout                                         ``6_final.gds``
+``LEVEL.lef``               abstract, pins and obstructions                       ``flow/views.tcl``
+``LEVEL_ss.lib``            timing model, slow corner                             ``flow/views.tcl``
+``LEVEL_tt.lib``            timing model, typical corner                          ``flow/views.tcl``
+``LEVEL_ff.lib``            timing model, fast corner                             ``flow/views.tcl``
+``LEVEL.v``                 routed netlist, without fillers and taps              ``8_final.v``
+``LEVEL.spef``              extracted parasitics                                  ``8_final.spef``
+``LEVEL_MODE.sdc``          constraints of ``func``, ``shift``, ``capture`` and   ``flow/handoff_sdc.tcl``
+                            ``mbist``, with the port budgets resolved
+``LEVEL_blackbox.v``        module with ports only, marked ``(* blackbox *)``     ``scripts/blackbox_verilog.py``
+``LEVEL_pins.txt``          placed pins by edge, layer and offset                 ``scripts/pin_table.py``
+``LEVEL.pins``              pin-order file of the pin stage                       ``flow/LEVEL.pins``
+==========================  ====================================================  =======================================
+
+The folder also holds the integration notes and the test note, and
+``SHA256SUMS`` with the sum of every other file.
+
+The offsets of the pin table run from the south-west corner of the die to
+the centre of the pin, along x on the bottom and top edges and along y on
+the left and right edges. Supply pins are listed by layer only, because
+they cover the grid.
+
+3 Constraints
+=============
+
+The project's constraints source the sign-off helpers and take each port
+budget from the mean clock arrival of the built tree (``at_mean_arrival``).
+An integrator has neither, so each mode is read into the routed level in a
+session of its own, at the slow corner with ``::clock_tree_built`` set to 1,
+and written back with ``write_sdc``. Every port delay then names a fixed
+reference pin. The hand-off stops if a written file holds no clock, or
+still holds ``source``, ``at_mean_arrival`` or ``mean_clock_arrival``.
+
+Note that the reference pin depends on what is loaded when the file is
+read. The constraints are read before the parasitics, as the views and the
+final timing read them. Read after the parasitics, the ``tck`` reference
+moved and the top's ``tdo`` setup slack at SS rose from 35.28 to 40.61 ps,
+which no longer matched the layout's own figure.
+
+4 Building
+==========
+
+The layout must be complete at both levels (``make top``). The following
+targets then run in order:
+
+========================  ==============================================================
+Target                    Action
+========================  ==============================================================
+``make handoff``          writes ``build/handoff`` afresh and checks every port bit in
+                          the LEF and the three Liberty files
+``make readback``         reads the hand-off back (section 5)
+``make readback-broken``  shows each check rejecting a bad input (section 6)
+========================  ==============================================================
+
+The layout's files are not prerequisites of these targets, so a changed
+stage stamp never starts the router. A missing file stops the hand-off with
+its name. The work files and logs go to ``build/readback``.
+
+The make variables below change the hand-off.
+
+=======================  ========================  =========================================
+Variable                 Default                   Effect
+=======================  ========================  =========================================
+``HANDOFF_FINAL``        0                         1 fails on a missing test note or
+                                                   pin-order file
+``LEVEL_PIN_ORDER``      ``flow/LEVEL.pins``       pin-order file copied for the level
+``READBACK_TOLERANCE``   1.0                       largest difference from the layout's
+                                                   slack, in ps
+=======================  ========================  =========================================
+
+5 Read-back
+===========
+
+``make readback`` first checks ``SHA256SUMS``. It then runs three steps on
+the hand-off files, each of which fails the target:
+
+1. The top is timed through the router on ``rneq_top.v``, ``rneq_top.spef``
+   and ``rneq_top_func.sdc``, with the slice as a macro through
+   ``rneq_slice.lef`` and its SS or FF Liberty. The worst setup and hold
+   slack at each corner must be met and lie within the tolerance of the
+   layout's final timing (``func_slow`` and ``func_fast``), and every loaded
+   net must have parasitics.
+2. ``rneq_slice_blackbox.v`` is compiled by the simulator with the top's
+   RTL, without ``rneq_slice.sv`` and the modules only the slice uses, and
+   with the kit's cell models and the memory model. A port that the RTL
+   connects and the black box lacks fails the compile.
+3. The pins of each LEF are compared with the pins of the final DEF by
+   name, direction, layer and rectangle.
+
+The table gives the timing of step 1 on the hand-off of the R11 slice and
+R12 top layouts, in ps.
+
+======  ==========  ===========  =========  ==========
+Corner  Setup       Layout       Hold       Layout
+======  ==========  ===========  =========  ==========
+SS      35.28       35.3         49.45      49.4
+FF      130.51      130.5        15.30      15.3
+======  ==========  ===========  =========  ==========
+
+The worst setup path at SS runs from ``u_tap.tdo`` to the ``tdo`` port, as
+in the layout's report. Every loaded net was annotated. The black box
+compiled and ran with the top's RTL, and the LEF pins matched the DEF at
+both levels (288 pins and 1,960 shapes in the slice, 396 pins and 957
+shapes in the top). The port check found all 286 port bits of the slice
+and 394 of the top in each LEF and Liberty file. The hand-off took 28 s,
+the read-back 9 s.
+
+6 Checks seen to fail
+=====================
+
+``make readback-broken`` gives each check a bad input made from the
+hand-off, and passes only if the check fails by its own verdict. The table
+lists the inputs. Every check rejected its input on the R11 and R12
+hand-off.
+
+======================  ================================================  ====================================
+Check                   Bad input                                         Verdict
+======================  ================================================  ====================================
+Pin table               slice DEF cut 40 lines into its pins              file ends inside a statement
+Black box               slice netlist without ``bist_addr``'s direction   ports without a direction
+Port check              FF Liberty with ``test_mode`` renamed             missing ``test_mode``
+Resolved constraints    the top's ``func`` constraints as written         port budgets not resolved
+Sums                    integration notes with a line added               sum does not match
+Read-back timing        ``clk`` period cut from 1000 to 800 ps            setup -330.70 ps at SS, -49.39 at FF
+Read-back compile       black box without ``bist_fail``                   no port ``bist_fail``
+Read-back pins          ``bist_addr[0]`` moved 0.432 um east in the LEF   shape not in the DEF
+======================  ================================================  ====================================
+
+7 Not checked
+=============
+
+The following are not checked by the read-back:
+
+* The ``shift``, ``capture`` and ``mbist`` constraints, and the slice's own
+  constraints, are written and checked for resolved budgets but not timed.
+* The TT Liberty is checked for its ports only.
+* The compile checks port names. Widths and directions are checked by the
+  port check against the LEF and the Liberty files.
+* The top's black box is not compiled, since the chip's RTL is not part of
+  the project. Its ports are checked against its LEF and Liberty files.
+* The GDS is copied and summed only. Its checks belong to sign-off.
+* The pin-order file is copied but not compared with the pin table. The
+  R11 and R12 layouts were placed before the pin-order files existed, so
+  their pins follow the edge spans of the level settings.
+* The read-back needs the routed layouts, so it does not run in the landing
+  tests.

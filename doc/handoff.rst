@@ -88,8 +88,8 @@ The make variables below change the hand-off.
 =======================  ========================  =========================================
 Variable                 Default                   Effect
 =======================  ========================  =========================================
-``HANDOFF_FINAL``        0                         1 fails on a missing test note or
-                                                   pin-order file
+``HANDOFF_FINAL``        1                         0 reports a missing test note or
+                                                   pin-order file instead of failing
 ``LEVEL_PIN_ORDER``      ``flow/LEVEL.pins``       pin-order file copied for the level
 ``READBACK_TOLERANCE``   1.0                       largest difference from the layout's
                                                    slack, in ps
@@ -151,6 +151,7 @@ Sums                    integration notes with a line added               sum do
 Read-back timing        ``clk`` period cut from 1000 to 800 ps            setup -330.70 ps at SS, -49.39 at FF
 Read-back compile       black box without ``bist_fail``                   no port ``bist_fail``
 Read-back pins          ``bist_addr[0]`` moved 0.432 um east in the LEF   shape not in the DEF
+Final hand-off          a test note that does not exist                   missing test note
 ======================  ================================================  ====================================
 
 7 Not checked

@@ -6,9 +6,9 @@ HANDOFF       := $(BUILD)/handoff
 READBACK_DIR  := $(BUILD)/readback
 HANDOFF_LOGS  := $(READBACK_DIR)/logs
 
-# With HANDOFF_FINAL=1 a missing test note or pin-order file fails the
-# hand-off; until both exist they are only reported as missing.
-HANDOFF_FINAL ?= 0
+# A missing test note or pin-order file fails the hand-off. With
+# HANDOFF_FINAL=0 it is only reported, for a draft set.
+HANDOFF_FINAL ?= 1
 HANDOFF_NOTES := doc/integration.rst
 HANDOFF_TEST_NOTE := doc/test_note.rst
 
@@ -244,4 +244,8 @@ readback-broken: readback-sums
 	  $(HANDOFF)/$(SLICE)/$(SLICE).lef > $(BROKEN)/lef/$(SLICE)/$(SLICE).lef
 	@$(call expect_failure,read-back pins,$(BROKEN)/pins.log,FAILED,\
 	  $(MAKE) --no-print-directory readback-pins READBACK_LEF_DIR=$(BROKEN)/lef)
+	@echo "== final hand-off without its test note"
+	@$(call expect_failure,test note,$(BROKEN)/notes.log,missing $(BROKEN)/test_note.rst,\
+	  $(MAKE) --no-print-directory handoff-notes HANDOFF=$(BROKEN)/notes HANDOFF_LOGS=$(BROKEN)/notes_logs \
+	    HANDOFF_FINAL=1 HANDOFF_TEST_NOTE=$(BROKEN)/test_note.rst)
 	@echo "every check rejected its bad input"

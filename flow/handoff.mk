@@ -157,7 +157,7 @@ SLICE_ONLY_RTL    := rtl/$(SLICE).sv rtl/rneq_step.sv rtl/rneq_output.sv \
                      rtl/rneq_slice_weights.sv rtl/rneq_slice_capture.sv
 CELL_MODELS       := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,\
                      AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
-TOP_RTL_FILES     := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+TOP_RTL_FILES      = $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 readback-blackbox: readback-sums
 	@echo "== read-back black box with the top's RTL"

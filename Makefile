@@ -138,6 +138,12 @@ $$($(1)_DIR)/route.sha: FORCE
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.sha $$($(1)_DIR)/6_cts.odb
 	$$(call stage,$(1),flow/route.tcl,$$($(1)_DIR)/route.log)
 
+# Repair left after routing, on extracted wires
+$$($(1)_DIR)/eco.sha: FORCE
+	$$(call stamp,flow/eco.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.sha $$($(1)_DIR)/7_route.odb
+	$$(call stage,$(1),flow/eco.tcl,$$($(1)_DIR)/eco.log)
+
 # Extraction, final timing, DEF, netlist, SPEF and SDC
 $$($(1)_DIR)/final.sha: FORCE
 	$$(call stamp,flow/final.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
@@ -174,7 +180,7 @@ $$($(1)_DIR)/$(1)_ss.lib: $$($(1)_DIR)/views.sha $$($(1)_DIR)/8_final.odb $$($(1
 $$($(1)_DIR)/$(1)_tt.lib $$($(1)_DIR)/$(1)_ff.lib $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_ss.lib ;
 
 .PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) gpl-$(1) place-$(1)
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) signoff-files-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) signoff-files-$(1)
 synth-$(1):     $$($(1)_DIR)/synth/$(1).v
 floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
 pins-$(1):      $$($(1)_DIR)/2_pins.odb
@@ -184,6 +190,7 @@ gpl-$(1):       $$($(1)_DIR)/5_1_gpl.odb
 place-$(1):     $$($(1)_DIR)/5_place.odb
 cts-$(1):       $$($(1)_DIR)/6_cts.odb
 route-$(1):     $$($(1)_DIR)/7_route.odb
+eco-$(1):       $$($(1)_DIR)/7_eco.odb
 final-$(1):     $$($(1)_DIR)/8_final.odb
 gds-$(1):       $$($(1)_DIR)/8_final.gds
 views-$(1):     $$($(1)_DIR)/$(1)_ss.lib

@@ -147,7 +147,7 @@ $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.sha $$($(1)_DIR)/7_route.odb
 # Extraction, final timing, DEF, netlist, SPEF and SDC
 $$($(1)_DIR)/final.sha: FORCE
 	$$(call stamp,flow/final.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
-$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.sha $$($(1)_DIR)/7_route.odb
+$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.sha $$($(1)_DIR)/7_eco.odb
 	$$(call stage,$(1),flow/final.tcl,$$($(1)_DIR)/final.log)
 $$($(1)_DIR)/8_final.def $$($(1)_DIR)/8_final.v $$($(1)_DIR)/8_final.spef $$($(1)_DIR)/8_final.sdc: $$($(1)_DIR)/8_final.odb ;
 

@@ -14,7 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # One group a line: edge, first and last position along the edge in um,
-# layers taken in turn, and ports in order. NAME[A:B] runs from bit A to
+# the layers it may take, and ports in order. NAME[A:B] runs from bit A to
 # bit B, and NAME+OTHER[A:B] interleaves both buses bit by bit.
 proc expand_ports {item} {
   if {[regexp {^([A-Za-z_][\w+]*)\[(\d+):(\d+)\]$} $item -> names first last]} {
@@ -137,13 +137,12 @@ proc layer_tracks {layer_name edge} {
   return [lsort -integer -unique [$grid getGridX]]
 }
 
-# Straps of the grid that run into an edge take the tracks beneath them and
-# one track on each side, on their own layer and on the lower layers of the
-# same direction, where their via stacks leave fill. The grid stage draws
-# them only later, so they come from the settings.
+# Straps of the grid take the tracks of their own layer beneath them and two
+# tracks on each side, and so do straps whose via stacks pass through a pin
+# layer, which leave fill on it at the first row. The grid stage draws them
+# only later, so they come from the settings.
 proc strap_blocks {layer_name edge pitch} {
-  global grid_straps core_margin die_width die_height dbu all_layers tech
-  set blocks {}
+  global grid_straps grid_connects core_margin die_width die_height dbu all_layers tech
   if {[edge_axis $edge] eq "y"} {
     set origin $core_margin(bottom)
     set length $die_height
@@ -151,13 +150,24 @@ proc strap_blocks {layer_name edge pitch} {
     set origin $core_margin(left)
     set length $die_width
   }
+  set level [lsearch $all_layers $layer_name]
   set direction [[$tech findLayer $layer_name] getDirection]
+  set blocks {}
   foreach {layer width strap_pitch offset} $grid_straps {
-    if {[[$tech findLayer $layer] getDirection] ne $direction
-        || [lsearch $all_layers $layer] < [lsearch $all_layers $layer_name]} {
+    if {[[$tech findLayer $layer] getDirection] ne $direction} {
       continue
     }
-    set half [expr {round(($width / 2.0) * $dbu) + $pitch}]
+    set through [expr {$layer eq $layer_name}]
+    foreach {connect cut} $grid_connects {
+      lassign $connect low high
+      if {$high eq $layer && [lsearch $all_layers $low] < $level && $level < [lsearch $all_layers $high]} {
+        set through 1
+      }
+    }
+    if {!$through} {
+      continue
+    }
+    set half [expr {round(($width / 2.0) * $dbu) + 2 * $pitch}]
     for {set center [expr {$origin + $offset}]} {$center < $length} {set center [expr {$center + $strap_pitch / 2.0}]} {
       set position [expr {round($center * $dbu)}]
       lappend blocks [list [expr {$position - $half}] [expr {$position + $half}]]
@@ -185,13 +195,16 @@ proc tracks_of {layer_name edge} {
 # Pins of one layer on one edge stay at least two tracks apart.
 set taken [dict create]
 
-proc free_track {layer_name edge nominal low high} {
+# Returns the free track of a layer nearest to the nominal position that
+# lies beyond the pin before it and within low and high, or "".
+proc free_track {layer_name edge nominal low high previous direction} {
   global taken
   lassign [tracks_of $layer_name $edge] tracks pitch blocks
   set key $layer_name/$edge
   set used [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}]
   set index [lsearch -sorted -integer -bisect $tracks $nominal]
   for {set step 0} {$step < [llength $tracks]} {incr step} {
+    set inside 0
     foreach candidate [list [expr {$index - $step}] [expr {$index + 1 + $step}]] {
       if {$candidate < 0 || $candidate >= [llength $tracks]} {
         continue
@@ -200,7 +213,8 @@ proc free_track {layer_name edge nominal low high} {
       if {$position < $low || $position > $high} {
         continue
       }
-      if {$::previous_position ne "" && $::order_direction * ($position - $::previous_position) <= 0} {
+      set inside 1
+      if {$previous ne "" && $direction * ($position - $previous) <= 0} {
         continue
       }
       set free 1
@@ -217,36 +231,53 @@ proc free_track {layer_name edge nominal low high} {
         }
       }
       if {$free} {
-        dict lappend taken $key $position
         return $position
       }
     }
+    if {!$inside} {
+      return ""
+    }
   }
-  error "pin order: no free $layer_name track on the $edge edge near [expr {$nominal / double($::dbu)}] um"
+  return ""
 }
 
+# Each pin takes whichever of its layers has the free track nearest to its
+# place in the spread, beyond the pin before it, so a strap or a pin of
+# another group moves it forward and never swaps it with its neighbour.
+# Pins stay within half a micron of their span.
 set corner [expr {round($pin_corner_avoidance * $dbu)}]
+set slack  [expr {round(0.5 * $dbu)}]
 foreach group $groups {
   lassign $group line_number edge from to layers ports
   if {[edge_axis $edge] eq "y"} {
-    set low  [expr {[$die yMin] + $corner}]
-    set high [expr {[$die yMax] - $corner}]
+    set edge_low  [expr {[$die yMin] + $corner}]
+    set edge_high [expr {[$die yMax] - $corner}]
   } else {
-    set low  [expr {[$die xMin] + $corner}]
-    set high [expr {[$die xMax] - $corner}]
+    set edge_low  [expr {[$die xMin] + $corner}]
+    set edge_high [expr {[$die xMax] - $corner}]
   }
+  set low  [expr {max($edge_low, round(min($from, $to) * $dbu) - $slack)}]
+  set high [expr {min($edge_high, round(max($from, $to) * $dbu) + $slack)}]
   set count [llength $ports]
   set spacing [expr {$count > 1 ? ($to - $from) / ($count - 1.0) : 0.0}]
-  # Each pin must come after the one before it, so a track taken by a strap
-  # or by another group moves the pin forward, never back.
-  set order_direction [expr {$to >= $from ? 1 : -1}]
-  set previous_position ""
+  set direction [expr {$to >= $from ? 1 : -1}]
+  set previous ""
   set index 0
   foreach name $ports {
-    set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
     set nominal [expr {round(($from + $index * $spacing) * $dbu)}]
-    set position [free_track $layer_name $edge $nominal $low $high]
-    set previous_position $position
+    set best ""
+    foreach layer_name $layers {
+      set position [free_track $layer_name $edge $nominal $low $high $previous $direction]
+      if {$position ne "" && ($best eq "" || abs($position - $nominal) < abs([lindex $best 1] - $nominal))} {
+        set best [list $layer_name $position]
+      }
+    }
+    if {$best eq ""} {
+      error "pin order line $line_number: no free track for $name within [expr {$low / double($dbu)}] to [expr {$high / double($dbu)}] um"
+    }
+    lassign $best layer_name position
+    dict lappend taken $layer_name/$edge $position
+    set previous $position
     set along [expr {$position / double($dbu)}]
     switch $edge {
       left   { set location [list 0.0 $along] }

@@ -449,17 +449,16 @@ def check_pin_order(report, design, settings, settings_path):
             box = pin_box(pin)
             along = (box[1] + box[3]) / 2.0 if axis == "Y" else (box[0] + box[2]) / 2.0
             positions.append(along)
-            layer = group["layers"][group["ports"].index(pin["name"]) % len(group["layers"])]
             if pin_side(pin, die) != [EDGE_SIDES[edge]]:
                 faults.append("%s off the %s edge" % (pin["name"], edge))
-            if pin["layer"] != layer:
-                faults.append("%s on %s, not %s" % (pin["name"], pin["layer"], layer))
+            if pin["layer"] not in group["layers"]:
+                faults.append("%s on %s, not %s" % (pin["name"], pin["layer"], " or ".join(group["layers"])))
             if not on_track(design, pin["layer"], axis, along):
                 faults.append("%s at %.3f off the %s tracks" % (pin["name"], along, pin["layer"]))
             low, high = sorted((group["from"], group["to"]))
             if not low - PIN_SPAN_TOLERANCE <= along <= high + PIN_SPAN_TOLERANCE:
                 faults.append("%s at %.3f outside %.3f to %.3f" % (pin["name"], along, low, high))
-        report.check(not faults, "%s: edge, layers, tracks and span%s"
+        report.check(not faults, "%s: edge, layer, tracks and span%s"
                      % (label, (": " + "; ".join(faults[:4])) if faults else ""))
         sign = 1.0 if group["to"] >= group["from"] else -1.0
         swapped = ["%s before %s" % (second["name"], first["name"])

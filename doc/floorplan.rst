@@ -95,11 +95,11 @@ Instance                       x (um)    y (um)     Orientation  Pins face
 --------
 
 Every signal pin of the slice is on its south edge, facing the strip of the
-top, which holds the registers that drive and take them. The pins take M3
-and M5 in turn, stand on their tracks at least two tracks from the next pin
-of the same layer and keep 2 um from the corners. No pin stands within one
-track of an M5 strap, because the via stacks under each strap leave M3 fill
-at the first row.
+top, which holds the registers that drive and take them. Each pin stands
+on M3 or M5, whichever has the free track nearer its place, at least two
+tracks from the next pin of the same layer and 2 um from the corners. No
+pin stands within two tracks of an M5 strap, because the via stacks under
+each strap also leave M3 fill at the first row.
 
 The order follows the data along the strip, which runs from west to east.
 The window enters with its bits in stream order, so the window of each
@@ -115,7 +115,8 @@ the east end.
 The table gives the order from west to east, as written in the pin-order
 file ``flow/rneq_slice.pins``. Ports of a group are spread evenly between
 the two positions, and a pin that meets a strap or a pin of another group
-moves on to the next free track in its direction.
+moves on to the next free track in its direction, within 0.5 um of the
+span.
 
 =============  =======  ====================================================  =================================
 x (um)         Layers   Ports, in order                                       Reason
@@ -133,10 +134,8 @@ x (um)         Layers   Ports, in order                                       Re
 32.4 to 33.2   M3, M5   ``rst_n``, ``test_mode``, ``scan_en``                 beside the clock
 33.6 to 61.9   M3, M5   ``soft_valid``, ``soft_capture``, ``soft_first``,     decision registers under the slice
                         ``soft_data[0:79]``
-2.5 to 13.5    M5       ``scan_in[0]``, ``scan_out[0]``                       ends of the chain's quarter
-18.4 to 29.5   M5       ``scan_in[1]``, ``scan_out[1]``                       as above
-34.3 to 45.5   M5       ``scan_in[2]``, ``scan_out[2]``                       as above
-50.2 to 61.4   M5       ``scan_in[3]``, ``scan_out[3]``                       as above
+2.5 to 50.2    M5       ``scan_in[0:3]``                                      west ends of the chains' quarters
+13.5 to 61.2   M5       ``scan_out[0:3]``                                     east ends of the chains' quarters
 =============  =======  ====================================================  =================================
 
 2.5 Power grid
@@ -238,15 +237,14 @@ u_sram3.u_ram   28.224    23.760    R0           west
 
 Every top pin has its place in the pin-order file ``flow/rneq_top.pins``,
 which spreads each group evenly between two positions, in its listed order,
-on the tracks of its layers. Pins of one layer stay two tracks apart, and no
-pin stands within one track of an M5 strap (south edge) or an M6 strap
-(west and east edges). The tables give the order on each edge.
+as for the slice. Pins of one layer stay two tracks apart, and no pin
+stands within two tracks of an M5 strap (south edge) or an M6 strap (west
+and east edges). The tables give the order on each edge.
 
 The west span runs from y = 110 um, 1 um above the halo of the upper memory
 column (which ends at y = 108.960 um), to y = 124 um, 1.78 um below the
-keep-out. Its 195 pins are about 0.072 um apart on M4 and M6 in turn, so
-pins of one layer stand 0.144 um apart, more than two tracks of either
-layer. ``rx_data`` runs in bit order from south to north. The input and
+keep-out. At two tracks a pin, its 14 um hold 145 pins on M4 and, outside
+the five M6 straps, 87 on M6, against 195 pins. ``rx_data`` runs in bit order from south to north. The input and
 hold registers stand beside the pins, and the window takes the stream bits
 in rising order from ``u_slice0`` to ``u_slice3``, so the low bits, which go
 least far east, enter nearest the strip. ``rx_valid`` stands at the south
@@ -271,49 +269,45 @@ strip, below ``u_slice3``, so that the symbol bus can take every horizontal
 track of the strip on its way east.
 
 The south edge holds the TAP, the AHB port and the scan pins. The TAP
-stands at the west corner, below its own logic in the west region, and the
-AHB port below the west end of ``u_slice0``, next to the register file in
-the west region. ``scan_en`` stands at the middle of the edge, because it
-reaches every part of the die. Stitching cuts the top flops into 16 regions
-of equal count in one order, north to south down the west region and then
-west to east along the strip, and chain j takes its head and tail from
-region j (see *Lescar-RNEQ scan chains*, section 3.2). Each pair
-``scan_in[j]``, ``scan_out[j]`` therefore stands where region j meets the
-south edge. The regions of chains 0 to 5 lie in the west region, and their
-pairs share the edge below it in chain order. The positions of chains 6 to
-15 are the middles of their regions in the layout of run R10, rounded to
-0.5 um.
+stands at the west corner and the AHB port below the rest of the west
+region, next to the register file and the TAP logic, which the placement
+keeps there. ``scan_en`` stands at the middle of the edge, because it
+reaches every part of the die.
+
+Chain j runs through chain j mod 4 of slice j/4 (see *Lescar-RNEQ scan
+chains*, section 1), so its head ends at the head gate below that slice's
+``scan_in`` pin and its tail starts at the slice's ``scan_out`` pin. Each
+pair ``scan_in[j]``, ``scan_out[j]`` therefore stands below the slice pins
+of its chain, which stand 2.5 and 13.5 um east of the slice origin and
+every 15.9 um after (section 2.4). Before stitching ``scan_in[j]`` drives
+the head gate, which must stay next to its slice pin. With the pairs placed
+at the stitching regions instead, chains 0 to 6 had their pins up to 100 um
+from their slices, placement buffered the net from a head lockup to its
+slice, and stitching stopped on that net.
 
 The table gives the south edge from west to east.
 
-=================  ======  =======================================================  ====
-x (um)             Layers  Ports, in order                                          Pins
-=================  ======  =======================================================  ====
-2.2 to 4.6         M5      ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``           5
-6.0 to 38.0        M5      ``scan_in[j]``, ``scan_out[j]`` for j = 0 to 5           12
-43.0 to 45.0       M5      ``scan_in[6]``, ``scan_out[6]``                          2
-47.0 to 110.0      M5      ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hready``,     96
-                           ``ahb_htrans[0:1]``, ``ahb_hwrite``,
-                           ``ahb_hsize[0:2]``, ``ahb_hburst[0:2]``,
-                           ``ahb_hprot[0:3]``, ``ahb_hmastlock``,
-                           ``ahb_haddr[0:11]``, ``ahb_hwdata[0:31]``,
-                           ``ahb_hreadyout``, ``ahb_hresp``,
-                           ``ahb_hrdata[0:31]``
-95.0 to 97.0       M5      ``scan_in[7]``, ``scan_out[7]``                          2
-127.0 to 129.0     M5      ``scan_in[8]``, ``scan_out[8]``                          2
-165.78             M5      ``scan_en``                                              1
-170.5 to 172.5     M5      ``scan_in[9]``, ``scan_out[9]``                          2
-209.0 to 211.0     M5      ``scan_in[10]``, ``scan_out[10]``                        2
-243.5 to 245.5     M5      ``scan_in[11]``, ``scan_out[11]``                        2
-267.5 to 269.5     M5      ``scan_in[12]``, ``scan_out[12]``                        2
-283.5 to 285.5     M5      ``scan_in[13]``, ``scan_out[13]``                        2
-300.5 to 302.5     M5      ``scan_in[14]``, ``scan_out[14]``                        2
-314.5 to 316.5     M5      ``scan_in[15]``, ``scan_out[15]``                        2
-=================  ======  =======================================================  ====
-
-The scan pair of chain 7 stands inside the AHB span. The scan pins are
-placed first, and the AHB pins that meet them move on to the next free
-track.
+===================  ======  =======================================================  ====
+x (um)               Layers  Ports, in order                                          Pins
+===================  ======  =======================================================  ====
+2.2 to 4.6           M5      ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``           5
+6.0 to 44.0          M5      ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hready``,     96
+                             ``ahb_htrans[0:1]``, ``ahb_hwrite``,
+                             ``ahb_hsize[0:2]``, ``ahb_hburst[0:2]``,
+                             ``ahb_hprot[0:3]``, ``ahb_hmastlock``,
+                             ``ahb_haddr[0:11]``, ``ahb_hwdata[0:31]``,
+                             ``ahb_hreadyout``, ``ahb_hresp``,
+                             ``ahb_hrdata[0:31]``
+48.580 to 96.280     M5      ``scan_in[0:3]``                                         4
+59.580 to 107.280    M5      ``scan_out[0:3]``                                        4
+122.308 to 170.008   M5      ``scan_in[4:7]``                                         4
+133.308 to 181.008   M5      ``scan_out[4:7]``                                        4
+165.780              M5      ``scan_en``                                              1
+196.036 to 243.736   M5      ``scan_in[8:11]``                                        4
+207.036 to 254.736   M5      ``scan_out[8:11]``                                       4
+269.764 to 317.464   M5      ``scan_in[12:15]``                                       4
+280.764 to 328.464   M5      ``scan_out[12:15]``                                      4
+===================  ======  =======================================================  ====
 
 3.6 Power grid and bumps
 ------------------------

@@ -177,10 +177,11 @@ detailed_placement
 # Scenes behind the tree
 # ----------------------------------------------------------------------------
 
-open_scenes
-source $rc_script
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+open_scenes {
+  source $rc_script
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 report_scenes cts_tree
 report_to cts_clock {
   report_clock_latency

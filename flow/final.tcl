@@ -6,7 +6,6 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 
 open_stage $build_dir/7_eco.odb
-open_scenes
 set block [ord::get_db_block]
 run_hook final_setup
 
@@ -30,7 +29,6 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/8_final.v
-write_sdc -mode [lindex $timing_modes 0] $build_dir/8_final.sdc
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -40,9 +38,17 @@ write_sdc -mode [lindex $timing_modes 0] $build_dir/8_final.sdc
 # parasitics.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_final.spef
-foreach scene [get_scenes *] {
-  read_spef -corner [get_name $scene] $build_dir/8_final.spef
+
+# ----------------------------------------------------------------------------
+# Scenes on the extracted parasitics
+# ----------------------------------------------------------------------------
+
+open_scenes {
+  foreach scene [get_scenes *] {
+    read_spef -corner [get_name $scene] $build_dir/8_final.spef
+  }
 }
+write_sdc -mode [lindex [scene_names] 0] $build_dir/8_final.sdc
 
 # ----------------------------------------------------------------------------
 # Static drop estimate

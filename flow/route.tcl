@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 
 open_stage $build_dir/6_cts.odb
-open_scenes
+open_scenes {estimate_parasitics -placement}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

@@ -24,32 +24,70 @@ proc mode_sdc {mode} {
   return [file join [file dirname $sdc_file] ${level}_$mode.sdc]
 }
 
-proc read_mode_constraints {mode} {
-  set file [mode_sdc $mode]
-  tee -variable messages [list read_sdc -mode $mode $file]
+proc read_mode_constraints {scene} {
+  set file [mode_sdc [scene_mode $scene]]
+  tee -variable messages [list read_sdc -mode $scene $file]
   if {[regexp -line {^.*not found.*$} $messages line]} {
-    error "$mode constraint matches nothing: $line"
+    error "$scene constraint matches nothing: $line"
   }
 }
 
-# The first mode named here replaces the default one with its pre-tree
-# constraints. Port budgets then count from the mean arrival of the tree.
-proc open_scenes {} {
+# Each mode and corner is a scene with a mode of its own, named like the
+# scene, so that every scene gets the port budgets of its own tree.
+proc scene_names {} {
   global timing_modes
+  set names {}
+  foreach mode $timing_modes {
+    foreach corner {slow fast} {
+      lappend names ${mode}_$corner
+    }
+  }
+  return $names
+}
+
+proc scene_mode {scene} {
+  return [lindex [split $scene _] 0]
+}
+
+# The scenes stand with their parasitics before their constraints are read,
+# because port budgets are measured on the tree. The mean arrival that
+# references them is ranked over every scene that the session lists, so
+# while a mode's file is read the session lists only that mode's scene, as
+# sign-off loads one corner at a time. The first mode named here replaces
+# the default one with its pre-tree constraints.
+proc open_scenes {parasitics} {
   foreach file [concat [kit_libs FF] $::env(MACRO_LIBS_FAST)] {
     read_liberty $file
   }
+  set libraries [dict create slow [corner_libs SS] fast [corner_libs FF]]
+  set empty [file tempfile empty_file]
+  close $empty
+  foreach scene [scene_names] {
+    read_sdc -mode $scene $empty_file
+    define_scene $scene -mode $scene -liberty [dict get $libraries [lindex [split $scene _] 1]]
+  }
+  file delete $empty_file
+  uplevel #0 $parasitics
+
   set ::clock_tree_built 1
-  foreach mode $timing_modes {
-    read_mode_constraints $mode
+  rename ::sta::scenes ::sta::session_scenes
+  proc ::sta::scenes {} {
+    lmap scene [::sta::session_scenes] {
+      if {[$scene name] ne $::reading_scene} continue
+      set scene
+    }
   }
-  set slow [corner_libs SS]
-  set fast [corner_libs FF]
-  foreach mode $timing_modes {
-    define_scene ${mode}_slow -mode $mode -liberty $slow
-    define_scene ${mode}_fast -mode $mode -liberty $fast
+  try {
+    foreach scene [scene_names] {
+      set ::reading_scene $scene
+      set_mode $scene
+      read_mode_constraints $scene
+    }
+  } finally {
+    rename ::sta::scenes {}
+    rename ::sta::session_scenes ::sta::scenes
   }
-  set_mode [lindex $timing_modes 0]
+  set_mode [lindex [scene_names] 0]
 }
 
 # ----------------------------------------------------------------------------
@@ -60,27 +98,27 @@ proc open_scenes {} {
 # its tree no slew and repair passes it by. The hold is lifted in every mode
 # for one repair and then set again to each mode's own value.
 proc repair_held_ports {} {
-  global timing_modes scan_enable_port
+  global scan_enable_port
   set pattern [string map [list PORT $scan_enable_port] \
     {set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?PORT\}?\]}]
   set values {}
-  foreach mode $timing_modes {
-    set file [open [mode_sdc $mode]]
+  foreach scene [scene_names] {
+    set file [open [mode_sdc [scene_mode $scene]]]
     set text [read $file]
     close $file
     if {![regexp $pattern $text -> value]} {
-      error "$mode constraints hold no value on $scan_enable_port"
+      error "$scene constraints hold no value on $scan_enable_port"
     }
-    dict set values $mode $value
-    set_mode $mode
+    dict set values $scene $value
+    set_mode $scene
     unset_case_analysis [get_ports $scan_enable_port]
   }
   repair_design
-  dict for {mode value} $values {
-    set_mode $mode
+  dict for {scene value} $values {
+    set_mode $scene
     set_case_analysis $value [get_ports $scan_enable_port]
   }
-  set_mode [lindex $timing_modes 0]
+  set_mode [lindex [scene_names] 0]
 }
 
 # ----------------------------------------------------------------------------

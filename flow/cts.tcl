@@ -9,6 +9,11 @@ open_stage $build_dir/$::env(CTS_INPUT).odb
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers
 
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Options that only some tree builders take come from the hook.
 set cts_tool_args {}
 run_hook cts_setup
@@ -76,6 +81,46 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# TAP branch off the tree
+# ----------------------------------------------------------------------------
+
+# In functional mode the TAP and its status synchronizer run on tck alone,
+# yet the builder would delay their registers to the latency of the core
+# and fabric trees that tck reaches through the clock muxes. They are moved
+# to a branch of their own, which stays off the pin while those trees are
+# built and gets its own tree afterwards. Scan shift leaves the branch for
+# the muxed trees only through lockup latches. A level without a TAP sets
+# no test clock port.
+set tap_buffer NULL
+if {[info exists tap_clock_port]} {
+  set tck_net    [[$block findBTerm $tap_clock_port] getNet]
+  set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_tap_root]
+  set tap_net    [odb::dbNet_create $block clknet_tap_root]
+  $tap_net setSigType CLOCK
+  set x_sum 0
+  set y_sum 0
+  set moved 0
+  foreach iterm [$tck_net getITerms] {
+    if {[[$iterm getInst] getName] in $tap_clock_muxes} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    incr x_sum $x
+    incr y_sum $y
+    incr moved
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  if {$moved == 0} {
+    error "no TAP clock pin on $tap_clock_port"
+  }
+  [$tap_buffer findITerm Y] connect $tap_net
+  $tap_buffer setLocation [expr {$x_sum / $moved}] [expr {$y_sum / $moved}]
+  $tap_buffer setPlacementStatus PLACED
+  puts "TAP branch: $moved clock pins moved off $tap_clock_port"
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -117,11 +162,6 @@ proc driver_of {net} {
     }
   }
   return ""
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 foreach {pin root} $memory_pins {
@@ -169,6 +209,13 @@ foreach {pin root} $memory_pins {
   puts [format "memory %s clocked from %s, %.1f um from its nearest leaf register" \
     [[$pin getInst] getName] [$clock_net getName] \
     [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+
+# The TAP branch joins the pin beside the root of the test clock's tree.
+if {$tap_buffer ne "NULL"} {
+  [$tap_buffer findITerm A] connect $tck_net
+  clock_tree_synthesis -clk_nets [$tap_net getName] -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    {*}$cts_tool_args
 }
 global_connect
 detailed_placement

@@ -121,6 +121,11 @@ set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_max_skew         30
 set hold_margin          10
 
+# The TAP's own registers take a branch of tck that the tree builder does
+# not balance against the muxed core and fabric trees.
+set tap_clock_port       tck
+set tap_clock_muxes      {u_core_clock_mux.u_mux u_fabric_clock_mux.u_mux}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

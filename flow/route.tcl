@@ -50,7 +50,6 @@ report_scenes route_global
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_held_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -94,31 +94,10 @@ proc open_scenes {parasitics} {
 # Held ports
 # ----------------------------------------------------------------------------
 
-# The scan enable is held by case analysis in every mode, so the timer gives
-# its tree no slew and repair passes it by. The hold is lifted in every mode
-# for one repair and then set again to each mode's own value.
+# The scan enable is held by case analysis in every mode, and repair would
+# pass its tree by. The repair is told to buffer held ports too.
 proc repair_held_ports {} {
-  global scan_enable_port
-  set pattern [string map [list PORT $scan_enable_port] \
-    {set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?PORT\}?\]}]
-  set values {}
-  foreach scene [scene_names] {
-    set file [open [mode_sdc [scene_mode $scene]]]
-    set text [read $file]
-    close $file
-    if {![regexp $pattern $text -> value]} {
-      error "$scene constraints hold no value on $scan_enable_port"
-    }
-    dict set values $scene $value
-    set_mode $scene
-    unset_case_analysis [get_ports $scan_enable_port]
-  }
-  repair_design
-  dict for {scene value} $values {
-    set_mode $scene
-    set_case_analysis $value [get_ports $scan_enable_port]
-  }
-  set_mode [lindex [scene_names] 0]
+  repair_design -case_ports
 }
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,6 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 
 open_stage $build_dir/7_route.odb
-open_scenes
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
@@ -57,10 +56,11 @@ proc report_violations {name} {
   puts $out [format "%-14s %8d %8d %8d %12d %8d" count {*}$counts]
   close $out
   puts [format "%s: violations setup %d, hold %d, slew %d, capacitance %d, fanout %d" $name {*}$counts]
+  set ::limit_violations [tcl::mathop::+ {*}[lrange $counts 2 end]]
   return [expr {$missed || [tcl::mathop::+ {*}$counts] > 0}]
 }
 
-extract_scenes $build_dir/eco_before.spef
+open_scenes {extract_scenes $build_dir/eco_before.spef}
 set violated [report_violations eco_before]
 
 # ----------------------------------------------------------------------------
@@ -123,7 +123,13 @@ set nets_before  [net_snapshot $block]
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_held_ports
+
+# The limits are mended only where one is broken, because the repair also
+# sharpens edges near the slices by the router's own rule, which would
+# touch thousands of nets.
+if {$limit_violations > 0} {
+  repair_held_ports
+}
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold is mended to zero here, not to the hold margin of the clock tree and

@@ -77,6 +77,16 @@ name = "mbist"
 sdc  = ["constraints/rneq_slice_mbist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power is taken over the workload's snapshot capture, which is full-rate
+# equalization while capturing, the peak load of the specification.
+[power]
+from_ns = "capture_start_ns"
+to_ns   = "capture_end_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

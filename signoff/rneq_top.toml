@@ -71,8 +71,12 @@ reason = "the chains are stitched by placement after synthesis"
 # Twelve points under each 16 um bump pad, three on each of its four M9
 # straps (VDD pads at x = 10 + 50i, VSS at x = 35 + 50i, y = H - 20 - 50j).
 # The two pads over the PLL keep-out feed the PLL and are no sources of
-# this block.
+# this block. Power is taken over the workload's snapshot capture, which
+# is full-rate equalization while capturing, the peak load of the
+# specification.
 [power]
+from_ns = "capture_start_ns"
+to_ns   = "capture_end_ns"
 sources.VDD = [
   ["M9", 4.00, 89.78], ["M9", 4.00, 95.78], ["M9", 4.00, 101.78], ["M9", 8.00, 89.78], ["M9", 8.00, 95.78], ["M9", 8.00, 101.78],
   ["M9", 12.00, 89.78], ["M9", 12.00, 95.78], ["M9", 12.00, 101.78], ["M9", 16.00, 89.78], ["M9", 16.00, 95.78], ["M9", 16.00, 101.78],

@@ -27,10 +27,11 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS counts here: OPEN and FAIL both leave the step failed
+# Only SIGNOFF PASS counts here: OPEN and FAIL both leave the step failed.
+# The release bars apply, and the figures go to the run table.
 signoff_level() {
   local level=$1
-  signoff run "signoff/$level.toml" -j "$JOBS" > "build/signoff/$level.log" 2>&1
+  signoff run "signoff/$level.toml" --release --record -j "$JOBS" > "build/signoff/$level.log" 2>&1
   grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "build/signoff/$level.log"
   grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
 }
@@ -43,7 +44,6 @@ mkdir -p build/signoff
 
 step "slice to GDS and views" make -s slice PYTHON="$PYTHON"
 step "top to GDS" make -s top PYTHON="$PYTHON"
-step "hand-off views" make -s handoff PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
 # Sign-off, the slice first, since the top's levels check reads its report
@@ -57,10 +57,18 @@ step "top sign-off" signoff_level rneq_top
 # ----------------------------------------------------------------------------
 
 step "floorplan and scan targets" make -s check-floorplan PYTHON="$PYTHON"
-step "scan shift through all 16 chains" make -s scan-shift-check PYTHON="$PYTHON"
+step "scan shift through all 16 chains" make -s scan-shift-check scan-shift-broken PYTHON="$PYTHON"
 step "four-state reset simulation" make -s reset-four-state PYTHON="$PYTHON"
-step "TAP-driven BIST on the final netlists" make -s bist-final PYTHON="$PYTHON"
+step "TAP-driven BIST on the final netlists" make -s bist-final bist-final-broken PYTHON="$PYTHON"
 step "flat timing across both levels" make -s flat-timing PYTHON="$PYTHON"
+
+# ----------------------------------------------------------------------------
+# Hand-off, with the test note's tables from the runs above
+# ----------------------------------------------------------------------------
+
+step "test note tables" make -s test-note PYTHON="$PYTHON"
+step "hand-off views" make -s handoff PYTHON="$PYTHON"
+step "hand-off read back" make -s readback readback-broken PYTHON="$PYTHON"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

@@ -52,16 +52,19 @@ change hold already agreed within 2.4 ps, and it now agrees within 0.4 ps
 (2.0 ps on the layout of R17). The functional reference of ``tck`` is now
 the register that sign-off picks (``u_bist_status_sync.q[11]``).
 
-The 5 ps aim is not met for setup. In the functional mode the flow and
-sign-off still pick other registers as the reference of ``clk``
-(``u_sram3.addr_q[6]`` against ``u_capture.decision_count[0]``) and of
-``hclk``, and the output paths of ``sym_data`` read 17 to 21 ps worse in the
-flow. In shift and capture the flow's ``tdo`` budget is 70 ps tighter. The
-cause is in how the port-budget helper of the sign-off package ranks the
-registers in the router, which it does with public commands only, against
-the timer's own ranking in sign-off. It was not isolated further, and the
-gap is listed as open. It errs on the safe side: the flow repairs setup
-that sign-off would pass.
+The 5 ps aim is not met for setup, and the output paths show why. On
+``sym_data[15]`` in ``func_slow`` both tools launch at 464.5 ps through the
+same cells, but the router times the reference pin's clock path as a
+capture path, with early delays and 37.1 ps of reconvergence credit (397.6 +
+37.1 = 434.8 ps), while sign-off takes its late arrival without credit
+(459.2 ps on ``u_capture.index_stage[18]``). The flow therefore reads an
+output's setup about 5% of the reference latency worse than sign-off, 24 ps
+here and about 70 ps on ``tdo`` in shift, where the reference sits behind
+the muxed trees. The two tools also pick different registers near the mean
+(``u_window.win_data[80]`` against ``u_capture.index_stage[18]`` for this
+output), whose share of the gap was not measured. The gap errs on the safe
+side, and it stays open: the constraints are the same files in both tools,
+and nothing in them sets which way a reference pin is timed.
 
 4 Repair that the mixed reference drove
 =======================================

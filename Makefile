@@ -236,13 +236,23 @@ $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.odb flow/image.tcl
 	  MACRO_LEFS="$(abspath $($*_MACRO_LEFS))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 
-# The small picture of the README, committed with this rule as its source
-doc/images/rneq_top.png: $(BUILD)/$(TOP)/5_place.odb flow/image.tcl
+# The small pictures of the routed levels, for the README and the floorplan
+# document, committed with these rules as their source
+doc/images/rneq_top.png: $(BUILD)/$(TOP)/8_final.def flow/image.tcl
 	@mkdir -p $(@D)
-	@DEF_FILE=$(abspath $(BUILD)/$(TOP)/5_place.def) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=800 \
+	@DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=800 \
 	  MACRO_LEFS="$(abspath $($(TOP)_MACRO_LEFS))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(TOP)/readme_image.log 2>&1 \
 	  || { tail -5 $(BUILD)/$(TOP)/readme_image.log; exit 1; }
+doc/images/rneq_slice.png: $(BUILD)/$(SLICE)/8_final.def flow/image.tcl
+	@mkdir -p $(@D)
+	@DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=400 \
+	  MACRO_LEFS="" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/$(SLICE)/readme_image.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(SLICE)/readme_image.log; exit 1; }
+
+.PHONY: doc-images
+doc-images: doc/images/rneq_top.png doc/images/rneq_slice.png
 
 clean-slice:
 	rm -rf $(BUILD)/$(SLICE)

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl: picture of a placed level from its DEF
+# image.tcl: picture of a placed or routed level
 # ============================================================================
 
 source $::env(FLOW_DIR)/kit.tcl

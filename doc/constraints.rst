@@ -267,8 +267,16 @@ Limit                                Effect
                                      beside the pin with a short clock path.
 Reset gating of ``sym_*``            The synchronized reset gates the east outputs, so the reset tree
                                      shares their 470 ps. It took 300 ps before placement.
-``scan_in`` hold in ``func``         The hold check from ``tck`` to the core latches stays, and the core
-                                     tree is later than the TAP's, so the flow adds delay on ``scan_in``.
+``scan_in`` hold in ``func``         The hold check from ``tck`` to the core latches stays, as sign-off
+                                     requires of a clocked port. The inputs count from the TAP's own
+                                     ``tck`` branch (about 130 ps), the chain heads sit on the core tree
+                                     (about 460 ps), so the flow pads each ``scan_in`` net with about 20
+                                     hold buffers.
+TAP ports in ``shift``, ``capture``  ``tms``, ``tdi`` and ``tdo`` count from the mean of ``tck`` over the
+                                     muxed trees, which lies about 380 ps after the TAP's branch. Their
+                                     slack in these modes overstates the margin at the pins by that much,
+                                     so the functional mode's ``tdo`` slack is the figure to quote. Sign-off
+                                     holds the offset below 500 ps (port registers from the mean).
 ``scan_en`` never timed              It is held in every mode, so the tester must change it well away
                                      from a capture edge.
 ``trst_n`` without synchronizer      It reaches the TAP flops directly, so only its release with ``tms``
@@ -281,4 +289,7 @@ Slice ``test_mode`` unloaded         The pin drives no logic in the slice yet, s
 Clock gates in ``shift``             The open timer passes no edge through a clock gate whose test enable
                                      is held at 1, so it reports those registers as unclocked. Sign-off
                                      times them.
+Output reference in the flow         The router times an output's reference pin as a capture clock, early
+                                     and with reconvergence credit, and sign-off late without credit, so
+                                     the flow reads output setup about 5% of the reference latency worse.
 ===================================  =====================================================================

@@ -362,6 +362,28 @@ under them stop below the keep-out. Every other pad lies wholly on the die
 and over the mesh. The drop analysis takes three points on each of the four
 straps under a pad, 12 a pad, from 20 VDD and 17 VSS pads.
 
+3.7 Clock trees
+---------------
+
+The core tree of ``clk`` and the fabric tree of ``hclk`` are built by the
+tree builder from their ports through the clock muxes, with BUFx12 cells
+and a skew bound of 30 ps. Each memory is taken off the tree while it is
+built and then hangs on a leaf buffer of its own, beside the buffer of the
+nearest register leaf and on the same input net, so that it sees the
+registers' insertion delay without loading their leaf.
+
+``tck`` reaches the core and fabric trees through the muxes, and the TAP,
+its status synchronizer ``u_bist_status_sync`` and the lockup latch
+``scan_lockup_2_0`` directly. In test modes ``tck`` drives every register,
+so its tree balances the two mux inputs against each other for shift and
+capture. The directly clocked registers run on ``tck`` alone in the
+functional mode and need no balance with the muxed trees, because scan
+shift leaves them only through the lockup latch. They hang on the buffer
+``clkbuf_tap_root``, which stays off the pin while the other trees are
+built and then gets a short tree of its own, at 69 to 95 ps from the pin
+against 110 to 561 ps when the builder balanced them with the muxed trees
+(run R16).
+
 4 Routing layers
 ================
 

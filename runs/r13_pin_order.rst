@@ -176,7 +176,9 @@ bits, onto an M3 track, failed on the order check alone:
   simulations. The chains were restitched (16 chains of 1,358 flops, five
   lockup latches added).
 - The ``tdo`` margin in shift and capture (+18.0 ps against +36.3 ps) is
-  left as found. Its cause in the tree was not traced.
+  left as found. The clock tree stage has since given the TAP's registers a
+  ``tck`` branch of their own, which these runs predate, so the margin must
+  be read again on a build with that stage.
 - The stage that repairs the routed design, added to the flow while these
   runs were made, was not part of them.
 - The floorplan check holds pins clear of straps only. Fill and via metal

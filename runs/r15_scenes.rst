@@ -66,6 +66,14 @@ output), whose share of the gap was not measured. The gap errs on the safe
 side, and it stays open: the constraints are the same files in both tools,
 and nothing in them sets which way a reference pin is timed.
 
+Register paths differ too, by the parasitics. On the worst register path of
+the trial of R17 (``u_slice3/cap_rdata[31]`` to ``u_capture.read_data[31]``,
++11.5 ps in the flow, +32.8 ps at sign-off) the router's extraction gives the
+small nets 10 to 20% more capacitance than sign-off's own (4.45 against
+3.65 fF on ``wire8820``), which makes the data 13 ps later and the capture
+clock 8 ps earlier. Sign-off extracts with the same rules file but its own
+via resistances, and the two extractors were not compared further.
+
 4 Repair that the mixed reference drove
 =======================================
 

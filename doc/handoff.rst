@@ -32,8 +32,9 @@ File                        Content                                             
 ``LEVEL_ff.lib``            timing model, fast corner                             ``flow/views.tcl``
 ``LEVEL.v``                 routed netlist, without fillers and taps              ``8_final.v``
 ``LEVEL.spef``              extracted parasitics                                  ``8_final.spef``
-``LEVEL_MODE.sdc``          constraints of ``func``, ``shift``, ``capture`` and   ``flow/handoff_sdc.tcl``
-                            ``mbist``, with the port budgets resolved
+``LEVEL_MODE_ss.sdc``       constraints of ``func``, ``shift``, ``capture`` and   ``flow/handoff_sdc.tcl``
+                            ``mbist`` at the slow corner, port budgets resolved
+``LEVEL_MODE_ff.sdc``       the same at the fast corner                           ``flow/handoff_sdc.tcl``
 ``LEVEL_blackbox.v``        module with ports only, marked ``(* blackbox *)``     ``scripts/blackbox_verilog.py``
 ``LEVEL_pins.txt``          placed pins by edge, layer and offset                 ``scripts/pin_table.py``
 ``LEVEL.pins``              pin-order file of the pin stage                       ``flow/LEVEL.pins``
@@ -53,16 +54,17 @@ they cover the grid.
 The project's constraints source the sign-off helpers and take each port
 budget from the mean clock arrival of the built tree (``at_mean_arrival``).
 An integrator has neither, so each mode is read into the routed level in a
-session of its own, at the slow corner with ``::clock_tree_built`` set to 1,
-and written back with ``write_sdc``. Every port delay then names a fixed
-reference pin. The hand-off stops if a written file holds no clock, or
-still holds ``source``, ``at_mean_arrival`` or ``mean_clock_arrival``.
+session of its own for each corner, with the corner's views and the
+extracted parasitics loaded and ``::clock_tree_built`` set to 1, and
+written back with ``write_sdc``. Every port delay then names a fixed
+reference pin, which can differ between the corners because the mean
+arrival does. The hand-off stops if a written file holds no clock, or still
+holds ``source``, ``at_mean_arrival`` or ``mean_clock_arrival``.
 
 Note that the reference pin depends on what is loaded when the file is
-read. The constraints are read before the parasitics, as the views and the
-final timing read them. Read after the parasitics, the ``tck`` reference
-moved and the top's ``tdo`` setup slack at SS rose from 35.28 to 40.61 ps,
-which no longer matched the layout's own figure.
+read. The final timing of the flow reads each scene's constraints after its
+parasitics, and so does the hand-off, so that an integrator's timing
+repeats the flow's figures.
 
 4 Building
 ==========
@@ -102,7 +104,7 @@ Variable                 Default                   Effect
 the hand-off files, each of which fails the target:
 
 1. The top is timed through the router on ``rneq_top.v``, ``rneq_top.spef``
-   and ``rneq_top_func.sdc``, with the slice as a macro through
+   and ``rneq_top_func_ss.sdc`` or ``rneq_top_func_ff.sdc``, with the slice as a macro through
    ``rneq_slice.lef`` and its SS or FF Liberty. The worst setup and hold
    slack at each corner must be met and lie within the tolerance of the
    layout's final timing (``func_slow`` and ``func_fast``), and every loaded

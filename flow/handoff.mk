@@ -76,15 +76,17 @@ $(HANDOFF_LEVELS): handoff-%: handoff-inputs
 	  --module $* --source-name $*/8_final.v
 	@$(PYTHON) scripts/check_views.py ports --blackbox $(HANDOFF)/$*/$*_blackbox.v \
 	  --lef $(HANDOFF)/$*/$*.lef $(foreach corner,ss tt ff,--lib $(HANDOFF)/$*/$*_$(corner).lib)
-	@for mode in $(MODES); do \
-	  sdc=$(HANDOFF)/$*/$*_$$mode.sdc; \
+	@for mode in $(MODES); do for corner in ss ff; do \
+	  sdc=$(HANDOFF)/$*/$*_$${mode}_$$corner.sdc; \
+	  if [ $$corner = ss ]; then views="$(abspath $($*_MACRO_LIBS))"; else views="$(abspath $($*_MACRO_LIBS_FAST))"; fi; \
 	  LEVEL=$* BUILD_DIR=$(abspath $(BUILD)/$*) SDC_FILE=$(abspath $($*_SDC)) \
-	    MACRO_LIBS="$(abspath $($*_MACRO_LIBS))" HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath $(HANDOFF))/$*/$*_$$mode.sdc \
-	    $(call run_pnr,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$*_$$mode.log) \
-	    || { tail -20 $(HANDOFF_LOGS)/$*_$$mode.log; exit 1; }; \
+	    MACRO_LIBS="$$views" HANDOFF_MODE=$$mode HANDOFF_CORNER=$$(echo $$corner | tr a-z A-Z) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF))/$*/$*_$${mode}_$$corner.sdc \
+	    $(call run_pnr,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$*_$${mode}_$$corner.log) \
+	    || { tail -20 $(HANDOFF_LOGS)/$*_$${mode}_$$corner.log; exit 1; }; \
 	  $(call check_resolved,$$sdc); \
 	  echo "$$sdc: $$(grep -c -E '^set_(input|output)_delay' $$sdc) port delays"; \
-	done
+	done; done
 
 # ----------------------------------------------------------------------------
 # Read-back
@@ -226,10 +228,12 @@ readback-broken: readback-sums
 	@mkdir -p $(BROKEN)/timing/$(TOP)
 	@ln -s $(abspath $(HANDOFF))/$(SLICE) $(BROKEN)/timing/$(SLICE)
 	@for file in $(TOP).v $(TOP).spef; do ln -s $(abspath $(HANDOFF))/$(TOP)/$$file $(BROKEN)/timing/$(TOP)/; done
-	@sed 's/^create_clock -name clk -period 1000.0000 /create_clock -name clk -period 800.0000 /' \
-	  $(HANDOFF)/$(TOP)/$(TOP)_func.sdc > $(BROKEN)/timing/$(TOP)/$(TOP)_func.sdc
-	@! cmp -s $(HANDOFF)/$(TOP)/$(TOP)_func.sdc $(BROKEN)/timing/$(TOP)/$(TOP)_func.sdc \
-	  || { echo "the cut copy equals the constraints"; exit 1; }
+	@for corner in ss ff; do \
+	  sed 's/^create_clock -name clk -period 1000.0000 /create_clock -name clk -period 800.0000 /' \
+	    $(HANDOFF)/$(TOP)/$(TOP)_func_$$corner.sdc > $(BROKEN)/timing/$(TOP)/$(TOP)_func_$$corner.sdc; \
+	  ! cmp -s $(HANDOFF)/$(TOP)/$(TOP)_func_$$corner.sdc $(BROKEN)/timing/$(TOP)/$(TOP)_func_$$corner.sdc \
+	    || { echo "the cut copy equals the constraints"; exit 1; }; \
+	done
 	@$(call expect_failure,read-back timing,$(BROKEN)/timing.log,setup fails at SS,\
 	  $(MAKE) --no-print-directory readback-timing READBACK_SOURCE=$(BROKEN)/timing READBACK_TIMING=$(BROKEN)/timing_out)
 	@echo "== read-back compile with bist_fail left out of the black box"

@@ -33,7 +33,7 @@ foreach lib [concat [kit_libs $corner] [list $sram_lib $handoff/$slice/${slice}_
 read_verilog $handoff/$top/$top.v
 link_design $top
 
-tee -variable sdc_messages [list read_sdc $handoff/$top/${top}_func.sdc]
+tee -variable sdc_messages [list read_sdc $handoff/$top/${top}_func_$tag.sdc]
 if {[regexp -line {^.*not found.*$} $sdc_messages line]} {
   error "constraint matches nothing: $line"
 }

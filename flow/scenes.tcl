@@ -87,6 +87,10 @@ proc open_scenes {parasitics} {
     rename ::sta::scenes {}
     rename ::sta::session_scenes ::sta::scenes
   }
+
+  # Loads that the constraints set count the wire only when the parasitics
+  # come after them.
+  uplevel #0 $parasitics
   set_mode [lindex [scene_names] 0]
 }
 

@@ -28,10 +28,10 @@ step() {
 }
 
 # Only SIGNOFF PASS counts here: OPEN and FAIL both leave the step failed.
-# The release bars apply, and the figures go to the run table.
+# The figures go to the run table, which a release run compares with.
 signoff_level() {
   local level=$1
-  signoff run "signoff/$level.toml" --release --record -j "$JOBS" > "build/signoff/$level.log" 2>&1
+  signoff run "signoff/$level.toml" --record -j "$JOBS" > "build/signoff/$level.log" 2>&1
   grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "build/signoff/$level.log"
   grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
 }

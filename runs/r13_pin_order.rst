@@ -34,7 +34,8 @@ and 3.5. In short:
 
 Runs p1 (slice) and p2 (top) went through the whole flow with the new
 order. Run p3 repeated p2 with the TAP pins moved next to the AHB port and
-was not kept.
+was not kept. Run p4 repeated both levels with the flow as it stood after
+this change.
 
 2 What failed on the way
 ========================
@@ -154,11 +155,26 @@ TAP pins' position is not the cause. In p3 the overflow at global route was
 1,943 edges against 3,037 in p2, after a change of five pins, so single
 runs differ by about that much.
 
+Run p4 took both levels through the flow as committed once this change
+was in, with the TAP's own ``tck`` branch in the clock tree stage and the
+repair stage after routing. The table gives its figures. No run of that
+flow with the earlier pins was made, so they have no before.
+
+==========================================  =====================  =====================
+Figure                                      Slice (p4)             Top (p4)
+==========================================  =====================  =====================
+Overflow at global route                    none                   2,154 edges, 2,226
+Setup and hold at global route              +19.5, +6.1            -34.8, -54.0
+Setup and hold routed                       +28.2, +11.8           +62.4, +14.4
+``tdo`` routed, ``func`` and shift          n/a                    +92.4, +415.6
+Router DRC markers                          0                      0
+==========================================  =====================  =====================
+
 4 Checks
 ========
 
-``make check-floorplan`` passed on both levels of p2, including the pin
-order. ``make check-floorplan-broken`` rejected the broken slice DEF, and a
+``make check-floorplan`` passed on both levels of p2 and p4, including the
+pin order. ``make check-floorplan-broken`` rejected the broken slice DEF, and a
 copy of p1's DEF with only ``win_data[40]`` moved among the first window
 bits, onto an M3 track, failed on the order check alone:
 
@@ -171,16 +187,15 @@ bits, onto an M3 track, failed on the order check alone:
 5 Not checked
 =============
 
-- The sign-off command was not run on p1 or p2, and neither were the scan
-  shift simulation, the equivalence checks, flat timing or the netlist
-  simulations. The chains were restitched (16 chains of 1,358 flops, five
-  lockup latches added).
-- The ``tdo`` margin in shift and capture (+18.0 ps against +36.3 ps) is
-  left as found. The clock tree stage has since given the TAP's registers a
-  ``tck`` branch of their own, which these runs predate, so the margin must
-  be read again on a build with that stage.
+- The sign-off command was not run on p1, p2 or p4, and neither were the
+  scan shift simulation, the equivalence checks, flat timing or the
+  netlist simulations. The chains were restitched (16 chains of 1,358
+  flops, five lockup latches added).
+- The ``tdo`` margin of p2 in shift and capture (+18.0 ps against
+  +36.3 ps) was not traced further. In p4, with the TAP's own ``tck``
+  branch, ``tdo`` holds +415.6 ps in shift.
 - The stage that repairs the routed design, added to the flow while these
-  runs were made, was not part of them.
+  runs were made, was part of p4 only.
 - The floorplan check holds pins clear of straps only. Fill and via metal
   of the grid near an edge, such as the M4 pads under the M5 strap at
   x = 0.3 um beside the west pins, are not checked.

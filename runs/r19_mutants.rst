@@ -50,7 +50,7 @@ The tap run grew from 18 to 21 us of simulated time and the resets run stayed
 at 5 us. Both bench runs took about twice their R12 wall time (51 s for all
 twelve runs at the top against 22 s), because the two levels ran side by side
 with the equivalence runs on a loaded machine. The runs that were not changed
-slowed by the same factor (datapath 5.1 s to 13.7 s).
+slowed as much (datapath 5.1 s to 13.7 s).
 
 2 Mutant caught
 ===============

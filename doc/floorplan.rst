@@ -37,6 +37,13 @@ Top memories                4 x fakeram_256x64     upright, in the west region
 2 Slice
 =======
 
+The routed slice is shown below, with its two capture memories in the north
+corners, the pins on the south edge and the signal wires on M2 to M6. The
+picture is drawn from the final DEF by ``make doc-images``.
+
+.. image:: images/rneq_slice.png
+   :width: 200
+
 2.1 Content
 -----------
 

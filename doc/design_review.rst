@@ -74,18 +74,18 @@ C-1    high      No layout has both changes. The TAP-branch layout keeps the ear
                  the TAP cells spread from y = 1.1 to 88.6 um. Sign-off of the
                  TAP-branch layout ran slack and clocks only, so the limits that the
                  held-port repair now leaves to the ECO stage were not checked there
-C-2    medium    In ``shift`` and ``capture`` the TAP ports count from the mean       Open. Reference ``tms``, ``tdi`` and ``tdo`` in ``shift`` and    sign-off ``tdo`` output setup in ``func``
-                 ``tck`` arrival of the muxed trees. The reference is                 ``capture`` to a register of the TAP branch, as ``func`` does,   (93.9 ps slow, 120.8 ps typical),
-                 ``u_ahb.ahb_hrdata[15]`` at 543 ps, while ``u_tap.tdo`` is clocked   so that one budget means the same pin timing in every mode.      ``port_skew`` of ``tck`` in ``shift``
-                 at 162 ps (slow corner), so 381 ps of the 490 ps of ``tdo`` setup    Until then the ``func`` figure is the ``tdo`` margin, and it
-                 in those modes is reference offset. The same path against the TAP    must be quoted as such
+C-2    medium    In ``shift`` and ``capture`` the TAP ports count from the mean       The constraints stay. Sign-off takes every port budget from the  sign-off ``tdo`` output setup in ``func``
+                 ``tck`` arrival of the muxed trees. The reference is                 mean arrival of its clock and holds the TAP registers within     (93.9 ps slow, 120.8 ps typical),
+                 ``u_ahb.ahb_hrdata[15]`` at 543 ps, while ``u_tap.tdo`` is clocked   500 ps of it. The offset, and that the ``func`` figure is the    ``port_skew`` of ``tck`` in ``shift``
+                 at 162 ps (slow corner), so 381 ps of the 490 ps of ``tdo`` setup    ``tdo`` margin, are stated in *Lescar-RNEQ timing constraints*,
+                 in those modes is reference offset. The same path against the TAP    section 8
                  branch in ``func`` keeps 93.9 ps, and the TAP registers stand 377
                  ps from the ``shift`` mean against the 500 ps port skew limit
-C-3    low       In ``func`` and ``mbist`` the ``scan_in`` budgets count from a TAP   Open. Take the hold check off ``scan_in`` and off the added      ``func`` hold from ``scan_in[15]`` (233.8 ps
-                 branch register (``u_bist_status_sync.q[11]``, 127 ps, slow corner)  lockups into the core tree in ``func`` and ``mbist``, giving     after repair), ``shift`` setup from
-                 while the chain heads sit on the core tree at about 461 ps. Hold     that reason, or keep the buffers and add the branch to the       ``scan_lockup_2_0`` (4,012 ps)
-                 repair put 18 to 22 buffers on each of the 12 core-headed            ``scan_in`` limit of *Lescar-RNEQ timing constraints*, section
-                 ``scan_in`` nets (4 to 8 without the branch) and 24 on the output    8
+C-3    low       In ``func`` and ``mbist`` the ``scan_in`` budgets count from a TAP   The buffers stay, because sign-off keeps the hold check of a     ``func`` hold from ``scan_in[15]`` (233.8 ps
+                 branch register (``u_bist_status_sync.q[11]``, 127 ps, slow corner)  clocked port in every mode. The branch and the padding are       after repair), ``shift`` setup from
+                 while the chain heads sit on the core tree at about 461 ps. Hold     stated in the ``scan_in`` limit of *Lescar-RNEQ timing           ``scan_lockup_2_0`` (4,012 ps)
+                 repair put 18 to 22 buffers on each of the 12 core-headed            constraints*, section 8
+                 ``scan_in`` nets (4 to 8 without the branch) and 24 on the output
                  of ``scan_lockup_2_0`` (6 before), 278 buffers against 95 on these
                  20 nets, for paths that carry nothing while ``scan_en`` is low
 C-4    medium    Each pair ``scan_in[j]``, ``scan_out[j]`` stands at the head gate    Open. Give the west region to the chains of ``u_slice0`` or      chain table of the stitching stage, global

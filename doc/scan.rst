@@ -41,7 +41,7 @@ Chain length                    1,358       all chains, in flops
 Slice scan flops                4,378       4 chains of 1,094 or 1,095
 Top scan flops                  4,216       16 heads and 16 tails
 Lockup latches in the RTL       32          16 head latches, 4 in each slice
-Lockup latches added            9           where a head changes clock tree
+Lockup latches added            4 or 5      where a head changes clock tree, by layout
 Shift cycles simulated          1,422       longest chain and 64
 ==============================  ==========  ===========================================
 
@@ -68,32 +68,12 @@ Chain  Length  Inversions  Wire (um)  End latch
 
 Each head holds 131 flops. Each tail is one flop longer where its slice
 chain is one flop shorter, so that all 16 chains come out at 1,358 flops.
-The tail counts include the tail register. The table lists each chain with
-its segments and the lockup latches that were added to its head.
-
-=====  =====  =====  =====  ======  =========  ========================================
-Chain  Head   Slice  Tail   Total   Wire (um)  Added lockups
-=====  =====  =====  =====  ======  =========  ========================================
-0      131    1,095  132    1,358   909
-1      131    1,095  132    1,358   896        ``scan_lockup_1_0``
-2      131    1,094  133    1,358   866        ``scan_lockup_2_1``
-3      131    1,094  133    1,358   601        ``scan_lockup_3_2``
-4      131    1,095  132    1,358   1,730      ``scan_lockup_4_3``, ``scan_lockup_4_4``
-5      131    1,095  132    1,358   693        ``scan_lockup_5_5``
-6      131    1,094  133    1,358   1,833      ``scan_lockup_6_6``
-7      131    1,094  133    1,358   1,009      ``scan_lockup_7_7``
-8      131    1,095  132    1,358   1,059      ``scan_lockup_8_8``
-9      131    1,095  132    1,358   1,261
-10     131    1,094  133    1,358   961
-11     131    1,094  133    1,358   1,060
-12     131    1,095  132    1,358   583
-13     131    1,095  132    1,358   561
-14     131    1,094  133    1,358   528
-15     131    1,094  133    1,358   561
-=====  =====  =====  =====  ======  =========  ========================================
-
-The wire column counts the top segments only. The stage writes the same
-figures, with the first and last flop of each chain, to
+The tail counts include the tail register. The lockups that stitching adds
+depend on where placement puts the flops of each clock tree, so their
+number changes from one layout to the next. The chain, segment and lockup
+tables of the handed-off layout are generated from its stitched netlists
+into *Lescar-RNEQ test note*, sections 3 and 4. The stitching stage writes
+each chain's segments, wire and first and last flop to
 ``build/LEVEL/scan_chains.txt``, which the shift simulation reads.
 
 2.3 Polarity
@@ -169,23 +149,12 @@ clock net. In test mode the core tree, the fabric tree (``hclk``) and the
 flops clocked straight from ``tck`` all carry ``tck``, but through different
 buffers, so a latch stands at each change between them.
 
-The table lists the lockup latches of the chains.
-
-=====================================  =====  ============================  ==================
-Latch                                  Count  Leaves                        Clock
-=====================================  =====  ============================  ==================
-``g_chain[j].u_head_lockup`` (top)     16     top head, into the slice      core tree
-``g_chain[i].u_lockup`` (slice)        16     slice chain, into the top     slice ``clk``
-``scan_lockup_1_0``                    1      ``u_bist_status_sync`` flops  ``tck``
-``scan_lockup_2_1``                    1      ``u_bist_status_sync`` flops  ``tck``
-``scan_lockup_3_2``                    1      ``u_bist_status_sync`` flops  ``tck``
-``scan_lockup_4_3``                    1      AHB fabric flops              fabric tree
-``scan_lockup_4_4``                    1      ``u_bist_status_sync`` flops  ``tck``
-``scan_lockup_5_5``                    1      AHB fabric flops              fabric tree
-``scan_lockup_6_6``                    1      AHB fabric flops              fabric tree
-``scan_lockup_7_7``                    1      AHB fabric flops              fabric tree
-``scan_lockup_8_8``                    1      AHB fabric flops              fabric tree
-=====================================  =====  ============================  ==================
+The latches of the RTL are the 16 head lockups ``g_chain[j].u_head_lockup``
+of the top, on the core tree, and the 16 end latches ``g_chain[i].u_lockup``
+of the slices, on the slice's ``clk``. Stitching adds a latch where a head
+leaves the flops of the TAP's ``tck`` branch (``u_bist_status_sync``) or of
+the fabric tree for the core tree. The test note lists every latch of the
+handed-off layout with the trees that it bridges.
 
 The added latches are named ``scan_lockup_CHAIN_N``. They are latches in the
 final netlist, like the lockups of the RTL, and must be listed with them

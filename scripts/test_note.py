@@ -25,7 +25,7 @@ HIGH_LATCH = re.compile(r"^DHL")
 TREE_NAMES = {
     "cell u_core_clock_mux.u_mux": "core tree",
     "cell u_fabric_clock_mux.u_mux": "fabric tree",
-    "port tck": "tck pin",
+    "port tck": "TAP branch",
 }
 
 

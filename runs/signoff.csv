@@ -1,33 +1,37 @@
 name,figure,value
+rneq_slice,bench_capture_end_ns,1958
+rneq_slice,bench_capture_start_ns,1703
 rneq_slice,bench_latency_cycles,35
 rneq_slice,bench_throughput_symbols_per_cycle,32
 rneq_slice,bench_warmup_steps,5
-rneq_slice,cell_area_um2,3692.34
+rneq_slice,cell_area_um2,3721.89
 rneq_slice,core_area_um2,9114.72
 rneq_slice,die_area_um2,9183.77
 rneq_slice,excepted_endpoints,0
 rneq_slice,exceptions,9
-rneq_slice,hold_slack_ns,0.010448
+rneq_slice,hold_slack_ns,0.011363
 rneq_slice,period_ns,1
-rneq_slice,power_mw,16.3406
-rneq_slice,setup_slack_ns,0.042076
+rneq_slice,power_mw,22.1581
+rneq_slice,setup_slack_ns,0.035494
 rneq_slice,synth_cells,20872
 rneq_slice,timed_endpoints,36254
-rneq_slice,wire_length_um,129573
+rneq_slice,wire_length_um,134496
+rneq_top,bench_capture_end_ns,1958
+rneq_top,bench_capture_start_ns,1703
 rneq_top,bench_latency_cycles,35
 rneq_top,bench_throughput_symbols_per_cycle,32
 rneq_top,bench_warmup_steps,5
-rneq_top,cell_area_um2,3615.39
+rneq_top,cell_area_um2,3410.77
 rneq_top,core_area_um2,54607.9
 rneq_top,die_area_um2,54966
 rneq_top,excepted_endpoints,4588
 rneq_top,exceptions,39
-rneq_top,hold_slack_ns,0.01483
+rneq_top,hold_slack_ns,0.012864
 rneq_top,latency_at_planned_depth_cycles,32
 rneq_top,max_delays_ns,6.5
 rneq_top,period_ns,1
-rneq_top,power_mw,92.809
-rneq_top,setup_slack_ns,0.063133
-rneq_top,synth_cells,14405
-rneq_top,timed_endpoints,37694
-rneq_top,wire_length_um,369315
+rneq_top,power_mw,120.253
+rneq_top,setup_slack_ns,0.051735
+rneq_top,synth_cells,14435
+rneq_top,timed_endpoints,37699
+rneq_top,wire_length_um,329228

@@ -2,9 +2,9 @@
 .. r15_scenes.rst: a timing scene for each mode and corner
 .. ===========================================================================
 
-=========================================
+===========================================
 R15 A timing scene for each mode and corner
-=========================================
+===========================================
 
 1 Cause
 =======

@@ -2,9 +2,9 @@
 .. r16_test_clock.rst: a tck branch of its own for the TAP
 .. ===========================================================================
 
-======================================
+=======================================
 R16 A tck branch of its own for the TAP
-======================================
+=======================================
 
 1 Cause
 =======
@@ -64,3 +64,31 @@ The tree stage added 458 more hold buffers and route repair fewer, and the
 total fell (R15). Where the extra buffers at the tree stage went was not
 analysed. In test modes the TAP's request into ``u_bist_start_sync`` now
 launches about 350 ps before its capture, which hold repair pads.
+
+4 Full rebuild
+==============
+
+The clean rebuild of R20, with the pin order of R13, gives the figures
+below. The insertion delays are the tree builder's at the slow corner, the
+slack figures sign-off's (R20) and flat timing's on the same layouts.
+
+==========================================  ========================  ========================
+Figure                                      R10 layouts, R12          R20
+==========================================  ========================  ========================
+``clk`` tree latency and skew               245 to 463 ps, 217 ps     256 to 468 ps, 211 ps
+``hclk`` tree latency and skew              133 to 135 ps, 2.3 ps     110 to 114 ps, 4.1 ps
+``tck`` tree                                77 sinks, 110 to 561 ps   2 mux inputs, 93 to 398 ps
+TAP branch                                  on the ``tck`` tree       76 sinks, 66 to 83 ps
+``tdo`` setup at sign-off, func SS          +66.5 ps                  +104.9 ps
+``tdo`` setup at sign-off, shift SS         +87.7 ps                  +487.6 ps
+``tdo`` setup in flat timing, func SS       +17.8 ps (worst path)     +92.4 ps
+shift hold at FF                            +14.8 ps                  +12.9 ps
+``tck`` port registers from the mean,       29 ps (at most 500)       362 ps (at most 500)
+shift SS
+==========================================  ========================  ========================
+
+In ``func`` the mean of ``tck`` is now the TAP branch's own (134.6 ps at
+SS), so the functional ``tdo`` figure is the margin at the pin. In shift
+the figure counts from the mean over the muxed trees, 360 ps later, which
+*Lescar-RNEQ timing constraints*, section 8, states.
+

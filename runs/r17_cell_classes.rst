@@ -75,7 +75,27 @@ flow setup / hold, func SS (ps)     +35.3     +34.6        +11.5
 
 The flow's setup at the slow corner fell to +11.5 ps on the read-back of
 ``u_capture.read_data`` from slice 3, which the edge buffers had sped up.
-Sign-off read +32.8 ps there. The full rebuild's figures are in R20.
+Sign-off read +32.8 ps there.
+
+The clean rebuild of R20, which adds the pin order of R13, gives the classes
+below.
+
+==================================  ========  ========
+Class                               R10       R20
+==================================  ========  ========
+clock tree                          277       238
+port buffers                        324       313
+setup repair                        1,566     1,670
+hold repair                         3,941     4,671
+slew, capacitance and long wires    4,835     1,141
+tie cells and scan lockups          24        26
+placed cells                        25,313    22,464
+==================================  ========  ========
+
+The hold padding rose with the pin order: 1,073 buffers on ``rx_data``
+into ``u_window`` and 1,592 on scan inputs, against 1,390 and 1,361 on the
+layout of R10. The slice rose from 22,715 to 23,232 placed cells, 312 of
+them hold buffers and 213 setup repair, and was not analysed further.
 
 4 Not fixed
 ===========

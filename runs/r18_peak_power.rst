@@ -41,6 +41,21 @@ slice static drop           0.20% (1.26 mV)              0.20% (1.26 mV)
 
 The slice's worst drop did not move to the microvolt. The memories' power,
 which their views state as a constant, is the same in both windows, and
-where the worst node lies was not read. The top's figures
-at the window come from the full rebuild (R20), where the slices count with
-their own run's 22 mW.
+where the worst node lies was not read. On the clean rebuild of R20 both levels were taken over the same window.
+
+==========================  ===========================  ===========================
+Figure                      Whole workload (R12, top)    Capture window (R20, top)
+==========================  ===========================  ===========================
+top power                   92.8 mW                      120.3 mW
+of it in slices, memories   88.6 mW                      111.9 mW
+top static drop, VSS        1.60%                        1.72% (10.8 mV)
+top static drop, VDD        1.25%                        1.28% (8.05 mV)
+slice power, drop           16.34 mW, 0.20% (R11)        22.16 mW, 0.20%
+==========================  ===========================  ===========================
+
+The top's drop stays below its share of 2.0% at the peak load. The static
+analysis is linear in the currents, so 1.25 times the peak load scales the
+drops to 2.15% at the top and 0.25% in the slice, 2.4% on VSS in all,
+against the target of 3%. That figure is computed from the two runs, not
+run at the scaled load, and the drop with one bump removed was not rerun on
+this layout.

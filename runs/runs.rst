@@ -39,4 +39,19 @@ t8    top    5   routed     +35.3     0           +15.3     none      0         
 so4   slice  5   sign-off   +42.1     0           +10.4     none      0          56%   3,692     R11: SIGNOFF PASS, 27 passed
 so5   top    5   sign-off   +63.1     0           +14.8     none      0          79%   3,615     R12: SIGNOFF PASS, 29 passed
 ir3   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,615     R12: one VSS bump removed
+p1    slice  5   routed     +27.2     0           +12.9     none      0          57%   3,771     R13: pins by interface and bit
+p2    top    5   routed     +18.0     0           +15.4     none      0          79%   3,616     R13: pins by interface and bit
+e1    slice  5   eco        +33.2     0           +10.6     none      0          56%   3,737     R14: ECO stage on b6, copied unchanged
+e2    slice  5   routed     -30.1     -93.5       -13.7     n/a       0          56%   3,736     R14: b6 copy, 4 cells downsized, 3 hold buffers out
+e3    slice  5   eco        +2.2      0           +9.0      n/a       0          56%   3,737     R14: ECO on e2, 3 buffers and 4 Vt swaps
+x1    top    5   routed     +34.6     0           +15.4     none      0          79%   n/a       R15, R16: scenes of their own, TAP tck branch
+x2    top    5   routed     +11.5     0           +15.4     none      0          79%   n/a       R17: held-port repair after the tree only
+p4    slice  5   routed     +28.2     0           +11.8     none      0          57%   3,766     R13: p1 pins, current flow
+p5    top    5   routed     +62.4     0           +14.4     none      0          79%   3,473     R13: p2 pins, TAP tck branch, routed repair
+mu1   slice  5   mutants    n/a       n/a         n/a       n/a       n/a        n/a   n/a       R19: control mutants 16 of 20, 93/101/103/107 left
+mu2   top    5   mutants    n/a       n/a         n/a       n/a       n/a        n/a   n/a       R19: control mutants 19 of 20, 90 caught, 95 proved
+b7    slice  5   routed     +28.2     0           +11.8     none      0          57%   3,722     R20: clean make signoff of 9611a62
+t9    top    5   routed     +53.9     0           +13.1     none      0          79%   3,411     R20: clean make signoff of 9611a62
+so6   slice  5   sign-off   +35.5     0           +11.4     none      0          57%   3,722     R20: SIGNOFF PASS, 28 passed, recorded
+so7   top    5   sign-off   +51.7     0           +12.9     none      0          79%   3,411     R20: SIGNOFF PASS, 29 passed, recorded
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

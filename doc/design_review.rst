@@ -67,12 +67,12 @@ R-4    medium    ``hresetn`` during a write could clear part of the crossing    
                  address and write another register                                   reset and load only while request and acknowledge are low
 R-5    medium    A write in the first cycle after ``hresetn`` was lost with OKAY      ``hresetn`` is released synchronously and resets the slave       ``+test=resets``
                                                                                       directly, so the first transfer is taken
-C-1    high      No layout has both changes. The TAP-branch layout keeps the earlier  Open. Build the top with both changes and repeat sign-off in     sign-off of the combined top,
-                 pin placement, with all 26 ``u_bist_status_sync`` flops in chain 2,  all four modes, with the electrical checks, and the shift        ``make scan-shift-check``, ``make test-note``
-                 and the pin-order layout has no TAP branch, with those flops split   simulation and test note on its netlists, before hand-off
-                 over chains 2 and 3 (``scan_lockup_2_0``, ``scan_lockup_3_1``) and
-                 the TAP cells spread from y = 1.1 to 88.6 um. Sign-off of the
-                 TAP-branch layout ran slack and clocks only, so the limits that the
+C-1    high      No layout has both changes. The TAP-branch layout keeps the earlier  Closed by the clean rebuild R20, which has both changes:         sign-off of the combined top, ``make scan-
+                 pin placement, with all 26 ``u_bist_status_sync`` flops in chain 2,  SIGNOFF PASS at both levels in all four modes with the           shift-check``, ``make test-note``
+                 and the pin-order layout has no TAP branch, with those flops split   electrical checks, the shift simulation through all 16 chains,
+                 over chains 2 and 3 (``scan_lockup_2_0``, ``scan_lockup_3_1``) and   and the test note regenerated from its netlists
+                 the TAP cells spread from y = 1.1 to 88.6 um. Sign-off of the TAP-
+                 branch layout ran slack and clocks only, so the limits that the
                  held-port repair now leaves to the ECO stage were not checked there
 C-2    medium    In ``shift`` and ``capture`` the TAP ports count from the mean       The constraints stay. Sign-off takes every port budget from the  sign-off ``tdo`` output setup in ``func``
                  ``tck`` arrival of the muxed trees. The reference is                 mean arrival of its clock and holds the TAP registers within     (93.9 ps slow, 120.8 ps typical),
@@ -96,10 +96,10 @@ C-4    medium    Each pair ``scan_in[j]``, ``scan_out[j]`` stands at the head ga
                  48.5 um) and the first tail flop 101 to 160 um from its slice pin.
                  These legs cross between the strip and the west region and are left
                  out of the chain wire figure
-C-5    low       *Lescar-RNEQ scan chains*, sections 1, 2.2 and 4, lists 9 added      Open. Take the figures from the layout that is handed off and    ``make test-note``, which checks every lockup
-                 lockups (``scan_lockup_1_0`` to ``scan_lockup_8_8``) with ``tck``    name the TAP branch as the clock of those latches in both        against the final netlists
-                 as the clock of those after ``u_bist_status_sync``. The last build   documents
-                 has 4 and the pin-order layout 5, and the TAP latches now stand on
+C-5    low       *Lescar-RNEQ scan chains*, sections 1, 2.2 and 4, lists 9 added      Closed: the scan document now points to the test note, whose     ``make test-note``, which checks every lockup
+                 lockups (``scan_lockup_1_0`` to ``scan_lockup_8_8``) with ``tck``    chain and lockup tables are generated from the handed-off        against the final netlists
+                 as the clock of those after ``u_bist_status_sync``. The last build   layout (5 added lockups in R20) and name the TAP branch as the
+                 has 4 and the pin-order layout 5, and the TAP latches now stand on   clock of the latches after the status synchronizer
                  the branch behind ``clkbuf_tap_root``, which the test note's lockup
                  table still shows as the ``tck`` pin
 C-6    none      Lockups at every chain crossing with the new arrivals. Stitching     none: in ``shift`` at the slow corner ``scan_lockup_2_0`` opens  ``shift`` timing of the TAP-branch layout,

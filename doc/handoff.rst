@@ -116,31 +116,29 @@ the hand-off files, each of which fails the target:
 3. The pins of each LEF are compared with the pins of the final DEF by
    name, direction, layer and rectangle.
 
-The table gives the timing of step 1 on the hand-off of the R11 slice and
-R12 top layouts, in ps.
+The table gives the timing of step 1 on the hand-off of the clean sign-off
+run R20, in ps.
 
 ======  ==========  ===========  =========  ==========
 Corner  Setup       Layout       Hold       Layout
 ======  ==========  ===========  =========  ==========
-SS      35.28       35.3         49.45      49.4
-FF      130.51      130.5        15.30      15.3
+SS      53.87       53.9         40.36      40.4
+FF      136.31      136.3        13.13      13.1
 ======  ==========  ===========  =========  ==========
 
-The worst setup path at SS runs from ``u_tap.tdo`` to the ``tdo`` port, as
-in the layout's report. Every loaded net was annotated. The black box
-compiled and ran with the top's RTL, and the LEF pins matched the DEF at
-both levels (288 pins and 1,960 shapes in the slice, 396 pins and 957
-shapes in the top). The port check found all 286 port bits of the slice
-and 394 of the top in each LEF and Liberty file. The hand-off took 28 s,
-the read-back 9 s.
+Every loaded net was annotated. The black box compiled and ran with the
+top's RTL, and the LEF pins matched the DEF at both levels (288 pins and
+1,960 shapes in the slice, 396 pins and 957 shapes in the top). The port
+check found all 286 port bits of the slice and 394 of the top in each LEF
+and Liberty file. In R20 the hand-off took 40 s and the read-back, with its
+failing inputs, 17 s.
 
 6 Checks seen to fail
 =====================
 
 ``make readback-broken`` gives each check a bad input made from the
 hand-off, and passes only if the check fails by its own verdict. The table
-lists the inputs. Every check rejected its input on the R11 and R12
-hand-off.
+lists the inputs. Every check rejected its input on the hand-off of R20.
 
 ======================  ================================================  ====================================
 Check                   Bad input                                         Verdict
@@ -150,7 +148,7 @@ Black box               slice netlist without ``bist_addr``'s direction   ports 
 Port check              FF Liberty with ``test_mode`` renamed             missing ``test_mode``
 Resolved constraints    the top's ``func`` constraints as written         port budgets not resolved
 Sums                    integration notes with a line added               sum does not match
-Read-back timing        ``clk`` period cut from 1000 to 800 ps            setup -330.70 ps at SS, -49.39 at FF
+Read-back timing        ``clk`` period cut from 1000 to 800 ps            setup -651.39 ps at SS, -162.48 at FF
 Read-back compile       black box without ``bist_fail``                   no port ``bist_fail``
 Read-back pins          ``bist_addr[0]`` moved 0.432 um east in the LEF   shape not in the DEF
 Final hand-off          a test note that does not exist                   missing test note
@@ -169,8 +167,7 @@ The following are not checked by the read-back:
 * The top's black box is not compiled, since the chip's RTL is not part of
   the project. Its ports are checked against its LEF and Liberty files.
 * The GDS is copied and summed only. Its checks belong to sign-off.
-* The pin-order file is copied but not compared with the pin table. The
-  R11 and R12 layouts were placed before the pin-order files existed, so
-  their pins follow the edge spans of the level settings.
+* The pin-order file is copied but not compared with the pin table here.
+  The floorplan check holds the placed pins to it.
 * The read-back needs the routed layouts, so it does not run in the landing
   tests.

@@ -79,14 +79,15 @@ keep-out, so these pads are not connected to the block and are not among
 its sources in the drop analysis, which takes 20 VDD and 17 VSS pads. The
 chip must connect them to the PLL's supply.
 
-The figures below come from the sign-off runs R11 (slice) and R12 (top).
+The figures below come from the clean sign-off run R20, at the capture
+window of the workload, which is the peak load of the specification.
 
 ==========================================  ==========================  ====
 Figure                                      Value                       Run
 ==========================================  ==========================  ====
-Power at the workload                       92.8 mW                     R12
-Static IR drop of the top                   1.60% on VSS, 1.25% on VDD  R12
-Static IR drop of the slice                 0.20%                       R11
+Power at the peak load                      120.3 mW                    R20
+Static IR drop of the top                   1.72% on VSS, 1.28% on VDD  R20
+Static IR drop of the slice                 0.20%                       R20
 ==========================================  ==========================  ====
 
 5 Eight lanes
@@ -121,10 +122,10 @@ tree of the block, bypasses the core reset synchronizer and enables
 ``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain
 runs through a head of top registers, a lockup latch, one chain of one
 slice, the slice's end latch and a tail of top registers. In the present
-build every chain holds 1,358 registers, and the chains contain 36 lockup
+build every chain holds 1,358 registers, and the chains contain 37 lockup
 latches. Of these, 16 head latches and 16 slice end latches come from the
-RTL, and 4 were added by stitching where a head passes from the fabric
-tree or from ``tck`` to the core tree.
+RTL, and 5 were added by stitching where a head passes from the fabric
+tree or from the TAP's ``tck`` branch to the core tree.
 
 BIST_RUN, or the BIST command over AHB, runs March C- over all twelve
 memories at the core clock in about 2,600 cycles. BIST_STATUS and the BIST
@@ -140,42 +141,45 @@ results.
 7 Views
 =======
 
-Both levels are signed off. The whole sign-off runs ended in SIGNOFF PASS
-for the slice (R11, 27 checks passed) and for the top (R12, 29 checks
-passed, with the slice's verdict), both on the layouts of R10, with no DRC
-or router violation. The views are written from those layouts and are
-collected by ``make handoff`` for each level. The table describes them, and
-its last column gives the layouts that a view now comes from, or "in work"
-for a view whose writer is not yet part of the flow.
+Both levels are signed off. The clean run of ``make signoff`` (R20) ended
+in SIGNOFF PASS for the slice (28 checks passed) and for the top (29 checks
+passed, with the slice's verdict), with no DRC or router violation, and the
+views below come from its layouts. ``make handoff`` collects them for each
+level, with this note and the test note, and writes their sums.
 
-=======================  =============================================================  ==========
+=======================  =============================================================  ======
 View                     Content                                                        Source
-=======================  =============================================================  ==========
-GDS                      routed layout with the kit's cells merged in, the top with     R10
+=======================  =============================================================  ======
+GDS                      routed layout with the kit's cells merged in, the top with     R20
                          the slice's layout. The memory cells ``fakeram_256x64`` are
                          empty, because the kit has an abstract of them only
-LEF                      abstract with pins and obstructions. The slice blocks M1 to    R10
+LEF                      abstract with pins and obstructions. The slice blocks M1 to    R20
                          M6 over its whole outline
-Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R10
+Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R20
                          and 25 C, and 0.77 V and 0 C
-Netlist                  routed Verilog netlist with clock trees, repair buffers and    R10
-                         fill, tap and decap cells
-SPEF                     parasitics extracted from the routed layout                    R10
-SDC                      one file for each mode (``func``, ``shift``, ``capture``,      in work
-                         ``mbist``), with the port budgets written out as numbers
-Black-box Verilog        ports of the level only, in the order of the netlist           in work
-Pin-order file           order of the pins along each edge                              in work
-Pin table                every pin with its layer and position, from the final DEF      in work
-=======================  =============================================================  ==========
+Netlist                  routed Verilog netlist with clock trees and repair buffers,    R20
+                         without fill, decap and tap cells
+SPEF                     parasitics extracted from the routed layout                    R20
+SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R20
+                         ``mbist``) and corner (SS, FF), with the port budgets written
+                         out against fixed reference pins
+Black-box Verilog        ports of the level only, in the order of the netlist           R20
+Pin-order file           order of the pins along each edge, by interface and bit        R20
+Pin table                every pin with its edge, layer and offset, from the final DEF  R20
+=======================  =============================================================  ======
 
-The slack figures come from the sign-off runs. The table
-gives the worst slack over the four modes and three corners.
+The hand-off is read back as an integrator would: the top timed on its
+netlist, SPEF and resolved constraints with the slice as a black box
+through its LEF and Liberty, the slice's black box compiled with the top's
+RTL, and each LEF's pins compared with the final DEF. The slack figures
+come from the sign-off runs, each the worst over the four modes and three
+corners.
 
 =====  ===========  ==========  ====
 Level  Setup (ps)   Hold (ps)   Run
 =====  ===========  ==========  ====
-slice  +42.1        +10.4       R11
-top    +63.1        +14.8       R12
+slice  +35.5        +11.4       R20
+top    +51.7        +12.9       R20
 =====  ===========  ==========  ====
 
 8 Not covered

@@ -74,6 +74,27 @@ small nets 10 to 20% more capacitance than sign-off's own (4.45 against
 clock 8 ps earlier. Sign-off extracts with the same rules file but its own
 via resistances, and the two extractors were not compared further.
 
+3.1 Full rebuild
+----------------
+
+On the clean rebuild of R20 the table compares the flow's final summary
+with that run's sign-off, in ps (flow / sign-off, difference).
+
+==============  ==========================  ==========================  ============================  ==========================
+Scene           Top setup                   Top hold                    Slice setup                   Slice hold
+==============  ==========================  ==========================  ============================  ==========================
+func_slow       +53.9 / +51.7 (+2.2)        +40.4 / +39.1 (+1.3)        +28.2 / +35.5 (-7.3)          +36.1 / +35.3 (+0.8)
+func_fast       +136.3 / +142.6 (-6.3)      +13.1 / +12.9 (+0.2)        +200.6 / +214.4 (-13.8)       +11.8 / +11.4 (+0.4)
+shift_slow      +413.6 / +487.6 (-74.0)     +40.4 / +39.1 (+1.3)        +4,353.5 / +4,373.7 (-20.2)   +36.1 / +35.3 (+0.8)
+shift_fast      +332.1 / +376.2 (-44.1)     +13.1 / +12.9 (+0.2)        +4,430.6 / +4,444.3 (-13.7)   +11.8 / +11.4 (+0.4)
+==============  ==========================  ==========================  ============================  ==========================
+
+Capture equals shift and mbist equals func. Hold agrees within 1.3 ps in
+every scene of both levels, and the top's functional setup at the slow
+corner within 2.2 ps. The other setup figures stay 6 to 20 ps below
+sign-off's, and ``tdo`` in the top's shift scenes 44 to 74 ps, for the two
+causes above.
+
 4 Repair that the mixed reference drove
 =======================================
 

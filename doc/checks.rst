@@ -10,18 +10,20 @@ Lescar-RNEQ final netlist simulations
 =====================
 
 Two checks simulate the routed design as the router writes it, with the
-clock trees, repair buffers and fill cells in place. The top netlist
+clock trees and repair buffers in place. The top netlist
 ``build/rneq_top/8_final.v`` holds ``rneq_top`` with the four slice
 instances ``u_slice0`` to ``u_slice3`` and the four top memories
 ``u_sram0`` to ``u_sram3``. The slice netlist ``build/rneq_slice/8_final.v``
 holds ``rneq_slice`` with its two memories, so twelve memories are
-simulated in all. The layouts of run R10 contain the cells below.
+simulated in all. The layouts of the clean sign-off run R20 contain the
+cells below. The netlists leave out the fill, tap and decap cells, which
+carry no logic.
 
 ===============  ==============  ===================  ==========
 Netlist          Logic cells     Fill, tap, decap     Memories
 ===============  ==============  ===================  ==========
-``rneq_top``     25,313          37,256               4
-``rneq_slice``   22,715          31,273               2 each
+``rneq_top``     22,464          36,978               4
+``rneq_slice``   23,232          31,393               2 each
 ===============  ==============  ===================  ==========
 
 The cells run from the kit's Verilog models with specify blocks off, so

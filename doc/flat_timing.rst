@@ -62,24 +62,26 @@ of the hand-off, in ps. Every loaded net was annotated.
 =======  ======  =========  =========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  ======  =========  =========  ========  ========
-func     SS      33.18      0          28.79     0
-shift    SS      17.82      0          28.79     0
-capture  SS      17.82      0          28.79     0
-mbist    SS      33.18      0          28.79     0
-func     FF      136.07     0          10.60     0
-shift    FF      126.97     0          10.60     0
-capture  FF      126.97     0          10.60     0
-mbist    FF      136.07     0          10.60     0
+func     SS      28.15      0          36.07     0
+shift    SS      416.90     0          36.07     0
+capture  SS      416.90     0          36.07     0
+mbist    SS      28.15      0          36.07     0
+func     FF      136.31     0          11.83     0
+shift    FF      336.90     0          11.83     0
+capture  FF      336.90     0          11.83     0
+mbist    FF      136.31     0          11.83     0
 =======  ======  =========  =========  ========  ========
 
-The eight sessions took 59 s in all on four threads, on the layouts of run
-R10. The worst setup path in ``func`` and ``mbist`` and the worst hold path
-both lie inside each slice, between two registers of the Booth-coded
-weight pipeline (``u_weights.output_booth``), and equal the slice's own
-figures (33.2 ps at SS and 10.6 ps at FF). In the test modes the worst
-setup path is ``u_tap.tdo`` to the ``tdo`` pin (17.8 ps). The paths across
-the slice boundary have more slack than these, so the views hid no miss at
-this layout.
+The eight sessions took 63 s in all, on the layouts of the clean sign-off
+run R20. The worst setup path in ``func`` and ``mbist`` at SS lies inside
+slice 0, from the capture alignment registers to a soft-value output
+register (28.2 ps, against the slice's own +28.2 ps in the flow), and the
+worst hold path lies inside the slice's Booth-coded weight pipeline
+(``u_weights.output_booth`` to ``u_weights.output_offset``, 11.8 ps at FF).
+In the test modes, and in ``func`` at FF, the worst setup path is
+``u_tap.tdo`` to the ``tdo`` pin, which keeps 92.4 ps in ``func`` at SS. The
+paths across the slice boundary have more slack than these, so the views
+hid no miss at this layout.
 
 4 Failing run
 =============

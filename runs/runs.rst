@@ -54,4 +54,6 @@ b7    slice  5   routed     +28.2     0           +11.8     none      0         
 t9    top    5   routed     +53.9     0           +13.1     none      0          79%   3,411     R20: clean make signoff of 9611a62
 so6   slice  5   sign-off   +35.5     0           +11.4     none      0          57%   3,722     R20: SIGNOFF PASS, 28 passed, recorded
 so7   top    5   sign-off   +51.7     0           +12.9     none      0          79%   3,411     R20: SIGNOFF PASS, 29 passed, recorded
+so8   slice  5   release    +35.5     0           +11.4     none      0          57%   3,722     R21: SIGNOFF PASS with the release bars, 29 passed
+so9   top    5   release    +51.7     0           +12.9     none      0          79%   3,411     R21: SIGNOFF PASS with the release bars, 30 passed
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -86,7 +86,8 @@ Open points that no check fails:
 - The heads of chains 0 to 6 are stitched in the west region, 127 to 181 um
   from their `scan_in` pins under the slices (review finding C-4).
 - Four control mutants of the slice survive (93, 101, 103, 107), none
-  proved unobservable; eqcheck left 107 undecided after 900 s (R19).
+  proved unobservable; equivalence checking left 107 undecided after 900 s
+  (R19).
 - The drop with one bump removed was last run on the layouts of R10 (R12).
 
 ## Release 1.0

@@ -88,14 +88,14 @@ C-3    low       In ``func`` and ``mbist`` the ``scan_in`` budgets count from a 
                  ``scan_in`` nets (4 to 8 without the branch) and 24 on the output
                  of ``scan_lockup_2_0`` (6 before), 278 buffers against 95 on these
                  20 nets, for paths that carry nothing while ``scan_en`` is low
-C-4    medium    Each pair ``scan_in[j]``, ``scan_out[j]`` stands at the head gate    Open. Give the west region to the chains of ``u_slice0`` or      chain table of the stitching stage, global
-                 and the slice output, which end the head and start the tail, but     order the regions by slice, start each head beside its           routing congestion at the west end of the
-                 regions 0 to 6 lie in the west region. In the pin-order layout the   ``scan_in`` pin, and count the pin legs in the wire column       strip
-                 first head flop stands 127 to 181 um from its ``scan_in`` pin
-                 (``u_window.in_data[187]`` at 1.9, 124.2 um for ``scan_in[0]`` at
-                 48.5 um) and the first tail flop 101 to 160 um from its slice pin.
-                 These legs cross between the strip and the west region and are left
-                 out of the chain wire figure
+C-4    medium    Each pair ``scan_in[j]``, ``scan_out[j]`` stands at the head gate    Closed: regions now follow x alone, so the west region splits    chain table of the stitching stage and
+                 and the slice output, which end the head and start the tail, but     into stripes of its full height, and a segment in a stripe goes  global routing of R22,
+                 regions 0 to 6 lie in the west region. In the pin-order layout the   up its western half and back down its eastern half. The first    ``make scan-shift-check``
+                 first head flop stands 127 to 181 um from its ``scan_in`` pin        head flop of chains 0 to 6 stands 44 to 112 um from its
+                 (``u_window.in_data[187]`` at 1.9, 124.2 um for ``scan_in[0]`` at    ``scan_in`` pin (121 to 180 um before), the chain wire with the
+                 48.5 um) and the first tail flop 101 to 160 um from its slice pin.   pin legs counted fell from 20,575 to 18,152 um, and global
+                 These legs cross between the strip and the west region and are left  routing's edges over capacity from 2,864 to 1,900. Stitching
+                 out of the chain wire figure                                         adds 7 lockups, where it added 5
 C-5    low       *Lescar-RNEQ scan chains*, sections 1, 2.2 and 4, lists 9 added      Closed: the scan document now points to the test note, whose     ``make test-note``, which checks every lockup
                  lockups (``scan_lockup_1_0`` to ``scan_lockup_8_8``) with ``tck``    chain and lockup tables are generated from the handed-off        against the final netlists
                  as the clock of those after ``u_bist_status_sync``. The last build   layout (5 added lockups in R20) and name the TAP branch as the

@@ -102,14 +102,27 @@ stand.
 3.2 Top
 -------
 
-The top flops other than the tail registers are put in one order that runs
-down the west region (north to south) and then east along the strip under
-the slices, and are cut into 16 regions in that order, region j for chain j.
-Each region is split by x into a head and a tail. The head takes all flops
-of the region that are not on the core tree, grouped by tree, and then core
-flops from the west until it holds 131. The head snakes row by row towards
-the slice pin that its lockup drives, and the tail snakes down towards the
-tail registers near the south edge.
+The top flops other than the tail registers are sorted by x and cut into
+16 regions of equal count in that order, region j for chain j. The west
+region therefore splits into stripes of its full height (chains 0 to 5, and
+the west end of chain 6), and the strip under the slices into blocks. Each
+region is split by x into a head and a tail. The head takes all flops of the
+region that are not on the core tree, grouped by tree, and then core flops
+from the west until it holds 131.
+
+In a block of the strip the head snakes row by row up towards the slice pin
+that its lockup drives, and the tail snakes down towards the tail registers
+near the south edge. In a stripe of the west region each group of the head,
+and the tail, goes up its western half and comes back down its eastern half,
+as in the slice, so that every segment starts and ends at the foot of the
+stripe, next to the strip and the scan pins. The first head flop of chains
+0 to 6 then stands 44 to 112 um from its ``scan_in`` pin, where bands of the
+west region taken from north to south had left 121 to 180 um (R22).
+
+The chain table's wire figure is the sum of the Manhattan distances between
+consecutive cells of the chain, the legs from each pin or driving cell to
+the first flop of a segment and from its last flop to the next cell
+included.
 
 Stitching rewires the data input of each head gate from ``scan_in[j]`` to
 the last flop of the head. The head lockups and their gates are moved to

@@ -206,10 +206,21 @@ proc by_key {a b} {
 }
 
 # Splits a region by x: the western half goes up from the chain's inputs and
-# the eastern half comes back down towards its outputs.
+# the eastern half comes back down towards its outputs. A synchronizer pair
+# may make the western half one flop longer.
 proc u_turn {units} {
-  set units  [lsort -command compare_x $units]
-  lassign [take_units $units [expr {([unit_size $units] + 1) / 2}]] west east
+  set half  [expr {([unit_size $units] + 1) / 2}]
+  set west  {}
+  set east  {}
+  set count 0
+  foreach unit [lsort -command compare_x $units] {
+    if {$count < $half} {
+      lappend west $unit
+      incr count [llength $unit]
+    } else {
+      lappend east $unit
+    }
+  }
   return [concat [snake $west up] [snake $east down]]
 }
 
@@ -271,6 +282,35 @@ proc block_load {net} {
   error "net [$net getName] reaches no hardened block"
 }
 
+# Pin legs count in the chain wire: from a net's port or driver to the
+# first register, and from the last register to the next cell
+proc source_point {net} {
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    error "net [$net getName] has no driver"
+  }
+  return [center [$driver getInst]]
+}
+
+proc port_point {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_leg {chain from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set ::wire($chain) [expr {$::wire($chain) + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 proc first_and_last {units} {
   if {[llength $units] == 0} {
     return {- -}
@@ -322,8 +362,10 @@ if {[dict size $head_lockups] == 0} {
     set latch  [dict get $chain_lockups $chain]
     set input  [$latch findITerm D]
     set source [$input getNet]
+    add_leg $chain [source_point $source] [center [lindex $path 0 0]]
     $input disconnect
     $input connect [stitch $chain $source $path]
+    add_leg $chain [center [lindex $path end end]] [center $latch]
     lassign [first_and_last $path] first last
     lappend report [format "  %-5d %7d %10d %8.0f  %-40s %-40s %s" $chain $length $length \
       [expr {$wire($chain) / 1000.0}] $first $last [plain_name $latch]]
@@ -360,23 +402,17 @@ if {[dict size $head_lockups] == 0} {
     }
   }
 
-  # Region order runs down the western column and then east under the
-  # slices, so that each region is a band or a strip.
+  # Regions follow x alone. The western column then splits into stripes of
+  # its full height, whose chains enter and leave at its foot beside the
+  # strip, rather than into bands that start up to 180 um from their pins.
   set slice_south 1e12
-  set slice_west  1e12
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "rneq_slice"} {
       set slice_south [expr {min($slice_south, [[$inst getBBox] yMin])}]
-      set slice_west  [expr {min($slice_west, [[$inst getBBox] xMin])}]
     }
   }
   foreach unit $free {
-    lassign $place([lindex $unit 0]) x y
-    if {$x < $slice_west} {
-      set key($unit) [expr {-1e9 - $y}]
-    } else {
-      set key($unit) $x
-    }
+    set key($unit) [unit_x $unit]
   }
   set free [lsort -command by_key $free]
 
@@ -430,16 +466,34 @@ if {[dict size $head_lockups] == 0} {
     }
     set direction [expr {$region_y / [llength $region] > $pin_y ? "down" : "up"}]
 
+    # A region that reaches above the strip is walked up and back down, so
+    # that each segment starts and ends at its foot.
+    set tall 0
+    foreach unit $region {
+      if {[unit_y $unit] > $slice_south} {
+        set tall 1
+      }
+    }
+
     set head_units {}
     foreach clock [lsort [dict keys $foreign]] {
-      lappend head_units {*}[snake [dict get $foreign $clock] $direction]
+      if {$tall} {
+        lappend head_units {*}[u_turn [dict get $foreign $clock]]
+      } else {
+        lappend head_units {*}[snake [dict get $foreign $clock] $direction]
+      }
     }
     if {[unit_size $head_units] > $head} {
       error "chain $chain has [unit_size $head_units] flops off the core tree, more than its head of $head"
     }
     lassign [take_units [lsort -command compare_x $core] [expr {$head - [unit_size $head_units]}]] head_core tail_units
-    lappend head_units {*}[snake $head_core $direction]
-    set tail_units [snake $tail_units down]
+    if {$tall} {
+      lappend head_units {*}[u_turn $head_core]
+      set tail_units [u_turn $tail_units]
+    } else {
+      lappend head_units {*}[snake $head_core $direction]
+      set tail_units [snake $tail_units down]
+    }
 
     # Head from the input pin to the scan enable gate of the head lockup.
     # The gate keeps the slice input at 0 in functional mode, so only its
@@ -449,6 +503,7 @@ if {[dict size $head_lockups] == 0} {
     set gate   [dict get $head_gates $chain]
     set input  [$gate findITerm B]
     set source [$input getNet]
+    add_leg $chain [source_point $source] [center [lindex $head_units 0 0]]
     $input disconnect
     $input connect [stitch $chain $source $head_units]
 
@@ -459,14 +514,18 @@ if {[dict size $head_lockups] == 0} {
     set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
     $latch setLocation $x [expr {$slice_south - 2 * [$master getHeight]}]
     $gate setLocation $x [expr {$slice_south - 3 * [$master getHeight]}]
+    add_leg $chain [center [lindex $head_units end end]] [center $gate]
 
     # Tail from the gated slice output to the tail register
     set register [dict get $tail_registers $chain]
     set source   [[$register findITerm D] getNet]
     set scan_input [$register findITerm SI]
+    add_leg $chain [source_point $source] [center [lindex $tail_units 0 0]]
     set net [stitch $chain $source $tail_units]
     $scan_input disconnect
     $scan_input connect $net
+    add_leg $chain [center [lindex $tail_units end end]] [center $register]
+    add_leg $chain [center $register] [port_point "scan_out\[$chain\]"]
 
     set slice_length [dict get $slice_lengths [expr {$chain % $slice_chains}]]
     set length [expr {[unit_size $head_units] + $slice_length + [unit_size $tail_units] + 1}]

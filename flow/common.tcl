@@ -76,6 +76,35 @@ proc run_hook {name} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The router's own extractor gives the median net about 16% more
+# capacitance than OpenROAD's from the same rules file, mostly on M2 and M3,
+# so OpenROAD extracts a DEF of the block as sign-off does. The library is
+# read only for the units of the via resistances in the RC script.
+proc extract_def {def_file spef_file} {
+  global platform_dir rc_script libs_ss tech_lef cell_lefs sram_lef
+  set stem [file rootname $spef_file]_extract
+  set out [open $stem.tcl w]
+  puts $out [list read_liberty [lindex $libs_ss 0]]
+  foreach lef [concat [list $tech_lef] $cell_lefs [list $sram_lef] $::env(MACRO_LEFS)] {
+    puts $out [list read_lef $lef]
+  }
+  puts $out [list read_def $def_file]
+  puts $out [list source $rc_script]
+  puts $out [list define_process_corner -ext_model_index 0 X]
+  puts $out [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+  puts $out [list write_spef $spef_file]
+  close $out
+  file delete $spef_file
+  exec openroad -threads [ord::thread_count] -no_splash -exit $stem.tcl >& $stem.log
+  if {![file exists $spef_file]} {
+    error "extraction of $def_file wrote no $spef_file, see $stem.log"
+  }
+}
+
 # Writes the output of each line of the body to reports/NAME.rpt.
 proc report_to {name body} {
   global build_dir

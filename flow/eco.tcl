@@ -19,9 +19,9 @@ file delete {*}[glob -nocomplain $build_dir/reports/eco_*]
 # ----------------------------------------------------------------------------
 
 proc extract_scenes {spef_file} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef_file
+  set def_file [file rootname $spef_file].def
+  write_def $def_file
+  extract_def $def_file $spef_file
   foreach scene [get_scenes *] {
     read_spef -corner [get_name $scene] $spef_file
   }

@@ -13,7 +13,6 @@ run_hook final_setup
 # Layout files
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the layout is written first.
 write_db  $build_dir/8_final.odb
 write_def $build_dir/8_final.def
 
@@ -36,8 +35,7 @@ write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/8_final.v
 
 # The kit has one set of extraction rules, so every corner reads the same
 # parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_final.spef
+extract_def $build_dir/8_final.def $build_dir/8_final.spef
 
 # ----------------------------------------------------------------------------
 # Scenes on the extracted parasitics

@@ -208,6 +208,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include tests/checks.mk
 -include flow/handoff.mk
 -include flow/test_note.mk
+-include tests/proofs.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge

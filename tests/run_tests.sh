@@ -55,6 +55,7 @@ step "model self-tests" "$PYTHON" model/test_model.py
 step "slice lock, design, bench" signoff_checks signoff/rneq_slice.toml build/ci/slice_bench lock,design,bench
 step "top lock, design, bench, mutants, coverage" signoff_checks signoff/rneq_top.toml build/ci/top_bench lock,design,bench,mutants,coverage
 step "BIST fails with an OR-write memory model" bash tests/bist_orwrite.sh
+step "mutant proofs and their negative controls" make -s mutant-proofs
 
 # ----------------------------------------------------------------------------
 # Flow, equivalence and floorplan

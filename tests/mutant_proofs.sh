@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# ============================================================================
+# mutant_proofs.sh: induction proofs of the surviving RTL mutants
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+OUT=build/mutant_proof
+LIMIT_S=${PROOF_LIMIT_S:-600}
+
+for tool in sby yosys yosys-smtbmc yices-smt2 timeout awk; do
+  command -v $tool > /dev/null || { echo "missing tool $tool"; exit 2; }
+done
+mkdir -p "$OUT/src"
+
+# ----------------------------------------------------------------------------
+# Mutated copies
+# ----------------------------------------------------------------------------
+
+# A copy takes one edit, made only where the line reads exactly as frozen,
+# and its module is renamed to NAME_mutant so that it can stand beside the
+# frozen module.
+mutate() {
+  local source=$1 line=$2 frozen=$3 edited=$4 target=$5
+  local module
+  module=$(basename "$source" .sv)
+  awk -v line="$line" -v frozen="$frozen" -v edited="$edited" -v module="$module" '
+    NR == line {
+      match($0, /^[ \t]*/)
+      if (substr($0, RLENGTH + 1) != frozen) { found = 0; exit 1 }
+      $0 = substr($0, 1, RLENGTH) edited
+      found = 1
+    }
+    { sub("^module " module " ", "module " module "_mutant ") }
+    { print }
+    END { if (!found) exit 1 }' "$source" > "$OUT/src/$target" || {
+    echo "$source:$line does not read '$frozen'"
+    exit 2
+  }
+}
+
+mutate rtl/rneq_slice_weights.sv 75 "refresh <= write | ~rst_n;" "refresh <= write | 1'b1;" \
+  rneq_slice_weights_m107.sv
+mutate rtl/rneq_slice_weights.sv 75 "refresh <= write | ~rst_n;" "refresh <= ~rst_n;" \
+  rneq_slice_weights_refresh_dropped.sv
+
+# ----------------------------------------------------------------------------
+# Proofs and negative controls
+# ----------------------------------------------------------------------------
+
+# A proof passes only on PASS. A negative control passes only on FAIL with a
+# counterexample trace. A time-out, an error or an unknown result fails both.
+failures=0
+
+run() {
+  local file=$1 task=$2 expect=$3
+  local dir=$OUT/$task
+  local start status verdict
+  rm -rf "$dir"
+  start=$(date +%s)
+  timeout "$LIMIT_S" sby -f "$file" -d "$dir" "$task" > "$OUT/$task.log" 2>&1
+  status=$?
+  verdict=$(awk '{ print $1 }' "$dir/status" 2>/dev/null)
+  [ $status -eq 124 ] && verdict="TIMEOUT"
+  [ -n "$verdict" ] || verdict="ERROR"
+  if [ "$expect" = pass ] && [ "$verdict" = PASS ]; then
+    result=ok
+  elif [ "$expect" = fail ] && [ "$verdict" = FAIL ] && ls "$dir"/engine_*/trace*.vcd > /dev/null 2>&1; then
+    result=ok
+  else
+    result=WRONG
+    failures=$((failures + 1))
+  fi
+  printf "%-18s %-28s expected %-4s got %-7s %4d s  %s\n" "$task" "$file" "$expect" "$verdict" \
+    $(( $(date +%s) - start )) "$result"
+}
+
+run tb/rneq_trainer_term.sby  mutant95         pass
+run tb/rneq_trainer_term.sby  started_in_run   fail
+run tb/rneq_slice_refresh.sby mutant107        pass
+run tb/rneq_slice_refresh.sby refresh_dropped  fail
+
+if [ $failures -ne 0 ]; then
+  echo "MUTANT PROOFS FAILED: $failures task(s) gave the wrong result, see $OUT/TASK.log"
+  exit 1
+fi
+echo "MUTANT PROOFS PASSED"

@@ -51,6 +51,7 @@ step "top to GDS" make -s top PYTHON="$PYTHON"
 
 step "slice sign-off" signoff_level rneq_slice
 step "top sign-off" signoff_level rneq_top
+step "top drop with one VSS bump removed" bash tests/bump_removed.sh
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -44,45 +44,42 @@ set_load 10 [all_outputs]
 
 # Budgets count from the mean arrival of clk at the registers once
 # ::clock_tree_built is 1, so the flow sources this file again after the tree.
-# The mean enters as a number, which every timer applies alike, because the
-# router timed a reference pin early with reconvergence credit and sign-off
-# late without it.
 source /opt/signoff/sdc.tcl
-set core_mean [mean_clock_arrival clk]
+set core_clock [at_mean_arrival clk]
 
 # Window in
-set_input_delay  -clock clk  -max [expr {500 + $core_mean}] [get_ports {win_*}]
-set_input_delay  -clock clk  -min $core_mean                [get_ports {win_*}]
+set_input_delay  {*}$core_clock -max 500 [get_ports {win_*}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {win_*}]
 
 # Soft values out to the slicer
-set_output_delay -clock clk  -max [expr {600 - $core_mean}] [get_ports {soft_*}]
-set_output_delay -clock clk  -min [expr {-$core_mean}]      [get_ports {soft_*}]
+set_output_delay {*}$core_clock -max 600 [get_ports {soft_*}]
+set_output_delay {*}$core_clock -min 0   [get_ports {soft_*}]
 
 # Weight load
-set_input_delay  -clock clk  -max [expr {600 + $core_mean}] [get_ports {wgt_*}]
-set_input_delay  -clock clk  -min $core_mean                [get_ports {wgt_*}]
+set_input_delay  {*}$core_clock -max 600 [get_ports {wgt_*}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {wgt_*}]
 
 # Capture read
 set capture_inputs [get_ports {cap_read cap_select cap_addr*}]
-set_input_delay  -clock clk  -max [expr {600 + $core_mean}] $capture_inputs
-set_input_delay  -clock clk  -min $core_mean                $capture_inputs
-set_output_delay -clock clk  -max [expr {500 - $core_mean}] [get_ports {cap_rdata*}]
-set_output_delay -clock clk  -min [expr {-$core_mean}]      [get_ports {cap_rdata*}]
+set_input_delay  {*}$core_clock -max 600 $capture_inputs
+set_input_delay  {*}$core_clock -min 0   $capture_inputs
+set_output_delay {*}$core_clock -max 500 [get_ports {cap_rdata*}]
+set_output_delay {*}$core_clock -min 0   [get_ports {cap_rdata*}]
 
 # BIST commands and fail bits
 set bist_inputs [get_ports {bist_enable bist_write bist_read bist_data bist_addr* bist_clear}]
-set_input_delay  -clock clk  -max [expr {600 + $core_mean}] $bist_inputs
-set_input_delay  -clock clk  -min $core_mean                $bist_inputs
-set_output_delay -clock clk  -max [expr {500 - $core_mean}] [get_ports {bist_fail*}]
-set_output_delay -clock clk  -min [expr {-$core_mean}]      [get_ports {bist_fail*}]
+set_input_delay  {*}$core_clock -max 600 $bist_inputs
+set_input_delay  {*}$core_clock -min 0   $bist_inputs
+set_output_delay {*}$core_clock -max 500 [get_ports {bist_fail*}]
+set_output_delay {*}$core_clock -min 0   [get_ports {bist_fail*}]
 
 # Synchronized reset
-set_input_delay  -clock clk  -max [expr {600 + $core_mean}] [get_ports rst_n]
-set_input_delay  -clock clk  -min $core_mean                [get_ports rst_n]
+set_input_delay  {*}$core_clock -max 600  [get_ports rst_n]
+set_input_delay  {*}$core_clock -min 0    [get_ports rst_n]
 
 # The chains enter from lockup latches in the top, which open on the falling
 # edge, so scan_in counts from that edge.
-set_input_delay  -clock clk  -max [expr {150 + $core_mean}] -clock_fall [get_ports {scan_in*}]
-set_input_delay  -clock clk  -min $core_mean                -clock_fall [get_ports {scan_in*}]
-set_output_delay -clock clk  -max [expr {200 - $core_mean}] [get_ports {scan_out*}]
-set_output_delay -clock clk  -min [expr {-$core_mean}]      [get_ports {scan_out*}]
+set_input_delay  {*}$core_clock -max 150 -clock_fall [get_ports {scan_in*}]
+set_input_delay  {*}$core_clock -min 0   -clock_fall [get_ports {scan_in*}]
+set_output_delay {*}$core_clock -max 200 [get_ports {scan_out*}]
+set_output_delay {*}$core_clock -min 0   [get_ports {scan_out*}]

@@ -50,33 +50,30 @@ set_load 10 [all_outputs]
 
 # Budgets count from the mean arrival of each clock at its registers once
 # ::clock_tree_built is 1, so the flow sources this file again after the tree.
-# The mean enters as a number, which every timer applies alike, because the
-# router timed a reference pin early with reconvergence credit and sign-off
-# late without it.
 source /opt/signoff/sdc.tcl
-set core_mean   [mean_clock_arrival clk]
-set fabric_mean [mean_clock_arrival hclk]
-set test_mean   [mean_clock_arrival tck]
+set core_clock   [at_mean_arrival clk]
+set fabric_clock [at_mean_arrival hclk]
+set test_clock   [at_mean_arrival tck]
 
 # Samples in, symbols out
-set_input_delay  -clock clk  -max [expr {400 + $core_mean}] [get_ports {rx_*}]
-set_input_delay  -clock clk  -min $core_mean                [get_ports {rx_*}]
-set_output_delay -clock clk  -max [expr {500 - $core_mean}] [get_ports {sym_*}]
-set_output_delay -clock clk  -min [expr {-$core_mean}]      [get_ports {sym_*}]
+set_input_delay  {*}$core_clock -max 400 [get_ports {rx_*}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {rx_*}]
+set_output_delay {*}$core_clock -max 500 [get_ports {sym_*}]
+set_output_delay {*}$core_clock -min 0   [get_ports {sym_*}]
 
 # AHB-Lite slave. hresetn is released on hclk and is timed like the bus.
 set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hready ahb_hwdata* hresetn}]
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay  -clock hclk -max [expr {1100 + $fabric_mean}] $ahb_inputs
-set_input_delay  -clock hclk -min $fabric_mean              $ahb_inputs
-set_output_delay -clock hclk -max [expr {1100 - $fabric_mean}] $ahb_outputs
-set_output_delay -clock hclk -min [expr {-$fabric_mean}]    $ahb_outputs
+set_input_delay  {*}$fabric_clock -max 1100 $ahb_inputs
+set_input_delay  {*}$fabric_clock -min 0    $ahb_inputs
+set_output_delay {*}$fabric_clock -max 1100 $ahb_outputs
+set_output_delay {*}$fabric_clock -min 0    $ahb_outputs
 
 # TAP and scan. tdo leaves on the falling edge of tck.
-set_input_delay  -clock tck  -max [expr {4500 + $test_mean}] [get_ports {tms tdi scan_in* scan_en}]
-set_input_delay  -clock tck  -min $test_mean                [get_ports {tms tdi scan_in* scan_en}]
-set_output_delay -clock tck  -max [expr {4500 - $test_mean}] [get_ports {tdo scan_out*}]
-set_output_delay -clock tck  -min [expr {-$test_mean}]      [get_ports {tdo scan_out*}]
+set_input_delay  {*}$test_clock -max 4500 [get_ports {tms tdi scan_in* scan_en}]
+set_input_delay  {*}$test_clock -min 0    [get_ports {tms tdi scan_in* scan_en}]
+set_output_delay {*}$test_clock -max 4500 [get_ports {tdo scan_out*}]
+set_output_delay {*}$test_clock -min 0    [get_ports {tdo scan_out*}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

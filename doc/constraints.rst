@@ -105,16 +105,10 @@ bounded instead (section 6). In test mode the reset synchronizer is
 bypassed, and the tester drives ``rst_n`` in step with ``tck``.
 
 Every budget counts from the mean arrival of its clock at the registers, as
-the sign-off helper ``mean_clock_arrival`` gives it, and the mean is added
-to each port delay as a number. Before the clock tree the mean is 0, so the
-budgets count from the ideal edge. The flow must therefore read the
-constraints again after clock tree synthesis with ``::clock_tree_built`` set
-to 1, before timing repair. Synthesis must be allowed to source the helper.
-The helper's other form names a register near the mean as the port's
-reference pin instead, and the router and sign-off time such a pin
-differently (early with reconvergence credit, and late without it), which
-left the flow's output setup 6 to 74 ps below sign-off's. With the number
-both read the same budget.
+the sign-off helper ``at_mean_arrival`` gives it. Before the clock tree it
+counts from the ideal edge. The flow must therefore read the constraints
+again after clock tree synthesis with ``::clock_tree_built`` set to 1,
+before timing repair. Synthesis must be allowed to source the helper.
 
 5 Slice port budgets
 ====================
@@ -295,4 +289,7 @@ Slice ``test_mode`` unloaded         The pin drives no logic in the slice yet, s
 Clock gates in ``shift``             The open timer passes no edge through a clock gate whose test enable
                                      is held at 1, so it reports those registers as unclocked. Sign-off
                                      times them.
+Output reference in the flow         The router times an output's reference pin as a capture clock, early
+                                     and with reconvergence credit, and sign-off late without credit, so
+                                     the flow reads output setup about 5% of the reference latency worse.
 ===================================  =====================================================================

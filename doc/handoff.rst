@@ -51,18 +51,17 @@ they cover the grid.
 3 Constraints
 =============
 
-The project's constraints source the sign-off helpers and add the mean
-clock arrival of the built tree to each port budget
-(``mean_clock_arrival``). An integrator has neither, so each mode is read
-into the routed level in a session of its own for each corner, with the
-corner's views and the extracted parasitics loaded and
-``::clock_tree_built`` set to 1, and written back with ``write_sdc``. Every
-port delay is then a number that holds the mean arrival of that corner, so
-the files of the two corners differ. The hand-off stops if a written file
-holds no clock, or still holds ``source``, ``at_mean_arrival`` or
-``mean_clock_arrival``.
+The project's constraints source the sign-off helpers and take each port
+budget from the mean clock arrival of the built tree (``at_mean_arrival``).
+An integrator has neither, so each mode is read into the routed level in a
+session of its own for each corner, with the corner's views and the
+extracted parasitics loaded and ``::clock_tree_built`` set to 1, and
+written back with ``write_sdc``. Every port delay then names a fixed
+reference pin, which can differ between the corners because the mean
+arrival does. The hand-off stops if a written file holds no clock, or still
+holds ``source``, ``at_mean_arrival`` or ``mean_clock_arrival``.
 
-Note that the mean arrival depends on what is loaded when the file is
+Note that the reference pin depends on what is loaded when the file is
 read. The final timing of the flow reads each scene's constraints after its
 parasitics, and so does the hand-off, so that an integrator's timing
 repeats the flow's figures.

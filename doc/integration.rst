@@ -162,7 +162,7 @@ Netlist                  routed Verilog netlist with clock trees and repair buff
 SPEF                     parasitics extracted from the routed layout                    R20
 SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R20
                          ``mbist``) and corner (SS, FF), with the port budgets written
-                         out as numbers that hold the corner's mean clock arrival
+                         out against fixed reference pins
 Black-box Verilog        ports of the level only, in the order of the netlist           R20
 Pin-order file           order of the pins along each edge, by interface and bit        R20
 Pin table                every pin with its edge, layer and offset, from the final DEF  R20

@@ -59,7 +59,7 @@ check_resolved = { grep -q '^create_clock' $(1) || { echo "$(1): no clocks writt
 
 # Each mode's constraints are read into the routed level and written back
 # with the port budgets resolved, because an integrator has no
-# mean_clock_arrival.
+# at_mean_arrival.
 $(HANDOFF_LEVELS): handoff-%: handoff-inputs
 	@echo "== $* hand-off"
 	@mkdir -p $(HANDOFF)/$*

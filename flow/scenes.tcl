@@ -50,10 +50,10 @@ proc scene_mode {scene} {
 }
 
 # The scenes stand with their parasitics before their constraints are read,
-# because port budgets are measured on the tree. The mean arrival that they
-# add is taken over every scene that the session lists, so while a mode's
-# file is read the session lists only that mode's scene, as sign-off loads
-# one corner at a time. The first mode named here replaces
+# because port budgets are measured on the tree. The mean arrival that
+# references them is ranked over every scene that the session lists, so
+# while a mode's file is read the session lists only that mode's scene, as
+# sign-off loads one corner at a time. The first mode named here replaces
 # the default one with its pre-tree constraints.
 proc open_scenes {parasitics} {
   foreach file [concat [kit_libs FF] $::env(MACRO_LIBS_FAST)] {

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r23_flow_agreement.rst: flow parasitics and port budgets as at sign-off
+.. r23_flow_agreement.rst: flow parasitics as at sign-off, budgets tried
 .. ===========================================================================
 
 ==========================================
@@ -87,16 +87,15 @@ from sign-off and broke the register-path agreement (``func_slow`` +52.1 to
 +38.6), the same-transition mode moved ``func_fast`` to +131.2, and a
 propagated clock on the reference changed nothing.
 
-4 Port budgets as numbers
-=========================
+4 Port budgets as numbers, tried and withdrawn
+==============================================
 
 The sign-off helper gives the mean arrival in two forms: the reference pin
 of the register nearest the mean (``at_mean_arrival``), or the mean itself
-as a number (``mean_clock_arrival``). Every port budget now adds the number
-to its delay (inputs) or takes it off (outputs), with ``-clock`` alone. An
-ideal clock edge plus the mean is timed the same way by every timer, and
-before the tree the mean is 0. Sign-off's sdc, clocks, constrained and
-exceptions checks pass with the new form at both levels.
+as a number (``mean_clock_arrival``). In a trial every port budget added the
+number to its delay (inputs) or took it off (outputs), with ``-clock``
+alone, which every timer applies alike. Sign-off's sdc, clocks, constrained
+and exceptions checks passed with that form at both levels.
 
 The table compares the flow's final stage with sign-off's slack check on
 the layouts of the run before (R22's stitching with the new extraction,
@@ -116,16 +115,29 @@ top    shift_slow  +448.5 / +448.9      +46.9 / +46.8
 top    shift_fast  +353.9 / +353.8      +14.1 / +14.1
 =====  ==========  ===================  ===================
 
-Every scene now agrees within 0.8 ps on setup and 0.1 ps on hold. Sign-off's
-output slack moved by the difference between the reference register's late
-arrival and the mean: the slice's ``func_fast`` from +214.3 to +205.5 ps and
-its ``shift_slow`` from +4,373.7 to +4,358.3 ps (the slice's layout is the
-same in both). The top's layout was built again with the new extraction, so
-its sign-off was not run with the reference pins for comparison.
+Every scene then agreed within 0.8 ps on setup and 0.1 ps on hold. A clean
+build with the numeric budgets (R24, stopped after both levels reached GDS)
+showed the cost in the flow itself. The number is fixed when the
+constraints are read, while a reference pin follows its register as the
+parasitics change, and between the tree's placement estimates and the final
+extraction the mean of ``clk`` moved by 12.4 ps at FF and 17.7 ps at SS.
+The repairs after global routing therefore worked on stale budgets.
+Against the same flow with reference pins (the layout of section 3 built
+again with the new extraction), the top's hold buffers rose from 3,652 to
+7,181 and its setup buffers from 1,546 to 3,135 (26,403 placed cells
+against 21,394), the ECO stage had to mend 18 setup misses, and the top closed at +1.6 ps (``rx_data`` into ``u_window``, behind
+13 hold buffers that leave 171 ps of hold slack at FF). The slice closed at
++17.5 ps on its ``soft_data`` outputs, since the mean lies before the late
+arrival that sign-off had taken at the reference pin.
+
+The numeric form was withdrawn, and the constraints keep the reference
+pins. The flow would need to read its constraints again after every change
+of parasitics in the routing stage before the numbers can serve. The output
+gap of section 3 stays open, on the safe side.
 
 5 Not checked
 =============
 
-The TT corner was not compared. The whole flow with both changes, whose
-repair now sees the budgets as sign-off does, is part of the clean run that
-follows.
+The TT corner was not compared. R24's sign-off was stopped, so the numeric
+budgets were judged by sign-off only through the slack, clocks, sdc,
+constrained and exceptions checks above.

@@ -56,4 +56,15 @@ so6   slice  5   sign-off   +35.5     0           +11.4     none      0         
 so7   top    5   sign-off   +51.7     0           +12.9     none      0          79%   3,411     R20: SIGNOFF PASS, 29 passed, recorded
 so8   slice  5   release    +35.5     0           +11.4     none      0          57%   3,722     R21: SIGNOFF PASS with the release bars, 29 passed
 so9   top    5   release    +51.7     0           +12.9     none      0          79%   3,411     R21: SIGNOFF PASS with the release bars, 30 passed
+t10   top    5   routed     +44.3     0           +14.6     none      0          79%   n/a       R22: regions by x, stripes in the west region
+so10  top    5   slack      +46.7     0           +14.3     n/a       n/a        79%   n/a       R22: t10, sign-off slack and electrical only
+ir4   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   n/a       t10, one VSS bump removed, slice power not loaded
+b8    slice  5   routed     +35.4     0           +11.4     none      0          57%   n/a       R23: extraction by OpenROAD in ECO and final
+t11   top    5   routed     +46.5     0           +14.1     none      0          79%   n/a       R23: t10 with b8's views and the new extraction
+so11  slice  5   slack      +35.5     0           +11.4     n/a       n/a        57%   n/a       R23: b8 with numeric port budgets, five checks
+so12  top    5   slack      +56.9     0           +14.1     n/a       n/a        79%   n/a       R23: t11 with numeric port budgets, five checks
+mu3   slice  5   mutants    n/a       n/a         n/a       n/a       n/a        n/a   n/a       control mutants 17 of 20, 93 caught by the tap run
+mu4   top    5   mutants    n/a       n/a         n/a       n/a       n/a        n/a   n/a       control mutants 19 of 20 with the new tap run
+b9    slice  5   routed     +17.5     0           +11.6     none      0          57%   n/a       R24: numeric budgets, clean build, stopped at GDS
+t12   top    5   routed     +1.6      0           +10.9     none      0          79%   n/a       R24: numeric budgets, 26,403 placed cells
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -95,7 +95,8 @@ C-4    medium    Each pair ``scan_in[j]``, ``scan_out[j]`` stands at the head ga
                  (``u_window.in_data[187]`` at 1.9, 124.2 um for ``scan_in[0]`` at    ``scan_in`` pin (121 to 180 um before), the chain wire with the
                  48.5 um) and the first tail flop 101 to 160 um from its slice pin.   pin legs counted fell from 20,575 to 18,152 um, and global
                  These legs cross between the strip and the west region and are left  routing's edges over capacity from 2,864 to 1,900. Stitching
-                 out of the chain wire figure                                         adds 7 lockups, where it added 5
+                 out of the chain wire figure                                         added 7 lockups in R22 and 8 in R25,
+                                                                                      where it added 5
 C-5    low       *Lescar-RNEQ scan chains*, sections 1, 2.2 and 4, lists 9 added      Closed: the scan document now points to the test note, whose     ``make test-note``, which checks every lockup
                  lockups (``scan_lockup_1_0`` to ``scan_lockup_8_8``) with ``tck``    chain and lockup tables are generated from the handed-off        against the final netlists
                  as the clock of those after ``u_bist_status_sync``. The last build   layout (5 added lockups in R20) and name the TAP branch as the

@@ -122,10 +122,10 @@ tree of the block, bypasses the core reset synchronizer and enables
 ``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain
 runs through a head of top registers, a lockup latch, one chain of one
 slice, the slice's end latch and a tail of top registers. In the present
-build every chain holds 1,358 registers, and the chains contain 37 lockup
+build every chain holds 1,358 registers, and the chains contain 40 lockup
 latches. Of these, 16 head latches and 16 slice end latches come from the
-RTL, and 5 were added by stitching where a head passes from the fabric
-tree or from the TAP's ``tck`` branch to the core tree.
+RTL, and 8 were added by stitching where a head passes from the fabric
+tree or the TAP's ``tck`` branch to another tree.
 
 BIST_RUN, or the BIST command over AHB, runs March C- over all twelve
 memories at the core clock in about 2,600 cycles. BIST_STATUS and the BIST

@@ -51,16 +51,17 @@ Shift cycles simulated          1,422       longest chain and 64
 2.1 Slice
 ---------
 
-The slice chains are listed below. Wire is the sum of the Manhattan
-distances between consecutive scan cells of the chain.
+The slice chains of R25 are listed below. Wire is the sum of the Manhattan
+distances between consecutive scan cells of the chain, with the legs from
+the ``scan_in`` pin and to the end latch.
 
 =====  ======  ==========  =========  ================================
 Chain  Length  Inversions  Wire (um)  End latch
 =====  ======  ==========  =========  ================================
-0      1,095   1,095       2,194      ``g_chain[0].u_lockup.u_latch``
-1      1,095   1,095       2,203      ``g_chain[1].u_lockup.u_latch``
-2      1,094   1,094       2,315      ``g_chain[2].u_lockup.u_latch``
-3      1,094   1,094       2,623      ``g_chain[3].u_lockup.u_latch``
+0      1,095   1,095       2,631      ``g_chain[0].u_lockup.u_latch``
+1      1,095   1,095       2,080      ``g_chain[1].u_lockup.u_latch``
+2      1,094   1,094       2,156      ``g_chain[2].u_lockup.u_latch``
+3      1,094   1,094       2,282      ``g_chain[3].u_lockup.u_latch``
 =====  ======  ==========  =========  ================================
 
 2.2 Top

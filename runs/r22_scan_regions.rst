@@ -73,6 +73,13 @@ on ``rx_data`` inputs to ``u_window`` (1,177 to 1,829) and on AHB fabric
 inputs, none of them scan paths. Scan-input hold buffers fell from 1,568 to
 1,388.
 
+The clean run R25 builds the top again on the slice views of the new
+extraction (R23), so its placement differs from t10. There the first head
+flops of chains 0 to 6 stand 44 to 113 um from their pins, the chain wire
+with pin legs is 17,812 um, global routing leaves 2,435 edges (2,513
+tracks) over capacity, and stitching adds 8 lockups. The clock tree stage
+kept the balanced tree there.
+
 4 Not checked
 =============
 

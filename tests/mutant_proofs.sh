@@ -44,6 +44,18 @@ mutate rtl/rneq_slice_weights.sv 75 "refresh <= write | ~rst_n;" "refresh <= wri
 mutate rtl/rneq_slice_weights.sv 75 "refresh <= write | ~rst_n;" "refresh <= ~rst_n;" \
   rneq_slice_weights_refresh_dropped.sv
 
+# Mutant 103 and its control, and a weight controller that loads the
+# active bank
+weight_term="end else if (write && write_bank == b[0] && write_addr == k[4:0]) begin"
+mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
+  "end else if ((write || (b == 0 && k == 15)) && write_bank == b[0] && write_addr == k[4:0]) begin" \
+  rneq_slice_weights_m103.sv
+mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
+  "end else if ((write || (b == 0 && k == 6)) && write_bank == b[0] && write_addr == k[4:0]) begin" \
+  rneq_slice_weights_weight6.sv
+mutate rtl/rneq_weight_ctrl.sv 210 "wgt_bank <= ~bank;" "wgt_bank <= bank;" \
+  rneq_weight_ctrl_active_loaded.sv
+
 # ----------------------------------------------------------------------------
 # Proofs and negative controls
 # ----------------------------------------------------------------------------
@@ -71,14 +83,16 @@ run() {
     result=WRONG
     failures=$((failures + 1))
   fi
-  printf "%-18s %-28s expected %-4s got %-7s %4d s  %s\n" "$task" "$file" "$expect" "$verdict" \
+  printf "%-18s %-30s expected %-4s got %-7s %4d s  %s\n" "$task" "$file" "$expect" "$verdict" \
     $(( $(date +%s) - start )) "$result"
 }
 
-run tb/rneq_trainer_term.sby  mutant95         pass
-run tb/rneq_trainer_term.sby  started_in_run   fail
-run tb/rneq_slice_refresh.sby mutant107        pass
-run tb/rneq_slice_refresh.sby refresh_dropped  fail
+run tb/rneq_trainer_term.sby       mutant95         pass
+run tb/rneq_trainer_term.sby       started_in_run   fail
+run tb/rneq_slice_refresh.sby      mutant107        pass
+run tb/rneq_slice_refresh.sby      refresh_dropped  fail
+run tb/rneq_slice_weight15.sby     rules103         pass
+run tb/rneq_slice_weight15.sby     active_loaded    fail
 
 if [ $failures -ne 0 ]; then
   echo "MUTANT PROOFS FAILED: $failures task(s) gave the wrong result, see $OUT/TASK.log"

@@ -15,14 +15,14 @@ clock trees and repair buffers in place. The top netlist
 instances ``u_slice0`` to ``u_slice3`` and the four top memories
 ``u_sram0`` to ``u_sram3``. The slice netlist ``build/rneq_slice/8_final.v``
 holds ``rneq_slice`` with its two memories, so twelve memories are
-simulated in all. The layouts of the clean sign-off run R20 contain the
+simulated in all. The layouts of the clean sign-off run R25 contain the
 cells below. The netlists leave out the fill, tap and decap cells, which
 carry no logic.
 
 ===============  ==============  ===================  ==========
 Netlist          Logic cells     Fill, tap, decap     Memories
 ===============  ==============  ===================  ==========
-``rneq_top``     22,464          36,978               4
+``rneq_top``     21,394          37,265               4
 ``rneq_slice``   23,232          31,393               2 each
 ===============  ==============  ===================  ==========
 

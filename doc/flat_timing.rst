@@ -62,26 +62,25 @@ of the hand-off, in ps. Every loaded net was annotated.
 =======  ======  =========  =========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  ======  =========  =========  ========  ========
-func     SS      28.15      0          36.07     0
-shift    SS      416.90     0          36.07     0
-capture  SS      416.90     0          36.07     0
-mbist    SS      28.15      0          36.07     0
-func     FF      136.31     0          11.83     0
-shift    FF      336.90     0          11.83     0
-capture  FF      336.90     0          11.83     0
-mbist    FF      136.31     0          11.83     0
+func     SS      35.42      0          35.32     0
+shift    SS      424.73     0          35.32     0
+capture  SS      424.73     0          35.32     0
+mbist    SS      35.42      0          35.32     0
+func     FF      136.93     0          11.36     0
+shift    FF      342.98     0          11.36     0
+capture  FF      342.98     0          11.36     0
+mbist    FF      136.93     0          11.36     0
 =======  ======  =========  =========  ========  ========
 
-The eight sessions took 63 s in all, on the layouts of the clean sign-off
-run R20. The worst setup path in ``func`` and ``mbist`` at SS lies inside
+The eight sessions took 47 s in all, on the layouts of the clean sign-off
+run R25. The worst setup path in ``func`` and ``mbist`` at SS lies inside
 slice 0, from the capture alignment registers to a soft-value output
-register (28.2 ps, against the slice's own +28.2 ps in the flow), and the
+register (35.4 ps, against the slice's own +35.4 ps in the flow), and the
 worst hold path lies inside the slice's Booth-coded weight pipeline
-(``u_weights.output_booth`` to ``u_weights.output_offset``, 11.8 ps at FF).
-In the test modes, and in ``func`` at FF, the worst setup path is
-``u_tap.tdo`` to the ``tdo`` pin, which keeps 92.4 ps in ``func`` at SS. The
-paths across the slice boundary have more slack than these, so the views
-hid no miss at this layout.
+(``u_weights.output_booth`` to ``u_weights.output_offset``, 11.4 ps at FF).
+In the test modes the worst setup path is ``u_tap.tdo`` to the ``tdo`` pin,
+which keeps 94.7 ps in ``func`` at SS. The paths across the slice boundary
+have more slack than these, so the views hid no miss at this layout.
 
 4 Failing run
 =============

@@ -79,15 +79,15 @@ keep-out, so these pads are not connected to the block and are not among
 its sources in the drop analysis, which takes 20 VDD and 17 VSS pads. The
 chip must connect them to the PLL's supply.
 
-The figures below come from the clean sign-off run R20, at the capture
+The figures below come from the clean sign-off run R25, at the capture
 window of the workload, which is the peak load of the specification.
 
 ==========================================  ==========================  ====
 Figure                                      Value                       Run
 ==========================================  ==========================  ====
-Power at the peak load                      120.3 mW                    R20
-Static IR drop of the top                   1.72% on VSS, 1.28% on VDD  R20
-Static IR drop of the slice                 0.20%                       R20
+Power at the peak load                      119.9 mW                    R25
+Static IR drop of the top                   1.71% on VSS, 1.28% on VDD  R25
+Static IR drop of the slice                 0.20%                       R25
 ==========================================  ==========================  ====
 
 5 Eight lanes
@@ -141,7 +141,7 @@ results.
 7 Views
 =======
 
-Both levels are signed off. The clean run of ``make signoff`` (R20) ended
+Both levels are signed off. The clean run of ``make signoff`` (R25) ended
 in SIGNOFF PASS for the slice (28 checks passed) and for the top (29 checks
 passed, with the slice's verdict), with no DRC or router violation, and the
 views below come from its layouts. ``make handoff`` collects them for each
@@ -150,22 +150,22 @@ level, with this note and the test note, and writes their sums.
 =======================  =============================================================  ======
 View                     Content                                                        Source
 =======================  =============================================================  ======
-GDS                      routed layout with the kit's cells merged in, the top with     R20
+GDS                      routed layout with the kit's cells merged in, the top with     R25
                          the slice's layout. The memory cells ``fakeram_256x64`` are
                          empty, because the kit has an abstract of them only
-LEF                      abstract with pins and obstructions. The slice blocks M1 to    R20
+LEF                      abstract with pins and obstructions. The slice blocks M1 to    R25
                          M6 over its whole outline
-Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R20
+Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R25
                          and 25 C, and 0.77 V and 0 C
-Netlist                  routed Verilog netlist with clock trees and repair buffers,    R20
+Netlist                  routed Verilog netlist with clock trees and repair buffers,    R25
                          without fill, decap and tap cells
-SPEF                     parasitics extracted from the routed layout                    R20
-SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R20
+SPEF                     parasitics extracted from the routed layout                    R25
+SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R25
                          ``mbist``) and corner (SS, FF), with the port budgets written
                          out against fixed reference pins
-Black-box Verilog        ports of the level only, in the order of the netlist           R20
-Pin-order file           order of the pins along each edge, by interface and bit        R20
-Pin table                every pin with its edge, layer and offset, from the final DEF  R20
+Black-box Verilog        ports of the level only, in the order of the netlist           R25
+Pin-order file           order of the pins along each edge, by interface and bit        R25
+Pin table                every pin with its edge, layer and offset, from the final DEF  R25
 =======================  =============================================================  ======
 
 The hand-off is read back as an integrator would: the top timed on its
@@ -178,8 +178,8 @@ corners.
 =====  ===========  ==========  ====
 Level  Setup (ps)   Hold (ps)   Run
 =====  ===========  ==========  ====
-slice  +35.5        +11.4       R20
-top    +51.7        +12.9       R20
+slice  +35.5        +11.4       R25
+top    +46.6        +14.1       R25
 =====  ===========  ==========  ====
 
 8 Not covered

@@ -67,4 +67,9 @@ mu3   slice  5   mutants    n/a       n/a         n/a       n/a       n/a       
 mu4   top    5   mutants    n/a       n/a         n/a       n/a       n/a        n/a   n/a       control mutants 19 of 20 with the new tap run
 b9    slice  5   routed     +17.5     0           +11.6     none      0          57%   n/a       R24: numeric budgets, clean build, stopped at GDS
 t12   top    5   routed     +1.6      0           +10.9     none      0          79%   n/a       R24: numeric budgets, 26,403 placed cells
+b10   slice  5   routed     +35.4     0           +11.4     none      0          57%   3,722     R25: clean make signoff of f35020b
+t13   top    5   routed     +46.5     0           +14.1     none      0          79%   3,328     R25: clean make signoff of f35020b
+so13  slice  5   sign-off   +35.5     0           +11.4     none      0          57%   3,722     R25: SIGNOFF PASS, 28 passed, recorded
+so14  top    5   sign-off   +46.6     0           +14.1     none      0          79%   3,328     R25: SIGNOFF PASS, 29 passed, recorded
+ir5   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,328     R25: one VSS bump removed, VSS 1.724%
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

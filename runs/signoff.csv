@@ -21,17 +21,17 @@ rneq_top,bench_capture_start_ns,1703
 rneq_top,bench_latency_cycles,35
 rneq_top,bench_throughput_symbols_per_cycle,32
 rneq_top,bench_warmup_steps,5
-rneq_top,cell_area_um2,3410.77
+rneq_top,cell_area_um2,3328.05
 rneq_top,core_area_um2,54607.9
 rneq_top,die_area_um2,54966
-rneq_top,excepted_endpoints,4588
+rneq_top,excepted_endpoints,4592
 rneq_top,exceptions,39
-rneq_top,hold_slack_ns,0.012864
+rneq_top,hold_slack_ns,0.014122
 rneq_top,latency_at_planned_depth_cycles,32
 rneq_top,max_delays_ns,6.5
 rneq_top,period_ns,1
-rneq_top,power_mw,120.253
-rneq_top,setup_slack_ns,0.051735
-rneq_top,synth_cells,14435
-rneq_top,timed_endpoints,37699
-rneq_top,wire_length_um,329228
+rneq_top,power_mw,119.905
+rneq_top,setup_slack_ns,0.046626
+rneq_top,synth_cells,14429
+rneq_top,timed_endpoints,37710
+rneq_top,wire_length_um,320107

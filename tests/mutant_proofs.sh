@@ -56,6 +56,19 @@ mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
 mutate rtl/rneq_weight_ctrl.sv 210 "wgt_bank <= ~bank;" "wgt_bank <= bank;" \
   rneq_weight_ctrl_active_loaded.sv
 
+# Mutant 101 and its control, and a capture control that drives cap_select
+# only with a request
+memory_b_enable="assign ram_ce[1] = write | (read_q & select_q);"
+mutate rtl/rneq_slice_capture.sv 132 "$memory_b_enable" \
+  "assign ram_ce[1] = write | (~read_q & select_q);" \
+  rneq_slice_capture_m101.sv
+mutate rtl/rneq_slice_capture.sv 132 "$memory_b_enable" \
+  "assign ram_ce[1] = write | (~read_q & select_q & ~read);" \
+  rneq_slice_capture_read_ahead.sv
+mutate rtl/rneq_capture.sv 230 "cap_select   <= read_memory[0];" \
+  "cap_select   <= read_memory[0] & read_request;" \
+  rneq_capture_select_on_request.sv
+
 # ----------------------------------------------------------------------------
 # Proofs and negative controls
 # ----------------------------------------------------------------------------
@@ -93,6 +106,10 @@ run tb/rneq_slice_refresh.sby      mutant107        pass
 run tb/rneq_slice_refresh.sby      refresh_dropped  fail
 run tb/rneq_slice_weight15.sby     rules103         pass
 run tb/rneq_slice_weight15.sby     active_loaded    fail
+run tb/rneq_slice_read_b.sby       pins101          pass
+run tb/rneq_slice_read_b.sby       select_on_request fail
+run tb/rneq_slice_read_b.sby       mutant101        pass
+run tb/rneq_slice_read_b.sby       read_ahead       fail
 
 if [ $failures -ne 0 ]; then
   echo "MUTANT PROOFS FAILED: $failures task(s) gave the wrong result, see $OUT/TASK.log"

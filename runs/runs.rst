@@ -72,4 +72,11 @@ t13   top    5   routed     +46.5     0           +14.1     none      0         
 so13  slice  5   sign-off   +35.5     0           +11.4     none      0          57%   3,722     R25: SIGNOFF PASS, 28 passed, recorded
 so14  top    5   sign-off   +46.6     0           +14.1     none      0          79%   3,328     R25: SIGNOFF PASS, 29 passed, recorded
 ir5   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,328     R25: one VSS bump removed, VSS 1.724%
+b11   slice  5   routed     +35.4     0           +11.4     none      0          57%   3,722     R27: clean make signoff of b1d6252, as b10
+t14   top    5   routed     +46.5     0           +14.1     none      0          79%   3,328     R27: clean make signoff of b1d6252, as t13
+so15  slice  5   sign-off   +35.5     0           +11.4     none      0          57%   3,722     R27: SIGNOFF PASS, 28 passed, recorded
+so16  top    5   sign-off   +46.6     0           +14.1     none      0          79%   3,328     R27: SIGNOFF PASS, 29 passed, recorded
+ir6   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,328     R27: one VSS bump removed, VSS 1.724%
+so17  slice  5   release    +35.5     0           +11.4     none      0          57%   3,722     R28: SIGNOFF PASS with the release bars, 29 passed
+so18  top    5   release    +46.6     0           +14.1     none      0          79%   3,328     R28: SIGNOFF PASS with the release bars, 30 passed
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -16,29 +16,30 @@ five steps.
 ## Targets
 
 The table gives the specification's targets against the measured results.
-Every figure comes from run R25, one `make signoff` on a clean clone of
-commit f35020b with an empty `build/`, and its whole sign-off runs of both
-levels; the release runs R26 repeat the sign-off with the release bars on
-the same layouts. The commits after f35020b change only documents, proofs,
-run records and files generated from R25. The runs are recorded in
+Every figure comes from run R27, one `make signoff` on a clean clone of
+commit b1d6252 with an empty `build/`, and its whole sign-off runs of both
+levels, which repeat those of R25 (commit f35020b, the same scripts) figure
+for figure; the release runs R28 repeat the sign-off with the release bars
+on the same layouts. The commits after b1d6252 change only documents,
+proofs, run records and files generated from R27. The runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
-| Setup and hold closed in all four modes | slice: setup +35.5 ps, hold +11.4 ps; top: setup +46.6 ps, hold +14.1 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +35.4 ps and +11.4 ps | R25 |
-| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R25, bench |
-| Throughput 32 symbols per cycle | 32.0 | R25, workload run |
-| SLVT at most 35% of cells | slice 2.6%, top 2.2% | R25, floorplan check |
-| Starting utilization 54% in slices | 53.9% at the start, 55.3% placed, 56.7% routed | R02, R25 |
-| Channels between partitions at most 10 um | 9.792 um | R25, floorplan check |
-| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71% on VSS and 1.28% on VDD; 2.4% on VSS scaled to 1.25 times; 1.72% on VSS with one VSS bump removed | R25, R18 |
-| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R25, goals |
-| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | R25, test note |
-| About 118,000 cells | 114,322 placed cells (top 21,394 and four slices of 23,232) | R25 |
+| Setup and hold closed in all four modes | slice: setup +35.5 ps, hold +11.4 ps; top: setup +46.6 ps, hold +14.1 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +35.4 ps and +11.4 ps | R27 |
+| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R27, bench |
+| Throughput 32 symbols per cycle | 32.0 | R27, workload run |
+| SLVT at most 35% of cells | slice 2.6%, top 2.2% | R27, floorplan check |
+| Starting utilization 54% in slices | 53.9% at the start, 55.3% placed, 56.7% routed | R02, R27 |
+| Channels between partitions at most 10 um | 9.792 um | R27, floorplan check |
+| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71% on VSS and 1.28% on VDD; 2.4% on VSS scaled to 1.25 times; 1.72% on VSS with one VSS bump removed | R27, R18 |
+| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R27, goals |
+| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | R27, test note |
+| About 118,000 cells | 114,322 placed cells (top 21,394 and four slices of 23,232) | R27 |
 
 ## Status
 
-Both levels are signed off at their targets. In the clean run R25 the whole
+Both levels are signed off at their targets. In the clean run R27 the whole
 sign-off ends in SIGNOFF PASS for the slice (28 checks passed) and for the
 top (29 checks passed, the slice's verdict and the locked limits included),
 with nothing pending, and every step of `make signoff` passes: both levels
@@ -70,7 +71,10 @@ Since release 1.0 this build changed, with a run record for each:
 - the tap run resets in test mode for a single `tck` edge with both banks
   loaded, which catches slice mutant 93, and slice mutant 107 is proved
   unobservable by k-induction (`make mutant-proofs`, in the landing tests);
-- `make signoff` runs the drop with one VSS bump removed (R25).
+- `make signoff` runs the drop with one VSS bump removed (R25);
+- slice mutant 101 is proved unobservable, in two halves split at the
+  slice's capture port by a read rule that the top is proved to keep
+  (`make mutant-proofs`).
 
 Open points that no check fails:
 
@@ -87,18 +91,24 @@ Open points that no check fails:
   (+105.4 ps) is the margin.
 - Hold padding remains the largest class of added cells in the top
   (3,652, from 4,671 in R20), 1,282 of them on `rx_data` into `u_window`.
-  A chain order by branch and a planned window bus were not tried (R17).
-- Slice control mutants 101 and 103 survive. Neither is killed by a bench
-  run, and neither is proved: for 103 the bus rules that the top keeps at
-  the slice are proved, but the slice under those rules is undecided; for
-  101 no proof has been run (bench documentation, section 5). Sign-off also
-  counts 107 as a survivor, since it does not read the project's proof.
+  The input registers' clock leaf comes 52 ps after the reference pin at
+  FF, which takes five or six buffers a bit, and the tree and route stages
+  add about two more, so these paths keep 26 to 50 ps of hold slack
+  against a 10 ps margin (R27). A chain order by branch, a planned window
+  bus and a repair that takes the surplus out were not tried (R17, R27).
+- Slice control mutant 103 survives. It is not killed by a bench run, and
+  it is not proved: the bus rules that the top keeps at the slice are
+  proved, but the slice under those rules is undecided (bench
+  documentation, section 5). Sign-off also counts 101 and 107 as
+  survivors, since it does not read the project's proofs. The proof of 101
+  assumes `scan_en` low during training runs and leaves two steps argued
+  from the RTL, which the bench documentation lists.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its figures come from R25, the
-clean `make signoff` of commit f35020b, and `signoff run --release` passes
-on both levels on those layouts with nothing open (R26). The RTL, bench and
+Release 1.1 is the commit tagged `v1.1`. Its figures come from R27, the
+clean `make signoff` of commit b1d6252, and `signoff run --release` passes
+on both levels on those layouts with nothing open (R28). The RTL, bench and
 scripts at `v1.1` build the released design again with `make signoff`. The
 open points above are not release bars. Release 1.0 (`v1.0`, from R20)
 remains tagged.
@@ -107,7 +117,7 @@ remains tagged.
 Liberty at SS, TT and FF, the routed netlist, SPEF, a resolved SDC for each
 of the four modes at SS and FF, a black-box Verilog module, the pin-order
 file and a table of the placed pins, and at the top the integration notes,
-the test note and `SHA256SUMS` (39 files in R25). `make readback` reads the
+the test note and `SHA256SUMS` (39 files in R27). `make readback` reads the
 set back as an integrator would.
 
 ## Building and testing
@@ -119,8 +129,8 @@ OpenROAD (pictures and the extraction of the ECO and final stages), KLayout
 Python 3 with NumPy. `make slice` and `make top` build
 each level from synthesis to GDS and views into `build/`, `make handoff`
 collects the hand-off views, and `make signoff` rebuilds both levels and
-runs the sign-off, the project's own checks and the hand-off (97 minutes on
-8 threads in R25). The landing tests run with
+runs the sign-off, the project's own checks and the hand-off (43 minutes on
+8 threads in R27, 97 in R25 on a shared machine). The landing tests run with
 
     make test
 

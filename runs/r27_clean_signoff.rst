@@ -84,7 +84,12 @@ At FF in ``shift``, 6 paths have 20 to 30 ps, 134 have 30 to 40 ps and 53
 have 40 to 50 ps, against the hold margin of 10 ps. On ``rx_data[100]`` in
 ``func`` at FF the reference pin ``u_regs.mem_data_high[9]`` is clocked at
 246.3 ps and ``u_window.in_data[100]`` at 298.5 ps, so the input register's
-leaf comes 52 ps after the reference, one level deeper in the tree. The
+clock comes 52 ps after the reference. About half of that is the 5%
+derate on either side of the reference's mean arrival, because the hold
+check takes the reference's early arrival and the register's late one. The
+rest is the place of the input registers at the late end of the tree: at
+FF the late arrival over the top's 4,103 ``clk`` registers averages 282.1
+ps, and the 192 registers of ``u_window.in_data`` lie at 294.6 to 299.2 ps. The
 port buffer and eight hold buffers (seven from the tree stage, one from the
 route stage) delay the data by 118 ps, for +48.5 ps of slack where about
 five or six buffers would meet the margin.
@@ -95,8 +100,8 @@ seven buffers. The tree stage thus ends 13 ps over its margin, since it
 pads 193 bits at once in steps of about 12 ps. The route stage adds one
 buffer more, and routing moves the path a further 6 to 7 ps up. About two
 buffers a bit, some 400 cells, are therefore more than the margin asks.
-The rest follows from the depth of the input registers' leaf. Neither
-cause was changed in this build.
+The rest follows from the derates and from the input registers' late
+leaves. Neither cause was changed in this build.
 
 4 Not checked
 =============

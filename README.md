@@ -91,10 +91,11 @@ Open points that no check fails:
   (+105.4 ps) is the margin.
 - Hold padding remains the largest class of added cells in the top
   (3,652, from 4,671 in R20), 1,282 of them on `rx_data` into `u_window`.
-  The input registers' clock leaf comes 52 ps after the reference pin at
-  FF, which takes five or six buffers a bit, and the tree and route stages
-  add about two more, so these paths keep 26 to 50 ps of hold slack
-  against a 10 ps margin (R27). A chain order by branch, a planned window
+  At FF the input registers are clocked 52 ps after the reference pin,
+  half of it from the derates and half from their late leaves, which takes
+  five or six buffers a bit, and the tree and route stages add about two
+  more, so these paths keep 26 to 50 ps of hold slack against a 10 ps
+  margin (R27). A chain order by branch, a planned window
   bus and a repair that takes the surplus out were not tried (R17, R27).
 - Slice control mutant 103 survives. It is not killed by a bench run, and
   it is not proved: the bus rules that the top keeps at the slice are

@@ -143,3 +143,16 @@ Command                                                                         
 ==============================================================================================  ========  ======
 
 The OR-write BIST check of the testbench README was not run again.
+
+5 Later results
+===============
+
+After this run the four survivors of the slice were settled as the bench
+documentation (section 5) describes. The tap run catches mutant 93 with a
+test-mode reset of a single ``tck`` edge. Mutants 107, 101 and 103 are
+proved unable to change a port of the top by induction runs in
+``make mutant-proofs``, each with negative controls that fail: 107 on the
+weight module alone, 101 in two halves split at the slice's capture port,
+and 103 in parts under the weight bus rules that the top keeps. The
+readings of the RTL in section 3 are superseded by these proofs. Sign-off's
+own count stays at 17 of 20, since its check does not read the proofs.

@@ -1,5 +1,5 @@
 // ============================================================================
-// rneq_slice_unit1.sv: unit 1 state while mutant 103's weights differ
+// rneq_slice_unit1.sv: mutant 103's weights beside the frozen slice
 // ============================================================================
 
 // Kit cells as they work: the gate latch is transparent while CLK is low
@@ -177,146 +177,91 @@ module rneq_slice_unit1 (
   );
 
   // --------------------------------------------------------------------------
-  // Bank tags up to the last step
+  // Facts
   // --------------------------------------------------------------------------
 
-  logic [ALIGNED:0] tag_bank;
-
-  assign tag_bank[ALIGNED-1:0] = u_frozen.bank_pipe;
-
-  always_ff @(posedge clk) begin
-    tag_bank[ALIGNED] <= tag_bank[ALIGNED-1];
-  end
-
-  logic [ALIGNED:0] valid0;
-  logic             none_valid0;
-
-  assign valid0      = u_frozen.valid_pipe[ALIGNED:0] & ~tag_bank;
-  assign none_valid0 = (valid0 == '0);
+  rneq_slice_weight_facts #(
+    .GROUPS (GROUPS),
+    .STEPS  (STEPS)
+  ) u_facts (
+    .clk                  (clk),
+    .check                (edges == 2'd3),
+    .rst_q                (u_frozen.rst_q),
+    .write                (u_frozen.wgt_write_q),
+    .write_bank           (u_frozen.wgt_bank_q),
+    .write_addr           (u_frozen.wgt_addr_q),
+    .valid                (u_frozen.valid_pipe[2*STEPS-2:0]),
+    .bank                 (u_frozen.bank_pipe[2*STEPS-2:0]),
+    .frozen_booth         (u_frozen.step_booth),
+    .frozen_offset        (u_frozen.step_offset),
+    .frozen_output_booth  (u_frozen.output_booth),
+    .frozen_output_offset (u_frozen.output_offset),
+    .mutant_booth         (mutant_booth),
+    .mutant_offset        (mutant_offset),
+    .mutant_output_booth  (mutant_output_booth),
+    .mutant_output_offset (mutant_output_offset)
+  );
 
   // --------------------------------------------------------------------------
-  // Weights of both slices
+  // Invariants
   // --------------------------------------------------------------------------
 
   logic [1:0][21:0][3:0] frozen_weight;
   logic [1:0][21:0][3:0] mutant_weight;
+  logic                  bank_differs;
+  logic                  banks_alike;
+  logic                  copies_current;
+  logic                  differs;
+  logic                  untouched;
+  logic [ALIGNED-1:0]    valid0;
 
   assign frozen_weight = u_frozen.u_weights.weight;
   assign mutant_weight = u_mutant.weight;
-
-  logic bank_differs;
-  logic banks_alike;
-
-  assign bank_differs = (frozen_weight[0][15] != mutant_weight[0][15]);
+  assign bank_differs  = frozen_weight[0][15] != mutant_weight[0][15];
+  assign differs       = bank_differs || u_facts.group_differs != '0;
+  assign untouched     = u_facts.untouched;
+  assign valid0        = u_frozen.valid_pipe[ALIGNED-1:0] & ~u_frozen.bank_pipe;
 
   always_comb begin
-    banks_alike = (frozen_weight[1] == mutant_weight[1]);
+    banks_alike = frozen_weight[1] == mutant_weight[1];
     for (int k = 0; k < 22; k++)
       if (k != 15)
-        banks_alike &= (frozen_weight[0][k] == mutant_weight[0][k]);
-  end
-
-  // Copies alike but for the digits of weight 15 in bank 0, and the offset
-  // of unit 2 in bank 0, which differs by the correction of those digits.
-  logic [GROUPS-1:0] group_differs;
-  logic              copies_related;
-
-  always_comb begin
-    copies_related = 1'b1;
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [5:0]  frozen_digits;
-      logic [5:0]  mutant_digits;
-      logic [10:0] frozen_correction;
-      logic [10:0] mutant_correction;
-
-      frozen_digits     = u_frozen.step_booth[g][0][2][3];
-      mutant_digits     = mutant_booth[g][0][2][3];
-      frozen_correction = ({11{frozen_digits[2]}} & 11'd31) + ({11{frozen_digits[5]}} & 11'd124);
-      mutant_correction = ({11{mutant_digits[2]}} & 11'd31) + ({11{mutant_digits[5]}} & 11'd124);
-      group_differs[g]  = (u_frozen.step_booth[g] != mutant_booth[g]) ||
-                          (u_frozen.step_offset[g] != mutant_offset[g]);
-
-      copies_related &= (u_frozen.step_booth[g][1] == mutant_booth[g][1]) &&
-                        (u_frozen.step_offset[g][1] == mutant_offset[g][1]) &&
-                        (u_frozen.step_booth[g][0][1:0] == mutant_booth[g][0][1:0]) &&
-                        (u_frozen.step_offset[g][0][1:0] == mutant_offset[g][0][1:0]) &&
-                        (u_frozen.step_booth[g][0][2][2:0] == mutant_booth[g][0][2][2:0]) &&
-                        (u_frozen.step_booth[g][0][2][4] == mutant_booth[g][0][2][4]) &&
-                        (mutant_offset[g][0][2] == u_frozen.step_offset[g][0][2] + frozen_correction - mutant_correction);
-    end
-  end
-
-  logic differs;
-
-  assign differs = bank_differs || (group_differs != '0);
-
-  // Bank 0 of unit 1 is zero and so are its copies: Booth digits of zero,
-  // and the offset -640 of a zero bias.
-  logic unit1_zero;
-
-  always_comb begin
-    unit1_zero = 1'b1;
-    for (int k = 6; k < 12; k++)
-      unit1_zero &= (frozen_weight[0][k] == 4'd0);
-    for (int g = 0; g < GROUPS; g++)
-      unit1_zero &= (u_frozen.step_booth[g][0][1] == '0) && (u_frozen.step_offset[g][0][1] == 11'd1408);
+        banks_alike &= frozen_weight[0][k] == mutant_weight[0][k];
   end
 
   // The frozen copies follow the coded banks whenever no refresh is
   // pending. The mutant's need not, because weight 15 can load on the
   // refresh edge itself.
-  logic copies_current;
-
   always_comb begin
     copies_current = 1'b1;
     for (int g = 0; g < GROUPS; g++)
-      copies_current &= (u_frozen.step_booth[g] == u_frozen.u_weights.hidden_booth) &&
-                        (u_frozen.step_offset[g] == u_frozen.u_weights.hidden_sum);
+      copies_current &= u_frozen.step_booth[g] == u_frozen.u_weights.hidden_booth &&
+                        u_frozen.step_offset[g] == u_frozen.u_weights.hidden_sum;
   end
 
-  // --------------------------------------------------------------------------
-  // Claims and invariants
-  // --------------------------------------------------------------------------
-
+  // The control drops them, so that it fails on a fact.
   always_comb begin
+`ifndef WEIGHT6
     if (edges == 2'd3) begin
       assert (u_frozen.u_weights.refresh == u_mutant.refresh);
       assert (banks_alike);
       assert (u_frozen.u_weights.refresh || copies_current);
-      assert (copies_related);
-      assert (u_frozen.output_booth == mutant_output_booth && u_frozen.output_offset == mutant_output_offset);
-      assert (!differs || unit1_zero || none_valid0 || !u_frozen.rst_q);
-      assert (u_rules.written0 || !u_frozen.rst_q || frozen_weight[0] == '0);
-      assert (!differs || unit1_zero || !u_frozen.rst_q || (!bank_differs && u_frozen.u_weights.refresh) ||
+      assert (!untouched || frozen_weight[0][11:6] == '0);
+      assert (u_rules.written0 || !u_frozen.rst_q || (untouched && frozen_weight[0] == '0));
+      assert (!differs || untouched || !u_frozen.rst_q || (!bank_differs && u_frozen.u_weights.refresh) ||
               (u_frozen.wgt_write_q && !u_frozen.wgt_bank_q && u_frozen.wgt_addr_q <= 5'd16));
+      assert (!differs || untouched || valid0 == '0 || !u_frozen.rst_q);
     end
+`endif
   end
 
   // valid windows of bank 0 against the rules' count
-  for (genvar i = 0; i <= ALIGNED; i++) begin : g_age
+  for (genvar i = 0; i < ALIGNED; i++) begin : g_age
     always_comb begin
+`ifndef WEIGHT6
       if (edges == 2'd3 && valid0[i])
         assert (u_rules.since_valid[0] <= 6'(i) || !u_frozen.rst_q);
-    end
-  end
-
-  // A valid window of bank 0 meets copies that differ only with a zero
-  // state of unit 1, and that state stays zero through the recursion.
-  for (genvar t = 0; t < STEPS; t++) begin : g_step
-    logic [10:0] total;
-
-    assign total = u_frozen.g_step[t].u_step.g_unit[1].partial_sum +
-                   {u_frozen.g_step[t].u_step.g_unit[1].partial_carry, 2'b00};
-
-    always_comb begin
-      if (edges == 2'd3 && u_frozen.rst_q) begin
-        if (t > 0 && valid0[2*t] && group_differs[t/6])
-          assert (u_frozen.state[t > 0 ? t-1 : 0][1] == 4'd0);
-        if (valid0[2*t+1] && differs)
-          assert (total == 11'd0);
-        if (valid0[2*t+2] && differs)
-          assert (u_frozen.state[t][1] == 4'd0);
-      end
+`endif
     end
   end
 

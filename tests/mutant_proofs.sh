@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 OUT=build/mutant_proof
 LIMIT_S=${PROOF_LIMIT_S:-600}
 
-for tool in sby yosys yosys-smtbmc yices-smt2 timeout awk; do
+for tool in sby yosys yosys-smtbmc yosys-abc yices-smt2 timeout awk; do
   command -v $tool > /dev/null || { echo "missing tool $tool"; exit 2; }
 done
 mkdir -p "$OUT/src"
@@ -44,8 +44,9 @@ mutate rtl/rneq_slice_weights.sv 75 "refresh <= write | ~rst_n;" "refresh <= wri
 mutate rtl/rneq_slice_weights.sv 75 "refresh <= write | ~rst_n;" "refresh <= ~rst_n;" \
   rneq_slice_weights_refresh_dropped.sv
 
-# Mutant 103 and its control, and a weight controller that loads the
-# active bank
+# Mutant 103 and its control, a slice that takes the mutant's weight module,
+# a slicer that keeps the soft values of an empty cycle, and a weight
+# controller that loads the active bank
 weight_term="end else if (write && write_bank == b[0] && write_addr == k[4:0]) begin"
 mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
   "end else if ((write || (b == 0 && k == 15)) && write_bank == b[0] && write_addr == k[4:0]) begin" \
@@ -53,6 +54,10 @@ mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
 mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
   "end else if ((write || (b == 0 && k == 6)) && write_bank == b[0] && write_addr == k[4:0]) begin" \
   rneq_slice_weights_weight6.sv
+mutate rtl/rneq_slice.sv 172 "rneq_slice_weights #(" "rneq_slice_weights_mutant #(" \
+  rneq_slice_m103.sv
+mutate rtl/rneq_slicer.sv 55 "if (!rst_n || !soft_valid) begin" "if (!rst_n) begin" \
+  rneq_slicer_unclear.sv
 mutate rtl/rneq_weight_ctrl.sv 210 "wgt_bank <= ~bank;" "wgt_bank <= bank;" \
   rneq_weight_ctrl_active_loaded.sv
 
@@ -106,6 +111,22 @@ run tb/rneq_slice_refresh.sby      mutant107        pass
 run tb/rneq_slice_refresh.sby      refresh_dropped  fail
 run tb/rneq_slice_weight15.sby     rules103         pass
 run tb/rneq_slice_weight15.sby     active_loaded    fail
+run tb/rneq_slice_weight15.sby     weights103       pass
+run tb/rneq_slice_weight15.sby     weight6          fail
+run tb/rneq_slice_weight15.sby     step103          pass
+run tb/rneq_slice_weight15.sby     state1_free      fail
+run tb/rneq_slice_weight15.sby     bias_free        fail
+run tb/rneq_slice_weight15.sby     layer103         pass
+run tb/rneq_slice_weight15.sby     offset_free      fail
+run tb/rneq_slice_weight15.sby     macro103         pass
+run tb/rneq_slice_weight15.sby     data_free        fail
+run tb/rneq_slice_weight15.sby     slice103         pass
+run tb/rneq_slice_weight15.sby     zero_free        fail
+run tb/rneq_slice_weight15.sby     reach103         pass
+run tb/rneq_slice_weight15.sby     slicer103        pass
+run tb/rneq_slice_weight15.sby     slicer_unclear   fail
+run tb/rneq_slice_weight15.sby     tags103          pass
+run tb/rneq_slice_weight15.sby     tags_apart       fail
 run tb/rneq_slice_read_b.sby       pins101          pass
 run tb/rneq_slice_read_b.sby       select_on_request fail
 run tb/rneq_slice_read_b.sby       mutant101        pass

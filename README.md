@@ -72,9 +72,12 @@ Since release 1.0 this build changed, with a run record for each:
   loaded, which catches slice mutant 93, and slice mutant 107 is proved
   unobservable by k-induction (`make mutant-proofs`, in the landing tests);
 - `make signoff` runs the drop with one VSS bump removed (R25);
-- slice mutant 101 is proved unobservable, in two halves split at the
-  slice's capture port by a read rule that the top is proved to keep
-  (`make mutant-proofs`).
+- slice mutants 101 and 103 are proved unable to change a port of the
+  top: 101 in two halves split at the slice's capture port by a read rule
+  that the top is proved to keep, and 103 in parts under the weight bus
+  rules that the top is proved to keep, with the slicer proved to ignore
+  the soft values of empty cycles (`make mutant-proofs`, 26 tasks with
+  their negative controls).
 
 Open points that no check fails:
 
@@ -97,13 +100,12 @@ Open points that no check fails:
   more, so these paths keep 26 to 50 ps of hold slack against a 10 ps
   margin (R27). A chain order by branch, a planned window
   bus and a repair that takes the surplus out were not tried (R17, R27).
-- Slice control mutant 103 survives. It is not killed by a bench run, and
-  it is not proved: the bus rules that the top keeps at the slice are
-  proved, but the slice under those rules is undecided (bench
-  documentation, section 5). Sign-off also counts 101 and 107 as
-  survivors, since it does not read the project's proofs. The proof of 101
-  assumes `scan_en` low during training runs and leaves two steps argued
-  from the RTL, which the bench documentation lists.
+- Sign-off counts slice mutants 101, 103 and 107 as survivors (17 of 20
+  control mutants over the slice's own modules), since it does not read the
+  project's proofs. The proofs of 101 and 103 are split into tasks whose
+  joining, and a few steps about the top, are argued from the RTL and listed
+  in the bench documentation (section 5), and the proof of 101 assumes
+  `scan_en` low during training runs.
 
 ## Release 1.1
 

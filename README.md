@@ -128,7 +128,7 @@ set back as an integrator would.
 The flow needs the sign-off command `signoff`, the synthesis, place and
 route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD (pictures and the extraction of the ECO and final stages), KLayout
-(the GDS merge), Verilator, SymbiYosys with Yices (the mutant proofs) and
+(the GDS merge), Verilator, SymbiYosys with Yices and ABC (the mutant proofs) and
 Python 3 with NumPy. `make slice` and `make top` build
 each level from synthesis to GDS and views into `build/`, `make handoff`
 collects the hand-off views, and `make signoff` rebuilds both levels and

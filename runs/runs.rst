@@ -79,4 +79,5 @@ so16  top    5   sign-off   +46.6     0           +14.1     none      0         
 ir6   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,328     R27: one VSS bump removed, VSS 1.724%
 so17  slice  5   release    +35.5     0           +11.4     none      0          57%   3,722     R28: SIGNOFF PASS with the release bars, 29 passed
 so18  top    5   release    +46.6     0           +14.1     none      0          79%   3,328     R28: SIGNOFF PASS with the release bars, 30 passed
+t15   top    5   routed     +20.8     0           +10.6     none      0          79%   n/a       R29: few-cells setup repair on global routes, not taken
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -49,6 +49,13 @@ margin, and with that margin the router's repair after detailed routing
 padded more: 478 buffers for 3 endpoints under the 10 ps hold margin,
 against 8 in the trial. The trial was not signed off.
 
+The tree stage of the trial did not repeat R27's: its hold repair found
+716 endpoints and inserted 2,253 buffers, against 653 and 2,051 in R27,
+although no input of that stage had changed and the slice's final DEF was
+byte-identical. The cause was not found, so the comparison above holds
+only roughly. Later clean and incremental builds (R30 and its trial)
+repeated each other exactly.
+
 The trial's build was made by mistake in the build folder of R27, after
 R27 and R28 had finished, so R27's databases were overwritten. The figures
 of R27 above come from its logs, read before the trial.

@@ -80,4 +80,8 @@ ir6   top    5   ir only    n/a       n/a         n/a       n/a       n/a       
 so17  slice  5   release    +35.5     0           +11.4     none      0          57%   3,722     R28: SIGNOFF PASS with the release bars, 29 passed
 so18  top    5   release    +46.6     0           +14.1     none      0          79%   3,328     R28: SIGNOFF PASS with the release bars, 30 passed
 t15   top    5   routed     +20.8     0           +10.6     none      0          79%   n/a       R29: few-cells setup repair on global routes, not taken
+b12   slice  5   routed     +35.5     0           +9.1      none      0          57%   3,691     R30: routed hold repair without slack in hand
+t16   top    5   routed     +24.0     0           +9.2      none      0          79%   3,485     R30: same, on b12's views, 24,383 placed cells
+so19  slice  5   sign-off   +35.6     0           +9.2      none      0          57%   3,691     R30: SIGNOFF PASS, 28 passed, withdrawn
+so20  top    5   sign-off   +23.9     0           +9.7      none      0          79%   3,485     R30: SIGNOFF PASS, 29 passed, withdrawn
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

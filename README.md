@@ -98,10 +98,14 @@ Open points that no check fails:
   half of it from the derates and half from their late leaves, which takes
   five or six buffers a bit, and the tree and route stages add about two
   more, so these paths keep 26 to 50 ps of hold slack against a 10 ps
-  margin (R27). A setup repair on global routes cut to failing paths
-  took out only 166 hold buffers and cost 26 ps of setup, so it was not
-  taken (R29). A chain order by branch, a planned window bus and a repair
-  that takes the surplus out were not tried (R17, R27).
+  margin (R27). Two changes were tried and withdrawn. A setup repair on
+  global routes cut to failing paths took out only 166 hold buffers and
+  cost 26 ps of setup (R29). A routed hold repair without slack in hand
+  took 399 cells out of each slice, but the top's setup repair on global
+  routes then took another path through the changed slice views and grew
+  the top by 2,989 cells for 22 ps less setup (R30). A chain order by
+  branch, a planned window bus and a repair that takes the surplus out
+  were not tried (R17, R27).
 - Sign-off counts slice mutants 101, 103 and 107 as survivors (17 of 20
   control mutants over the slice's own modules), since it does not read the
   project's proofs. The proofs of 101 and 103 are split into tasks whose

@@ -20,8 +20,10 @@ Every figure comes from run R27, one `make signoff` on a clean clone of
 commit b1d6252 with an empty `build/`, and its whole sign-off runs of both
 levels, which repeat those of R25 (commit f35020b, the same scripts) figure
 for figure; the release runs R28 repeat the sign-off with the release bars
-on the same layouts. The commits after b1d6252 change only documents,
-proofs, run records and files generated from R27. The runs are recorded in
+on the same layouts. The scripts, constraints and RTL here equal those of
+b1d6252, since the later commits change documents, proofs, run records and
+files generated from R27, and one hook change was made and withdrawn
+(R30). The runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |

@@ -42,7 +42,9 @@ whole design, placed cells            114,322       115,715
 Both levels passed sign-off (SIGNOFF PASS, 28 and 29 checks). The slice
 has 399 cells fewer, and sign-off read the top at +23.9 ps setup and +9.7
 ps hold, 120.18 mW and 345,440 um of wire (R27: +46.6 ps, +14.1 ps,
-119.9 mW and 320,107 um).
+119.9 mW and 320,107 um). All 13 steps of ``make signoff`` passed in
+49 min, flat timing at +24.00 ps setup and +9.15 ps hold (R27: +35.42
+and +11.36 ps).
 Its views changed with it, and the top's tree and repairs took another
 path from there. On global routes the top's setup repair found 20
 failing endpoints (worst -47.9 ps) and met them by sizing 1,626 cells, as

@@ -121,8 +121,8 @@ Release 1.1 is the commit tagged `v1.1`. Its figures come from R27, the
 clean `make signoff` of commit b1d6252, and `signoff run --release` passes
 on both levels on those layouts with nothing open (R28). The RTL, bench and
 scripts at `v1.1` build the released design again with `make signoff`. The
-open points above are not release bars. Release 1.0 (`v1.0`, from R20)
-remains tagged.
+open points above are not release bars. Release 1.0 (commit 868fcf3, from R20)
+remains tagged `v1.0`.
 
 `make handoff` writes `build/handoff/` with, for each level, the GDS, LEF,
 Liberty at SS, TT and FF, the routed netlist, SPEF, a resolved SDC for each

@@ -273,10 +273,18 @@ proc stitch {chain source units} {
   return $net
 }
 
+# Placement may have put a slew buffer between a lockup and its slice pin,
+# so the search follows buffers.
 proc block_load {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [block_load [[$inst findITerm Y] getNet]]
     }
   }
   error "net [$net getName] reaches no hardened block"

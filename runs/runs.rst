@@ -84,4 +84,10 @@ b12   slice  5   routed     +35.5     0           +9.1      none      0         
 t16   top    5   routed     +24.0     0           +9.2      none      0          79%   3,485     R30: same, on b12's views, 24,383 placed cells
 so19  slice  5   sign-off   +35.6     0           +9.2      none      0          57%   3,691     R30: SIGNOFF PASS, 28 passed, withdrawn
 so20  top    5   sign-off   +23.9     0           +9.7      none      0          79%   3,485     R30: SIGNOFF PASS, 29 passed, withdrawn
+b13   slice  5   routed     +39.9     0           +11.5     none      0          56%   n/a       R31: delay cells in hold repair, not taken
+t17   top    5   routed     +2.8      0           +15.1     none      0          78%   n/a       R31: delay cells in hold repair, on b13's views
+so21  slice  5   slack      +40.4     0           +11.5     n/a       n/a        56%   n/a       R31: b13, slack, clocks and electrical only
+so22  top    5   slack      +2.6      0           +15.1     n/a       n/a        78%   n/a       R31: t17, slack, clocks and electrical only
+st1   slice  5   stitch     n/a       n/a         n/a       n/a       n/a        n/a   n/a       R31: stitch stage with buffers followed, as R27
+st2   top    5   stitch     n/a       n/a         n/a       n/a       n/a        n/a   n/a       R31: stitch stage with buffers followed, as R27
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# mutant_proofs.sh: induction proofs of the surviving RTL mutants
+# mutant_proofs.sh: proofs and net checks of the surviving RTL mutants
 # ============================================================================
 
 set -u
@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 OUT=build/mutant_proof
 LIMIT_S=${PROOF_LIMIT_S:-600}
 
-for tool in sby yosys yosys-smtbmc yosys-abc yices-smt2 timeout awk; do
+for tool in sby yosys yosys-smtbmc yosys-abc yices-smt2 timeout awk python3; do
   command -v $tool > /dev/null || { echo "missing tool $tool"; exit 2; }
 done
 mkdir -p "$OUT/src"
@@ -74,6 +74,32 @@ mutate rtl/rneq_capture.sv 230 "cap_select   <= read_memory[0];" \
   "cap_select   <= read_memory[0] & read_request;" \
   rneq_capture_select_on_request.sv
 
+# Users of read_data that ignore read_valid, and a BIST collar that compares
+# in every cycle
+mutate rtl/rneq_regs.sv 409 "if (fetching && read_valid) begin" "if (fetching) begin" \
+  rneq_regs_fetch_unchecked.sv
+mutate rtl/rneq_trainer.sv 223 ".enable      (read_valid && arrival == 3'd0)," \
+  ".enable      (arrival == 3'd0)," \
+  rneq_trainer_state_gate_open.sv
+mutate rtl/rneq_sram.sv 98 "mismatch[i] <= check & |(rdata[8*i+:8] ^ {8{expected}});" \
+  "mismatch[i] <= |(rdata[8*i+:8] ^ {8{expected}});" \
+  rneq_sram_compare_always.sv
+
+# Tops for the net checks: slice 2 reset from the pin, soft_data of slice 2
+# read by the capture control, read_data read by the weight controller, and
+# a capture control that also reads the slice words into cap_addr
+mutate rtl/rneq_top.sv 423 ".rst_n        (core_rst_n)," ".rst_n        (rst_n)," \
+  rneq_top_reset_apart.sv
+mutate rtl/rneq_top.sv 559 ".decision_data    (decision_data)," \
+  ".decision_data    (soft_data[2][63:0])," \
+  rneq_top_soft_tapped.sv
+mutate rtl/rneq_top.sv 599 ".host_value      (host_value)," ".host_value      (read_data[15:0])," \
+  rneq_top_read_tapped.sv
+mutate rtl/rneq_top.sv 543 "rneq_capture u_capture (" "rneq_capture_mutant u_capture (" \
+  rneq_top_capture_tapped.sv
+mutate rtl/rneq_capture.sv 231 "cap_addr     <= read_index;" "cap_addr     <= read_index ^ cap_rdata[0][7:0];" \
+  rneq_capture_tapped.sv
+
 # ----------------------------------------------------------------------------
 # Proofs and negative controls
 # ----------------------------------------------------------------------------
@@ -105,6 +131,31 @@ run() {
     $(( $(date +%s) - start )) "$result"
 }
 
+# A net check passes only on PASS and its control only on FAIL, each with
+# its message in the log. A check that cannot run exits with 2 and fails
+# both.
+nets() {
+  local check=$1 task=$2 expect=$3 top=$4
+  shift 4
+  local start status verdict
+  start=$(date +%s)
+  timeout "$LIMIT_S" python3 tb/rneq_top_nets.py "$check" "$top" "$@" > "$OUT/$task.log" 2>&1
+  status=$?
+  case $status in
+    0) verdict=PASS ;;
+    1) verdict=FAIL ;;
+    124) verdict=TIMEOUT ;;
+    *) verdict=ERROR ;;
+  esac
+  result=WRONG
+  if [ "$expect" = pass ] && [ "$verdict" = PASS ] || { [ "$expect" = fail ] && [ "$verdict" = FAIL ]; }; then
+    grep -q "^$verdict $check on $top: " "$OUT/$task.log" && result=ok
+  fi
+  [ "$result" = ok ] || failures=$((failures + 1))
+  printf "%-18s %-30s expected %-4s got %-7s %4d s  %s\n" "$task" tb/rneq_top_nets.py "$expect" "$verdict" \
+    $(( $(date +%s) - start )) "$result"
+}
+
 run tb/rneq_trainer_term.sby       mutant95         pass
 run tb/rneq_trainer_term.sby       started_in_run   fail
 run tb/rneq_slice_refresh.sby      mutant107        pass
@@ -131,6 +182,23 @@ run tb/rneq_slice_read_b.sby       pins101          pass
 run tb/rneq_slice_read_b.sby       select_on_request fail
 run tb/rneq_slice_read_b.sby       mutant101        pass
 run tb/rneq_slice_read_b.sby       read_ahead       fail
+run tb/rneq_read_users.sby        regs101          pass
+run tb/rneq_read_users.sby        fetch_unchecked  fail
+run tb/rneq_read_users.sby        trainer101       pass
+run tb/rneq_read_users.sby        state_gate_open  fail
+run tb/rneq_read_users.sby        scan_loads       fail
+run tb/rneq_read_users.sby        collar101        pass
+run tb/rneq_read_users.sby        compare_always   fail
+
+src=$OUT/src
+nets slice_nets slice_nets     pass rneq_top        rtl/*.sv
+nets slice_nets reset_apart    fail rneq_top_mutant rtl/*.sv "$src/rneq_top_reset_apart.sv"
+nets soft_loads soft_loads     pass rneq_top        rtl/*.sv
+nets soft_loads soft_tapped    fail rneq_top_mutant rtl/*.sv "$src/rneq_top_soft_tapped.sv"
+nets read_loads read_loads     pass rneq_top        rtl/*.sv
+nets read_loads read_tapped    fail rneq_top_mutant rtl/*.sv "$src/rneq_top_read_tapped.sv"
+nets read_loads capture_tapped fail rneq_top_mutant rtl/*.sv "$src/rneq_top_capture_tapped.sv" \
+  "$src/rneq_capture_tapped.sv"
 
 if [ $failures -ne 0 ]; then
   echo "MUTANT PROOFS FAILED: $failures task(s) gave the wrong result, see $OUT/TASK.log"

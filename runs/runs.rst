@@ -90,4 +90,9 @@ so21  slice  5   slack      +40.4     0           +11.5     n/a       n/a       
 so22  top    5   slack      +2.6      0           +15.1     n/a       n/a        78%   n/a       R31: t17, slack, clocks and electrical only
 st1   slice  5   stitch     n/a       n/a         n/a       n/a       n/a        n/a   n/a       R31: stitch stage with buffers followed, as R27
 st2   top    5   stitch     n/a       n/a         n/a       n/a       n/a        n/a   n/a       R31: stitch stage with buffers followed, as R27
+b14   slice  5   routed     +35.4     0           +11.4     none      0          57%   3,722     R32: clean make signoff of a5a77f9, as b11
+t18   top    5   routed     +46.5     0           +14.1     none      0          79%   3,328     R32: clean make signoff of a5a77f9, as t14
+so23  slice  5   sign-off   +35.5     0           +11.4     none      0          57%   3,722     R32: SIGNOFF PASS, 28 passed, recorded
+so24  top    5   sign-off   +46.6     0           +14.1     none      0          79%   3,328     R32: SIGNOFF PASS, 29 passed, recorded
+ir7   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,328     R32: one VSS bump removed, VSS 1.724%
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -16,32 +16,31 @@ five steps.
 ## Targets
 
 The table gives the specification's targets against the measured results.
-Every figure comes from run R27, one `make signoff` on a clean clone of
-commit b1d6252 with an empty `build/`, and its whole sign-off runs of both
-levels, which repeat those of R25 (commit f35020b, the same scripts) figure
-for figure; the release runs R28 repeat the sign-off with the release bars
-on the same layouts. The scripts, constraints and RTL here equal those of
-b1d6252, since the later commits change documents, proofs, run records and
-files generated from R27, and one hook change was made and withdrawn
-(R30). The runs are recorded in
+Every figure comes from run R32, one `make signoff` on a clean clone of
+commit a5a77f9 with an empty `build/`, and its whole sign-off runs of both
+levels. R32 repeats R27 (commit b1d6252) and R25 (commit f35020b) figure
+for figure, with the same final DEFs, and the release runs R28 applied the
+release bars to R27's layouts. The scripts, constraints and RTL here equal
+those of a5a77f9, since the later commits change documents, proofs, run
+records and files generated from R32. The runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
-| Setup and hold closed in all four modes | slice: setup +35.5 ps, hold +11.4 ps; top: setup +46.6 ps, hold +14.1 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +35.4 ps and +11.4 ps | R27 |
-| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R27, bench |
-| Throughput 32 symbols per cycle | 32.0 | R27, workload run |
-| SLVT at most 35% of cells | slice 2.6%, top 2.2% | R27, floorplan check |
-| Starting utilization 54% in slices | 53.9% at the start, 55.3% placed, 56.7% routed | R02, R27 |
-| Channels between partitions at most 10 um | 9.792 um | R27, floorplan check |
-| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71% on VSS and 1.28% on VDD; 2.4% on VSS scaled to 1.25 times; 1.72% on VSS with one VSS bump removed | R27, R18 |
-| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R27, goals |
-| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | R27, test note |
-| About 118,000 cells | 114,322 placed cells (top 21,394 and four slices of 23,232) | R27 |
+| Setup and hold closed in all four modes | slice: setup +35.5 ps, hold +11.4 ps; top: setup +46.6 ps, hold +14.1 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +35.4 ps and +11.4 ps | R32 |
+| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R32, bench |
+| Throughput 32 symbols per cycle | 32.0 | R32, workload run |
+| SLVT at most 35% of cells | slice 2.6%, top 2.2% | R32, floorplan check |
+| Starting utilization 54% in slices | 53.9% at the start, 55.3% placed, 56.7% routed | R02, R32 |
+| Channels between partitions at most 10 um | 9.792 um | R32, floorplan check |
+| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71% on VSS and 1.28% on VDD; 2.4% on VSS scaled to 1.25 times; 1.72% on VSS with one VSS bump removed | R32, R18 |
+| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R32, goals |
+| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | R32, test note |
+| About 118,000 cells | 114,322 placed cells (top 21,394 and four slices of 23,232) | R32 |
 
 ## Status
 
-Both levels are signed off at their targets. In the clean run R27 the whole
+Both levels are signed off at their targets. In the clean run R32 the whole
 sign-off ends in SIGNOFF PASS for the slice (28 checks passed) and for the
 top (29 checks passed, the slice's verdict and the locked limits included),
 with nothing pending, and every step of `make signoff` passes: both levels
@@ -79,7 +78,16 @@ Since release 1.0 this build changed, with a run record for each:
   that the top is proved to keep, and 103 in parts under the weight bus
   rules that the top is proved to keep, with the slicer proved to ignore
   the soft values of empty cycles (`make mutant-proofs`, 26 tasks with
-  their negative controls).
+  their negative controls);
+- the steps of those proofs about the top are checked by tool: net checks
+  on the elaborated top show that the slices share `clk` and `rst_n`, that
+  only the slicer reads `soft_data` and that the slice words reach only the
+  capture control's `read_data`, and pair proofs show that the register
+  file and the trainer ignore `read_data` without `read_valid` and that the
+  BIST collar gives the same fail bit for the same compare words (40 tasks
+  in all);
+- scan stitching follows buffers from a head lockup to its slice pin, which
+  a trial build needed, and gives the same layouts as before (R31, R32).
 
 Open points that no check fails:
 
@@ -100,35 +108,39 @@ Open points that no check fails:
   half of it from the derates and half from their late leaves, which takes
   five or six buffers a bit, and the tree and route stages add about two
   more, so these paths keep 26 to 50 ps of hold slack against a 10 ps
-  margin (R27). Two changes were tried and withdrawn. A setup repair on
+  margin (R27). Three changes were tried and withdrawn. A setup repair on
   global routes cut to failing paths took out only 166 hold buffers and
   cost 26 ps of setup (R29). A routed hold repair without slack in hand
   took 399 cells out of each slice, but the top's setup repair on global
   routes then took another path through the changed slice views and grew
-  the top by 2,989 cells for 22 ps less setup (R30). A chain order by
+  the top by 2,989 cells for 22 ps less setup (R30). Hold repair with the
+  kit's delay cells took 1,163 cells out of the whole design, but cost the
+  top 44 ps of setup on the padded `scan_in` paths (R31). A chain order by
   branch, a planned window bus and a repair that takes the surplus out
   were not tried (R17, R27).
 - Sign-off counts slice mutants 101, 103 and 107 as survivors (17 of 20
   control mutants over the slice's own modules), since it does not read the
   project's proofs. The proofs of 101 and 103 are split into tasks whose
-  joining, and a few steps about the top, are argued from the RTL and listed
-  in the bench documentation (section 5), and the proof of 101 assumes
-  `scan_en` low during training runs.
+  joining is argued from the RTL and listed in the bench documentation
+  (section 5), and the proof of 101 assumes `scan_en` low during training
+  runs, since with `scan_en` high the trainer loads `read_data` in every
+  cycle (shown by a failing control).
 
 ## Release 1.1
 
 Release 1.1 is the commit tagged `v1.1`. Its figures come from R27, the
 clean `make signoff` of commit b1d6252, and `signoff run --release` passes
 on both levels on those layouts with nothing open (R28). The RTL, bench and
-scripts at `v1.1` build the released design again with `make signoff`. The
-open points above are not release bars. Release 1.0 (commit 868fcf3, from R20)
+scripts at `v1.1` build the released design again with `make signoff`.
+Later commits change the scan stitching, with the same layouts (R32), the
+mutant proofs and the records. The open points above are not release bars. Release 1.0 (commit 868fcf3, from R20)
 remains tagged `v1.0`.
 
 `make handoff` writes `build/handoff/` with, for each level, the GDS, LEF,
 Liberty at SS, TT and FF, the routed netlist, SPEF, a resolved SDC for each
 of the four modes at SS and FF, a black-box Verilog module, the pin-order
 file and a table of the placed pins, and at the top the integration notes,
-the test note and `SHA256SUMS` (39 files in R27). `make readback` reads the
+the test note and `SHA256SUMS` (39 files in R27 and R32). `make readback` reads the
 set back as an integrator would.
 
 ## Building and testing
@@ -141,7 +153,7 @@ Python 3 with NumPy. `make slice` and `make top` build
 each level from synthesis to GDS and views into `build/`, `make handoff`
 collects the hand-off views, and `make signoff` rebuilds both levels and
 runs the sign-off, the project's own checks and the hand-off (43 minutes on
-8 threads in R27, 97 in R25 on a shared machine). The landing tests run with
+8 threads in R27 and R32, 97 in R25 on a shared machine). The landing tests run with
 
     make test
 

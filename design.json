@@ -4,6 +4,7 @@
     "rtl/rneq_clock_gate.sv",
     "rtl/rneq_lockup.sv",
     "rtl/rneq_scan_gate.sv",
+    "rtl/rneq_revision.sv",
     "rtl/rneq_sram.sv",
     "rtl/rneq_step.sv",
     "rtl/rneq_output.sv",

@@ -61,7 +61,10 @@ module rneq_regs #(
   input  logic              bist_busy,
   input  logic              bist_done,
   input  logic [11:0]       bist_fail,
-  input  logic              tap_bist_request
+  input  logic              tap_bist_request,
+
+  // Metal-programmable revision, read in CONFIG
+  input  logic [3:0]        revision
 );
 
   localparam logic [1:0] OWNER_TRAINER = 2'd1;
@@ -209,7 +212,7 @@ module rneq_regs #(
         end
         CONFIG: begin
           answer_error = reg_write;
-          answer_data  = 32'(WARMUP_STEPS);
+          answer_data  = {24'd0, revision, 4'(WARMUP_STEPS)};
         end
         STATUS: begin
           answer_error = reg_write;

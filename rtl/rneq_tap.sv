@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rneq_tap #(
-  parameter logic [31:0] IDCODE_VALUE = 32'h1A5C0001
+  parameter logic [31:0] IDCODE_VALUE = 32'h0A5C0001
 ) (
   input  logic        tck,
   input  logic        trst_n,
@@ -12,7 +12,8 @@ module rneq_tap #(
   output logic        tdo,
   output logic        test_mode,
   output logic        bist_run_request,
-  input  logic [12:0] bist_status
+  input  logic [12:0] bist_status,
+  input  logic [3:0]  revision
 );
 
   // --------------------------------------------------------------------------
@@ -137,13 +138,14 @@ module rneq_tap #(
     end
   end
 
-  // IDCODE and BIST_STATUS share one shift register
+  // IDCODE and BIST_STATUS share one shift register. The version field of
+  // IDCODE (31:28) is the metal-programmable revision.
   always_ff @(posedge tck) begin
     if (tap_state == CAPTURE_DR) begin
       if (instruction == BIST_STATUS) begin
         data_shift <= {19'd0, bist_status};
       end else begin
-        data_shift <= IDCODE_VALUE;
+        data_shift <= {revision, IDCODE_VALUE[27:0]};
       end
     end else if (tap_state == SHIFT_DR) begin
       if (instruction == BIST_STATUS) begin

@@ -123,6 +123,18 @@ module rneq_top #(
   logic [7:0]  bist_addr;
   logic        bist_clear;
 
+  // --------------------------------------------------------------------------
+  // Revision, read by the TAP's IDCODE and by CONFIG
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  revision;
+
+  rneq_revision #(
+    .REVISION (4'd2)
+  ) u_revision (
+    .revision (revision)
+  );
+
   rneq_tap u_tap (
     .tck               (tck),
     .trst_n            (trst_n),
@@ -131,7 +143,8 @@ module rneq_top #(
     .tdo               (tdo),
     .test_mode         (test_mode),
     .bist_run_request  (bist_run_request),
-    .bist_status       (bist_status)
+    .bist_status       (bist_status),
+    .revision          (revision)
   );
 
   // TAP start into clk, BIST result into tck
@@ -286,7 +299,8 @@ module rneq_top #(
     .bist_busy        (bist_busy),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail),
-    .tap_bist_request (tap_bist_request)
+    .tap_bist_request (tap_bist_request),
+    .revision         (revision)
   );
 
   // ==========================================================================

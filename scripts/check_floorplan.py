@@ -4,10 +4,14 @@
 # ============================================================================
 
 import argparse
+import fnmatch
+import math
 import os
 import re
 import sys
 import tkinter
+
+import numpy
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -34,6 +38,17 @@ PIN_SPAN_TOLERANCE = 1.0
 GRID_NEAR_EDGE = 2.0
 GRID_STRAP_WIDTH = 0.1
 PLAIN_FLOPS = re.compile(r"^DFF[HL]QNx\d_ASAP7_75t_")
+SPARE_FLOPS = re.compile(r"^spare_g\d\d_dffr_\d+$")
+SPARE_PREFIX = "spare_"
+SPARE_SITE_DISTANCE = 8.0
+SPARE_COUNT_MIN = 1.0
+SPARE_AREA_MAX = 3.0
+SPARE_HIGH_PINS = {"SETN", "RESETN"}
+ROW_SAMPLE_STEP = 0.5
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+REVISION_BITS = 4
+REVISION_PAIR_DISTANCE = 3.0
+REVISION_CELLS = {"high": (r"^TIEHIx1_ASAP7_75t_", "H"), "low": (r"^TIELOx1_ASAP7_75t_", "L")}
 
 
 # ----------------------------------------------------------------------------
@@ -109,6 +124,32 @@ def read_lef_sizes(paths):
                 elif macro and words[:2] == ["END", macro]:
                     macro = None
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    pins[macro][pin] = None
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[macro][pin] = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    del pins[macro][pin]
+                    pin = None
+                elif macro and pin and words[:2] == ["END", pin]:
+                    pin = None
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    return pins
 
 
 def statements(text, section):
@@ -206,6 +247,31 @@ def read_def(path):
                 wires.append({"net": net, "special": section == "SPECIALNETS", "layer": layer,
                               "width": width, "points": points, "via": via.group(1) if via else None})
     design["wires"] = wires
+
+    rows = []
+    unparsed = []
+    for line in re.findall(r"^ROW\s.*$", text, re.M):
+        row = re.fullmatch(r"ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                           r"\s+STEP\s+(\d+)\s+(\d+)\s*;", line.strip())
+        if not row or row.group(7) != "1":
+            unparsed.append(line.strip())
+            continue
+        rows.append({"name": row.group(1), "x": int(row.group(3)) / scale, "y": int(row.group(4)) / scale,
+                     "length": int(row.group(6)) * int(row.group(8)) / scale})
+    design["rows"] = rows
+    design["unparsed_rows"] = unparsed
+
+    # Nets hold names without their escapes, unlike the components above.
+    nets = None
+    if re.search(r"^NETS\s+\d+", text, re.M):
+        nets = {}
+        for item in statements(text, "NETS"):
+            head = re.split(r"\s\+\s", item, maxsplit=1)[0]
+            name = head.split()[1].replace("\\", "")
+            nets[name] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                          for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        design["nets_declared"] = int(re.search(r"^NETS\s+(\d+)", text, re.M).group(1))
+    design["nets"] = nets
     return design
 
 
@@ -280,6 +346,9 @@ class Report:
         if not condition:
             self.failures.append(text)
 
+    def note(self, text):
+        print("%-4s %s" % ("", text))
+
 
 def check_macros(report, design, sizes, level):
     macros = [c for c in design["components"] if c["master"] in sizes and sizes[c["master"]][0] > 10.0]
@@ -314,15 +383,19 @@ def check_layers(report, design, settings, level):
 def check_scan(report, design, settings):
     excluded = tcl_list(settings, settings.get("scan_exclude", ""))
     plain = []
+    spares = 0
     for component in design["components"]:
+        if SPARE_FLOPS.match(component["name"]):
+            spares += 1
+            continue
         if PLAIN_FLOPS.match(component["master"]):
             if not any(re.fullmatch(pattern.replace(".", r"\.").replace("*", ".*"), component["name"])
                        for pattern in excluded):
                 plain.append(component["name"])
     scan = [c for c in design["components"] if c["master"].startswith("SDF")]
     report.check(len(scan) > 0 and not plain,
-                 "%d scan flops, %d plain flops left outside the exclusions%s"
-                 % (len(scan), len(plain), (": " + " ".join(plain[:5])) if plain else ""))
+                 "%d scan flops, %d plain flops left outside the exclusions, %d spare flops left out by name%s"
+                 % (len(scan), len(plain), spares, (": " + " ".join(plain[:5])) if plain else ""))
 
 
 def check_threshold_mix(report, design, level):
@@ -493,6 +566,309 @@ def check_pin_order(report, design, settings, settings_path):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+def component_centre(component, sizes):
+    box = component_box(component, sizes)
+    return (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+
+
+def listing(items, limit=4):
+    if not items:
+        return ""
+    more = " and %d more" % (len(items) - limit) if len(items) > limit else ""
+    return ": " + "; ".join(items[:limit]) + more
+
+
+def read_spare_plan(report, settings, settings_path):
+    kit_path = os.path.join(os.path.dirname(os.path.abspath(settings_path)), "kit.tcl")
+
+    # kit.tcl builds its file names from PLATFORM_DIR, which none of the
+    # values read here needs, so an empty one lets the check run outside make.
+    os.environ.setdefault("PLATFORM_DIR", "")
+    interp = tkinter.Tcl()
+    try:
+        interp.eval("source {%s}" % kit_path)
+        cells = interp.splitlist(interp.eval("set spare_cells"))
+        reach = float(interp.eval("set spare_reach"))
+        tie_high = interp.splitlist(interp.eval("set tie_high"))[0]
+        tie_low = interp.splitlist(interp.eval("set tie_low"))[0]
+        tap = interp.eval("set tap_cell")
+        row_height = float(interp.eval("set row_height"))
+    except (tkinter.TclError, ValueError, IndexError) as error:
+        report.check(False, "spare settings read from %s (%s)" % (kit_path, error))
+        return None
+    if not cells or len(cells) % 3:
+        report.check(False, "spare_cells of %s holds kind, cell and count triples" % kit_path)
+        return None
+    kinds = []
+    for index in range(0, len(cells), 3):
+        kind, master, count = cells[index:index + 3]
+        if not count.isdigit() or int(count) < 1:
+            report.check(False, "spare_cells of %s: count %r of %s" % (kit_path, count, kind))
+            return None
+        kinds.append((kind, master, int(count)))
+
+    if "spare_sites" not in settings:
+        report.check(False, "%s sets spare_sites" % settings_path)
+        return None
+    try:
+        numbers = [float(word) for word in tcl_list(settings, settings["spare_sites"])]
+    except ValueError as error:
+        report.check(False, "spare_sites of %s holds numbers (%s)" % (settings_path, error))
+        return None
+    if not numbers or len(numbers) % 2:
+        report.check(False, "spare_sites of %s holds x y pairs (%d values)" % (settings_path, len(numbers)))
+        return None
+
+    groups = []
+    for index in range(len(numbers) // 2):
+        tag = "spare_g%02d" % index
+        members = {}
+        for kind, master, count in kinds:
+            for number in range(count):
+                members["%s_%s_%d" % (tag, kind, number)] = (kind, master)
+        members[tag + "_tiehi"] = ("tiehi", tie_high)
+        members[tag + "_tielo"] = ("tielo", tie_low)
+        groups.append({"index": index, "site": (numbers[2 * index], numbers[2 * index + 1]),
+                       "cells": members, "high": tag + "_high", "low": tag + "_low"})
+    report.note("spare plan: %d groups of %d gates and two ties, reach %.1f um"
+                % (len(groups), sum(count for _, _, count in kinds), reach))
+    return {"kinds": kinds, "reach": reach, "tap": tap, "row_height": row_height, "groups": groups}
+
+
+def check_spare_groups(report, design, plan, sizes):
+    components = {c["name"].replace("\\", ""): c for c in design["components"]}
+    planned = set()
+    for group in plan["groups"]:
+        faults = []
+        farthest = 0.0
+        found = 0
+        for name, (_, master) in sorted(group["cells"].items()):
+            planned.add(name)
+            cell = components.get(name)
+            if cell is None:
+                faults.append("%s missing" % name)
+                continue
+            found += 1
+            if cell["master"] != master:
+                faults.append("%s is %s, not %s" % (name, cell["master"], master))
+                continue
+            if not cell["placed"] or master not in sizes:
+                faults.append("%s unplaced or without a LEF size" % name)
+                continue
+            x, y = component_centre(cell, sizes)
+            distance = math.hypot(x - group["site"][0], y - group["site"][1])
+            farthest = max(farthest, distance)
+            if distance > SPARE_SITE_DISTANCE:
+                faults.append("%s %.1f um away" % (name, distance))
+        spread = "the farthest %.1f um from the site" % farthest if found else "none placed"
+        report.check(not faults, "spare group %02d at (%.1f, %.1f): %d of %d cells, %s (at most %.0f)%s"
+                     % (group["index"], group["site"][0], group["site"][1], found, len(group["cells"]), spread,
+                        SPARE_SITE_DISTANCE, listing(faults)))
+    stray = sorted(name for name in components if name.startswith(SPARE_PREFIX) and name not in planned)
+    report.check(not stray, "no spare cell outside the %d planned groups (%d found%s)"
+                 % (len(plan["groups"]), len(stray), listing(stray)))
+
+
+def check_spare_nets(report, design, plan, pins, pin_net):
+    nets = design["nets"]
+    components = {c["name"].replace("\\", "") for c in design["components"]}
+    for group in plan["groups"]:
+        faults = []
+        for name, (role, master) in sorted(group["cells"].items()):
+            if name not in components:
+                faults.append("%s absent" % name)
+                continue
+            if master not in pins:
+                faults.append("%s has no LEF pins" % master)
+                continue
+            for pin, direction in sorted(pins[master].items()):
+                if direction == "OUTPUT":
+                    expected = {"tiehi": group["high"], "tielo": group["low"]}.get(role)
+                elif direction == "INPUT":
+                    expected = group["high"] if pin in SPARE_HIGH_PINS else group["low"]
+                else:
+                    faults.append("%s/%s has direction %s" % (master, pin, direction))
+                    continue
+                net = pin_net.get((name, pin))
+                if net != expected and expected is None:
+                    faults.append("%s/%s on %s, not open" % (name, pin, net))
+                elif net != expected:
+                    faults.append("%s/%s on %s, not %s" % (name, pin, net or "no net", expected))
+        terminals = 0
+        for net in (group["high"], group["low"]):
+            if net not in nets:
+                faults.append("net %s missing" % net)
+                continue
+            terminals += len(nets[net])
+            outside = ["%s/%s" % terminal for terminal in nets[net] if terminal[0] not in group["cells"]]
+            if outside:
+                faults.append("%s reaches %s" % (net, " ".join(outside[:3])))
+        report.check(not faults, "spare group %02d: inputs on its tie nets alone, outputs open, %d pins on %s "
+                     "and %s, none of another cell%s" % (group["index"], terminals, group["high"], group["low"],
+                                                        listing(faults)))
+    planned = {group[side] for group in plan["groups"] for side in ("high", "low")}
+    stray = sorted(net for net in nets if net.startswith(SPARE_PREFIX) and net not in planned)
+    report.check(not stray, "no spare net outside the planned groups (%d found%s)" % (len(stray), listing(stray)))
+
+
+def check_spare_reach(report, design, plan, sizes):
+    if design["unparsed_rows"]:
+        report.check(False, "every ROW is a horizontal row the check reads (%d not read%s)"
+                     % (len(design["unparsed_rows"]), listing(design["unparsed_rows"], 1)))
+        return
+    xs = []
+    ys = []
+    for row in design["rows"]:
+        steps = max(1, math.ceil(row["length"] / ROW_SAMPLE_STEP))
+        along = numpy.linspace(row["x"], row["x"] + row["length"], steps + 1)
+        xs.append(along)
+        ys.append(numpy.full(along.shape, row["y"] + plan["row_height"] / 2.0))
+    if not xs:
+        report.check(False, "DEF holds rows to measure the spare reach on")
+        return
+    x = numpy.concatenate(xs)
+    y = numpy.concatenate(ys)
+    keep = numpy.ones(x.shape, dtype=bool)
+    for x0, y0, x1, y1 in [b["rect"] for b in design["blockages"] if b["kind"] == "placement"]:
+        keep &= ~((x >= x0) & (x <= x1) & (y >= y0) & (y <= y1))
+    report.check(bool(keep.any()), "spare reach sampled on %d rows: %d points at most %.1f um apart, "
+                 "%d in placement blockages left out" % (len(xs), int(keep.sum()), ROW_SAMPLE_STEP,
+                                                         int((~keep).sum())))
+    x = x[keep]
+    y = y[keep]
+    if not x.size:
+        return
+
+    components = {c["name"].replace("\\", ""): c for c in design["components"]}
+    for kind, master, _ in plan["kinds"]:
+        centres = [component_centre(components[name], sizes)
+                   for group in plan["groups"] for name, (role, _) in group["cells"].items()
+                   if role == kind and name in components and components[name]["placed"]
+                   and components[name]["master"] in sizes]
+        if not centres:
+            report.check(False, "spare reach of %s: no %s placed" % (kind, master))
+            continue
+        nearest = numpy.full(x.shape, numpy.inf)
+        for cx, cy in centres:
+            numpy.minimum(nearest, (x - cx) ** 2 + (y - cy) ** 2, out=nearest)
+        worst = int(numpy.argmax(nearest))
+        distance = math.sqrt(nearest[worst])
+        report.check(distance <= plan["reach"], "spare reach of %s: %d cells, farthest row point (%.1f, %.2f) "
+                     "%.1f um from the nearest, at most %.1f" % (kind, len(centres), x[worst], y[worst],
+                                                               distance, plan["reach"]))
+
+
+def check_spare_share(report, design, plan, sizes, settings):
+    if "fill_cells" not in settings:
+        report.check(False, "settings give fill_cells to tell fillers and decaps from placed cells")
+        return
+    physical = tcl_list(settings, settings["fill_cells"]) + [plan["tap"]]
+    gates = {name for group in plan["groups"] for name, (role, _) in group["cells"].items()
+             if role not in ("tiehi", "tielo")}
+    spares = {name for group in plan["groups"] for name in group["cells"]}
+    counts = {"spare": 0, "gate": 0, "placed": 0}
+    areas = {"spare": 0.0, "gate": 0.0, "placed": 0.0}
+    missing = set()
+    for component in design["components"]:
+        master = component["master"]
+        if not STANDARD_CELL.search(master) or any(fnmatch.fnmatchcase(master, p) for p in physical):
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        name = component["name"].replace("\\", "")
+        kinds = ["spare", "gate"] if name in gates else ["spare"] if name in spares else ["placed"]
+        for kind in kinds:
+            counts[kind] += 1
+            areas[kind] += area
+    if missing or not counts["placed"]:
+        report.check(False, "placed cells with LEF sizes to weigh spares against (%d cells, no size for %s)"
+                     % (counts["placed"], " ".join(sorted(missing)[:5])))
+        return
+    count_share = 100.0 * counts["spare"] / counts["placed"]
+    area_share = 100.0 * areas["spare"] / areas["placed"]
+    report.check(count_share >= SPARE_COUNT_MIN,
+                 "spare cells %d (gates and ties) against %d placed cells: %.2f%%, at least %.0f%%"
+                 % (counts["spare"], counts["placed"], count_share, SPARE_COUNT_MIN))
+    report.check(area_share <= SPARE_AREA_MAX,
+                 "spare cell area %.2f um2 against %.2f um2 of placed cells: %.2f%%, at most %.0f%%"
+                 % (areas["spare"], areas["placed"], area_share, SPARE_AREA_MAX))
+    report.note("spare gates alone: %d cells (%.2f%%), %.2f um2 (%.2f%%)"
+                % (counts["gate"], 100.0 * counts["gate"] / counts["placed"], areas["gate"],
+                   100.0 * areas["gate"] / areas["placed"]))
+
+
+def check_revision(report, design, sizes, pin_net):
+    components = {c["name"].replace("\\", ""): c for c in design["components"]}
+    nets = design["nets"] or {}
+    planned = set()
+    bits = ""
+    for bit in range(REVISION_BITS):
+        faults = []
+        centres = {}
+        drivers = []
+        for side in ("high", "low"):
+            name = "u_revision.g_bit[%d].u_%s" % (bit, side)
+            planned.add(name)
+            pattern, pin = REVISION_CELLS[side]
+            cell = components.get(name)
+            if cell is None:
+                faults.append("%s missing" % name)
+                continue
+            if not re.match(pattern, cell["master"]) or not cell["placed"] or cell["master"] not in sizes:
+                faults.append("%s is an unplaced or unknown %s" % (name, cell["master"]))
+                continue
+            centres[side] = component_centre(cell, sizes)
+            net = pin_net.get((name, pin))
+            if net and len(nets.get(net, [])) > 1:
+                drivers.append(side)
+        gap = "not measured"
+        if len(centres) == 2:
+            distance = math.dist(centres["high"], centres["low"])
+            gap = "%.2f um" % distance
+            if distance > REVISION_PAIR_DISTANCE:
+                faults.append("pair %s apart" % gap)
+        if len(drivers) != 1:
+            faults.append("%d of the pair drive a net" % len(drivers))
+        value = {("high",): "1", ("low",): "0"}.get(tuple(drivers), "?")
+        bits = value + bits
+        driver = "u_%s drives" % drivers[0] if len(drivers) == 1 else "%d cells drive" % len(drivers)
+        report.check(not faults, "revision bit %d: pair %s apart (at most %.0f), %s, reads %s%s"
+                     % (bit, gap, REVISION_PAIR_DISTANCE, driver, value, listing(faults)))
+    stray = sorted(name for name in components if name.startswith("u_revision.") and name not in planned)
+    report.check(not stray, "no revision cell outside the %d pairs (%d found%s)"
+                 % (REVISION_BITS, len(stray), listing(stray)))
+    report.check("?" not in bits, "revision %s (bits %d..0 = %s)"
+                 % (int(bits, 2) if "?" not in bits else "unknown", REVISION_BITS - 1, bits))
+
+
+def check_spares(report, design, settings, settings_path, sizes, pins, level):
+    pin_net = {}
+    if design["nets"] is None:
+        report.check(False, "DEF has a NETS section for the spare and revision connections")
+    else:
+        report.check(len(design["nets"]) == design["nets_declared"], "NETS declares %d nets, %d read"
+                     % (design["nets_declared"], len(design["nets"])))
+        for net, terminals in design["nets"].items():
+            for terminal in terminals:
+                pin_net[terminal] = net
+
+    plan = read_spare_plan(report, settings, settings_path)
+    if plan:
+        check_spare_groups(report, design, plan, sizes)
+        if design["nets"] is not None:
+            check_spare_nets(report, design, plan, pins, pin_net)
+        check_spare_reach(report, design, plan, sizes)
+        check_spare_share(report, design, plan, sizes, settings)
+    if level == "rneq_top":
+        check_revision(report, design, sizes, pin_net)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -506,6 +882,7 @@ def main():
 
     settings = read_settings(arguments.settings)
     sizes = read_lef_sizes(arguments.lef)
+    pins = read_lef_pins(arguments.lef)
     design = read_def(arguments.def_file)
     report = Report()
     report.check(bool(design["components"]), "%s DEF holds %d components" % (arguments.level, len(design["components"])))
@@ -518,6 +895,7 @@ def main():
     else:
         check_top(report, design, settings, sizes, macros)
     check_pin_order(report, design, settings, arguments.settings)
+    check_spares(report, design, settings, arguments.settings, sizes, pins, arguments.level)
 
     if report.failures:
         print("%s: %d checks failed" % (arguments.level, len(report.failures)))

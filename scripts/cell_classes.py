@@ -24,6 +24,8 @@ CLASS_RULES = [
     ("setup repair, logic",       r"^remap\d+$",                           None,                False),
     ("hold repair",               r"^hold\d+$",                            None,                False),
     ("slew, cap and long wires",  r"^(load_slew|wire|max_length|max_cap)\d+$", None,            False),
+    ("spare cells",               r"^spare_g\d\d_",                        None,                False),
+    ("revision ties",             r"^u_revision\.g_bit\[\d+\]\.u_(high|low)$", r"^TIE(HI|LO)", False),
     ("tie cells",                 None,                                    r"^TIE(HI|LO)",      False),
     ("scan lockups",              r"^scan_lockup_\d+_\d+$",                None,                False),
     ("decaps",                    r"^FILLER_",                             r"^DECAP",           True),
@@ -31,6 +33,7 @@ CLASS_RULES = [
     ("taps and end caps",         r"^(TAP_|PHY_EDGE_)",                    r"^TAPCELL",         True),
 ]
 UNCLASSIFIED = "unclassified"
+PLANNED = ("spare cells", "revision ties")
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
@@ -561,6 +564,11 @@ def main():
                 totals[stage] += counts[label][stage]
     rows.append(["all counted"] + [totals[stage] for stage in stage_labels] + [logic_added, ""])
     print_table(header, rows, ["<"] + [">"] * (len(header) - 2) + ["<"])
+    spares, revision = [sum(counts[label].values()) for label in PLANNED]
+    revision_rule = next(rule[1] for rule in CLASS_RULES if rule[0] == "revision ties")
+    revision_kept = sum(1 for name in synthesized if re.search(revision_rule, name) and name in final["components"])
+    print("\nspare cells %d and revision ties %d (and %d kept from synthesis) are placed by plan, so %d added "
+          "cells come from the other steps" % (spares, revision, revision_kept, logic_added - spares - revision))
 
     print("\nsynthesized cells gone from the final DEF: %d (setup repair rebuilt their logic)" % len(removed))
     print("synthesized cells on another master (scan twins, sizing, threshold swaps): %d" % resized)
@@ -629,7 +637,8 @@ def main():
 
     netlist = Netlist(final, macros)
     passable = {name for name, label in class_of.items()
-                if not is_physical(label) and BUFFER_MASTER.match(final["components"][name][0])}
+                if not is_physical(label) and label not in PLANNED
+                and BUFFER_MASTER.match(final["components"][name][0])}
     print("\nwhat each class serves: driver through added buffers, to the loads past them")
     for label in order:
         names = [name for name, value in class_of.items() if value == label]

@@ -59,3 +59,21 @@ bist-final-broken: tests/bist_final.sh tests/bist_final_tb.sv tests/cases/fakera
 	    echo "all twelve fail bits are set with the OR-write model, as they must be"; \
 	  else tail -5 $(BUILD)/bist_final_broken.log; \
 	    echo "BIST check gave $$status with the OR-write model"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Spare cells in the floorplan check
+# ----------------------------------------------------------------------------
+
+# With spare group 0 taken out of the placed slice, the floorplan check must
+# fail by its verdict (exit 1 and its closing line) and name the group.
+# Python exits with 1 on a crash too, so the status alone proves nothing.
+.PHONY: check-floorplan-spares-broken
+check-floorplan-spares-broken: $(BUILD)/$(SLICE)/5_place.def tests/cases/remove_spare_group.py
+	@$(PYTHON) tests/cases/remove_spare_group.py 0 $< $(BUILD)/$(SLICE)/spares_broken.def
+	@$(CHECK_FLOORPLAN) --level $(SLICE) --def $(BUILD)/$(SLICE)/spares_broken.def \
+	  --settings flow/$(SLICE).cfg.tcl > $(BUILD)/$(SLICE)/spares_broken.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^$(SLICE): [0-9]* checks failed$$' $(BUILD)/$(SLICE)/spares_broken.log && \
+	     grep -q '^FAIL spare group 00 at ' $(BUILD)/$(SLICE)/spares_broken.log; then \
+	    echo "DEF without spare group 0 rejected, as it must be"; \
+	  else tail -5 $(BUILD)/$(SLICE)/spares_broken.log; \
+	    echo "check gave $$status on the DEF without spare group 0"; exit 1; fi

@@ -829,15 +829,15 @@ def check_revision(report, design, sizes, pin_net):
         gap = "not measured"
         if len(centres) == 2:
             distance = math.dist(centres["high"], centres["low"])
-            gap = "%.2f um" % distance
+            gap = "%.2f um apart" % distance
             if distance > REVISION_PAIR_DISTANCE:
-                faults.append("pair %s apart" % gap)
+                faults.append("pair %s" % gap)
         if len(drivers) != 1:
             faults.append("%d of the pair drive a net" % len(drivers))
         value = {("high",): "1", ("low",): "0"}.get(tuple(drivers), "?")
         bits = value + bits
         driver = "u_%s drives" % drivers[0] if len(drivers) == 1 else "%d cells drive" % len(drivers)
-        report.check(not faults, "revision bit %d: pair %s apart (at most %.0f), %s, reads %s%s"
+        report.check(not faults, "revision bit %d: pair %s (at most %.0f), %s, reads %s%s"
                      % (bit, gap, REVISION_PAIR_DISTANCE, driver, value, listing(faults)))
     stray = sorted(name for name in components if name.startswith("u_revision.") and name not in planned)
     report.check(not stray, "no revision cell outside the %d pairs (%d found%s)"

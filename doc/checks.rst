@@ -211,7 +211,79 @@ when an input is missing or when the simulation ends without its closing
 line ``N passed, N failed``, which covers a build error, a crash and a
 timeout.
 
-5 Limits
+5 Spare cells in the floorplan check
+====================================
+
+5.1 Checks
+----------
+
+The floorplan check (``scripts/check_floorplan.py``, run by the make
+targets ``check-floorplan-slice`` and ``check-floorplan-top``) also holds
+each placed level to its spare-cell plan. The kinds, cells and counts of a
+group and the reach are read from the kit settings (``spare_cells`` and
+``spare_reach``), and the group sites from the level's settings
+(``spare_sites``). A change of the plan therefore needs no change of the
+check. The slice has 22 groups and the top 21, and each group contains
+twelve gates, one tie-high and one tie-low cell. The spare checks are
+listed below, and the level fails if any of them fails.
+
+==================  ===================================================================
+Check               Pass condition
+==================  ===================================================================
+Groups              every site holds every cell of its group on the planned master,
+                    each cell centre within 8 um of the site, and no other instance
+                    is named ``spare_``
+Connections         ``SETN`` and ``RESETN`` of the flop are on ``spare_gNN_high``,
+                    every other input of the group is on ``spare_gNN_low``, no output
+                    is on a net, and both tie nets reach pins of their own group only
+Reach               for each kind, no point of the rows lies farther than
+                    ``spare_reach`` (20.0 um) from the centre of a cell of that kind
+Share               spare gates and ties are at least 1% of the placed cells in
+                    number and at most 3% of their area
+Revision pairs      both cells of each of the four bits are present, their centres
+                    at most 3 um apart, and exactly one of them drives a net (top only)
+==================  ===================================================================
+
+The rows are sampled every 0.5 um along their centre lines, and points
+inside a placement blockage are left out. Placed cells are the standard
+cells other than fillers, decaps, taps and spares. The check also reports
+the share of the spare gates alone and the revision that the driving
+cells give (for example ``revision 2 (bits 3..0 = 0010)``), with no limit
+on either. The scan check leaves flops named ``spare_gNN_dffr_N`` out of
+the plain-flop count and reports their number, so a plain flop of any
+other name still fails. A missing setting, a DEF without a NETS section or
+a ROW that the check cannot read fails the level, because the checks that
+need it cannot run. Connections made by later stages are not seen,
+because the check reads the placed DEF only.
+
+5.2 Results
+-----------
+
+The spare section was run on the placed DEFs below. The two layouts
+without spares were placed before the spare stage existed. Their spare
+sections must fail, and every other check passes on them. The copy
+without group 0 is written by ``tests/cases/remove_spare_group.py``.
+
+==============================  ========  ===========  ===========  ======  ======  ==========
+Layout                          Groups    Connections  Worst reach  Count   Area    Verdict
+==============================  ========  ===========  ===========  ======  ======  ==========
+slice without spares            0 of 22   22 failed    no cells     0.00%   0.00%   54 failed
+top without spares              0 of 21   21 failed    no cells     0.00%   0.00%   57 failed
+first trial slice               22 of 22  22 failed    18.5 um      1.41%   0.95%   22 failed
+first trial top                 21 of 21  21 failed    17.9 um      1.77%   1.15%   21 failed
+slice with the flop clock tied  22 of 22  passed       18.5 um      1.41%   0.95%   passed
+same slice without group 0      21 of 22  1 failed     27.5 um      1.35%   0.91%   11 failed
+==============================  ========  ===========  ===========  ======  ======  ==========
+
+In the first trial layouts the flop's ``CLK`` was on no net in every
+group, which the connection check rejects. The placed slice with the
+clock pin tied low passes every check. On the first trial top the four
+revision pairs stand 0.16 um apart and read revision 2. The make target
+``check-floorplan-spares-broken`` removes group 0 from the placed slice
+and passes only if the check fails the copy with exit status 1, its
+closing verdict line and a failed line for group 00.
+
+6 Limits
 ========
 
 The checks have the limits below.

@@ -30,6 +30,7 @@
       "rtl/rneq_reset_sync.sv",
       "rtl/rneq_clock_mux.sv",
       "rtl/rneq_scan_gate.sv",
+      "rtl/rneq_revision.sv",
       "rtl/rneq_ahb.sv",
       "rtl/rneq_tap.sv",
       "rtl/rneq_mbist.sv",

@@ -26,7 +26,8 @@ module rneq_regs_read_pair (
   input  logic              bist_busy,
   input  logic              bist_done,
   input  logic [11:0]       bist_fail,
-  input  logic              tap_bist_request
+  input  logic              tap_bist_request,
+  input  logic [3:0]        revision
 );
 
   // --------------------------------------------------------------------------
@@ -109,7 +110,8 @@ module rneq_regs_read_pair (
       .bist_busy        (bist_busy),
       .bist_done        (bist_done),
       .bist_fail        (bist_fail),
-      .tap_bist_request (tap_bist_request)
+      .tap_bist_request (tap_bist_request),
+      .revision         (revision)
     );
   end
 

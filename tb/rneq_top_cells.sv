@@ -1,5 +1,5 @@
 // ============================================================================
-// rneq_top_cells.sv: empty kit cells and macro for net checks
+// rneq_top_cells.sv: kit cell and macro stubs for net checks
 // ============================================================================
 
 module ICGx1_ASAP7_75t_R (
@@ -37,6 +37,18 @@ module AND2x2_ASAP7_75t_R (
   input  logic B,
   output logic Y
 );
+endmodule
+
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+  assign L = 1'b0;
 endmodule
 
 module fakeram_256x64 (

@@ -76,7 +76,7 @@ mutate rtl/rneq_capture.sv 230 "cap_select   <= read_memory[0];" \
 
 # Users of read_data that ignore read_valid, and a BIST collar that compares
 # in every cycle
-mutate rtl/rneq_regs.sv 409 "if (fetching && read_valid) begin" "if (fetching) begin" \
+mutate rtl/rneq_regs.sv 412 "if (fetching && read_valid) begin" "if (fetching) begin" \
   rneq_regs_fetch_unchecked.sv
 mutate rtl/rneq_trainer.sv 223 ".enable      (read_valid && arrival == 3'd0)," \
   ".enable      (arrival == 3'd0)," \
@@ -88,14 +88,14 @@ mutate rtl/rneq_sram.sv 98 "mismatch[i] <= check & |(rdata[8*i+:8] ^ {8{expected
 # Tops for the net checks: slice 2 reset from the pin, soft_data of slice 2
 # read by the capture control, read_data read by the weight controller, and
 # a capture control that also reads the slice words into cap_addr
-mutate rtl/rneq_top.sv 423 ".rst_n        (core_rst_n)," ".rst_n        (rst_n)," \
+mutate rtl/rneq_top.sv 437 ".rst_n        (core_rst_n)," ".rst_n        (rst_n)," \
   rneq_top_reset_apart.sv
-mutate rtl/rneq_top.sv 559 ".decision_data    (decision_data)," \
+mutate rtl/rneq_top.sv 573 ".decision_data    (decision_data)," \
   ".decision_data    (soft_data[2][63:0])," \
   rneq_top_soft_tapped.sv
-mutate rtl/rneq_top.sv 599 ".host_value      (host_value)," ".host_value      (read_data[15:0])," \
+mutate rtl/rneq_top.sv 613 ".host_value      (host_value)," ".host_value      (read_data[15:0])," \
   rneq_top_read_tapped.sv
-mutate rtl/rneq_top.sv 543 "rneq_capture u_capture (" "rneq_capture_mutant u_capture (" \
+mutate rtl/rneq_top.sv 557 "rneq_capture u_capture (" "rneq_capture_mutant u_capture (" \
   rneq_top_capture_tapped.sv
 mutate rtl/rneq_capture.sv 231 "cap_addr     <= read_index;" "cap_addr     <= read_index ^ cap_rdata[0][7:0];" \
   rneq_capture_tapped.sv

@@ -14,7 +14,7 @@ simulate=${SIMULATE:-tools/simulate.sh}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 top_netlist=$build/rneq_top/8_final.v
 slice_netlist=$build/rneq_slice/8_final.v
-checks=8
+checks=10
 
 # BIST_SRAM_MODEL swaps in another memory model, such as the OR-write one
 # in tests/cases, to see the check fail.

@@ -9,9 +9,13 @@ module bist_final_tb;
   localparam real         CLK_HALF    = 0.5;
   localparam real         HCLK_HALF   = 1.0;
   localparam real         TCK_HALF    = 5.0;
+  localparam logic [3:0]  IDCODE      = 4'b0001;
   localparam logic [3:0]  BIST_RUN    = 4'b0101;
   localparam logic [3:0]  BIST_STATUS = 4'b0110;
+  localparam logic [11:0] REG_CONFIG  = 12'h004;
   localparam logic [11:0] REG_BIST    = 12'h030;
+  localparam logic [27:0] IDCODE_PART = 28'hA5C0001;
+  localparam int          WARMUP      = 5;
   localparam int          RUN_LIMIT   = 6000;
   localparam int          POLL_GAP    = 50;
 
@@ -268,10 +272,29 @@ module bist_final_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Expected revision
+  // --------------------------------------------------------------------------
+
+  // +revision=N names the revision that the netlist must read (2 by default)
+  logic [3:0]  revision = 4'd2;
+  logic [31:0] idcode_expected;
+  logic [31:0] config_expected;
+
+  initial begin
+    int value;
+    if ($value$plusargs("revision=%d", value)) begin
+      revision = 4'(value);
+    end
+    idcode_expected = {revision, IDCODE_PART};
+    config_expected = {24'd0, revision, 4'(WARMUP)};
+  end
+
+  // --------------------------------------------------------------------------
   // Test sequence
   // --------------------------------------------------------------------------
 
   logic [31:0] captured;
+  logic [31:0] idcode;
   logic [31:0] status;
   logic [31:0] register;
   logic        error;
@@ -293,6 +316,16 @@ module bist_final_tb;
     trst_n = 1'b1;
     repeat (20) @(posedge clk);
     tap_idle(2);
+
+    // Revision through the TAP and over AHB
+    tap_shift(1'b1, 32'(IDCODE), 4, captured);
+    tap_shift(1'b0, 32'h0, 32, idcode);
+    $display("TAP IDCODE %h, version %0d", idcode, idcode[31:28]);
+    judge("TAP IDCODE", idcode === idcode_expected,
+          $sformatf("read %h, expected %h for revision %0d", idcode, idcode_expected, revision));
+    ahb_read(REG_CONFIG, register, error);
+    judge("AHB CONFIG", !error && register === config_expected,
+          $sformatf("read %h error %b, expected %h for revision %0d", register, error, config_expected, revision));
 
     // Results before any run
     ahb_read(REG_BIST, register, error);

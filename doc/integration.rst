@@ -116,10 +116,10 @@ because each lane's trees are balanced only within the lane.
 =============
 
 The TAP has a 4-bit instruction register with IDCODE (0001, reading
-0x1A5C0001), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS (0110) and
-BYPASS (1111 and every unused code). SCAN_MODE puts ``tck`` on every clock
-tree of the block, bypasses the core reset synchronizer and enables
-``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain
+0x2A5C0001 in release 1.2), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS
+(0110) and BYPASS (1111 and every unused code). SCAN_MODE puts ``tck`` on
+every clock tree of the block, bypasses the core reset synchronizer and
+enables ``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain
 runs through a head of top registers, a lockup latch, one chain of one
 slice, the slice's end latch and a tail of top registers. In the present
 build every chain holds 1,358 registers, and the chains contain 40 lockup
@@ -133,6 +133,13 @@ register give done and one fail bit for each memory (memories 0 to 3 in the
 top, 4 + 2k and 5 + 2k in slice k). The TAP-driven run on the final
 netlists passes on all twelve memories, and the same run with a faulty
 memory model sets all twelve fail bits.
+
+The version field of IDCODE (bits 31:28) is the block's revision, which
+CONFIG also returns in bits 7:4. It is set by one pair of tie cells for
+each bit, so a metal-only change can alter it, one tie-cell pair a bit.
+Chip software and test programs should therefore read the revision rather
+than compare a fixed IDCODE. The values of each release are given in the
+Lescar-RNEQ interface, section 8.
 
 The Lescar-RNEQ test note gives the instructions, the test mode, every
 chain and lockup latch, the shift and BIST procedures and their simulation

@@ -110,7 +110,7 @@ Reads of unused bits return zero.
 Offset    Name            Access  Reset        Fields
 ========  ==============  ======  ===========  ===============================================
 0x000     ID              RO      0x524E4551   block identifier
-0x004     CONFIG          RO      D            3:0 WARMUP_STEPS
+0x004     CONFIG          RO      0x20 + D     3:0 WARMUP_STEPS, 7:4 REVISION
 0x008     STATUS          RO      0            see table below
 0x00C     COMMAND         WO      0            one command bit per write, reads as 0
 0x010     CONTROL         RW      0            0 AUTO_TRAIN
@@ -129,6 +129,10 @@ Offset    Name            Access  Reset        Fields
 0x100+4k  MASTER[k]       RW      0            15:0 master weight k (0 to 21), signed
 0x180+4k  WEIGHT[k]       RO      0            3:0 weight k of the active bank
 ========  ==============  ======  ===========  ===============================================
+
+CONFIG is read-only and holds the depth D in WARMUP_STEPS and the
+metal-programmable revision of the block in REVISION (section 8). Release
+1.2 has D = 5 and revision 2, so CONFIG reads 0x25.
 
 The STATUS fields are listed below.
 
@@ -260,7 +264,7 @@ reset, and the core starts a run on its rising edge.
 ===========  ======  ==========  =========================================================
 Instruction  Code    Data reg.   Function
 ===========  ======  ==========  =========================================================
-IDCODE       0001    32 bits     reads 0x1A5C0001 (version 1, part 0xA5C0, maker field 0)
+IDCODE       0001    32 bits     reads 0x2A5C0001 (version 2, part 0xA5C0, maker field 0)
 SCAN_MODE    0100    1 bit       bypass register; holds the block in test mode
 BIST_RUN     0101    1 bit       bypass register; Update-IR starts a BIST run if none runs
 BIST_STATUS  0110    13 bits     bit 0 done, bits 12:1 fail bits of memories 0 to 11
@@ -286,3 +290,27 @@ chain j mod 4 of slice j/4, a lockup latch and a top tail segment to
 ``scan_out[j]``. ``scan_out`` is the AND of the tail's last flop and test
 mode. In test mode every core and fabric clock tree carries ``tck``, and the
 reset synchronizers are bypassed.
+
+8 Revision
+==========
+
+The block carries a 4-bit revision, read in REVISION (CONFIG bits 7:4) and
+in the version field of IDCODE (bits 31:28). Bits 27:0 of IDCODE do not
+depend on it. Each revision bit has its own pair of kit tie cells in
+``rneq_top``, a tie-high and a tie-low cell (``u_revision.g_bit[k].u_high``
+and ``u_low``), and the bit's net is connected to one of them. Synthesis
+keeps both cells, the unused one too. A metal-only change can therefore
+alter the revision, one tie-cell pair a bit, by moving that net to the
+other cell of the pair. The base layers stay the same.
+
+The values read in each release are listed below. Releases 1.0 and 1.1 have
+no REVISION field, so CONFIG bits 7:4 read as zero there, and their IDCODE
+holds a fixed version 1.
+
+=======  ========  ==========  ======
+Release  Revision  IDCODE      CONFIG
+=======  ========  ==========  ======
+1.0      none      0x1A5C0001  0x05
+1.1      none      0x1A5C0001  0x05
+1.2      2         0x2A5C0001  0x25
+=======  ========  ==========  ======

@@ -33,7 +33,7 @@ shifted in least significant bit first. The table lists the instructions.
 ===========  ======  =============  ======  ==================================================
 Instruction  Opcode  Data register  Length  Function
 ===========  ======  =============  ======  ==================================================
-IDCODE       0001    IDCODE         32      captures 0x1A5C0001
+IDCODE       0001    IDCODE         32      captures 0x2A5C0001
 SCAN_MODE    0100    bypass         1       sets test mode from Update-IR on
 BIST_RUN     0101    bypass         1       Update-IR starts a BIST run if none is running
 BIST_STATUS  0110    BIST status    13      captures done (bit 0) and the fail bits of
@@ -41,10 +41,15 @@ BIST_STATUS  0110    BIST status    13      captures done (bit 0) and the fail b
 BYPASS       1111    bypass         1       every unused opcode selects the bypass register too
 ===========  ======  =============  ======  ==================================================
 
-The bypass register captures 0. The IDCODE value holds version 1 in bits
-31:28, part number 0xA5C0 in bits 27:12, a manufacturer field of 0 in bits
-11:1 and the mandatory 1 in bit 0. IDCODE and BIST status share one 32-bit
-shift register, of which only the low 13 bits shift under BIST_STATUS.
+The bypass register captures 0. The IDCODE value holds the block's
+revision as its version in bits 31:28 (2 in release 1.2), part number
+0xA5C0 in bits 27:12, a manufacturer field of 0 in bits 11:1 and the
+mandatory 1 in bit 0. Releases 1.0 and 1.1 read version 1 (0x1A5C0001).
+The revision comes from one pair of tie cells for each bit and can be
+altered by a metal-only change, one tie-cell pair a bit, as the
+Lescar-RNEQ interface describes in section 8. IDCODE and BIST status share
+one 32-bit shift register, of which only the low 13 bits shift under
+BIST_STATUS.
 
 ``tdo`` changes on the falling edge of ``tck``. It is driven low outside
 Shift-IR and Shift-DR and while ``trst_n`` is low, and it is never high
@@ -179,7 +184,20 @@ BIST register (offset 0x030). A run overwrites the capture memories.
 The results below come from the TAP-driven run on the final netlists
 (``make bist-final``) and from the same run with an OR-write memory model
 (``make bist-final-broken``), which must set all twelve fail bits. Both use
-the kit's cell models at zero delay.
+the kit's cell models at zero delay. Before the BIST run, each reads IDCODE
+through the TAP and CONFIG over AHB, and fails unless they give 0x2A5C0001
+and 0x25. The testbench takes ``+revision=N`` to expect another revision.
+``tests/cases/revision_flip.py`` copies a netlist with bit 0 of the
+revision moved from its tie-low to its tie-high cell. On that copy, run as
+below, the test must exit with 1, both reads must fail with revision 3
+(IDCODE 0x3A5C0001, CONFIG 0x35) and the BIST checks must pass.
+
+.. code-block:: text
+
+   mkdir -p build/revision_flip/rneq_top build/revision_flip/rneq_slice
+   python3 tests/cases/revision_flip.py build/rneq_top/8_final.v build/revision_flip/rneq_top/8_final.v
+   cp build/rneq_slice/8_final.v build/revision_flip/rneq_slice/8_final.v
+   BIST_BUILD=build/revision_flip bash tests/bist_final.sh
 
 .. include:: test_note/bist.rst
 
@@ -230,5 +248,7 @@ The following have not been checked:
 - Capture and fault coverage. No pattern generator has been run.
 - The BIST with timing. The run on the final netlists is at zero delay
   with a behavioural memory model.
-- TAP chaining with other lanes, and the IDCODE read on the final
-  netlists.
+- TAP chaining with other lanes.
+- The IDCODE and CONFIG reads on the routed top netlist. They have been run
+  only on a synthesized top netlist with the routed slices, where both
+  passed and both failed on the copy with revision bit 0 flipped.

@@ -271,14 +271,16 @@ slice without spares            0 of 22   22 failed    no cells     0.00%   0.00
 top without spares              0 of 21   21 failed    no cells     0.00%   0.00%   57 failed
 first trial slice               22 of 22  22 failed    18.5 um      1.41%   0.95%   22 failed
 first trial top                 21 of 21  21 failed    17.9 um      1.77%   1.15%   21 failed
-slice with the flop clock tied  22 of 22  passed       18.5 um      1.41%   0.95%   passed
-same slice without group 0      21 of 22  1 failed     27.5 um      1.35%   0.91%   11 failed
+second trial slice              22 of 22  passed       18.5 um      1.41%   0.95%   passed
+second trial top                21 of 21  passed       18.0 um      1.77%   1.15%   passed
+second slice without group 0    21 of 22  1 failed     27.5 um      1.35%   0.91%   11 failed
 ==============================  ========  ===========  ===========  ======  ======  ==========
 
 In the first trial layouts the flop's ``CLK`` was on no net in every
-group, which the connection check rejects. The placed slice with the
-clock pin tied low passes every check. On the first trial top the four
-revision pairs stand 0.16 um apart and read revision 2. The make target
+group, which the connection check rejects. In the second trial it is tied
+low, and both levels pass every check. Every cell stands within 2.2 um of
+its site. On the second trial top the four revision pairs stand at most
+0.46 um apart and read revision 2. The make target
 ``check-floorplan-spares-broken`` removes group 0 from the placed slice
 and passes only if the check fails the copy with exit status 1, its
 closing verdict line and a failed line for group 00.

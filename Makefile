@@ -123,7 +123,14 @@ $$($(1)_DIR)/place.sha: FORCE
 	$$(call stamp,flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC))
 $$($(1)_DIR)/5_1_gpl.odb: $$($(1)_DIR)/place.sha $$($(1)_DIR)/4_scan.odb
 	$$(call stage,$(1),flow/place.tcl,$$($(1)_DIR)/gpl.log,PLACE_PART=global)
-$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_1_gpl.odb
+
+# Spare-cell groups and revision pairs
+$$($(1)_DIR)/spares.sha: FORCE
+	$$(call stamp,flow/spares.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/5_2_spares.odb: $$($(1)_DIR)/spares.sha $$($(1)_DIR)/5_1_gpl.odb
+	$$(call stage,$(1),flow/spares.tcl,$$($(1)_DIR)/spares.log)
+
+$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_2_spares.odb
 	$$(call stage,$(1),flow/place.tcl,$$($(1)_DIR)/place.log,PLACE_PART=detail)
 
 # Clock tree, setup and hold repair in every mode
@@ -179,7 +186,7 @@ $$($(1)_DIR)/$(1)_ss.lib: $$($(1)_DIR)/views.sha $$($(1)_DIR)/8_final.odb $$($(1
 	$$(call view_stage,$(1),SS,$$($(1)_MACRO_LIBS))
 $$($(1)_DIR)/$(1)_tt.lib $$($(1)_DIR)/$(1)_ff.lib $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_ss.lib ;
 
-.PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) gpl-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) gpl-$(1) spares-$(1) place-$(1)
 .PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) signoff-files-$(1)
 synth-$(1):     $$($(1)_DIR)/synth/$(1).v
 floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
@@ -187,6 +194,7 @@ pins-$(1):      $$($(1)_DIR)/2_pins.odb
 pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
 scan-$(1):      $$($(1)_DIR)/4_scan.odb
 gpl-$(1):       $$($(1)_DIR)/5_1_gpl.odb
+spares-$(1):    $$($(1)_DIR)/5_2_spares.odb
 place-$(1):     $$($(1)_DIR)/5_place.odb
 cts-$(1):       $$($(1)_DIR)/6_cts.odb
 route-$(1):     $$($(1)_DIR)/7_route.odb
@@ -209,6 +217,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/handoff.mk
 -include flow/test_note.mk
 -include tests/proofs.mk
+-include flow/fix.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge

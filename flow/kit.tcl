@@ -67,6 +67,25 @@ set tie_high    {TIEHIx1_ASAP7_75t_L H}
 set tie_low     {TIELOx1_ASAP7_75t_L L}
 
 # ----------------------------------------------------------------------------
+# Spare-cell group
+# ----------------------------------------------------------------------------
+
+# One group: kind, cell and count. The kit has no two-input mux, so an AO22
+# with one of the inverters on its select stands in for it.
+set spare_cells {
+  nand2   NAND2x1_ASAP7_75t_L       2
+  nor2    NOR2x1_ASAP7_75t_L        2
+  inv     INVx1_ASAP7_75t_L         2
+  xor2    XOR2x1_ASAP7_75t_L        1
+  aoi21   AOI21x1_ASAP7_75t_L       1
+  oai21   OAI21x1_ASAP7_75t_L       1
+  ao22    AO22x1_ASAP7_75t_L        1
+  buf     BUFx4_ASAP7_75t_L         1
+  dffr    DFFASRHQNx1_ASAP7_75t_L   1
+}
+set spare_reach 20.0
+
+# ----------------------------------------------------------------------------
 # Scan twins
 # ----------------------------------------------------------------------------
 

@@ -48,7 +48,7 @@ if {$part eq "global"} {
   exit
 }
 
-open_stage $build_dir/5_1_gpl.odb
+open_stage $build_dir/5_2_spares.odb
 set_routing_layers -signal $routing_layers
 run_hook place_setup
 

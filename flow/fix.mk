@@ -63,4 +63,21 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call fix_rules,$(level))))
 
 .PHONY: metal-fix
-metal-fix: metal-fix-$(SLICE) metal-fix-$(TOP)
+metal-fix: metal-fix-$(SLICE) metal-fix-$(TOP) metal-fix-revision
+
+# The fixed top's netlist must read revision 3 at both places, so the
+# final-netlist test fails on it by its two revision checks alone.
+.PHONY: metal-fix-revision
+metal-fix-revision: $(FIX_BUILD)/$(TOP)/8_fix.def tests/bist_final.sh tests/bist_final_tb.sv
+	@echo "== revision reads on the fixed top netlist"
+	@mkdir -p $(FIX_BUILD)/netlists/$(TOP) $(FIX_BUILD)/netlists/$(SLICE)
+	@cp $(FIX_BUILD)/$(TOP)/8_fix.v $(FIX_BUILD)/netlists/$(TOP)/8_final.v
+	@cp $(BUILD)/$(SLICE)/8_final.v $(FIX_BUILD)/netlists/$(SLICE)/8_final.v
+	@BIST_BUILD=$(FIX_BUILD)/netlists BIST_WORK=$(FIX_BUILD)/bist bash tests/bist_final.sh \
+	  > $(FIX_BUILD)/bist.log 2>&1; status=$$?; \
+	  grep -E '^(TAP IDCODE|AHB CONFIG) ' $(FIX_BUILD)/bist.log; \
+	  if [ $$status -eq 1 ] && grep -q '^8 passed, 2 failed$$' $(FIX_BUILD)/bist.log && \
+	     grep -q '^TAP IDCODE .*FAIL  read 3a5c0001' $(FIX_BUILD)/bist.log && \
+	     grep -q '^AHB CONFIG .*FAIL  read 00000035' $(FIX_BUILD)/bist.log; then \
+	    echo "the fixed top reads revision 3, as it must"; \
+	  else tail -5 $(FIX_BUILD)/bist.log; echo "the fixed top did not read revision 3"; exit 1; fi

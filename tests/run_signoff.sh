@@ -57,7 +57,7 @@ step "top drop with one VSS bump removed" bash tests/bump_removed.sh
 # Own checks
 # ----------------------------------------------------------------------------
 
-step "floorplan and scan targets" make -s check-floorplan PYTHON="$PYTHON"
+step "floorplan and scan targets" make -s check-floorplan check-floorplan-spares-broken PYTHON="$PYTHON"
 step "scan shift through all 16 chains" make -s scan-shift-check scan-shift-broken PYTHON="$PYTHON"
 step "four-state reset simulation" make -s reset-four-state PYTHON="$PYTHON"
 step "TAP-driven BIST on the final netlists" make -s bist-final bist-final-broken PYTHON="$PYTHON"
@@ -70,6 +70,12 @@ step "flat timing across both levels" make -s flat-timing PYTHON="$PYTHON"
 step "test note tables" make -s test-note PYTHON="$PYTHON"
 step "hand-off views" make -s handoff PYTHON="$PYTHON"
 step "hand-off read back" make -s readback readback-broken PYTHON="$PYTHON"
+
+# ----------------------------------------------------------------------------
+# Rehearsal of a metal-only fix, on copies of the routed levels
+# ----------------------------------------------------------------------------
+
+step "metal-only fix rehearsal" make -s metal-fix PYTHON="$PYTHON"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

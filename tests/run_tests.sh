@@ -65,6 +65,7 @@ step "slice flow through global placement" make -s ci-slice-gpl PYTHON="$PYTHON"
 step "slice equivalence after global placement" make -s ci-equivalence PYTHON="$PYTHON"
 step "slice floorplan and scan targets" make -s check-floorplan-slice PYTHON="$PYTHON"
 step "floorplan check rejects a broken layout" make -s check-floorplan-broken PYTHON="$PYTHON"
+step "floorplan check rejects a layout without a spare group" make -s check-floorplan-spares-broken PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
 # Early sign-off of both levels

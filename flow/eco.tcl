@@ -47,7 +47,7 @@ proc report_violations {name} {
     }
   }
   set counts [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [held_slew_violations] [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
 
   set out [open $build_dir/reports/$name.rpt a]

@@ -98,10 +98,47 @@ proc open_scenes {parasitics} {
 # Held ports
 # ----------------------------------------------------------------------------
 
-# The scan enable is held by case analysis in every mode, and repair would
-# pass its tree by. The repair is told to buffer held ports too.
+# Ports that a scene's constraints hold by case analysis, with their values
+proc held_port_cases {scene} {
+  set cases {}
+  set in [open [mode_sdc [scene_mode $scene]]]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+?)\}?\]} $line -> value port]} {
+      lappend cases $port $value
+    }
+  }
+  close $in
+  return $cases
+}
+
+proc set_held_ports {held} {
+  foreach scene [scene_names] {
+    set_mode $scene
+    foreach {port value} [held_port_cases $scene] {
+      if {$held} {
+        set_case_analysis $value [get_ports $port]
+      } else {
+        unset_case_analysis [get_ports $port]
+      }
+    }
+  }
+}
+
+# The scan enable and test mode are held by case analysis in every mode, so
+# their trees carry no transition in the timer and repair passes them by,
+# while sign-off judges their slew all the same. Their cases are lifted for
+# the design rules and set again after.
 proc repair_held_ports {} {
+  set_held_ports 0
   repair_design -case_ports
+  set_held_ports 1
+}
+
+proc held_slew_violations {} {
+  set_held_ports 0
+  set count [sta::max_slew_violation_count]
+  set_held_ports 1
+  return $count
 }
 
 # ----------------------------------------------------------------------------

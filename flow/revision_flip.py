@@ -19,6 +19,77 @@ import sys
 PAIR = r"u_revision\.g_bit\\\[%d\\\]\.u_%s"
 PIN = {"low": "L", "high": "H"}
 
+PIN_MARGIN = 18
+WIDTH = {"M2": 18, "M3": 18}
+PAD = {"M2": (27, 9), "M3": (9, 27)}
+# Clearance to other nets along and across each layer's tracks
+CLEARANCE = {"M2": (45, 18), "M3": (18, 45)}
+
+
+def tracks_of(lines, axis, layer):
+    tracks = []
+    for line in lines:
+        match = re.match(r"TRACKS %s (\d+) DO (\d+) STEP (\d+) LAYER %s ;" % (axis, layer), line)
+        if match:
+            first, count, step = (int(value) for value in match.groups())
+            tracks += [first + k * step for k in range(count)]
+    if not tracks:
+        fail("no %s tracks on %s in the DEF" % (axis, layer))
+    return sorted(set(tracks))
+
+
+def segment(xa, ya, xb, yb, layer):
+    half = WIDTH[layer] // 2
+    return (min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half)
+
+
+def pad(x, y, layer):
+    half_x, half_y = PAD[layer]
+    return (x - half_x, y - half_y, x + half_x, y + half_y)
+
+
+def other_shapes(lines, blocks, own):
+    """M2 and M3 shapes of every other net, with via pads, from the DEF."""
+    shapes = {"M2": [], "M3": []}
+    for block in blocks:
+        if block == own:
+            continue
+        layer = None
+        last = None
+        text = " ".join(lines[block[0]:block[1] + 1])
+        for token in re.finditer(r"(?:ROUTED|NEW) (M\d) ([^N;+]*)", text):
+            layer, body = token.group(1), token.group(2)
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", body):
+                last_x = points[-1][0] if points else None
+                last_y = points[-1][1] if points else None
+                points.append((last_x if x == "*" else int(x), last_y if y == "*" else int(y)))
+            if not points:
+                continue
+            if layer in shapes and len(points) == 2:
+                shapes[layer].append(segment(*points[0], *points[1], layer))
+            via = re.search(r"\) (VIA(\d)(\d))", body)
+            if via:
+                x, y = points[-1]
+                for metal in ("M%s" % via.group(2), "M%s" % via.group(3)):
+                    if metal in shapes:
+                        shapes[metal].append(pad(x, y, metal))
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", body)
+            if rect and layer in shapes:
+                x, y = points[0]
+                a, b, c, d = (int(value) for value in rect.groups())
+                shapes[layer].append((x + a, y + b, x + c, y + d))
+    return shapes
+
+
+def free_of(shapes, pieces):
+    for layer, (x0, y0, x1, y1) in pieces:
+        along_x, along_y = CLEARANCE[layer]
+        for a0, b0, a1, b1 in shapes[layer]:
+            if a0 < x1 + along_x and x0 - along_x < a1 and b0 < y1 + along_y and y0 - along_y < b1:
+                return False
+    return True
+
 
 def fail(message):
     sys.exit("revision_flip: " + message)
@@ -159,64 +230,107 @@ def main():
     if via_line is None:
         fail("no V1 via on the pin of %s" % cells[used]["name"])
 
-    # The new place, on the other pin's upright bar along the same M2 track
-    # or, where the bar stops short of that track, on the nearest M2 track
-    # that it crosses, reached through M3 above the old via, since M2 runs
-    # only along its tracks.
+    # The new place is the other pin's upright bar. The via keeps its M2
+    # track where the bar crosses it. Elsewhere the connection takes the
+    # nearest track that the bar crosses, through a short M3 riser on a
+    # free M3 track, because M2 and M3 run only along their tracks.
     bars = [rect for rect in cells[free]["rects"] if rect[3] - rect[1] > rect[2] - rect[0]]
     if not bars:
         fail("the pin of %s has no upright bar" % cells[free]["name"])
     x0, y0, x1, y1 = min(bars, key=lambda rect: abs((rect[0] + rect[2]) // 2 - via_x))
     new_x = (x0 + x1) // 2
-    margin = 18
-    tracks = []
-    for line in lines:
-        match = re.match(r"TRACKS Y (\d+) DO (\d+) STEP (\d+) LAYER M2 ;", line)
-        if match:
-            first, count, step = (int(value) for value in match.groups())
-            tracks += [first + k * step for k in range(count)]
-    if not tracks:
-        fail("no M2 tracks in the DEF")
-    inside = [y for y in tracks if y0 + margin <= y <= y1 - margin]
+    rows = tracks_of(lines, "Y", "M2")
+    columns = tracks_of(lines, "X", "M3")
+    inside = sorted((y for y in rows if y0 + PIN_MARGIN <= y <= y1 - PIN_MARGIN),
+                    key=lambda y: abs(y - via_y))
     if not inside:
         fail("no M2 track crosses the pin of %s" % cells[free]["name"])
-    new_y = via_y if via_y in inside else min(inside, key=lambda y: abs(y - via_y))
+    shapes = other_shapes(lines, blocks, nets[used])
 
-    # The M2 that already runs along the track from the old via
-    reach = via_x
+    # The M2 that already runs along the old via's track
+    def reach_towards(target):
+        reach = via_x
+        for index in range(start, end + 1):
+            match = re.search(r"M2 \( (\d+) (\d+) \) \( (\d+) \* \)", lines[index])
+            if not match or int(match.group(2)) != via_y:
+                continue
+            low, high = sorted((int(match.group(1)), int(match.group(3))))
+            if low <= via_x <= high:
+                reach = max(reach, high) if target > via_x else min(reach, low)
+        return reach
+
+    # Where the old via ends its M2 with nothing above it, the new path must
+    # leave from that end outwards, or the piece beyond would dangle.
+    extent = [via_x, via_x]
+    stacked = False
     for index in range(start, end + 1):
         match = re.search(r"M2 \( (\d+) (\d+) \) \( (\d+) \* \)", lines[index])
-        if not match or int(match.group(2)) != via_y:
-            continue
-        low, high = sorted((int(match.group(1)), int(match.group(3))))
-        if low <= via_x <= high:
-            reach = max(reach, high) if new_x > via_x else min(reach, low)
+        if match and int(match.group(2)) == via_y:
+            low, high = sorted((int(match.group(1)), int(match.group(3))))
+            if low <= via_x <= high:
+                extent = [min(extent[0], low), max(extent[1], high)]
+        if re.search(r"M2 \( %d %d \) VIA23" % (via_x, via_y), lines[index]):
+            stacked = True
+    inner = extent[1] if via_x == extent[0] else extent[0]
 
-    # Edit: connections swapped, via moved, M2 stub added where needed
+    def leaves_no_stub(x):
+        if stacked or extent[0] < via_x < extent[1] or inner == via_x:
+            return True
+        return (x - via_x) * (via_x - inner) >= 0
+
+    plan = None
+    for track in inside:
+        if track == via_y:
+            if not leaves_no_stub(new_x):
+                continue
+            reach = reach_towards(new_x)
+            pieces = [("M2", pad(new_x, via_y, "M2"))]
+            if (new_x - reach) * (new_x - via_x) > 0:
+                pieces.append(("M2", segment(reach, via_y, new_x, via_y, "M2")))
+            if free_of(shapes, pieces):
+                plan = (track, None, reach)
+                break
+            continue
+        span = sorted((via_x, new_x))
+        for column in sorted((x for x in columns if span[0] - 72 <= x <= span[1] + 72),
+                             key=lambda x: abs(x - via_x)):
+            if not leaves_no_stub(column):
+                continue
+            reach = reach_towards(column)
+            pieces = [("M2", pad(column, via_y, "M2")), ("M3", pad(column, via_y, "M3")),
+                      ("M3", segment(column, via_y, column, track, "M3")),
+                      ("M3", pad(column, track, "M3")), ("M2", pad(column, track, "M2")),
+                      ("M2", segment(column, track, new_x, track, "M2")), ("M2", pad(new_x, track, "M2"))]
+            if (column - reach) * (column - via_x) > 0:
+                pieces.append(("M2", segment(reach, via_y, column, via_y, "M2")))
+            if free_of(shapes, pieces):
+                plan = (track, column, reach)
+                break
+        if plan:
+            break
+    if plan is None:
+        fail("no free path from the old via to the pin of %s" % cells[free]["name"])
+    new_y, column, reach = plan
+
+    # Edit: connections swapped, via moved, the new path added
     ending = " ;" if lines[via_line].rstrip().endswith(";") else ""
     indent = re.match(r"\s*", lines[via_line]).group(0)
-    stub = ""
-    if (new_x - reach) * (new_x - via_x) > 0:
-        stub = "%sNEW M2 ( %d %d ) ( %d * )\n" % (indent, reach, via_y, new_x)
-    if new_y != via_y:
-        stub = ""
-        reach = via_x
-        covered = False
-        has_via = False
-        for index in range(start, end + 1):
-            match = re.search(r"M3 \( (\d+) (\d+) \) \( \* (\d+) \)", lines[index])
-            if match and int(match.group(1)) == via_x:
-                low, high = sorted((int(match.group(2)), int(match.group(3))))
-                covered = covered or low <= new_y <= high
-            if re.search(r"M2 \( %d %d \) VIA23" % (via_x, via_y), lines[index]):
-                has_via = True
-        if not covered:
-            if not has_via:
-                stub += "%sNEW M2 ( %d %d ) VIA23\n" % (indent, via_x, via_y)
-            stub += "%sNEW M3 ( %d %d ) ( * %d )\n" % (indent, via_x, via_y, new_y)
-        stub += "%sNEW M2 ( %d %d ) VIA23\n" % (indent, via_x, new_y)
-        stub += "%sNEW M2 ( %d %d ) ( %d * )\n" % (indent, via_x, new_y, new_x)
-    lines[via_line] = "%s%sNEW M1 ( %d %d ) VIA12%s" % (stub, indent, new_x, new_y, ending)
+    path = []
+    if column is None:
+        if (new_x - reach) * (new_x - via_x) > 0:
+            path.append("M2 ( %d %d ) ( %d * )" % (reach, via_y, new_x))
+        added = abs(new_x - reach) if (new_x - reach) * (new_x - via_x) > 0 else 0
+    else:
+        if (column - reach) * (column - via_x) > 0:
+            path.append("M2 ( %d %d ) ( %d * )" % (reach, via_y, column))
+        path.append("M2 ( %d %d ) VIA23" % (column, via_y))
+        path.append("M3 ( %d %d ) ( * %d )" % (column, via_y, new_y))
+        path.append("M2 ( %d %d ) VIA23" % (column, new_y))
+        path.append("M2 ( %d %d ) ( %d * )" % (column, new_y, new_x))
+        added = (abs(column - reach) if (column - reach) * (column - via_x) > 0 else 0) \
+            + abs(new_y - via_y) + abs(new_x - column)
+    path.append("M1 ( %d %d ) VIA12" % (new_x, new_y))
+    lines[via_line] = "\n".join(indent + "NEW " + piece for piece in path) + ending
     used_token = "( %s %s )" % (cells[used]["name"], PIN[used])
     free_token = "( %s %s )" % (cells[free]["name"], PIN[free])
     for side, old_token, new_token in ((used, used_token, free_token), (free, free_token, used_token)):
@@ -231,7 +345,6 @@ def main():
     net_name = lines[nets[used][0]].split()[1]
     with open(args.nets, "w") as out:
         out.write(net_name + "\n")
-    added = abs(new_x - reach) if (new_x - reach) * (new_x - via_x) > 0 else 0
     print("revision_flip: bit %d of net %s from %s to %s, V1 via moved from (%.3f %.3f) to (%.3f %.3f), "
           "%.3f um of M2 and M3 added" % (args.bit, net_name, cells[used]["name"], cells[free]["name"],
                                 via_x / dbu, via_y / dbu, new_x / dbu, new_y / dbu, added / dbu))

@@ -391,7 +391,100 @@ built and then gets a short tree of its own, at 69 to 95 ps from the pin
 against 110 to 561 ps when the builder balanced them with the muxed trees
 (run R16).
 
-4 Routing layers
+4 Spare cells and revision
+==========================
+
+4.1 Group
+---------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+can be made in the metal layers alone. One group serves the fixes that a
+block like this meets, as the table shows. The kit has no two-input mux, so
+an AO22 with one of the group's inverters on its select stands in for one.
+All cells are LVT, the flavour of the design's flops and clock buffers, and
+x1 or a mid drive, because a spare must drive a local net without help.
+
+==========  =========================  =====  ==========================================
+Kind        Cell                       Count  Typical fix
+==========  =========================  =====  ==========================================
+nand2       NAND2x1_ASAP7_75t_L        2      gated enable, changed compare
+nor2        NOR2x1_ASAP7_75t_L         2      gated enable, changed compare
+inv         INVx1_ASAP7_75t_L          2      inverted polarity, mux select
+xor2        XOR2x1_ASAP7_75t_L         1      changed compare, inverted polarity
+aoi21       AOI21x1_ASAP7_75t_L        1      added term in a condition
+oai21       OAI21x1_ASAP7_75t_L        1      added term in a condition
+ao22        AO22x1_ASAP7_75t_L         1      mux on a data bit
+buf         BUFx4_ASAP7_75t_L          1      a long or added connection
+dffr        DFFASRHQNx1_ASAP7_75t_L    1      added status bit or register stage
+tiehi       TIEHIx1_ASAP7_75t_L        1      holds the flop's set and reset inactive
+tielo       TIELOx1_ASAP7_75t_L        1      holds every other input low
+==========  =========================  =====  ==========================================
+
+A group takes 1.545 um2. Every input hangs on the group's own tie-low net,
+but for the flop's set and reset, which hang on its tie-high net, so one tie
+cell of each polarity serves the group. The flop's clock pin is tied low, so
+no clock tree reaches it, and the outputs stay open.
+
+4.2 Spacing and total
+---------------------
+
+Every point of a level's standard-cell rows must lie within 20 um of a cell
+of every kind, because a spare that far away costs about 15 ps of repeated
+wire at SS. The memories, the
+slices and the keep-out hold no rows and are left out. The sites, in the
+settings of each level, are:
+
+* slice: a lattice of 16 x 20 um under the memories (x = 8, 24, 40, 56 um,
+  y = 11, 31, 51, 71, 91 um) and two sites between the memories (x = 32 um,
+  y = 113 and 133 um), 22 groups;
+* top: every 24 um along the southern strip (x = 12 to 324 um, y = 11 um),
+  three in the column between the west memories (x = 22.5 um, y = 42, 72
+  and 100 um), two above them (y = 117 um), and two in the strip between the
+  keep-out and slice 0 (x = 43 um, y = 138 and 158 um), 21 groups.
+
+The lattices leave about 18 um to the farthest row point. The slice needs
+more groups than its spacing alone, since the spares must make at least 1%
+of the placed cells. They may take at most 3% of the cell area. The table
+gives the plan's figures against the placed cells of release 1.2 (run R34),
+as the floorplan check reports them.
+
+======  ======  =========  ===========  ===========  ============  ============
+Level   Groups  Cells      Area (um2)   Share of     Share of      Farthest row
+                                        cells        cell area     point (um)
+======  ======  =========  ===========  ===========  ============  ============
+slice   22      308        34.00        1.41%        0.95%         18.5
+top     21      294        32.46        1.77%        1.15%         18.0
+======  ======  =========  ===========  ===========  ============  ============
+
+The spares add 0.4 points to the slice's starting utilization (53.9% from
+the synthesized netlist with its scan twins, 54.3% with the spares) and 0.1
+point to the top's rows (2,721 um2 of the strip and the west region after
+global placement, 2,753 um2 with the spares).
+
+4.3 Insertion
+-------------
+
+The stage ``5_2_spares`` places the groups after global placement, at their
+sites, and the detailed placement that follows legalizes them within about
+2 um. Cells and tie nets are dont_touch, so sizing, buffering and removal
+leave them alone, and the router's tie-fanout repair reports them as held.
+The scan swap comes before the stage and stitching takes only scan flops,
+so the spares stay outside the 16 chains. *Lescar-RNEQ test note* gives
+what a fix with a spare flop costs in scan.
+
+4.4 Revision pairs
+------------------
+
+The top's revision (*Lescar-RNEQ interface*, CONFIG and IDCODE) comes from
+four pairs of tie cells, ``u_revision.g_bit[k].u_high`` and ``u_low``. The
+same stage moves each pair to the centre of its bit's loads, the unused cell
+beside the used one, and holds both cells and the bit's net as dont_touch.
+Both cells' output pins are upright M1 bars, so a fix moves the bit's V1 via
+from one bar to the other along an M2 track, or through the M3 above the
+old via where the two bars do not share the via's track. The rehearsal of
+such a fix is described in *Lescar-RNEQ hand-off set*.
+
+5 Routing layers
 ================
 
 The table gives the layers of each level.
@@ -408,13 +501,14 @@ view blocks M1 to M6 over its whole outline, and the routing stage blocks M7
 over each slice while it routes. The blockages overlap the M7 straps, so
 they are removed from the routed database once the wires stand.
 
-5 Checks
+6 Checks
 ========
 
 ``make check-floorplan`` holds each placed level and the flow's settings to
-the targets below, and ``make check-floorplan-broken`` shows that the check
+the targets below. ``make check-floorplan-broken`` shows that the check
 rejects a slice DEF with a turned memory, a stray pin and a pin out of
-order.
+order, and ``make check-floorplan-spares-broken`` that it rejects a slice
+DEF without spare group 0.
 
 ===============================  ==========================================================
 Target                           Rule
@@ -435,5 +529,12 @@ Pin order                        every signal pin in the pin-order file, each gr
 Routing layers                   settings and wires end at M6 (slice) and M7 (top), slice
                                  grid at M6
 Scan                             every plain flop swapped for its scan twin, apart from
-                                 the TAP and the flops with an asynchronous reset
+                                 the TAP, the flops with an asynchronous reset and the
+                                 spare flops
+Spare groups                     every site of section 4.2 with its complete group within
+                                 8 um, inputs on the group's tie nets alone, outputs open
+Spare reach                      every row point within 20 um of a cell of each kind
+Spare share                      at least 1% of the placed cells, at most 3% of their area
+Revision pairs                   both cells of each bit within 3 um, exactly one driving,
+                                 revision read from the drivers (top)
 ===============================  ==========================================================

@@ -154,7 +154,58 @@ Read-back pins          ``bist_addr[0]`` moved 0.432 um east in the LEF   shape 
 Final hand-off          a test note that does not exist                   missing test note
 ======================  ================================================  ====================================
 
-7 Not checked
+7 Metal-only fixes
+==================
+
+7.1 Base layers
+---------------
+
+A fix after tape-out must leave the base layers of the kit unchanged: the
+front end, the cells and their places, fill included. ASAP7 cells draw
+their pins and their own wiring in M1, so M1 belongs to the base except for
+the M1 pads of V1 vias, which every connection to a pin needs. A fix may
+therefore change V1 and the layers above it. The spare groups and the
+revision pairs of *Lescar-RNEQ floorplan*, section 4, stand ready for it.
+
+7.2 Procedure
+-------------
+
+``make metal-fix`` runs the procedure on a copy of each routed level and
+is the template of a real fix. Its steps are:
+
+1. Edit the netlist of the routed database in the layout tool: disconnect
+   the pins that the fix moves and connect them to the spare cells' pins
+   (``flow/fixes/rneq_slice_inverter_pair.tcl``). A revision bit is flipped
+   instead in the DEF, where ``flow/revision_flip.py`` moves the bit's V1
+   via from one cell of its pair to the other.
+2. Route only the touched nets (``flow/metal_fix.tcl``). Their old wires are
+   removed, global routing gives them guides on M2 to M4, and the detailed
+   router keeps the level's own layer range, because a narrower range makes
+   it rework every net that reaches above.
+3. Check the copy with the router's DRC and wiring checks. The step fails
+   on a marker or a fault.
+4. Run the sign-off frozen check (``signoff/LEVEL_fix.toml``) against the
+   released DEF, keeping the base layers, the pins, the outline and the
+   layers above M4, which hold the grid's straps. It must pass.
+5. A second copy moves one spare buffer by its width as well, and the
+   frozen check must fail it on ``base_layers``.
+
+A real fix then writes the GDS, the views and the netlist again from the
+fixed database, and runs the whole sign-off on it.
+
+7.3 Rehearsal
+-------------
+
+The table gives the rehearsal of release 1.2 (run R34).
+
+======  ===============================================  ============  =========  ==========
+Level   Change                                           Nets routed   Frozen     Moved cell
+======  ===============================================  ============  =========  ==========
+slice   spare inverter pair into chain 0's scan input    4             PASS       FAIL
+top     revision bit 0 from tie-low to tie-high          1             PASS       FAIL
+======  ===============================================  ============  =========  ==========
+
+8 Not checked
 =============
 
 The following are not checked by the read-back:

@@ -100,6 +100,33 @@ holds the slice's scan input at 0 while ``scan_en`` is low.
 
 .. include:: test_note/segments.rst
 
+3.3 Spare cells
+---------------
+
+The spare groups of both levels (*Lescar-RNEQ floorplan*, section 4) lie
+outside the chains. Their flops are DFFASRHQNx1 cells, which have no scan
+twin, and stitching takes only scan flops, so the chain lengths of the
+table above hold with the spares in place. Each spare flop's clock is tied
+low and its D input, set and reset are tied, so it is constant in every
+mode and adds no fault that the patterns must cover.
+
+A fix that puts a spare flop into the function costs scan in three ways:
+
+* The flop is in no chain, so it can be neither loaded nor read by shift.
+  Faults in the logic that only it observes, and in the logic that only it
+  controls, are lost unless the fix also routes its output into an
+  existing compressor of observation, which this block does not have.
+* Its clock pin must join a leaf of the functional tree, which adds a sink
+  that the tree was not balanced for. In shift and capture it runs on
+  ``tck`` through the clock muxes like every other flop there, so it takes
+  functional data on every shift cycle as well, and the patterns must hold
+  its state as unknown.
+* Putting it into a chain needs a mux in front of D (the group's AO22 and
+  an inverter on ``scan_en``), a lockup where its clock branch differs from
+  its neighbours', and a chain longer by one bit, still within 10% of the
+  others. The tables of this note must then be written again from the fixed
+  netlist.
+
 4 Lockup latches
 ================
 

@@ -95,4 +95,16 @@ t18   top    5   routed     +46.5     0           +14.1     none      0         
 so23  slice  5   sign-off   +35.5     0           +11.4     none      0          57%   3,722     R32: SIGNOFF PASS, 28 passed, recorded
 so24  top    5   sign-off   +46.6     0           +14.1     none      0          79%   3,328     R32: SIGNOFF PASS, 29 passed, recorded
 ir7   top    5   ir only    n/a       n/a         n/a       n/a       n/a        79%   3,328     R32: one VSS bump removed, VSS 1.724%
+b15   slice  5   routed     +28.3     0           +11.7     none      0          56%   n/a       R33: trial 1 with spares, clock pin of spare flops open
+t19   top    5   routed     +38.1     0           +15.1     none      0          78%   n/a       R33: trial 1 with spares and revision pairs
+b16   slice  5   routed     +30.5     0           +12.3     none      0          56%   n/a       R33: trial 2, scan_en tree slew missed by the flow
+so25  slice  5   sign-off   +30.6     0           +12.3     none      0          56%   n/a       R33: FAIL, electrical (10 pins) and record
+t20   top    5   routed     +53.9     0           +11.8     none      0          78%   n/a       R33: trial 2
+b17   slice  5   routed     +30.5     0           +12.3     none      0          57%   n/a       R33: trial 3, held trees judged by the flow
+t21   top    5   routed     +67.8     0           +14.4     none      0          78%   n/a       R33: trial 3
+b18   slice  5   routed     +30.5     0           +12.3     none      0          57%   3,749     R34: clean make signoff of 2464679
+t22   top    5   routed     +67.8     0           +14.4     none      0          78%   3,343     R34: clean make signoff of 2464679
+so26  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R34: SIGNOFF PASS, 28 passed, recorded
+so27  top    5   sign-off   +66.2     0           +14.4     none      0          78%   3,343     R34: SIGNOFF PASS, 29 passed, recorded
+rl3   both   5   release    +30.6     0           +12.3     none      0          n/a   n/a       R34: --release, SIGNOFF PASS at both levels
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

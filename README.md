@@ -7,55 +7,66 @@ partitions, each running a quantized three-unit recurrent network unrolled
 over its window, and presents 32 PAM4 decisions a cycle. A snapshot path
 and an on-chip trainer fine-tune the weights in the field, an AHB-Lite port
 loads them offline, and full scan, March C- memory BIST and an IEEE 1149.1
-TAP give production test. The block holds 114,322 placed cells, without
-fill, decaps and taps, and twelve 256 x 64 SRAMs, at a warm-up depth of
-five steps.
+TAP give production test. The block holds 113,930 placed cells, without
+fill, decaps, taps and spare cells, 1,526 spare cells in metal-fixable
+groups, and twelve 256 x 64 SRAMs, at a warm-up depth of five steps. A
+4-bit revision, read in IDCODE and CONFIG, can be changed in the metal
+layers alone.
 
 ![Routed top level: PLL keep-out (north-west), four slices, four top SRAMs (west), data path strip (south), with its signal wires](doc/images/rneq_top.png)
 
 ## Targets
 
 The table gives the specification's targets against the measured results.
-Every figure comes from run R32, one `make signoff` on a clean clone of
-commit a5a77f9 with an empty `build/`, and its whole sign-off runs of both
-levels. R32 repeats R27 (commit b1d6252) and R25 (commit f35020b) figure
-for figure, with the same final DEFs, and the release runs R28 applied the
-release bars to R27's layouts. The scripts, constraints and RTL here equal
-those of a5a77f9, since the later commits change documents, proofs, run
-records and files generated from R32. The runs are recorded in
+Every figure comes from run R34, one `make signoff` on a clean clone of
+commit 2464679 with an empty `build/`, and its whole sign-off runs of both
+levels; `signoff run --release` passed at both levels on the same layouts.
+Later commits change the rehearsal script of a metal fix, documents and
+records, not the layout or its checks. The runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
-| Setup and hold closed in all four modes | slice: setup +35.5 ps, hold +11.4 ps; top: setup +46.6 ps, hold +14.1 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +35.4 ps and +11.4 ps | R32 |
-| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R32, bench |
-| Throughput 32 symbols per cycle | 32.0 | R32, workload run |
-| SLVT at most 35% of cells | slice 2.6%, top 2.2% | R32, floorplan check |
-| Starting utilization 54% in slices | 53.9% at the start, 55.3% placed, 56.7% routed | R02, R32 |
-| Channels between partitions at most 10 um | 9.792 um | R32, floorplan check |
-| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71% on VSS and 1.28% on VDD; 2.4% on VSS scaled to 1.25 times; 1.72% on VSS with one VSS bump removed | R32, R18 |
-| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R32, goals |
-| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each | R32, test note |
-| About 118,000 cells | 114,322 placed cells (top 21,394 and four slices of 23,232) | R32 |
+| Setup and hold closed in all four modes | slice: setup +30.6 ps, hold +12.3 ps; top: setup +66.2 ps, hold +14.4 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +30.5 ps and +12.3 ps | R34 |
+| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R34, bench |
+| Throughput 32 symbols per cycle | 32.0 | R34, workload run |
+| SLVT at most 35% of cells | slice 2.4%, top 2.0% | R34, floorplan check |
+| Starting utilization 54% in slices | 53.9% at the start, 54.3% with the spares, 57% routed | R02, R34 |
+| Channels between partitions at most 10 um | 9.792 um | R34, floorplan check |
+| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71%; 2.4% scaled to 1.25 times; 1.72% with one VSS bump removed | R34, R18 |
+| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R34, goals |
+| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each, spares outside | R34, test note |
+| About 118,000 cells | 113,930 placed cells (top 21,266 and four slices of 23,166), and 1,526 spare cells apart (294 and 4 x 308) | R34 |
 
 ## Status
 
-Both levels are signed off at their targets. In the clean run R32 the whole
+Both levels are signed off at their targets. In the clean run R34 the whole
 sign-off ends in SIGNOFF PASS for the slice (28 checks passed) and for the
 top (29 checks passed, the slice's verdict and the locked limits included),
-with nothing pending, and every step of `make signoff` passes: both levels
-from synthesis to GDS with no router or DRC marker, the drop with one VSS
-bump removed, the scan shift through all 16 stitched chains, the
-four-state reset simulation of the routed netlists, the TAP-driven BIST
-over all twelve memories on the routed netlists, flat timing across both
-levels in every mode at SS and FF, the floorplan and scan target check, the
-test note's tables, and the hand-off with its read-back. The testbench's 12
-runs pass. The mutant check catches 30 of 30 mutants at both levels, 19 of
-20 control mutants over the whole design and 17 of 20 over the slice's own
-modules. Line and branch coverage are 96.8% and 93.9%.
+with nothing pending, and the release runs pass at both levels. 13 of the
+14 steps of `make signoff` passed: both levels to GDS with no router or DRC
+marker, the drop with one VSS bump removed, the scan shift through all 16
+chains, the four-state reset and the TAP-driven BIST (with the IDCODE and
+CONFIG reads of revision 2) on the routed netlists, flat timing, the
+floorplan, scan and spare-cell check and its negative case, the test note's
+tables and the hand-off with its read-back. The rehearsal of a metal-only
+fix failed at the top in R34 (four DRC markers from the moved revision
+via); the script was mended and the rehearsal passed on R34's databases
+(see R34). The testbench's 12 runs pass. Mutants: 30 of 30 at both levels,
+19 of 20 control mutants over the whole design and 17 of 20 over the
+slice's own modules.
 
-The RTL is frozen at commit a9cf47c. A later RTL change must cite a report,
-a review finding or a failing test.
+Release 1.2 adds spare-cell groups to both levels (22 in the slice, 21 in
+the top, each within 20 um of every row point) and a metal-programmable
+revision, and rehearses a metal-only fix with the sign-off frozen check
+(R33, R34; *Lescar-RNEQ floorplan*, section 4, and *Lescar-RNEQ hand-off
+set*, section 7). The flow now also judges the slew of the scan enable's
+tree, which is held by case analysis in every mode (R33).
+
+The RTL is frozen at commit a162bee (release 1.2: the metal-programmable
+revision, for the release review's finding that no revision could be
+changed by a metal fix). A later RTL change must cite a report, a review
+finding or a failing test.
 
 Since release 1.0 this build changed, with a run record for each:
 
@@ -126,21 +137,22 @@ Open points that no check fails:
   runs, since with `scan_en` high the trainer loads `read_data` in every
   cycle (shown by a failing control).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `v1.1`. Its figures come from R27, the
-clean `make signoff` of commit b1d6252, and `signoff run --release` passes
-on both levels on those layouts with nothing open (R28). The RTL, bench and
-scripts at `v1.1` build the released design again with `make signoff`.
-Later commits change the scan stitching, with the same layouts (R32), the
-mutant proofs and the records. The open points above are not release bars. Release 1.0 (commit 868fcf3, from R20)
-remains tagged `v1.0`.
+Release 1.2 is commit 2f0ce74 of the main branch, tagged `v1.2` where tags
+travel. Its layouts come from R34, the clean `make signoff` of commit
+2464679, whose layout and check scripts 2f0ce74 keeps unchanged, and
+`signoff run --release` passes at both levels with nothing open. Against
+release 1.1 (R32): slice setup -4.9 ps and hold +0.9 ps, top setup +19.6 ps
+and hold +0.3 ps, power unchanged (22.16 and 119.9 mW), top drop 1.71% as
+before and 1.722% with a bump removed (1.724%). Release 1.1 (commit
+cc4a308, from R27) and release 1.0 (commit 868fcf3, from R20) remain.
 
 `make handoff` writes `build/handoff/` with, for each level, the GDS, LEF,
 Liberty at SS, TT and FF, the routed netlist, SPEF, a resolved SDC for each
 of the four modes at SS and FF, a black-box Verilog module, the pin-order
 file and a table of the placed pins, and at the top the integration notes,
-the test note and `SHA256SUMS` (39 files in R27 and R32). `make readback` reads the
+the test note and `SHA256SUMS` (39 files in R27, R32 and R34). `make readback` reads the
 set back as an integrator would.
 
 ## Building and testing
@@ -152,8 +164,8 @@ OpenROAD (pictures and the extraction of the ECO and final stages), KLayout
 Python 3 with NumPy. `make slice` and `make top` build
 each level from synthesis to GDS and views into `build/`, `make handoff`
 collects the hand-off views, and `make signoff` rebuilds both levels and
-runs the sign-off, the project's own checks and the hand-off (43 minutes on
-8 threads in R27 and R32, 97 in R25 on a shared machine). The landing tests run with
+runs the sign-off, the project's own checks and the hand-off (50 minutes on
+8 threads in R34, 43 in R32). The landing tests run with
 
     make test
 

@@ -152,7 +152,8 @@ module rneq_regs #(
   assign mem_refused      = snapshot_running || train_running || bist_running ||
                             (mem_addr[11:8] > 4'd11);
 
-  // Status word
+  // Status word. Bit 12, CMD_REFUSED, joins the read data in the response
+  // below.
   logic [31:0] status;
 
   assign status = {20'd0,
@@ -370,6 +371,33 @@ module rneq_regs #(
   end
 
   // --------------------------------------------------------------------------
+  // Refused command (STATUS bit 12, CMD_REFUSED)
+  // --------------------------------------------------------------------------
+
+  // The bit takes the response of each COMMAND write one cycle after the
+  // response is registered, while the request's address and write flag
+  // still hold: set by ERROR, cleared by OKAY, and cleared by rst_n. Reads
+  // leave it unchanged. The fabric side refuses unaligned accesses before
+  // they cross, so the word address alone selects COMMAND and STATUS here.
+  // The bit is written so that each register's next state matches the
+  // released netlist plus the metal-only change that adds it: a read of
+  // STATUS sets bit 12 of the read data last, over every other assignment.
+  logic cmd_refused;
+  logic command_answered;
+  logic status_read;
+
+  assign command_answered = reg_done && reg_write && (word == COMMAND);
+  assign status_read      = reg_request && !reg_write && (word == STATUS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_refused <= 1'b0;
+    end else if (command_answered) begin
+      cmd_refused <= reg_error;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Response
   // --------------------------------------------------------------------------
 
@@ -419,6 +447,10 @@ module rneq_regs #(
         end else begin
           reg_read_data <= 32'd0;
         end
+      end
+
+      if (status_read && cmd_refused) begin
+        reg_read_data[12] <= 1'b1;
       end
     end
   end

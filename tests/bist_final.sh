@@ -20,6 +20,14 @@ checks=10
 # in tests/cases, to see the check fail.
 model=${BIST_SRAM_MODEL:-sim/fakeram_256x64.v}
 
+# BIST_REVISION names the revision that the netlist must read in IDCODE and
+# CONFIG, passed as +revision=N; without it the testbench expects 2, that of
+# the release 1.2 layout.
+revision_args=()
+if [ -n "${BIST_REVISION:-}" ]; then
+  revision_args=("+revision=$BIST_REVISION")
+fi
+
 for file in "$top_netlist" "$slice_netlist" "$model" "$cells/empty.v"; do
   if [ ! -f "$file" ]; then
     echo "bist_final: missing input $file"
@@ -54,7 +62,8 @@ printf '%s\n' "$work/models/cells_R.v" "$work/models/cells_L.v" "$work/models/ce
 # A run that hangs ends after 20 minutes and counts as failed.
 started=$SECONDS
 set +e
-timeout "${BIST_TIMEOUT:-1200}" "$simulate" "$work" "$work/files.f" bist_final_tb > "$work/run.log" 2>&1
+timeout "${BIST_TIMEOUT:-1200}" "$simulate" "$work" "$work/files.f" bist_final_tb \
+  ${revision_args[@]+"${revision_args[@]}"} > "$work/run.log" 2>&1
 status=$?
 set -e
 echo "bist_final: simulation ended after $((SECONDS - started)) s with exit $status"

@@ -61,6 +61,42 @@ bist-final-broken: tests/bist_final.sh tests/bist_final_tb.sv tests/cases/fakera
 	    echo "BIST check gave $$status with the OR-write model"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# CMD_REFUSED (STATUS bit 12) and revision 3 of release 1.3
+# ----------------------------------------------------------------------------
+
+.PHONY: cmd-refused-final cmd-refused-broken
+
+# The release 1.3 top netlist, the metal fix of the release 1.2 layout by
+# default; the slice is that of release 1.2.
+CMD_REFUSED_TOP ?= $(BUILD)/rneq_top_fix/8_fix.v
+
+cmd-refused-final: tests/cmd_refused.sh tests/cmd_refused_tb.sv sim/fakeram_256x64.v
+	@echo "== CMD_REFUSED and revision 3 on $(CMD_REFUSED_TOP)"
+	@CMD_REFUSED_TOP=$(CMD_REFUSED_TOP) CMD_REFUSED_SLICE=$(BUILD)/rneq_slice/8_final.v \
+	  CMD_REFUSED_WORK=$(BUILD)/cmd_refused/final bash tests/cmd_refused.sh
+
+# The release 1.2 top has no CMD_REFUSED. Read at its own revision 2, so
+# that CONFIG and IDCODE pass, exactly the three checks that expect the bit
+# set must fail.
+cmd-refused-broken: tests/cmd_refused.sh tests/cmd_refused_tb.sv sim/fakeram_256x64.v
+	$(need_final_netlists)
+	@echo "== CMD_REFUSED on the release 1.2 top, which lacks it"
+	@mkdir -p $(BUILD)/cmd_refused
+	@CMD_REFUSED_TOP=$(BUILD)/rneq_top/8_final.v CMD_REFUSED_SLICE=$(BUILD)/rneq_slice/8_final.v \
+	  CMD_REFUSED_REVISION=2 CMD_REFUSED_WORK=$(BUILD)/cmd_refused/broken \
+	  bash tests/cmd_refused.sh > $(BUILD)/cmd_refused/broken.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^10 passed, 3 failed$$' $(BUILD)/cmd_refused/broken.log && \
+	     grep -q '^STATUS after the refusal  *FAIL  read 00000000 error 0, CMD_REFUSED 0, expected 1$$' \
+	       $(BUILD)/cmd_refused/broken.log && \
+	     grep -q '^STATUS after the TRAIN  *FAIL  read 00000000 error 0, CMD_REFUSED 0, expected 1$$' \
+	       $(BUILD)/cmd_refused/broken.log && \
+	     grep -q '^AHB CONFIG  *PASS ' $(BUILD)/cmd_refused/broken.log && \
+	     grep -q '^TAP IDCODE  *PASS ' $(BUILD)/cmd_refused/broken.log; then \
+	    echo "CMD_REFUSED stays clear after refused commands on the release 1.2 top, as it must"; \
+	  else tail -5 $(BUILD)/cmd_refused/broken.log; \
+	    echo "CMD_REFUSED check gave $$status on the release 1.2 top"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Spare cells in the floorplan check
 # ----------------------------------------------------------------------------
 

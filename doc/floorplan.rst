@@ -484,6 +484,25 @@ from one bar to the other along an M2 track, or through the M3 above the
 old via where the two bars do not share the via's track. The rehearsal of
 such a fix is described in *Lescar-RNEQ hand-off set*.
 
+4.5 Reach of the top's spares
+-----------------------------
+
+The fix of release 1.3 (*Lescar-RNEQ hand-off set*, section 7.4) showed
+that in the top the spacing rule of section 4.2 is not enough near the
+register file. A fix can only branch on M2 to M4, so it can only tap a net
+whose wire stays on M4 and below. In the released top the
+decode signals of the register file mostly run on M5 to M7 and could not be
+tapped. The fix rebuilt the word decode from the outputs of the address
+registers instead, which stay on M2 to M4, at a cost of about ten more
+gates than a tap of the decode would have taken.
+
+The clock met the same limit. The only leaf of the core clock tree near the
+register file with its wire on M4 and below was ``clknet_leaf_31``, and
+this leaf decided the group of the new flop (group 14, at x = 23 um,
+y = 42 um). A later spare plan should put a group within reach of each
+leaf that clocks the register file, and keep a flop in every group near
+the register file.
+
 5 Routing layers
 ================
 

@@ -170,28 +170,43 @@ revision pairs of *Lescar-RNEQ floorplan*, section 4, stand ready for it.
 7.2 Procedure
 -------------
 
-``make metal-fix`` runs the procedure on a copy of each routed level and
-is the template of a real fix. Its steps are:
+A fix starts from the released layout, rebuilt from its commit. ``make
+base`` reads the release 1.2 commit (2f0ce74) from the branch's history,
+builds both levels from it, and fails unless the layouts match the sums in
+``release/1.2.sha256``. A GDS is summed with its dates zeroed. ``make
+release`` then fixes the top in the steps below, the routing and checks in
+the router (``flow/metal_fix.tcl``), and writes the fixed top under
+``build/release``, beside the released slice.
 
-1. Edit the netlist of the routed database in the layout tool: disconnect
-   the pins that the fix moves and connect them to the spare cells' pins
-   (``flow/fixes/rneq_slice_inverter_pair.tcl``). A revision bit is flipped
-   instead in the DEF, where ``flow/revision_flip.py`` moves the bit's V1
-   via from one cell of its pair to the other.
-2. Route only the touched nets (``flow/metal_fix.tcl``). Their old wires are
-   removed, global routing gives them guides on M2 to M4, and the detailed
-   router keeps the level's own layer range, because a narrower range makes
-   it rework every net that reaches above.
-3. Check the copy with the router's DRC and wiring checks. The step fails
-   on a marker or a fault.
-4. Run the sign-off frozen check (``signoff/LEVEL_fix.toml``) against the
-   released DEF, keeping the base layers, the pins, the outline and the
-   layers above M4, which hold the grid's straps. It must pass.
-5. A second copy moves one spare buffer by its width as well, and the
-   frozen check must fail it on ``base_layers``.
+1. The functions of the tapped gate nets are checked against the released
+   netlist by random simulation (``flow/fixes/tap_nets.py`` with the list
+   ``flow/fixes/rneq_top_cmd_refused.nets``). A net that does not carry the
+   expected function stops the fix.
+2. The edit script (``flow/fixes/rneq_top_cmd_refused.tcl``) reconnects the
+   spare pins in the routed database.
+3. A net that lost a pin is routed anew, because its old wire would still
+   reach that pin. A net that only gained pins keeps its wire and gets a
+   branch. Every touched net is held to the fix layers M2 to M4, and the
+   script refuses a tapped net that has wire above M4.
+4. All other nets are held as special nets while the detailed router
+   works. Without this hold the router moves neighbours to make way, and it
+   lifted one of them onto M5.
+5. A revision bit is flipped in the DEF, where ``flow/revision_flip.py``
+   moves the bit's V1 via from one cell of its pair to the other.
+6. The router's DRC and wiring checks run on the result. The step fails on
+   a marker or a fault.
+7. ``flow/fix_report.py`` compares the fixed DEF with the base and reports
+   the changed nets, the wire per layer, the vias per cut layer, the mask
+   layers changed and the spares used and left in each group.
 
-A real fix then writes the GDS, the views and the netlist again from the
-fixed database, and runs the whole sign-off on it.
+The checked database stands as the ECO stage of the top, and the final
+stage, the GDS, the netlist and the views follow as for any layout. The
+sign-off frozen check (``signoff/rneq_top_fix.toml``) must pass the fixed
+top against the released DEF, keeping the base layers, the pins, the
+outline and the layers above M4, which hold the grid's straps. A copy in
+which one spare buffer also moved by its width must fail it on
+``base_layers``. ``make metal-fix`` runs both, together with the slice's
+rehearsal of section 7.3, and ``make signoff`` runs the whole.
 
 7.3 Rehearsal
 -------------
@@ -204,6 +219,60 @@ Level   Change                                           Nets routed   Frozen   
 slice   spare inverter pair into chain 0's scan input    4             PASS       FAIL
 top     revision bit 0 from tie-low to tie-high          1             PASS       FAIL
 ======  ===============================================  ============  =========  ==========
+
+7.4 Release 1.3
+---------------
+
+Release 1.3 adds STATUS bit 12, CMD_REFUSED (*Lescar-RNEQ interface*,
+section 3), and raises the revision to 3 by a metal-only fix of the release
+1.2 layout of the top. The slice is unchanged, and its GDS is that of
+release 1.2.
+
+The new register and its logic take 23 spare cells from groups 00, 01 and
+14. The register is the spare flop ``spare_g14_dffr_0`` (DFFASRHQNx1). Its
+asynchronous set and reset stay tied inactive, and it is reset through the
+logic on its D input. Its clock pin joins the core clock tree leaf
+``clknet_leaf_31__05136_``, which clocks 16 register-file flops and had 38
+sinks, 39 after the fix. Revision bit 0 moved from its tie-low to its
+tie-high cell by moving one V1 via. The flop is in no scan chain
+(*Lescar-RNEQ test note*, section 3.4).
+
+The fix taps the following nets of the released top:
+
+* the outputs of the address registers, from which the word decode of
+  COMMAND and STATUS is rebuilt (*Lescar-RNEQ floorplan*, section 4.5)
+* ``reg_done``, ``reg_write``, ``reg_request`` and ``reg_error``
+* the D logic of the read-data register, which sets bit 12 of a STATUS
+  read
+* the core reset
+* the clock leaf ``clknet_leaf_31__05136_``
+
+The table gives the nets that changed in a preview run of the fix.
+
+=========================  ====  ================================================================
+Change                     Nets  Wire
+=========================  ====  ================================================================
+new net                    23    routed on M2 to M4
+existing net with branch   19    old wire kept, except at two nets where the router re-entered
+                                 one pin at a new point and redrew 0.29 um and 0.68 um of it
+net that lost pins         4     routed anew (three spare tie nets and the old D net of the
+                                 read-data register)
+total                      46    about 550 um of wire added
+=========================  ====  ================================================================
+
+The fix changed the masks of V1, M2, V2, M3, V3 and M4. Nothing changed
+at M5 and above or in the base layers.
+
+The spares used in each group are listed below, with the group's
+approximate place. Each group holds 12 cells besides its two tie cells.
+
+=====  ==========  ==========  ====  ====
+Group  x (um)      y (um)      Used  Left
+=====  ==========  ==========  ====  ====
+00     12          11          5     7
+01     36          11          9     3
+14     23          42          9     3
+=====  ==========  ==========  ====  ====
 
 8 Not checked
 =============

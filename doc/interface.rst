@@ -110,7 +110,7 @@ Reads of unused bits return zero.
 Offset    Name            Access  Reset        Fields
 ========  ==============  ======  ===========  ===============================================
 0x000     ID              RO      0x524E4551   block identifier
-0x004     CONFIG          RO      0x20 + D     3:0 WARMUP_STEPS, 7:4 REVISION
+0x004     CONFIG          RO      0x30 + D     3:0 WARMUP_STEPS, 7:4 REVISION
 0x008     STATUS          RO      0            see table below
 0x00C     COMMAND         WO      0            one command bit per write, reads as 0
 0x010     CONTROL         RW      0            0 AUTO_TRAIN
@@ -132,7 +132,7 @@ Offset    Name            Access  Reset        Fields
 
 CONFIG is read-only and holds the depth D in WARMUP_STEPS and the
 metal-programmable revision of the block in REVISION (section 8). Release
-1.2 has D = 5 and revision 2, so CONFIG reads 0x25.
+1.3 has D = 5 and revision 3, so CONFIG reads 0x35. Release 1.2 read 0x25.
 
 The STATUS fields are listed below.
 
@@ -150,7 +150,24 @@ Bit    Name                Meaning
 9      BIST_BUSY           a BIST run is in progress
 10     BIST_DONE           a BIST run has ended since reset
 11     BIST_FAIL           some fail bit is set
+12     CMD_REFUSED         the core answered the last COMMAND write with ERROR
 =====  ==================  ===========================================================
+
+CMD_REFUSED holds the outcome of the last COMMAND write that reached the
+core. It is set when the core answers a COMMAND write with ERROR and cleared
+when the core accepts one with OKAY, and ``rst_n`` clears it. The bit
+follows the response one ``clk`` cycle after the response is registered, so
+any later access sees it. Reads of STATUS leave it unchanged. Firmware
+behind a bridge that turns ERROR into an imprecise fault, or a driver that
+polls eight lanes, can read it to find the lane that refused a command.
+
+Only refusals by the core set CMD_REFUSED. The ERROR that the AHB slave
+gives on its own while the core is in reset (section 6) does not reach the
+core and does not set the bit, and neither do unaligned or wrong-size
+accesses, which the slave refuses before they cross. A refused COMMAND
+write whose request crossed to the core before ``hresetn`` was asserted
+still sets it, because that access completes in the core whole (section
+6).
 
 The COMMAND bits are listed below. A write with no bit, several bits or a
 bit above 4 set gets an ERROR response and does nothing.
@@ -264,7 +281,7 @@ reset, and the core starts a run on its rising edge.
 ===========  ======  ==========  =========================================================
 Instruction  Code    Data reg.   Function
 ===========  ======  ==========  =========================================================
-IDCODE       0001    32 bits     reads 0x2A5C0001 (version 2, part 0xA5C0, maker field 0)
+IDCODE       0001    32 bits     reads 0x3A5C0001 (version 3, part 0xA5C0, maker field 0)
 SCAN_MODE    0100    1 bit       bypass register; holds the block in test mode
 BIST_RUN     0101    1 bit       bypass register; Update-IR starts a BIST run if none runs
 BIST_STATUS  0110    13 bits     bit 0 done, bits 12:1 fail bits of memories 0 to 11
@@ -313,4 +330,9 @@ Release  Revision  IDCODE      CONFIG
 1.0      none      0x1A5C0001  0x05
 1.1      none      0x1A5C0001  0x05
 1.2      2         0x2A5C0001  0x25
+1.3      3         0x3A5C0001  0x35
 =======  ========  ==========  ======
+
+Release 1.3 was made by a metal-only fix of the release 1.2 layout of the
+top, in which the V1 via of revision bit 0 moved from its tie-low to its
+tie-high cell (*Lescar-RNEQ hand-off set*, section 7.4).

@@ -33,7 +33,7 @@ shifted in least significant bit first. The table lists the instructions.
 ===========  ======  =============  ======  ==================================================
 Instruction  Opcode  Data register  Length  Function
 ===========  ======  =============  ======  ==================================================
-IDCODE       0001    IDCODE         32      captures 0x2A5C0001
+IDCODE       0001    IDCODE         32      captures 0x3A5C0001
 SCAN_MODE    0100    bypass         1       sets test mode from Update-IR on
 BIST_RUN     0101    bypass         1       Update-IR starts a BIST run if none is running
 BIST_STATUS  0110    BIST status    13      captures done (bit 0) and the fail bits of
@@ -42,9 +42,10 @@ BYPASS       1111    bypass         1       every unused opcode selects the bypa
 ===========  ======  =============  ======  ==================================================
 
 The bypass register captures 0. The IDCODE value holds the block's
-revision as its version in bits 31:28 (2 in release 1.2), part number
+revision as its version in bits 31:28 (3 in release 1.3), part number
 0xA5C0 in bits 27:12, a manufacturer field of 0 in bits 11:1 and the
-mandatory 1 in bit 0. Releases 1.0 and 1.1 read version 1 (0x1A5C0001).
+mandatory 1 in bit 0. Release 1.2 reads version 2 (0x2A5C0001), and
+releases 1.0 and 1.1 read version 1 (0x1A5C0001).
 The revision comes from one pair of tie cells for each bit and can be
 altered by a metal-only change, one tie-cell pair a bit, as the
 Lescar-RNEQ interface describes in section 8. IDCODE and BIST status share
@@ -126,6 +127,26 @@ A fix that puts a spare flop into the function costs scan in three ways:
   its neighbours', and a chain longer by one bit, still within 10% of the
   others. The tables of this note must then be written again from the fixed
   netlist.
+
+3.4 Unscanned flop of release 1.3
+---------------------------------
+
+Release 1.3 adds STATUS bit 12, CMD_REFUSED, by a metal-only fix of the top
+(*Lescar-RNEQ hand-off set*, section 7.4). The bit is held in the spare
+flop ``spare_g14_dffr_0`` of group 14, a DFFASRHQNx1 cell, and its logic
+is made from 22 further spare gates. The flop's clock pin joins the core
+clock tree leaf ``clknet_leaf_31__05136_``, so in shift and capture it runs
+on ``tck`` like the register-file flops on that leaf.
+
+The flop is left outside the chains. Stitching it into one in the metal
+layers alone would mean rerouting scan nets and making one chain longer,
+and the test programs rely on the present chain lengths. The 16 chains
+therefore stay at 1,358 flops each, as in release 1.2.
+
+The scan patterns do not cover the flop and the 22 gates around it, and
+they must treat its state as unknown. This logic is covered functionally
+instead, by the testbench and by the gate-level CMD_REFUSED run on the
+final netlist (``make cmd-refused-final``).
 
 4 Lockup latches
 ================
@@ -212,18 +233,21 @@ The results below come from the TAP-driven run on the final netlists
 (``make bist-final``) and from the same run with an OR-write memory model
 (``make bist-final-broken``), which must set all twelve fail bits. Both use
 the kit's cell models at zero delay. Before the BIST run, each reads IDCODE
-through the TAP and CONFIG over AHB, and fails unless they give 0x2A5C0001
-and 0x25. The testbench takes ``+revision=N`` to expect another revision.
-``tests/cases/revision_flip.py`` copies a netlist with bit 0 of the
-revision moved from its tie-low to its tie-high cell. On that copy, run as
-below, the test must exit with 1, both reads must fail with revision 3
-(IDCODE 0x3A5C0001, CONFIG 0x35) and the BIST checks must pass.
+through the TAP and CONFIG over AHB, and fails unless they give revision 3
+of release 1.3 (IDCODE 0x3A5C0001, CONFIG 0x35). The testbench takes
+``+revision=N`` to expect another revision, and expects revision 2 without
+it. ``tests/cases/revision_flip.py`` copies a netlist with bit 0 of the
+revision moved from its tie-low to its tie-high cell, which needs a netlist
+of release 1.2 (revision 2, written by ``make base``). On that copy, run as
+below without a revision, the test must exit with 1, both reads must fail
+with revision 3 and the BIST checks must pass.
 
 .. code-block:: text
 
+   make base
    mkdir -p build/revision_flip/rneq_top build/revision_flip/rneq_slice
-   python3 tests/cases/revision_flip.py build/rneq_top/8_final.v build/revision_flip/rneq_top/8_final.v
-   cp build/rneq_slice/8_final.v build/revision_flip/rneq_slice/8_final.v
+   python3 tests/cases/revision_flip.py build/base/tree/build/rneq_top/8_final.v build/revision_flip/rneq_top/8_final.v
+   cp build/base/tree/build/rneq_slice/8_final.v build/revision_flip/rneq_slice/8_final.v
    BIST_BUILD=build/revision_flip bash tests/bist_final.sh
 
 .. include:: test_note/bist.rst

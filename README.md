@@ -161,11 +161,13 @@ The flow needs the sign-off command `signoff`, the synthesis, place and
 route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD (pictures and the extraction of the ECO and final stages), KLayout
 (the GDS merge), Verilator, SymbiYosys with Yices and ABC (the mutant proofs) and
-Python 3 with NumPy. `make slice` and `make top` build
+Python 3 with NumPy and Tkinter (`tkinter`, Debian package `python3-tk`),
+which the floorplan check imports to read the flow's Tcl settings. `make slice` and `make top` build
 each level from synthesis to GDS and views into `build/`, `make handoff`
 collects the hand-off views, and `make signoff` rebuilds both levels and
 runs the sign-off, the project's own checks and the hand-off (50 minutes on
-8 threads in R34, 43 in R32). The landing tests run with
+8 threads in R34, 43 in R32). `make signoff` also needs the branch's git
+history, because it rebuilds the release 1.2 base from its commit. The landing tests run with
 
     make test
 

@@ -13,6 +13,10 @@ SIGNOFF_SDC_DIR     ?= /opt/signoff
 PYTHON              ?= python3
 
 BUILD  := build
+
+# The layouts that the checks after layout read. make signoff gives the
+# release's folder, which holds the fixed top and the base slice.
+LAYOUT ?= $(BUILD)
 SLICE  := rneq_slice
 TOP    := rneq_top
 LEVELS := $(SLICE) $(TOP)
@@ -218,6 +222,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/test_note.mk
 -include tests/proofs.mk
 -include flow/fix.mk
+-include flow/release.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge
@@ -307,18 +312,19 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(KIT_
 
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-broken
 check-floorplan: check-floorplan-slice check-floorplan-top
-check-floorplan-slice: $(BUILD)/$(SLICE)/5_place.def
+check-floorplan-slice: $(LAYOUT)/$(SLICE)/5_place.def
 	$(CHECK_FLOORPLAN) --level $(SLICE) --def $< --settings flow/$(SLICE).cfg.tcl
-check-floorplan-top: $(BUILD)/$(TOP)/5_place.def
+check-floorplan-top: $(LAYOUT)/$(TOP)/5_place.def
 	$(CHECK_FLOORPLAN) --level $(TOP) --def $< --settings flow/$(TOP).cfg.tcl \
-	  --lef $(BUILD)/$(SLICE)/$(SLICE).lef
+	  --lef $(LAYOUT)/$(SLICE)/$(SLICE).lef
 
 # The check must fail on a copy of the slice DEF with a turned memory and a
 # stray pin, and fail by its verdict (exit 1) rather than by a crash.
-check-floorplan-broken: $(BUILD)/$(SLICE)/5_place.def
-	@sed -f tests/cases/check_floorplan_broken.sed $< > $(BUILD)/$(SLICE)/broken.def
-	@cmp -s $< $(BUILD)/$(SLICE)/broken.def && { echo "the broken copy equals the DEF"; exit 1; } || true
-	@$(CHECK_FLOORPLAN) --level $(SLICE) --def $(BUILD)/$(SLICE)/broken.def --settings flow/$(SLICE).cfg.tcl; \
+check-floorplan-broken: $(LAYOUT)/$(SLICE)/5_place.def
+	@mkdir -p $(BUILD)/floorplan_checks
+	@sed -f tests/cases/check_floorplan_broken.sed $< > $(BUILD)/floorplan_checks/broken.def
+	@cmp -s $< $(BUILD)/floorplan_checks/broken.def && { echo "the broken copy equals the DEF"; exit 1; } || true
+	@$(CHECK_FLOORPLAN) --level $(SLICE) --def $(BUILD)/floorplan_checks/broken.def --settings flow/$(SLICE).cfg.tcl; \
 	  status=$$?; if [ $$status -eq 1 ]; then echo "broken DEF rejected, as it must be"; \
 	  else echo "check gave $$status on the broken DEF"; exit 1; fi
 

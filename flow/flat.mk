@@ -8,8 +8,8 @@ FLAT_CORNERS    ?= SS FF
 FLAT_MODES      ?= $(MODES)
 FLAT_INSTANCES  := u_slice0 u_slice1 u_slice2 u_slice3
 
-FLAT_NETLISTS   := $(BUILD)/$(SLICE)/8_final.v $(BUILD)/$(TOP)/8_final.v
-FLAT_SPEFS      := $(BUILD)/$(SLICE)/8_final.spef $(BUILD)/$(TOP)/8_final.spef
+FLAT_NETLISTS   := $(LAYOUT)/$(SLICE)/8_final.v $(LAYOUT)/$(TOP)/8_final.v
+FLAT_SPEFS      := $(LAYOUT)/$(SLICE)/8_final.spef $(LAYOUT)/$(TOP)/8_final.spef
 FLAT_SDCS        = $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(TOP)_$(mode).sdc)
 
 # The machine is shared, and timing alone gains little from more threads.
@@ -35,8 +35,8 @@ flat-timing:
 	  echo "== flat timing $$mode $$corner"; \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/$(TOP)_$$mode.sdc \
 	    FLAT_OUT=$(abspath $(FLAT_DIR))/$${mode}_$$corner SLICE_INSTANCES="$(FLAT_INSTANCES)" \
-	    SLICE_NETLIST=$(abspath $(BUILD)/$(SLICE)/8_final.v) SLICE_SPEF=$(abspath $(BUILD)/$(SLICE)/8_final.spef) \
-	    TOP_NETLIST=$(abspath $(BUILD)/$(TOP)/8_final.v) TOP_SPEF=$(abspath $(BUILD)/$(TOP)/8_final.spef) \
+	    SLICE_NETLIST=$(abspath $(LAYOUT)/$(SLICE)/8_final.v) SLICE_SPEF=$(abspath $(LAYOUT)/$(SLICE)/8_final.spef) \
+	    TOP_NETLIST=$(abspath $(LAYOUT)/$(TOP)/8_final.v) TOP_SPEF=$(abspath $(LAYOUT)/$(TOP)/8_final.spef) \
 	    $(call run_pnr,flow/flat_timing.tcl,$(FLAT_DIR)/$${mode}_$$corner.log) \
 	    || { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }; \
 	done; done; \

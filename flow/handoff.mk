@@ -18,7 +18,7 @@ $(TOP)_PIN_ORDER   ?= flow/$(TOP).pins
 
 # The layout's files are tested in the recipes and not listed as
 # prerequisites, so that a changed stage stamp does not start the router.
-HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,\
+HANDOFF_INPUTS = $(foreach level,$(LEVELS),$(addprefix $(LAYOUT)/$(level)/,\
   6_final.gds 8_final.def 8_final.v 8_final.spef 8_final.odb $(level).lef \
   $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib)) \
   $(foreach level,$(LEVELS),$(foreach mode,$(MODES),constraints/$(level)_$(mode).sdc)) \
@@ -63,23 +63,23 @@ check_resolved = { grep -q '^create_clock' $(1) || { echo "$(1): no clocks writt
 $(HANDOFF_LEVELS): handoff-%: handoff-inputs
 	@echo "== $* hand-off"
 	@mkdir -p $(HANDOFF)/$*
-	@cp $(BUILD)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
-	@cp $(BUILD)/$*/8_final.v $(HANDOFF)/$*/$*.v
-	@cp $(BUILD)/$*/8_final.spef $(HANDOFF)/$*/$*.spef
-	@cp $(addprefix $(BUILD)/$*/$*,.lef _ss.lib _tt.lib _ff.lib) $(HANDOFF)/$*/
+	@cp $(LAYOUT)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	@cp $(LAYOUT)/$*/8_final.v $(HANDOFF)/$*/$*.v
+	@cp $(LAYOUT)/$*/8_final.spef $(HANDOFF)/$*/$*.spef
+	@cp $(addprefix $(LAYOUT)/$*/$*,.lef _ss.lib _tt.lib _ff.lib) $(HANDOFF)/$*/
 	@if [ -f "$($*_PIN_ORDER)" ]; then cp $($*_PIN_ORDER) $(HANDOFF)/$*/; \
 	  elif [ "$(HANDOFF_FINAL)" = 1 ]; then echo "missing pin-order file $($*_PIN_ORDER)"; exit 1; \
 	  else echo "not in the hand-off: pin-order file $($*_PIN_ORDER) does not exist yet"; fi
-	@$(PYTHON) scripts/pin_table.py $(BUILD)/$*/8_final.def $(HANDOFF)/$*/$*_pins.txt \
+	@$(PYTHON) scripts/pin_table.py $(LAYOUT)/$*/8_final.def $(HANDOFF)/$*/$*_pins.txt \
 	  --source-name $*/8_final.def
-	@$(PYTHON) scripts/blackbox_verilog.py $(BUILD)/$*/8_final.v $(HANDOFF)/$*/$*_blackbox.v \
+	@$(PYTHON) scripts/blackbox_verilog.py $(LAYOUT)/$*/8_final.v $(HANDOFF)/$*/$*_blackbox.v \
 	  --module $* --source-name $*/8_final.v
 	@$(PYTHON) scripts/check_views.py ports --blackbox $(HANDOFF)/$*/$*_blackbox.v \
 	  --lef $(HANDOFF)/$*/$*.lef $(foreach corner,ss tt ff,--lib $(HANDOFF)/$*/$*_$(corner).lib)
 	@for mode in $(MODES); do for corner in ss ff; do \
 	  sdc=$(HANDOFF)/$*/$*_$${mode}_$$corner.sdc; \
-	  if [ $$corner = ss ]; then views="$(abspath $($*_MACRO_LIBS))"; else views="$(abspath $($*_MACRO_LIBS_FAST))"; fi; \
-	  LEVEL=$* BUILD_DIR=$(abspath $(BUILD)/$*) SDC_FILE=$(abspath $($*_SDC)) \
+	  if [ $$corner = ss ]; then views="$(abspath $(subst $(BUILD)/,$(LAYOUT)/,$($*_MACRO_LIBS)))"; else views="$(abspath $(subst $(BUILD)/,$(LAYOUT)/,$($*_MACRO_LIBS_FAST)))"; fi; \
+	  LEVEL=$* BUILD_DIR=$(abspath $(LAYOUT)/$*) SDC_FILE=$(abspath $($*_SDC)) \
 	    MACRO_LIBS="$$views" HANDOFF_MODE=$$mode HANDOFF_CORNER=$$(echo $$corner | tr a-z A-Z) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF))/$*/$*_$${mode}_$$corner.sdc \
 	    $(call run_pnr,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/$*_$${mode}_$$corner.log) \
@@ -114,7 +114,7 @@ READBACK_CORNERS   := SS FF
 READBACK_TOLERANCE ?= 1.0
 READBACK_SOURCE    ?= $(HANDOFF)
 READBACK_TIMING    ?= $(READBACK_DIR)/timing
-FLOW_SUMMARY       := $(BUILD)/$(TOP)/reports/final_summary.rpt
+FLOW_SUMMARY       := $(LAYOUT)/$(TOP)/reports/final_summary.rpt
 
 readback-timing: readback-sums
 	@test -f $(FLOW_SUMMARY) || { echo "missing $(FLOW_SUMMARY)"; exit 1; }
@@ -180,7 +180,7 @@ READBACK_LEF_DIR ?= $(HANDOFF)
 readback-pins: readback-sums
 	@echo "== read-back LEF pins against the final DEF"
 	@status=0; for level in $(LEVELS); do \
-	  $(PYTHON) scripts/check_views.py shapes --def $(BUILD)/$$level/8_final.def \
+	  $(PYTHON) scripts/check_views.py shapes --def $(LAYOUT)/$$level/8_final.def \
 	    --lef $(READBACK_LEF_DIR)/$$level/$$level.lef || status=1; \
 	done; exit $$status
 
@@ -203,11 +203,11 @@ readback-broken: readback-sums
 	@rm -rf $(BROKEN) && mkdir -p $(BROKEN)
 	@echo "== pin table of a DEF cut inside its pins"
 	@awk '/^PINS/ { inside = 1 } inside && ++count > 40 { exit } { print }' \
-	  $(BUILD)/$(SLICE)/8_final.def > $(BROKEN)/cut.def
+	  $(LAYOUT)/$(SLICE)/8_final.def > $(BROKEN)/cut.def
 	@$(call expect_failure,pin table,$(BROKEN)/pin_table.log,^pin_table: .*cut.def,\
 	  $(PYTHON) scripts/pin_table.py $(BROKEN)/cut.def $(BROKEN)/cut_pins.txt)
 	@echo "== black box of a netlist without the direction of bist_addr"
-	@sed '0,/^ input \[7:0\] bist_addr;$$/{//d}' $(BUILD)/$(SLICE)/8_final.v > $(BROKEN)/no_direction.v
+	@sed '0,/^ input \[7:0\] bist_addr;$$/{//d}' $(LAYOUT)/$(SLICE)/8_final.v > $(BROKEN)/no_direction.v
 	@$(call expect_failure,black box,$(BROKEN)/blackbox.log,without a direction: bist_addr,\
 	  $(PYTHON) scripts/blackbox_verilog.py $(BROKEN)/no_direction.v $(BROKEN)/no_direction_blackbox.v)
 	@echo "== port check with test_mode renamed in the FF Liberty"

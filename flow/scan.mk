@@ -32,21 +32,22 @@ scan-stitch: stitch-$(SLICE) stitch-$(TOP)
 # Shift simulation
 # ----------------------------------------------------------------------------
 
-SCAN_SHIFT_INPUTS := tests/scan_shift.sh tests/scan_shift_tb.sv sim/fakeram_256x64.v \
-                     $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_3_stitch.v $(BUILD)/$(level)/scan_chains.txt)
+# The final netlists are tested by the script, not listed here, so that a
+# changed stage stamp does not start the router.
+SCAN_SHIFT_INPUTS := tests/scan_shift.sh tests/scan_shift_tb.sv sim/fakeram_256x64.v
 SCAN_BROKEN_CHAIN := 7
 
 .PHONY: scan-shift-check scan-shift-broken
 scan-shift-check: $(SCAN_SHIFT_INPUTS)
 	@echo "== scan shift through all chains"
-	@SCAN_BUILD=$(BUILD) SCAN_WORK=$(BUILD)/scan_shift bash tests/scan_shift.sh
+	@SCAN_BUILD=$(LAYOUT) SCAN_WORK=$(BUILD)/scan_shift bash tests/scan_shift.sh
 
 # The check must fail on a netlist copy with one chain cut, by its verdict
 # (exit 1) and on that chain alone. The counts stay off the last line, which
 # readers of the run take for the result.
 scan-shift-broken: $(SCAN_SHIFT_INPUTS)
 	@echo "== scan shift with chain $(SCAN_BROKEN_CHAIN) cut"
-	@SCAN_BUILD=$(BUILD) SCAN_WORK=$(BUILD)/scan_shift_broken SCAN_BREAK=$(SCAN_BROKEN_CHAIN) \
+	@SCAN_BUILD=$(LAYOUT) SCAN_WORK=$(BUILD)/scan_shift_broken SCAN_BREAK=$(SCAN_BROKEN_CHAIN) \
 	  bash tests/scan_shift.sh > $(BUILD)/scan_shift_broken.log 2>&1; status=$$?; \
 	  failing=$$(grep -cE '^chain +[0-9]+ .* FAIL' $(BUILD)/scan_shift_broken.log); \
 	  if [ $$status -eq 1 ] && [ "$$failing" = 1 ] && \

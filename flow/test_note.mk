@@ -9,7 +9,7 @@ TEST_NOTE_BIST_BROKEN  ?= $(BUILD)/bist_final_broken/run.log
 TEST_NOTE_SHIFT        ?= $(BUILD)/scan_shift/run.log
 TEST_NOTE_SHIFT_BROKEN ?= $(BUILD)/scan_shift_broken/run.log
 
-TEST_NOTE := $(PYTHON) scripts/test_note.py --build $(BUILD) \
+TEST_NOTE := $(PYTHON) scripts/test_note.py --build $(LAYOUT) \
   --bist $(TEST_NOTE_BIST) --bist-broken $(TEST_NOTE_BIST_BROKEN) \
   --shift $(TEST_NOTE_SHIFT) --shift-broken $(TEST_NOTE_SHIFT_BROKEN)
 
@@ -19,7 +19,7 @@ TEST_NOTE := $(PYTHON) scripts/test_note.py --build $(BUILD) \
 # and scan-shift-broken on the present build. The script stops on a log
 # older than the netlists it names, and writes nothing.
 test-note: scripts/test_note.py
-	@echo "== test note tables from $(BUILD)"
+	@echo "== test note tables from $(LAYOUT)"
 	@$(TEST_NOTE) --out $(TEST_NOTE_DIR)
 
 # Each bad chain table must stop the script with exit 1 and its own message.
@@ -27,9 +27,9 @@ test-note-broken: scripts/test_note.py
 	@echo "== test note script on bad chain tables"
 	@mkdir -p $(TEST_NOTE_WORK)/bad
 	@awk '!/^#/ && $$1 == 5 { at = index($$0, $$2); $$0 = substr($$0, 1, at - 1) "x" substr($$0, at) } 1' \
-	  $(BUILD)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/unparsable.txt
+	  $(LAYOUT)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/unparsable.txt
 	@awk '!/^#/ && $$1 == 5 { at = index($$0, $$8); $$0 = substr($$0, 1, at - 1) "moved_" substr($$0, at) } 1' \
-	  $(BUILD)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/wrong_first.txt
+	  $(LAYOUT)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/wrong_first.txt
 	@for case in unparsable:'unparsable line' wrong_first:'chain 5 first: chain table gives' missing:'missing input'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
 	  $(TEST_NOTE) --top-chains $(TEST_NOTE_WORK)/bad/$$name.txt --out $(TEST_NOTE_WORK)/bad/out \

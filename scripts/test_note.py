@@ -344,7 +344,7 @@ def read_chain_table(path, row, count):
 
 def compare(what, table, netlist):
     if table != netlist:
-        fail(f"{what}: chain table gives {table}, stitched netlist gives {netlist}")
+        fail(f"{what}: chain table gives {table}, final netlist gives {netlist}")
 
 
 def check_slice(slice_rows, slice_paths):
@@ -460,7 +460,7 @@ CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+inverted (\d)\s+chec
 
 
 def read_shift(log, build, role):
-    netlists = [os.path.join(build, level, "5_3_stitch.v") for level in ("rneq_top", "rneq_slice")]
+    netlists = [os.path.join(build, level, "8_final.v") for level in ("rneq_top", "rneq_slice")]
     netlists.append(os.path.join(build, "rneq_top", "scan_chains.txt"))
     text, listed, passed, failed = check_run(log, netlists, role)
     if not same_file(listed, netlists[1]):
@@ -531,12 +531,12 @@ def chains_page(top_rows, trailer, segments, chains):
     else:
         size = f"of {number(min(lengths))} to {number(max(lengths))} registers"
     reported = sorted({int(top_rows[chain][2]) for chain in range(CHAINS)})
-    text = prose(f"The stitched netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
+    text = prose(f"The final netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
                  f"The table gives the registers of each segment, the inverting cells on the path from "
                  f"``scan_in`` to ``scan_out`` and the polarity that ``scan_out`` shows. The top lockup "
                  f"column counts the head lockup and the latches added by stitching "
                  f"({trailer[3]} in this build).\n\n"
-                 f"The inversions are counted in the stitched netlist, one for every register (from ``QN`` "
+                 f"The inversions are counted in the final netlist, one for every register (from ``QN`` "
                  f"to the next ``SI``) and one for every inverting gate, the output gate of ``scan_out`` "
                  f"among them. The chain table gives {' or '.join(number(value) for value in reported)} "
                  f"instead, because it takes "
@@ -666,7 +666,7 @@ def shift_page(good, broken):
                      ", ".join(failing) if failing else "none",
                      " to ".join(str(value) for value in dict.fromkeys([checked[0], checked[-1]])),
                      literal(run["log"]), run["time"]])
-    text = prose("The shift runs are listed below, each on the stitched netlists of the present build. "
+    text = prose("The shift runs are listed below, each on the final netlists of the present build. "
                  "The checked column gives the bits compared on each chain.\n\n")
     return text + table(["Run", "Top netlist", "Result", "Failing chains", "Checked", "Log",
                          "Log written"], rows)

@@ -9,10 +9,15 @@ design  = "designs/rneq_slice.json"
 # Files
 # ----------------------------------------------------------------------------
 
+# The slice of release 1.3 is the release 1.2 slice, rebuilt from its
+# commit under build/base and linked into build/release.
+[vars]
+layout = "release"
+
 [files]
-synth = "build/rneq_slice/1_synth.v"
-def   = "build/rneq_slice/6_final.def"
-gds   = "build/rneq_slice/6_final.gds"
+synth = "build/$layout/rneq_slice/1_synth.v"
+def   = "build/$layout/rneq_slice/6_final.def"
+gds   = "build/$layout/rneq_slice/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"

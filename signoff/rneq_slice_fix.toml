@@ -6,11 +6,11 @@ include = "signoff/rneq_slice.limits.toml"
 design  = "designs/rneq_slice.json"
 
 [vars]
-fix = "fix"
+fix = "fix/rneq_slice"
 
 [files]
-synth = "build/rneq_slice/1_synth.v"
-def   = "build/$fix/rneq_slice/8_fix.def"
+synth = "build/release/rneq_slice/1_synth.v"
+def   = "build/$fix/8_fix.def"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -19,7 +19,7 @@ model = ["sim/fakeram_256x64.v"]
 # Every pin lands on M1 through a V1 via, so M1 to M4 carry the fix. The
 # cells, the pins, the outline and the straps above M4 stay as released.
 [frozen]
-start  = "build/rneq_slice/6_final.def"
+start  = "build/base/tree/build/rneq_slice/6_final.def"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["M5", "M6"]
 reason = "a metal-only fix must leave the base layers, the pins, the outline and the grid's straps as released"

@@ -9,10 +9,16 @@ design  = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 
+# Release 1.3 is the release 1.2 layout with a metal-only fix, under
+# build/release, and its netlist is proved against a synthesis of the new
+# RTL.
+[vars]
+layout = "release"
+
 [files]
-synth = "build/rneq_top/1_synth.v"
-def   = "build/rneq_top/6_final.def"
-gds   = "build/rneq_top/6_final.gds"
+synth = "build/$layout/rneq_top/1_synth.v"
+def   = "build/$layout/rneq_top/6_final.def"
+gds   = "build/$layout/rneq_top/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -20,9 +26,9 @@ model = ["sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "rneq_slice"
-lef  = "build/rneq_slice/rneq_slice.lef"
-gds  = "build/rneq_slice/6_final.gds"
-lib  = { slow = "build/rneq_slice/rneq_slice_ss.lib", typical = "build/rneq_slice/rneq_slice_tt.lib", fast = "build/rneq_slice/rneq_slice_ff.lib" }
+lef  = "build/$layout/rneq_slice/rneq_slice.lef"
+gds  = "build/$layout/rneq_slice/6_final.gds"
+lib  = { slow = "build/$layout/rneq_slice/rneq_slice_ss.lib", typical = "build/$layout/rneq_slice/rneq_slice_tt.lib", fast = "build/$layout/rneq_slice/rneq_slice_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -212,3 +218,16 @@ reason = "held from the request until the synchronized acknowledgement returns; 
 scheme = "qualified"
 from   = ["u_ahb.response_error", "u_ahb.response_data"]
 reason = "held by the core from its acknowledgement until the request falls; the fabric side reads them when its synchronized acknowledgement rises"
+
+# ----------------------------------------------------------------------------
+# Metal-only fix
+# ----------------------------------------------------------------------------
+
+# Release 1.3 changes V1 to M4 alone. The cells and their places, M1 but
+# the V1 pads, the pins, the outline and the straps above M4 stay exactly
+# as in the release 1.2 layout, rebuilt from its commit.
+[frozen]
+start  = "build/base/tree/build/rneq_top/6_final.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9"]
+reason = "release 1.3 is a metal-only fix of the release 1.2 layout"

@@ -2,7 +2,7 @@
 # checks.mk: reset and BIST simulations of the final netlists
 # ============================================================================
 
-FINAL_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_final.v)
+FINAL_NETLISTS := $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/8_final.v)
 
 # The final netlists are tested in the recipes and not listed as
 # prerequisites, because their rules would run the router again whenever a
@@ -22,14 +22,14 @@ endef
 reset-four-state: tests/reset_four_state.sh tests/reset_four_state_tb.sv sim/fakeram_256x64.v
 	$(need_final_netlists)
 	@echo "== four-state reset of the final netlists"
-	@RESET_BUILD=$(BUILD) RESET_WORK=$(BUILD)/reset_four_state bash tests/reset_four_state.sh
+	@RESET_BUILD=$(LAYOUT) RESET_WORK=$(BUILD)/reset_four_state bash tests/reset_four_state.sh
 
 # Without trst_n the TAP, test mode and every clock multiplexer stay X, so
 # every output must fail, tdo and scan_out among them.
 reset-four-state-broken: tests/reset_four_state.sh tests/reset_four_state_tb.sv sim/fakeram_256x64.v
 	$(need_final_netlists)
 	@echo "== four-state reset with trst_n never asserted"
-	@RESET_BUILD=$(BUILD) RESET_WORK=$(BUILD)/reset_four_state_broken RESET_SKIP=trst_n \
+	@RESET_BUILD=$(LAYOUT) RESET_WORK=$(BUILD)/reset_four_state_broken RESET_SKIP=trst_n \
 	  bash tests/reset_four_state.sh > $(BUILD)/reset_four_state_broken.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q '^0 passed, 14 failed$$' $(BUILD)/reset_four_state_broken.log; then \
 	    echo "every output is unknown without trst_n, as it must be"; \
@@ -43,14 +43,14 @@ reset-four-state-broken: tests/reset_four_state.sh tests/reset_four_state_tb.sv 
 bist-final: tests/bist_final.sh tests/bist_final_tb.sv sim/fakeram_256x64.v
 	$(need_final_netlists)
 	@echo "== TAP BIST over twelve memories of the final netlists"
-	@BIST_BUILD=$(BUILD) BIST_WORK=$(BUILD)/bist_final bash tests/bist_final.sh
+	@BIST_BUILD=$(LAYOUT) BIST_WORK=$(BUILD)/bist_final BIST_REVISION=3 bash tests/bist_final.sh
 
 # With the OR-write model March C- must fail on all twelve memories, seen
 # both through the TAP and over AHB.
 bist-final-broken: tests/bist_final.sh tests/bist_final_tb.sv tests/cases/fakeram_256x64_orwrite.v
 	$(need_final_netlists)
 	@echo "== TAP BIST with the OR-write memory model"
-	@BIST_BUILD=$(BUILD) BIST_WORK=$(BUILD)/bist_final_broken \
+	@BIST_BUILD=$(LAYOUT) BIST_WORK=$(BUILD)/bist_final_broken BIST_REVISION=3 \
 	  BIST_SRAM_MODEL=tests/cases/fakeram_256x64_orwrite.v \
 	  bash tests/bist_final.sh > $(BUILD)/bist_final_broken.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && \
@@ -68,11 +68,12 @@ bist-final-broken: tests/bist_final.sh tests/bist_final_tb.sv tests/cases/fakera
 
 # The release 1.3 top netlist, the metal fix of the release 1.2 layout by
 # default; the slice is that of release 1.2.
-CMD_REFUSED_TOP ?= $(BUILD)/rneq_top_fix/8_fix.v
+CMD_REFUSED_TOP ?= $(LAYOUT)/rneq_top/8_final.v
+CMD_REFUSED_BASE ?= $(BASE_BUILD)/rneq_top/8_final.v
 
 cmd-refused-final: tests/cmd_refused.sh tests/cmd_refused_tb.sv sim/fakeram_256x64.v
 	@echo "== CMD_REFUSED and revision 3 on $(CMD_REFUSED_TOP)"
-	@CMD_REFUSED_TOP=$(CMD_REFUSED_TOP) CMD_REFUSED_SLICE=$(BUILD)/rneq_slice/8_final.v \
+	@CMD_REFUSED_TOP=$(CMD_REFUSED_TOP) CMD_REFUSED_SLICE=$(LAYOUT)/rneq_slice/8_final.v \
 	  CMD_REFUSED_WORK=$(BUILD)/cmd_refused/final bash tests/cmd_refused.sh
 
 # The release 1.2 top has no CMD_REFUSED. Read at its own revision 2, so
@@ -82,7 +83,7 @@ cmd-refused-broken: tests/cmd_refused.sh tests/cmd_refused_tb.sv sim/fakeram_256
 	$(need_final_netlists)
 	@echo "== CMD_REFUSED on the release 1.2 top, which lacks it"
 	@mkdir -p $(BUILD)/cmd_refused
-	@CMD_REFUSED_TOP=$(BUILD)/rneq_top/8_final.v CMD_REFUSED_SLICE=$(BUILD)/rneq_slice/8_final.v \
+	@CMD_REFUSED_TOP=$(CMD_REFUSED_BASE) CMD_REFUSED_SLICE=$(LAYOUT)/rneq_slice/8_final.v \
 	  CMD_REFUSED_REVISION=2 CMD_REFUSED_WORK=$(BUILD)/cmd_refused/broken \
 	  bash tests/cmd_refused.sh > $(BUILD)/cmd_refused/broken.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q '^10 passed, 3 failed$$' $(BUILD)/cmd_refused/broken.log && \
@@ -104,12 +105,13 @@ cmd-refused-broken: tests/cmd_refused.sh tests/cmd_refused_tb.sv sim/fakeram_256
 # fail by its verdict (exit 1 and its closing line) and name the group.
 # Python exits with 1 on a crash too, so the status alone proves nothing.
 .PHONY: check-floorplan-spares-broken
-check-floorplan-spares-broken: $(BUILD)/$(SLICE)/5_place.def tests/cases/remove_spare_group.py
-	@$(PYTHON) tests/cases/remove_spare_group.py 0 $< $(BUILD)/$(SLICE)/spares_broken.def
-	@$(CHECK_FLOORPLAN) --level $(SLICE) --def $(BUILD)/$(SLICE)/spares_broken.def \
-	  --settings flow/$(SLICE).cfg.tcl > $(BUILD)/$(SLICE)/spares_broken.log 2>&1; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q '^$(SLICE): [0-9]* checks failed$$' $(BUILD)/$(SLICE)/spares_broken.log && \
-	     grep -q '^FAIL spare group 00 at ' $(BUILD)/$(SLICE)/spares_broken.log; then \
+check-floorplan-spares-broken: $(LAYOUT)/$(SLICE)/5_place.def tests/cases/remove_spare_group.py
+	@mkdir -p $(BUILD)/floorplan_checks
+	@$(PYTHON) tests/cases/remove_spare_group.py 0 $< $(BUILD)/floorplan_checks/spares_broken.def
+	@$(CHECK_FLOORPLAN) --level $(SLICE) --def $(BUILD)/floorplan_checks/spares_broken.def \
+	  --settings flow/$(SLICE).cfg.tcl > $(BUILD)/floorplan_checks/spares_broken.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q '^$(SLICE): [0-9]* checks failed$$' $(BUILD)/floorplan_checks/spares_broken.log && \
+	     grep -q '^FAIL spare group 00 at ' $(BUILD)/floorplan_checks/spares_broken.log; then \
 	    echo "DEF without spare group 0 rejected, as it must be"; \
-	  else tail -5 $(BUILD)/$(SLICE)/spares_broken.log; \
+	  else tail -5 $(BUILD)/floorplan_checks/spares_broken.log; \
 	    echo "check gave $$status on the DEF without spare group 0"; exit 1; fi

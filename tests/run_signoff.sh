@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh: both levels to GDS, sign-off and own checks
+# run_signoff.sh: the release's layouts, sign-off and own checks
 # ============================================================================
 
 set -u
@@ -39,11 +39,13 @@ signoff_level() {
 mkdir -p build/signoff
 
 # ----------------------------------------------------------------------------
-# Layout
+# Layout: the release 1.2 base from its commit, then the fix of the top
 # ----------------------------------------------------------------------------
 
-step "slice to GDS and views" make -s slice PYTHON="$PYTHON"
-step "top to GDS" make -s top PYTHON="$PYTHON"
+RELEASE="LAYOUT=build/release"
+
+step "release 1.2 base from its commit, against its sums" make -s base PYTHON="$PYTHON"
+step "top fix, final files, GDS and views" make -s release PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
 # Sign-off, the slice first, since the top's levels check reads its report
@@ -57,25 +59,28 @@ step "top drop with one VSS bump removed" bash tests/bump_removed.sh
 # Own checks
 # ----------------------------------------------------------------------------
 
-step "floorplan and scan targets" make -s check-floorplan check-floorplan-spares-broken PYTHON="$PYTHON"
-step "scan shift through all 16 chains" make -s scan-shift-check scan-shift-broken PYTHON="$PYTHON"
-step "four-state reset simulation" make -s reset-four-state PYTHON="$PYTHON"
-step "TAP-driven BIST on the final netlists" make -s bist-final bist-final-broken PYTHON="$PYTHON"
-step "flat timing across both levels" make -s flat-timing PYTHON="$PYTHON"
+step "floorplan and scan targets" make -s check-floorplan check-floorplan-spares-broken "$RELEASE" PYTHON="$PYTHON"
+step "scan shift through all 16 chains" make -s scan-shift-check scan-shift-broken "$RELEASE" PYTHON="$PYTHON"
+step "four-state reset simulation" make -s reset-four-state "$RELEASE" PYTHON="$PYTHON"
+step "TAP-driven BIST on the final netlists" make -s bist-final bist-final-broken "$RELEASE" PYTHON="$PYTHON"
+step "CMD_REFUSED on the final netlists" make -s cmd-refused-final cmd-refused-broken "$RELEASE" PYTHON="$PYTHON"
+step "flat timing across both levels" make -s flat-timing "$RELEASE" PYTHON="$PYTHON"
+step "fixed top against the RTL" make -s release-equivalence release-equivalence-broken PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
 # Hand-off, with the test note's tables from the runs above
 # ----------------------------------------------------------------------------
 
-step "test note tables" make -s test-note PYTHON="$PYTHON"
-step "hand-off views" make -s handoff PYTHON="$PYTHON"
-step "hand-off read back" make -s readback readback-broken PYTHON="$PYTHON"
+step "test note tables" make -s test-note "$RELEASE" PYTHON="$PYTHON"
+step "hand-off views" make -s handoff "$RELEASE" PYTHON="$PYTHON"
+step "hand-off read back" make -s readback readback-broken "$RELEASE" PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
-# Rehearsal of a metal-only fix, on copies of the routed levels
+# Frozen checks of the fixes, and the release's sums
 # ----------------------------------------------------------------------------
 
-step "metal-only fix rehearsal" make -s metal-fix PYTHON="$PYTHON"
+step "frozen checks of the metal-only fixes" make -s metal-fix PYTHON="$PYTHON"
+step "release 1.3 layout sums" make -s release-sums PYTHON="$PYTHON"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

@@ -37,9 +37,10 @@ signoff_checks() {
   return $status
 }
 
+# The landing tests build the layouts in build/, not the release's folder.
 signoff_early() {
   local config=$1 database=$2
-  signoff run "$config" --early "$database" -j "$JOBS" > "$database.early.log" 2>&1
+  signoff run "$config" --early "$database" -D layout=. -j "$JOBS" > "$database.early.log" 2>&1
   local status=$?
   grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "$database.early.log"
   return $status

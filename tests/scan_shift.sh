@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# scan_shift.sh: shift simulation of the stitched scan chains
+# scan_shift.sh: shift simulation of the final scan chains
 # ============================================================================
 
 set -euo pipefail
@@ -12,8 +12,8 @@ build=${SCAN_BUILD:-build}
 work=${SCAN_WORK:-$build/scan_shift}
 simulate=${SIMULATE:-tools/simulate.sh}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-top_netlist=$build/rneq_top/5_3_stitch.v
-slice_netlist=$build/rneq_slice/5_3_stitch.v
+top_netlist=$build/rneq_top/8_final.v
+slice_netlist=$build/rneq_slice/8_final.v
 report=$build/rneq_top/scan_chains.txt
 
 # A chain number in SCAN_BREAK ties that chain's head lockup input low in a

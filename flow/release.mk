@@ -160,3 +160,23 @@ release-sums: release
 	@$(PYTHON) flow/layout_sums.py --check $(RELEASE_SUMS) --out $(RELEASE_DIR)/sums.txt \
 	  $(SLICE).def=$(RELEASE_SLICE)/6_final.def $(TOP).def=$(RELEASE_TOP)/6_final.def \
 	  $(SLICE).gds=$(RELEASE_SLICE)/6_final.gds $(TOP).gds=$(RELEASE_TOP)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Clock leaf of the new register, before and after the fix
+# ----------------------------------------------------------------------------
+
+RELEASE_LEAF := clknet_leaf_31__05136_
+
+.PHONY: leaf-report
+leaf-report: release
+	@mkdir -p $(RELEASE_DIR)/leaf
+	@for layout in base release; do for corner in SS FF; do \
+	  if [ $$layout = base ]; then dir=$(BASE_BUILD)/$(TOP); else dir=$(RELEASE_TOP); fi; \
+	  view=$(abspath $(RELEASE_SLICE))/$(SLICE)_$$(echo $$corner | tr A-Z a-z).lib; \
+	  LEVEL=$(TOP) BUILD_DIR=$(abspath $$dir) SDC_FILE=$(abspath $($(TOP)_SDC)) MACRO_VIEWS=$$view \
+	    LEAF_CORNER=$$corner LEAF_NET=$(RELEASE_LEAF) \
+	    LEAF_REPORT=$(abspath $(RELEASE_DIR))/leaf/$${layout}_$$corner.txt \
+	    $(call run_pnr,flow/leaf_report.tcl,$(RELEASE_DIR)/leaf/$${layout}_$$corner.log) \
+	    || { tail -20 $(RELEASE_DIR)/leaf/$${layout}_$$corner.log; exit 1; }; \
+	  grep -E '^leaf|Total capacitance' $(RELEASE_DIR)/leaf/$${layout}_$$corner.txt | sed "s/^/$$layout: /"; \
+	done; done

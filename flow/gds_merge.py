@@ -79,5 +79,8 @@ for cell in result.each_cell():
 if empty:
     raise RuntimeError(f"gds_merge: {len(empty)} cells have no layout, first {empty[:5]}")
 
-result.write(out_file)
+# Without dates the file repeats from build to build, so its sum does.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print(f"gds_merge: {design} written to {out_file}, {copied} pin shapes copied")

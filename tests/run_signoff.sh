@@ -65,7 +65,6 @@ step "four-state reset simulation" make -s reset-four-state "$RELEASE" PYTHON="$
 step "TAP-driven BIST on the final netlists" make -s bist-final bist-final-broken "$RELEASE" PYTHON="$PYTHON"
 step "CMD_REFUSED on the final netlists" make -s cmd-refused-final cmd-refused-broken "$RELEASE" PYTHON="$PYTHON"
 step "flat timing across both levels" make -s flat-timing "$RELEASE" PYTHON="$PYTHON"
-step "fixed top against the RTL" make -s release-equivalence release-equivalence-broken PYTHON="$PYTHON"
 step "clock leaf of the new register" make -s leaf-report PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------

@@ -221,8 +221,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/handoff.mk
 -include flow/test_note.mk
 -include tests/proofs.mk
--include flow/fix.mk
 -include flow/release.mk
+-include flow/fix.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge

@@ -134,7 +134,7 @@ $(RELEASE_TOP)/1_synth.v: $(RELEASE_TOP)/synth/$(TOP).v
 	cp $< $@
 
 # Placement, chains and spares are those of the base.
-$(RELEASE_TOP)/5_place.def $(RELEASE_TOP)/scan_chains.txt: $(RELEASE_SLICE)/6_final.def
+$(RELEASE_TOP)/5_place.def $(RELEASE_TOP)/scan_chains.txt $(RELEASE_TOP)/5_3_stitch.v: $(RELEASE_SLICE)/6_final.def
 	@mkdir -p $(@D)
 	@ln -sfn $(abspath $(BASE_BUILD)/$(TOP)/$(@F)) $@
 
@@ -153,7 +153,8 @@ $(RELEASE_TOP)/$(TOP)_ss.lib: $(RELEASE_TOP)/8_final.odb flow/views.tcl
 
 .PHONY: release release-sums
 release: $(RELEASE_TOP)/6_final.def $(RELEASE_TOP)/6_final.gds $(RELEASE_TOP)/1_synth.v \
-  $(RELEASE_TOP)/$(TOP)_ss.lib $(RELEASE_TOP)/5_place.def $(RELEASE_TOP)/scan_chains.txt
+  $(RELEASE_TOP)/$(TOP)_ss.lib $(RELEASE_TOP)/5_place.def $(RELEASE_TOP)/scan_chains.txt \
+  $(RELEASE_TOP)/5_3_stitch.v
 
 # The sums of the release's layouts, compared with the committed ones
 release-sums: release

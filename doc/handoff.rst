@@ -247,7 +247,8 @@ The fix taps the following nets of the released top:
 * the core reset
 * the clock leaf ``clknet_leaf_31__05136_``
 
-The table gives the nets that changed in a preview run of the fix.
+The table gives the nets that changed in the fix of run R36
+(``flow/fix_report.py`` against the rebuilt release 1.2 layout).
 
 =========================  ====  ================================================================
 Change                     Nets  Wire
@@ -255,9 +256,10 @@ Change                     Nets  Wire
 new net                    23    routed on M2 to M4
 existing net with branch   19    old wire kept, except at two nets where the router re-entered
                                  one pin at a new point and redrew 0.29 um and 0.68 um of it
-net that lost pins         4     routed anew (three spare tie nets and the old D net of the
-                                 read-data register)
-total                      46    about 550 um of wire added
+net that lost pins         6     three spare tie nets and the old D net of the read-data
+                                 register routed anew, and the two nets of revision bit 0,
+                                 whose V1 via moved
+total                      48    552 um of wire added and 15 um removed
 =========================  ====  ================================================================
 
 The fix changed the masks of V1, M2, V2, M3, V3 and M4. Nothing changed

@@ -180,7 +180,7 @@ wherever latches are allowed by name.
 5.1 Procedure
 -------------
 
-The testbench loads the stitched netlists of both levels (the top with the
+The testbench loads the final netlists of both levels (the top with the
 slice netlist linked in), the kit's cell models without timing, with LVT and
 SLVT copies made at run time, and the SRAM model. It resets the TAP with
 ``trst_n``, loads SCAN_MODE (0100) into the instruction register over
@@ -201,7 +201,7 @@ without 16 chains, a run without a verdict, or 20 minutes without an end).
 5.2 Results
 -----------
 
-The results on the stitched netlists of the current build are given below.
+The results on the final netlists of the current build are given below.
 
 ======================================================  ===================  ======
 Run                                                     Result               Time
@@ -255,7 +255,7 @@ Target                   Action
 =======================  ==================================================================
 ``stitch-LEVEL``         stitches one level, the top after the slice
 ``scan-stitch``          stitches both levels
-``scan-shift-check``     shift simulation of all 16 chains on the stitched netlists
+``scan-shift-check``     shift simulation of all 16 chains on the final netlists
 ``scan-shift-broken``    the same on a copy with chain 7 cut, which must fail on chain 7
 ``scan-equivalence``     equivalence of the stitched slice with the RTL, ``scan_en`` at 0
 =======================  ==================================================================

@@ -192,7 +192,7 @@ pins but have not been simulated.
 5.2 Simulation
 --------------
 
-The shift simulation (``make scan-shift-check``) loads the stitched
+The shift simulation (``make scan-shift-check``) loads the final
 netlists of both levels with the kit's cell models at zero delay and the
 write-replace memory model, runs the procedure above and shifts N + 64
 cycles with a pseudo-random pattern on each chain. A chain passes when
@@ -270,7 +270,6 @@ The script reads the inputs listed below.
 Input                                         Written by
 ============================================  ====================================================
 ``build/LEVEL/scan_chains.txt``               stitching, stage ``5_3_stitch``
-``build/LEVEL/5_3_stitch.v``                  stitching, stage ``5_3_stitch``
 ``build/LEVEL/8_final.v``                     the final stage of the layout flow
 ``build/bist_final/run.log``                  ``make bist-final``
 ``build/bist_final_broken/run.log``           ``make bist-final-broken``
@@ -278,7 +277,7 @@ Input                                         Written by
 ``build/scan_shift_broken/run.log``           ``make scan-shift-broken``
 ============================================  ====================================================
 
-The script traces every chain backwards through the stitched netlists,
+The script traces every chain backwards through the final netlists,
 from ``scan_out`` to ``scan_in`` across the slice boundary, and stops with
 exit 1 and writes nothing when the trace and the chain table differ in any
 length, end register, lockup or polarity, when a lockup is missing from a
@@ -293,9 +292,9 @@ a missing one, and passes only if each stops the script with exit 1.
 
 The following have not been checked:
 
-- Shift on the routed netlists and shift with cell and wire delays. The
-  simulation runs the stitched netlists at zero delay, and hold on the
-  shift paths rests on static timing in mode ``shift``.
+- Shift with cell and wire delays. The simulation runs the final
+  netlists at zero delay, and hold on the shift paths rests on static
+  timing in mode ``shift``.
 - Capture and fault coverage. No pattern generator has been run.
 - The BIST with timing. The run on the final netlists is at zero delay
   with a behavioural memory model.

@@ -344,7 +344,7 @@ def read_chain_table(path, row, count):
 
 def compare(what, table, netlist):
     if table != netlist:
-        fail(f"{what}: chain table gives {table}, final netlist gives {netlist}")
+        fail(f"{what}: chain table gives {table}, stitched netlist gives {netlist}")
 
 
 def check_slice(slice_rows, slice_paths):
@@ -531,12 +531,12 @@ def chains_page(top_rows, trailer, segments, chains):
     else:
         size = f"of {number(min(lengths))} to {number(max(lengths))} registers"
     reported = sorted({int(top_rows[chain][2]) for chain in range(CHAINS)})
-    text = prose(f"The final netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
+    text = prose(f"The stitched netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
                  f"The table gives the registers of each segment, the inverting cells on the path from "
                  f"``scan_in`` to ``scan_out`` and the polarity that ``scan_out`` shows. The top lockup "
                  f"column counts the head lockup and the latches added by stitching "
                  f"({trailer[3]} in this build).\n\n"
-                 f"The inversions are counted in the final netlist, one for every register (from ``QN`` "
+                 f"The inversions are counted in the stitched netlist, one for every register (from ``QN`` "
                  f"to the next ``SI``) and one for every inverting gate, the output gate of ``scan_out`` "
                  f"among them. The chain table gives {' or '.join(number(value) for value in reported)} "
                  f"instead, because it takes "

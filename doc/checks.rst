@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. checks.rst: reset and BIST simulations of the final netlists
+.. checks.rst: simulations of the final netlists
 .. ===========================================================================
 
 =====================================
@@ -174,7 +174,33 @@ model does (DR-5). A write can then never clear a bit, and a word that
 starts at X stays X, so the read phases fail on every memory. All twelve
 fail bits are set and the check ends with 6 passed and 2 failed.
 
-4 Running the checks
+4 CMD_REFUSED and the revision
+==============================
+
+The CMD_REFUSED check drives the top's AHB port on the final netlists of
+release 1.3, whose STATUS bit 12 comes from spare cells of the top. After
+the resets it reads STATUS, writes a COMMAND with two bits set, which the
+core refuses, and reads STATUS twice, then writes ABORT, which the core
+accepts, and reads STATUS twice more. It repeats the pair with TRAIN
+without a valid snapshot, and reads CONFIG over AHB and IDCODE through the
+TAP. The table gives what each of its 13 checks expects.
+
+=====================================  ==========================================
+Check                                  Expected
+=====================================  ==========================================
+STATUS after reset                     bit 12 clear
+refused COMMAND (two bits)             ERROR, then bit 12 set in two reads
+accepted ABORT                         OKAY, then bit 12 clear in two reads
+TRAIN without a valid snapshot         ERROR, then bit 12 set, cleared by ABORT
+CONFIG                                 0x35 (revision 3, depth 5)
+IDCODE                                 0x3A5C0001
+=====================================  ==========================================
+
+``make cmd-refused-broken`` runs the same bench on the release 1.2 top,
+which lacks the bit, at its own revision 2, and passes only if exactly the
+three checks that expect bit 12 set fail.
+
+5 Running the checks
 ====================
 
 The make targets below run the checks. Each one reads the final netlists
@@ -186,9 +212,12 @@ Target                         Action
 =============================  ==================================================================
 ``reset-four-state``           four-state reset check, passes on ``14 passed, 0 failed``
 ``reset-four-state-broken``    reset check with ``RESET_SKIP=trst_n``, passes only if all 14 fail
-``bist-final``                 BIST check, passes on ``8 passed, 0 failed``
+``bist-final``                 BIST check, passes on ``10 passed, 0 failed``
 ``bist-final-broken``          BIST check with the OR-write model, passes only if all twelve
                                fail bits are set through the TAP and over AHB
+``cmd-refused-final``          CMD_REFUSED check, passes on ``13 passed, 0 failed``
+``cmd-refused-broken``         CMD_REFUSED check on the release 1.2 top, passes only if the
+                               three checks of bit 12 fail
 =============================  ==================================================================
 
 The scripts take the settings below from the environment.
@@ -211,7 +240,7 @@ when an input is missing or when the simulation ends without its closing
 line ``N passed, N failed``, which covers a build error, a crash and a
 timeout.
 
-5 Spare cells in the floorplan check
+6 Spare cells in the floorplan check
 ====================================
 
 5.1 Checks
@@ -285,7 +314,7 @@ its site. On the second trial top the four revision pairs stand at most
 and passes only if the check fails the copy with exit status 1, its
 closing verdict line and a failed line for group 00.
 
-6 Limits
+7 Limits
 ========
 
 The checks have the limits below.

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: reset and BIST simulations of the final netlists
+# checks.mk: simulations of the final netlists and floorplan cases
 # ============================================================================
 
 FINAL_NETLISTS := $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/8_final.v)

@@ -48,6 +48,15 @@ run_pnr         = HOOK_DIR=$(abspath $(HOOK_DIR)) $(PNR_EXE) -threads $(PNR_THRE
 EQUIV_JOB      := tools/eqcheck.job
 EQUIV_INPUTS   := $(EQUIV_JOB) tools/strip_ports.py tools/tools.mk
 
+# Templates of a level with several clocks, without and with named resets
+RELEASE_EQUIV_JOB       := tools/eqcheck_clocks.job
+RELEASE_EQUIV_RESET_JOB := tools/eqcheck_clocks_reset.job
+
+# The checker's verdict line, and its lines of a difference and of a refusal
+EQUIV_VERDICT           := Verdict
+EQUIV_DIFFERENCE        := Found difference for PO
+EQUIV_NOT_EQUAL         := Verdict: NOT-EQUIVALENT (exit 1)
+
 # $(call run_reference,TOP,LIBS,REMOVED_PORTS,OUT,SOURCE,LIBRARY_DIR,LOG)
 run_reference   = $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(2)) \
                   $(addprefix --remove-port ,$(3)) -y $(6) --threads $(EQUIV_THREADS) \

@@ -223,6 +223,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include tests/proofs.mk
 -include flow/release.mk
 -include flow/fix.mk
+-include tests/release_equiv.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge

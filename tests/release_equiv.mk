@@ -46,8 +46,6 @@ RELEASE_EQUIV_BROKEN_POINT := ahb_hrdata[12]
 RELEASE_EQUIV_RESET        := rst_n: 0, trst_n: 0, hresetn: 0
 RELEASE_EQUIV_RESET_CYCLES := 3
 
-RELEASE_EQUIV_JOB          := tools/eqcheck_clocks.job
-RELEASE_EQUIV_RESET_JOB    := tools/eqcheck_clocks_reset.job
 RELEASE_EQUIV_INPUTS       := $(EQUIV_INPUTS) $(RELEASE_EQUIV_JOB) $(RELEASE_EQUIV_RESET_JOB) \
                               tests/release_equiv.mk tests/release_equiv_netlist.py
 
@@ -99,7 +97,7 @@ RELEASE_EQUIV_PREREQUISITES := $(RELEASE_EQUIV_NETLIST) $(RELEASE_EQUIV_DIR)/ref
 .PHONY: release-equivalence release-equivalence-broken
 
 # write_equiv_job fills the template that EQUIV_JOB names; the targets name
-# the template for several clocks instead of tools/eqcheck.job.
+# the template for several clocks instead of the level's own.
 release-equivalence: EQUIV_JOB := $(RELEASE_EQUIV_JOB)
 release-equivalence: $(RELEASE_EQUIV_PREREQUISITES)
 	@echo "== $(TOP) release equivalence of $(RELEASE_EQUIV_NETLIST)"
@@ -107,7 +105,7 @@ release-equivalence: $(RELEASE_EQUIV_PREREQUISITES)
 	@$(call write_equiv_job,$(RELEASE_EQUIV_DIR)/proof,$(TOP),$(KIT_LIBS),$(RELEASE_EQUIV_CLOCKS))
 	@start=$$(date +%s); \
 	  ( $(call run_equiv,$(RELEASE_EQUIV_DIR)/proof,$(abspath $(RELEASE_EQUIV_DIR))/proof/equiv.log) ); status=$$?; \
-	  grep -h 'Verdict' $(RELEASE_EQUIV_DIR)/proof/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
+	  grep -h '$(EQUIV_VERDICT)' $(RELEASE_EQUIV_DIR)/proof/equiv.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
 	  echo "release-equivalence: checker exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  [ $$status -eq 0 ] || { echo "release-equivalence: FAILED, only exit 0 passes"; exit 1; }
 	@echo "release-equivalence: PASSED"
@@ -121,11 +119,11 @@ release-equivalence-broken: $(RELEASE_EQUIV_PREREQUISITES)
 	  $(RELEASE_EQUIV_DIR)/broken/job.yaml
 	@start=$$(date +%s); \
 	  ( $(call run_equiv,$(RELEASE_EQUIV_DIR)/broken,$(abspath $(RELEASE_EQUIV_DIR))/broken/equiv.log) ); status=$$?; \
-	  grep -h -e 'Verdict' -e 'Found difference for PO' $(RELEASE_EQUIV_DIR)/broken/equiv.log \
+	  grep -h -e '$(EQUIV_VERDICT)' -e '$(EQUIV_DIFFERENCE)' $(RELEASE_EQUIV_DIR)/broken/equiv.log \
 	    | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
 	  echo "release-equivalence-broken: checker exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(RELEASE_EQUIV_DIR)/broken/equiv.log \
-	     && grep -qF 'Found difference for PO: $(RELEASE_EQUIV_BROKEN_POINT) ' $(RELEASE_EQUIV_DIR)/broken/equiv.log; then \
+	  if [ $$status -eq 1 ] && grep -qF '$(EQUIV_NOT_EQUAL)' $(RELEASE_EQUIV_DIR)/broken/equiv.log \
+	     && grep -qF '$(EQUIV_DIFFERENCE): $(RELEASE_EQUIV_BROKEN_POINT) ' $(RELEASE_EQUIV_DIR)/broken/equiv.log; then \
 	    echo "release-equivalence-broken: PASSED, the proof fails at $(RELEASE_EQUIV_BROKEN_POINT) as it must"; \
 	  else \
 	    echo "release-equivalence-broken: FAILED, the checker did not show the difference at $(RELEASE_EQUIV_BROKEN_POINT)"; \

@@ -147,7 +147,7 @@ module rneq_regs_read_pair (
                        `SAME(reg_error) && `SAME(reg_read_data) && `SAME(read_request) &&
                        `SAME(fetching) && `SAME(fetch_refused) && `SAME(mem_data_high) &&
                        `SAME(bist_ended) && `SAME(tap_request_seen) && `SAME(read_memory) &&
-                       `SAME(read_index);
+                       `SAME(read_index) && `SAME(cmd_refused);
 
   // --------------------------------------------------------------------------
   // Start, read data and claims

@@ -76,7 +76,7 @@ mutate rtl/rneq_capture.sv 230 "cap_select   <= read_memory[0];" \
 
 # Users of read_data that ignore read_valid, and a BIST collar that compares
 # in every cycle
-mutate rtl/rneq_regs.sv 412 "if (fetching && read_valid) begin" "if (fetching) begin" \
+mutate rtl/rneq_regs.sv 440 "if (fetching && read_valid) begin" "if (fetching) begin" \
   rneq_regs_fetch_unchecked.sv
 mutate rtl/rneq_trainer.sv 223 ".enable      (read_valid && arrival == 3'd0)," \
   ".enable      (arrival == 3'd0)," \

@@ -107,4 +107,11 @@ t22   top    5   routed     +67.8     0           +14.4     none      0         
 so26  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R34: SIGNOFF PASS, 28 passed, recorded
 so27  top    5   sign-off   +66.2     0           +14.4     none      0          78%   3,343     R34: SIGNOFF PASS, 29 passed, recorded
 rl3   both   5   release    +30.6     0           +12.3     none      0          n/a   n/a       R34: --release, SIGNOFF PASS at both levels
+fx1   top    5   metal fix  +67.8     0           +14.4     none      0          78%   3,343     R35: seven routing trials of the CMD_REFUSED fix
+b19   slice  5   routed     +30.5     0           +12.3     none      0          57%   3,749     R36: release 1.2 base from 2f0ce74, sums equal
+t23   top    5   routed     +67.8     0           +14.4     none      0          78%   3,343     R36: release 1.2 base from 2f0ce74, sums equal
+fx2   top    5   metal fix  +67.8     0           +14.4     none      0          78%   3,343     R36: 23 spares, 48 nets, V1 to M4, sums as committed
+so28  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R36: SIGNOFF PASS, 27 passed (lock n/a), recorded
+so29  top    5   sign-off   +66.2     0           +14.4     none      0          78%   3,343     R36: SIGNOFF PASS, 29 passed (lock n/a), recorded
+rl4   both   5   release    +30.6     0           +12.3     none      0          n/a   n/a       R37: --release on R36's layouts, PASS, 29 and 31 passed
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

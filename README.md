@@ -7,54 +7,73 @@ partitions, each running a quantized three-unit recurrent network unrolled
 over its window, and presents 32 PAM4 decisions a cycle. A snapshot path
 and an on-chip trainer fine-tune the weights in the field, an AHB-Lite port
 loads them offline, and full scan, March C- memory BIST and an IEEE 1149.1
-TAP give production test. The block holds 113,930 placed cells, without
-fill, decaps, taps and spare cells, 1,526 spare cells in metal-fixable
+TAP give production test. The block holds 113,953 placed cells, without
+fill, decaps, taps and spare cells, 1,503 spare cells in metal-fixable
 groups, and twelve 256 x 64 SRAMs, at a warm-up depth of five steps. A
 4-bit revision, read in IDCODE and CONFIG, can be changed in the metal
-layers alone.
+layers alone. Release 1.3 is the release 1.2 layout with one such change:
+STATUS bit 12 (CMD_REFUSED), built from 23 spare cells of the top, and
+revision 3.
 
 ![Routed top level: PLL keep-out (north-west), four slices, four top SRAMs (west), data path strip (south), with its signal wires](doc/images/rneq_top.png)
 
 ## Targets
 
 The table gives the specification's targets against the measured results.
-Every figure comes from run R34, one `make signoff` on a clean clone of
-commit 2464679 with an empty `build/`, and its whole sign-off runs of both
-levels; `signoff run --release` passed at both levels on the same layouts.
-Later commits change the rehearsal script of a metal fix, documents and
-records, not the layout or its checks. The runs are recorded in
+Every figure comes from run R36, one `make signoff` on a clean clone of
+commit 91c877c with an empty `build/`, and its whole sign-off runs of both
+levels; `signoff run --release` passed at both levels on the same layouts
+(R37). That run rebuilt the release 1.2 layouts from their commit, found
+them equal to their committed sums, and fixed the top in the metal layers,
+so the slice is that of release 1.2 and its figures equal R34's. Later
+commits add the project's own equivalence proof of the fixed top, follow
+the new register in the mutant proofs' pair harness and change documents
+and records, not the layout or its sign-off. The runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
-| Setup and hold closed in all four modes | slice: setup +30.6 ps, hold +12.3 ps; top: setup +66.2 ps, hold +14.4 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +30.5 ps and +12.3 ps | R34 |
-| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R34, bench |
-| Throughput 32 symbols per cycle | 32.0 | R34, workload run |
-| SLVT at most 35% of cells | slice 2.4%, top 2.0% | R34, floorplan check |
-| Starting utilization 54% in slices | 53.9% at the start, 54.3% with the spares, 57% routed | R02, R34 |
-| Channels between partitions at most 10 um | 9.792 um | R34, floorplan check |
-| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71%; 2.4% scaled to 1.25 times; 1.72% with one VSS bump removed | R34, R18 |
-| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R34, goals |
-| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each, spares outside | R34, test note |
-| About 118,000 cells | 113,930 placed cells (top 21,266 and four slices of 23,166), and 1,526 spare cells apart (294 and 4 x 308) | R34 |
+| Setup and hold closed in all four modes | slice: setup +30.6 ps, hold +12.3 ps; top: setup +66.2 ps, hold +14.4 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +30.5 ps and +12.3 ps | R36 |
+| Latency at most 33 cycles at depth 3, plus 2 per added step | 35 worst over all runs at depth 5, so 32 at the planned depth | R36, bench |
+| Throughput 32 symbols per cycle | 32.0 | R36, workload run |
+| SLVT at most 35% of cells | slice 2.4%, top 2.0% | R36, floorplan check |
+| Starting utilization 54% in slices | 53.9% at the start, 54.3% with the spares, 57% routed | R02, R36 |
+| Channels between partitions at most 10 um | 9.792 um | R36, floorplan check |
+| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.71%; 2.4% scaled to 1.25 times; 1.72% with one VSS bump removed | R36, R18 |
+| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R36, goals |
+| 16 scan chains, longest within 10% of shortest | 16 chains of 1,358 registers each, spares and the new CMD_REFUSED register outside | R36, test note |
+| About 118,000 cells | 113,953 placed cells (top 21,289 and four slices of 23,166), and 1,503 spare cells apart (271 and 4 x 308) | R36 |
 
 ## Status
 
-Both levels are signed off at their targets. In the clean run R34 the whole
-sign-off ends in SIGNOFF PASS for the slice (28 checks passed) and for the
-top (29 checks passed, the slice's verdict and the locked limits included),
-with nothing pending, and the release runs pass at both levels. 13 of the
-14 steps of `make signoff` passed: both levels to GDS with no router or DRC
-marker, the drop with one VSS bump removed, the scan shift through all 16
-chains, the four-state reset and the TAP-driven BIST (with the IDCODE and
-CONFIG reads of revision 2) on the routed netlists, flat timing, the
-floorplan, scan and spare-cell check and its negative case, the test note's
-tables and the hand-off with its read-back. The rehearsal of a metal-only
-fix failed at the top in R34 (four DRC markers from the moved revision
-via); the script was mended and the rehearsal passed on R34's databases
-(see R34). The testbench's 12 runs pass. Mutants: 30 of 30 at both levels,
-19 of 20 control mutants over the whole design and 17 of 20 over the
-slice's own modules.
+Both levels are signed off at their targets. In the clean run R36 the whole
+sign-off ends in SIGNOFF PASS for the slice (27 checks passed) and for the
+fixed top (29 checks passed, the slice's verdict and the frozen check
+against the release 1.2 layout included), with nothing pending. Its clone
+lay outside the project's folder, where the lock check has nothing to
+compare and is not applicable; the release runs of R37 ran it on the same
+layouts. All 17 steps of
+`make signoff` passed: the release 1.2 base rebuilt from its commit and
+equal to its sums, the top's fix with no router marker or wiring fault, the
+drop with one VSS bump removed, the floorplan, scan and spare-cell check and
+its negative case, the scan shift through all 16 chains, the four-state
+reset, the TAP-driven BIST and the CMD_REFUSED run (with the IDCODE and
+CONFIG reads of revision 3) on the final netlists, flat timing, the clock
+leaf of the new register, the test note's tables, the hand-off with its
+read-back, the frozen checks of the fixes with their moved-cell copies, and
+the release 1.3 layout sums. The testbench's 12 runs pass. Mutants: 30 of
+30 at both levels, 19 of 20 control mutants over the whole design and 17 of
+20 over the slice's own modules.
+
+Release 1.3 adds STATUS bit 12, CMD_REFUSED, set by a COMMAND write that the
+core refuses and cleared by one that it accepts (*Lescar-RNEQ interface*,
+section 3), and raises the revision to 3, in the metal layers of the top
+alone (R35, R36; *Lescar-RNEQ hand-off set*, section 7.4). The fix takes 23
+spare cells of groups 00, 01 and 14, taps 19 nets of the released top
+without rerouting them, and changes the masks V1 to M4 only: 48 nets and
+552 um of wire. Sign-off's equivalence and RTL checks prove the fixed top
+against the new RTL, and its frozen check holds it to the release 1.2
+layout in the base layers, the pins, the outline and M5 to M9.
 
 Release 1.2 adds spare-cell groups to both levels (22 in the slice, 21 in
 the top, each within 20 um of every row point) and a metal-programmable
@@ -63,10 +82,10 @@ revision, and rehearses a metal-only fix with the sign-off frozen check
 set*, section 7). The flow now also judges the slew of the scan enable's
 tree, which is held by case analysis in every mode (R33).
 
-The RTL is frozen at commit a162bee (release 1.2: the metal-programmable
-revision, for the release review's finding that no revision could be
-changed by a metal fix). A later RTL change must cite a report, a review
-finding or a failing test.
+The RTL is frozen at commit 11c1fa0 (release 1.3: CMD_REFUSED and revision
+3, for the request that a refused command must leave a sticky status bit),
+after a162bee (release 1.2: the metal-programmable revision). A later RTL
+change must cite a report, a review finding or a failing test.
 
 Since release 1.0 this build changed, with a run record for each:
 
@@ -101,6 +120,19 @@ Since release 1.0 this build changed, with a run record for each:
   a trial build needed, and gives the same layouts as before (R31, R32).
 
 Open points that no check fails:
+
+- The CMD_REFUSED register of release 1.3 and its 22 gates are in no scan
+  chain, so scan patterns do not cover them; the testbench and the
+  gate-level CMD_REFUSED run on the final netlist do (*Lescar-RNEQ test
+  note*, section 3.4).
+- At two of the 19 nets that the fix taps, the router entered an old pin
+  at a new point and redrew a stub of the old wire (0.29 um of `_00638_`,
+  0.68 um of `_04254_`, both on M2 and M3); every other tapped net keeps
+  its wire whole (R35, fix report).
+- The fix could not tap the register file's word decode, which runs on M5
+  to M7, and rebuilt it from the address registers at about ten more
+  gates; only one core clock leaf near the register file had its wire on
+  M4 and below (*Lescar-RNEQ floorplan*, section 4.5).
 
 - The flow's timing agrees with sign-off's within 0.1 ps on the top's
   functional setup and hold at SS and within 0.4 ps on hold everywhere, but
@@ -137,6 +169,30 @@ Open points that no check fails:
   runs, since with `scan_en` high the trainer loads `read_data` in every
   cycle (shown by a failing control).
 
+## Release 1.3
+
+Release 1.3 is commit 91c877c of the main branch, tagged `v1.3` where tags
+travel. It is the release 1.2 layout of both levels, rebuilt from commit
+2f0ce74 and equal to the sums in `release/1.2.sha256`, with a metal-only
+fix of the top; its own sums stand in `release/1.3.sha256`. Its figures
+come from R36, the clean `make signoff` of that commit, and `signoff run
+--release` passes at both levels with nothing open (R37). Against release
+1.2 (R34) the slice is unchanged, and the top's setup (+66.2 ps), hold
+(+14.4 ps), power (119.9 mW) and drop (1.71%) are unchanged to the
+figures' last digit. The new register hangs on the core clock leaf
+`clknet_leaf_31__05136_`, whose sinks grew from 37 to 38 and whose spread
+grew from 2.0 to 2.4 ps at SS (2.1 to 2.5 ps at FF), the new flop arriving
+last. The spares used and left in each group are given below.
+
+| Group | Place (um) | Used | Left |
+|---|---|---|---|
+| 00 | 12, 11 | 5 (2 NAND2, 2 NOR2, OAI21) | 7 |
+| 01 | 36, 11 | 9 (2 NAND2, 2 NOR2, 2 INV, AOI21, XOR2, OAI21) | 3 |
+| 14 | 23, 42 | 9 (the flop, AO22, 2 NOR2, AOI21, 2 NAND2, INV, OAI21) | 3 |
+
+The other 18 groups of the top and all groups of the slices are unused.
+The new flop is in no scan chain (*Lescar-RNEQ test note*, section 3.4).
+
 ## Release 1.2
 
 Release 1.2 is commit 2f0ce74 of the main branch, tagged `v1.2` where tags
@@ -162,12 +218,17 @@ route, simulation and equivalence tools listed in [tools/README.rst](tools/READM
 OpenROAD (pictures and the extraction of the ECO and final stages), KLayout
 (the GDS merge), Verilator, SymbiYosys with Yices and ABC (the mutant proofs) and
 Python 3 with NumPy and Tkinter (`tkinter`, Debian package `python3-tk`),
-which the floorplan check imports to read the flow's Tcl settings. `make slice` and `make top` build
-each level from synthesis to GDS and views into `build/`, `make handoff`
-collects the hand-off views, and `make signoff` rebuilds both levels and
-runs the sign-off, the project's own checks and the hand-off (50 minutes on
-8 threads in R34, 43 in R32). `make signoff` also needs the branch's git
-history, because it rebuilds the release 1.2 base from its commit. The landing tests run with
+which the floorplan check imports to read the flow's Tcl settings. `make
+slice` and `make top` build each level of the present sources from
+synthesis to GDS and views into `build/`. `make base` rebuilds the release
+1.2 layouts from their commit, read from the branch's git history, and
+checks them against their sums; `make release` fixes the top in the metal
+layers and writes release 1.3 into `build/release`; `make handoff`
+collects the hand-off views. `make signoff` runs all of these, the
+sign-off of both levels, the project's own checks and the hand-off
+(91 minutes on 8 threads in R36). `make release-equivalence`
+proves the fixed top against the RTL with the project's own equivalence
+checker. The landing tests run with
 
     make test
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rneq_revision #(
-  parameter logic [3:0] REVISION = 4'd3
+  parameter logic [3:0] REVISION = 4'd4
 ) (
   output logic [3:0] revision
 );

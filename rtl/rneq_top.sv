@@ -130,7 +130,7 @@ module rneq_top #(
   logic [3:0]  revision;
 
   rneq_revision #(
-    .REVISION (4'd3)
+    .REVISION (4'd4)
   ) u_revision (
     .revision (revision)
   );

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import datetime
 import os
 import re
 import sys
@@ -42,11 +41,6 @@ def read_text(path):
         fail(f"missing input {path}")
     with open(path, encoding="utf-8", errors="replace") as file:
         return file.read()
-
-
-def file_time(path):
-    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
-    return stamp.strftime("%Y-%m-%d %H:%M UTC")
 
 
 def number(value):
@@ -453,7 +447,7 @@ def read_bist(log, build, role):
         if fields[2] != status[1][MEMORIES - 1 - index]:
             fail(f"{log}: memory {index} fail bit {fields[2]} differs from BIST_STATUS {status[1]}")
     return {"log": log, "model": models[0], "memories": memories, "status": status, "cycles": cycles,
-            "done": done, "passed": passed, "failed": failed, "time": file_time(log), "role": role}
+            "done": done, "passed": passed, "failed": failed, "role": role}
 
 
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+inverted (\d)\s+checked\s+(\d+)\s+(PASS|FAIL)(?:\s+(\d+) wrong from cycle (\d+))?$")
@@ -481,7 +475,7 @@ def read_shift(log, build, role):
     loaded = re.search(r"^TAP in Run-Test/Idle with SCAN_MODE loaded at (\d+)$", text, re.M)
     if not loaded:
         fail(f"{log}: no line on the SCAN_MODE load")
-    return {"log": log, "chains": chains, "passed": passed, "failed": failed, "time": file_time(log),
+    return {"log": log, "chains": chains, "passed": passed, "failed": failed,
             "netlist": top_copy[0], "role": role}
 
 
@@ -642,12 +636,12 @@ def bist_page(good, broken):
                      f"done {run['status'][0]}, fail {run['status'][1]}",
                      f"0x{run['done'][2].upper()}", f"{number(done_ns)} ns",
                      f"{run['passed']} passed, {run['failed']} failed",
-                     literal(run["log"]), run["time"]])
+                     literal(run["log"])])
     text += "\n" + prose("The runs are listed below. Both read the final netlists of the present build. The "
                          "done time is that of the first AHB poll that saw done, so it is resolved to the poll "
                          "interval.\n\n")
     text += table(["Run", "Memory model", "BIST_STATUS", "BIST register", "Done seen",
-                   "Result", "Log", "Log written"], runs)
+                   "Result", "Log"], runs)
     loaded, seen = good["cycles"]
     last = max(int(fields[6]) for fields in good["memories"].values())
     text += "\n" + prose(f"In the {good['role']} run BIST_RUN was loaded at ``clk`` cycle {number(loaded)}, "
@@ -665,11 +659,10 @@ def shift_page(good, broken):
         rows.append([run["role"], literal(run["netlist"]), f"{run['passed']} passed, {run['failed']} failed",
                      ", ".join(failing) if failing else "none",
                      " to ".join(str(value) for value in dict.fromkeys([checked[0], checked[-1]])),
-                     literal(run["log"]), run["time"]])
+                     literal(run["log"])])
     text = prose("The shift runs are listed below, each on the final netlists of the present build. "
                  "The checked column gives the bits compared on each chain.\n\n")
-    return text + table(["Run", "Top netlist", "Result", "Failing chains", "Checked", "Log",
-                         "Log written"], rows)
+    return text + table(["Run", "Top netlist", "Result", "Failing chains", "Checked", "Log"], rows)
 
 
 # ----------------------------------------------------------------------------

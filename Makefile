@@ -221,8 +221,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/handoff.mk
 -include flow/test_note.mk
 -include tests/proofs.mk
--include flow/release.mk
--include flow/fix.mk
+-include flow/release_1_3.mk
 -include tests/release_equiv.mk
 
 # ----------------------------------------------------------------------------

@@ -9,10 +9,10 @@ design  = "designs/rneq_slice.json"
 # Files
 # ----------------------------------------------------------------------------
 
-# The slice of release 1.3 is the release 1.2 slice, rebuilt from its
-# commit under build/base and linked into build/release.
+# The present sources are laid out under build. Release 1.3 is signed off
+# from its own commit, in a tree of its own.
 [vars]
-layout = "release"
+layout = "."
 
 [files]
 synth = "build/$layout/rneq_slice/1_synth.v"

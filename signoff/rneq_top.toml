@@ -9,11 +9,10 @@ design  = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 
-# Release 1.3 is the release 1.2 layout with a metal-only fix, under
-# build/release, and its netlist is proved against a synthesis of the new
-# RTL.
+# The present sources are laid out under build. Release 1.3 is signed off
+# from its own commit, in a tree of its own.
 [vars]
-layout = "release"
+layout = "."
 
 [files]
 synth = "build/$layout/rneq_top/1_synth.v"
@@ -218,16 +217,3 @@ reason = "held from the request until the synchronized acknowledgement returns; 
 scheme = "qualified"
 from   = ["u_ahb.response_error", "u_ahb.response_data"]
 reason = "held by the core from its acknowledgement until the request falls; the fabric side reads them when its synchronized acknowledgement rises"
-
-# ----------------------------------------------------------------------------
-# Metal-only fix
-# ----------------------------------------------------------------------------
-
-# Release 1.3 changes V1 to M4 alone. The cells and their places, M1 but
-# the V1 pads, the pins, the outline and the straps above M4 stay exactly
-# as in the release 1.2 layout, rebuilt from its commit.
-[frozen]
-start  = "build/base/tree/build/rneq_top/6_final.def"
-keep   = ["base_layers", "pins", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9"]
-reason = "release 1.3 is a metal-only fix of the release 1.2 layout"

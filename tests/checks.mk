@@ -15,6 +15,9 @@ endef
 
 .PHONY: reset-four-state reset-four-state-broken bist-final bist-final-broken
 
+# The revision that the final netlists of the present sources read
+REVISION := 4
+
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
@@ -43,14 +46,14 @@ reset-four-state-broken: tests/reset_four_state.sh tests/reset_four_state_tb.sv 
 bist-final: tests/bist_final.sh tests/bist_final_tb.sv sim/fakeram_256x64.v
 	$(need_final_netlists)
 	@echo "== TAP BIST over twelve memories of the final netlists"
-	@BIST_BUILD=$(LAYOUT) BIST_WORK=$(BUILD)/bist_final BIST_REVISION=3 bash tests/bist_final.sh
+	@BIST_BUILD=$(LAYOUT) BIST_WORK=$(BUILD)/bist_final BIST_REVISION=$(REVISION) bash tests/bist_final.sh
 
 # With the OR-write model March C- must fail on all twelve memories, seen
 # both through the TAP and over AHB.
 bist-final-broken: tests/bist_final.sh tests/bist_final_tb.sv tests/cases/fakeram_256x64_orwrite.v
 	$(need_final_netlists)
 	@echo "== TAP BIST with the OR-write memory model"
-	@BIST_BUILD=$(LAYOUT) BIST_WORK=$(BUILD)/bist_final_broken BIST_REVISION=3 \
+	@BIST_BUILD=$(LAYOUT) BIST_WORK=$(BUILD)/bist_final_broken BIST_REVISION=$(REVISION) \
 	  BIST_SRAM_MODEL=tests/cases/fakeram_256x64_orwrite.v \
 	  bash tests/bist_final.sh > $(BUILD)/bist_final_broken.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && \
@@ -61,19 +64,19 @@ bist-final-broken: tests/bist_final.sh tests/bist_final_tb.sv tests/cases/fakera
 	    echo "BIST check gave $$status with the OR-write model"; exit 1; fi
 
 # ----------------------------------------------------------------------------
-# CMD_REFUSED (STATUS bit 12) and revision 3 of release 1.3
+# CMD_REFUSED (STATUS bit 12) and the revision
 # ----------------------------------------------------------------------------
 
 .PHONY: cmd-refused-final cmd-refused-broken
 
-# The release 1.3 top netlist, the metal fix of the release 1.2 layout by
-# default; the slice is that of release 1.2.
+# The top of the present layout by default. The negative case reads the
+# release 1.2 top, which lacks the register, from the release 1.3 tree.
 CMD_REFUSED_TOP ?= $(LAYOUT)/rneq_top/8_final.v
-CMD_REFUSED_BASE ?= $(BASE_BUILD)/rneq_top/8_final.v
+CMD_REFUSED_BASE ?= $(RELEASE_1_3_BASE)/rneq_top/8_final.v
 
 cmd-refused-final: tests/cmd_refused.sh tests/cmd_refused_tb.sv sim/fakeram_256x64.v
-	@echo "== CMD_REFUSED and revision 3 on $(CMD_REFUSED_TOP)"
-	@CMD_REFUSED_TOP=$(CMD_REFUSED_TOP) CMD_REFUSED_SLICE=$(LAYOUT)/rneq_slice/8_final.v \
+	@echo "== CMD_REFUSED and revision $(REVISION) on $(CMD_REFUSED_TOP)"
+	@CMD_REFUSED_TOP=$(CMD_REFUSED_TOP) CMD_REFUSED_SLICE=$(LAYOUT)/rneq_slice/8_final.v CMD_REFUSED_REVISION=$(REVISION) \
 	  CMD_REFUSED_WORK=$(BUILD)/cmd_refused/final bash tests/cmd_refused.sh
 
 # The release 1.2 top has no CMD_REFUSED. Read at its own revision 2, so

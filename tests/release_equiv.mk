@@ -3,7 +3,8 @@
 # ============================================================================
 
 # make release-equivalence proves the top netlist of release 1.3, the 1.2
-# layout with the metal-only CMD_REFUSED fix, equal to rtl/$(TOP).sv, with
+# layout with the metal-only CMD_REFUSED fix, equal to its RTL at revision
+# 3, both from the tree that make release-1.3 unpacks from its commit, with
 # scan held off (scan_en 0, scan_out taken off both sides) and the slice a
 # black box compared at its pins, as the top's flow treats it. Only exit 0
 # of the checker passes; no answer (exit 2) fails like a difference.
@@ -18,7 +19,9 @@
 # with the reference and the hints), the broken copy 1120 s; the release
 # 1.2 top fails the proof (a difference at tdo, the revision in IDCODE).
 
-RELEASE_EQUIV_NETLIST      ?= $(BUILD)/release/$(TOP)/8_final.v
+RELEASE_EQUIV_NETLIST      ?= $(RELEASE_1_3_LAYOUT)/$(TOP)/8_final.v
+RELEASE_EQUIV_RTL          := $(RELEASE_1_3_TREE)/rtl
+RELEASE_EQUIV_SDC          := $(RELEASE_1_3_TREE)/$($(TOP)_SDC)
 RELEASE_EQUIV_DIR          := $(BUILD)/release_equiv
 RELEASE_EQUIV_CLOCKS       := clk hclk tck
 
@@ -54,10 +57,10 @@ RELEASE_EQUIV_INPUTS       := $(EQUIV_INPUTS) $(RELEASE_EQUIV_JOB) $(RELEASE_EQU
 # ----------------------------------------------------------------------------
 
 # The reference of the RTL, with the slice a black box and scan_out removed
-$(RELEASE_EQUIV_DIR)/reference/ref.v: $($(TOP)_RTL) $(RELEASE_EQUIV_INPUTS)
+$(RELEASE_EQUIV_DIR)/reference/ref.v: $(RELEASE_1_3_DIR)/commit.txt $(RELEASE_EQUIV_INPUTS)
 	@echo "== $(TOP) release equivalence reference"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(call run_reference,$(TOP),$(KIT_LIBS),scan_out,$@,$(addprefix --blackbox ,$($(TOP)_BLACKBOXES)) rtl/$(TOP).sv,rtl,$(@D)/reference.log) \
+	@$(call run_reference,$(TOP),$(KIT_LIBS),scan_out,$@,$(addprefix --blackbox ,$($(TOP)_BLACKBOXES)) $(RELEASE_EQUIV_RTL)/$(TOP).sv,$(RELEASE_EQUIV_RTL),$(@D)/reference.log) \
 	  || { tail -20 $(@D)/reference.log; exit 1; }
 
 # The hints are the stages of a synthesis of the same RTL, as in the flow,
@@ -65,11 +68,11 @@ $(RELEASE_EQUIV_DIR)/reference/ref.v: $($(TOP)_RTL) $(RELEASE_EQUIV_INPUTS)
 # and no view of the slice is needed. The checker believes nothing in them;
 # the released netlist came from the synthesis of release 1.2, whose stages
 # lack the new register, and with them the search ends with no answer.
-$(RELEASE_EQUIV_DIR)/synth/$(TOP).v: $($(TOP)_RTL) $($(TOP)_SDC) $(SYNTH_INPUTS) flow/kit.tcl
+$(RELEASE_EQUIV_DIR)/synth/$(TOP).v: $(RELEASE_1_3_DIR)/commit.txt $(SYNTH_INPUTS) flow/kit.tcl
 	@echo "== $(TOP) release equivalence hints (synthesis)"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(abspath $(@D)) SYNTH_SDC=$($(TOP)_SDC) \
-	  SYNTH_RTL=rtl/$(TOP).sv SYNTH_LIBRARY_DIR=rtl SYNTH_BLACKBOXES="$($(TOP)_BLACKBOXES)" \
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(abspath $(@D)) SYNTH_SDC=$(RELEASE_EQUIV_SDC) \
+	  SYNTH_RTL=$(RELEASE_EQUIV_RTL)/$(TOP).sv SYNTH_LIBRARY_DIR=$(RELEASE_EQUIV_RTL) SYNTH_BLACKBOXES="$($(TOP)_BLACKBOXES)" \
 	  SYNTH_PARAMETERS="" SYNTH_MACRO_LIBS="" SYNTH_MACRO_LEFS="" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	  $(call run_synth,$(RELEASE_EQUIV_DIR)/synth.log) || { tail -20 $(RELEASE_EQUIV_DIR)/synth.log; exit 1; }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh: the release's layouts, sign-off and own checks
+# run_signoff.sh: release 1.3 and the present sources' function checks
 # ============================================================================
 
 set -u
@@ -27,60 +27,37 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS counts here: OPEN and FAIL both leave the step failed.
-# The figures go to the run table, which a release run compares with.
-signoff_level() {
+# The function checks of the present sources need no layout. PARTIAL is
+# their verdict; a failed or erroneous check fails the step.
+function_checks() {
   local level=$1
-  signoff run "signoff/$level.toml" --record -j "$JOBS" > "build/signoff/$level.log" 2>&1
-  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "build/signoff/$level.log"
-  grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
+  signoff run "signoff/$level.toml" --only design,bench,coverage,mutants --out "build/signoff/${level}_function" \
+    -j "$JOBS" > "build/signoff/${level}_function.log" 2>&1
+  local status=$?
+  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "build/signoff/${level}_function.log"
+  [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "build/signoff/${level}_function.log" \
+    && ! grep -qE '^(FAIL|ERROR) ' "build/signoff/${level}_function.log"
 }
 
 mkdir -p build/signoff
 
 # ----------------------------------------------------------------------------
-# Layout: the release 1.2 base from its commit, then the fix of the top
+# Release 1.3, from its commit
 # ----------------------------------------------------------------------------
 
-RELEASE="LAYOUT=build/release"
-
-step "release 1.2 base from its commit, against its sums" make -s base PYTHON="$PYTHON"
-step "top fix, final files, GDS and views" make -s release PYTHON="$PYTHON"
-
-# ----------------------------------------------------------------------------
-# Sign-off, the slice first, since the top's levels check reads its report
-# ----------------------------------------------------------------------------
-
-step "slice sign-off" signoff_level rneq_slice
-step "top sign-off" signoff_level rneq_top
-step "top drop with one VSS bump removed" bash tests/bump_removed.sh
+# Its own make rebuilds the release 1.2 base and the fix, checks both
+# against their sums, and runs the sign-off command and its own checks.
+step "release 1.3: layouts, sign-off and own checks" make -s release-1.3-signoff JOBS="$JOBS" PYTHON="$PYTHON"
+step "release 1.3: own equivalence proof of the fixed top" make -s release-equivalence PYTHON="$PYTHON"
+step "release 1.3: test note tables" make -s test-note-1.3 PYTHON="$PYTHON"
+step "release 1.3: clock and hold baseline" make -s baseline PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
-# Own checks
+# Present sources
 # ----------------------------------------------------------------------------
 
-step "floorplan and scan targets" make -s check-floorplan check-floorplan-spares-broken "$RELEASE" PYTHON="$PYTHON"
-step "scan shift through all 16 chains" make -s scan-shift-check scan-shift-broken "$RELEASE" PYTHON="$PYTHON"
-step "four-state reset simulation" make -s reset-four-state "$RELEASE" PYTHON="$PYTHON"
-step "TAP-driven BIST on the final netlists" make -s bist-final bist-final-broken "$RELEASE" PYTHON="$PYTHON"
-step "CMD_REFUSED on the final netlists" make -s cmd-refused-final cmd-refused-broken "$RELEASE" PYTHON="$PYTHON"
-step "flat timing across both levels" make -s flat-timing "$RELEASE" PYTHON="$PYTHON"
-step "clock leaf of the new register" make -s leaf-report PYTHON="$PYTHON"
-
-# ----------------------------------------------------------------------------
-# Hand-off, with the test note's tables from the runs above
-# ----------------------------------------------------------------------------
-
-step "test note tables" make -s test-note "$RELEASE" PYTHON="$PYTHON"
-step "hand-off views" make -s handoff "$RELEASE" PYTHON="$PYTHON"
-step "hand-off read back" make -s readback readback-broken "$RELEASE" PYTHON="$PYTHON"
-
-# ----------------------------------------------------------------------------
-# Frozen checks of the fixes, and the release's sums
-# ----------------------------------------------------------------------------
-
-step "frozen checks of the metal-only fixes" make -s metal-fix PYTHON="$PYTHON"
-step "release 1.3 layout sums" make -s release-sums PYTHON="$PYTHON"
+step "slice function checks" function_checks rneq_slice
+step "top function checks" function_checks rneq_top
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

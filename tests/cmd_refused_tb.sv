@@ -254,8 +254,8 @@ module cmd_refused_tb;
   // Expected revision
   // --------------------------------------------------------------------------
 
-  // +revision=N names the revision that the netlist must read (3 by default)
-  logic [3:0]  revision = 4'd3;
+  // +revision=N names the revision that the netlist must read (4 by default)
+  logic [3:0]  revision = 4'd4;
   logic [31:0] idcode_expected;
   logic [31:0] config_expected;
 

@@ -177,8 +177,10 @@ fail bits are set and the check ends with 6 passed and 2 failed.
 4 CMD_REFUSED and the revision
 ==============================
 
-The CMD_REFUSED check drives the top's AHB port on the final netlists of
-release 1.3, whose STATUS bit 12 comes from spare cells of the top. After
+The CMD_REFUSED check drives the top's AHB port on the final netlists. In
+release 1.3 STATUS bit 12 comes from spare cells of the top, and the check
+expects revision 3 there (``+revision=3``); on the present sources it
+expects revision 4. After
 the resets it reads STATUS, writes a COMMAND with two bits set, which the
 core refuses, and reads STATUS twice, then writes ABORT, which the core
 accepts, and reads STATUS twice more. It repeats the pair with TRAIN
@@ -192,8 +194,8 @@ STATUS after reset                     bit 12 clear
 refused COMMAND (two bits)             ERROR, then bit 12 set in two reads
 accepted ABORT                         OKAY, then bit 12 clear in two reads
 TRAIN without a valid snapshot         ERROR, then bit 12 set, cleared by ABORT
-CONFIG                                 0x35 (revision 3, depth 5)
-IDCODE                                 0x3A5C0001
+CONFIG                                 0x45 (revision 4, depth 5)
+IDCODE                                 0x4A5C0001
 =====================================  ==========================================
 
 ``make cmd-refused-broken`` runs the same bench on the release 1.2 top,

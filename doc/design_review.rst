@@ -24,6 +24,9 @@ the chain table of the last build. Timing figures come from sign-off or from
 the timer on those databases, at the slow corner unless noted. No layout,
 shift simulation or test note was run for this review.
 
+The change of revision for release 1.4, whose top has new base layers,
+added the case V-1.
+
 2 Findings
 ==========
 
@@ -123,4 +126,8 @@ C-9    none      South pins against the channels, the straps and the bit order o
                                                                                       ``scan_out`` stands within 0.1 um of its slice pin, and the pin
                                                                                       rules of the floorplan check pass on both levels of the
                                                                                       pin-order layout
+V-1    high      A release 1.4 die that read release 1.3's IDCODE would be given      REVISION raised to 4 in the RTL, so a release 1.4 die reads      the CONFIG and IDCODE revision reads of the
+                 release 1.3's scan patterns, which do not fit its chains, because a  IDCODE 0x4A5C0001 and CONFIG 0x45                                top testbench, and the test note's chain
+                 new synthesis puts the CMD_REFUSED register on a chain and may                                                                        table, which is written again from each
+                 reorder the chains                                                                                                                    release's layout
 =====  ========  ===================================================================  ===============================================================  ==============================================

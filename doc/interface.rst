@@ -38,7 +38,7 @@ Port                       Dir   Bits   Edge  Timing
 ``ahb_hresp``              out   1      S     1.1 ns on ``hclk``
 ``tck``                    in    1      S     test clock, 100 MHz, asynchronous
 ``trst_n``                 in    1      S     TAP reset, active low, asynchronous
-``tms``, ``tdi``           in    1 each S     4.5 ns on ``tck``
+``tms``, ``tdi``           in    1 ea.  S     4.5 ns on ``tck``
 ``tdo``                    out   1      S     4.5 ns on ``tck``, launched on the falling edge
 ``scan_in``                in    16     S     4.5 ns on ``tck``
 ``scan_out``               out   16     S     4.5 ns on ``tck``, zero unless in test mode
@@ -110,7 +110,7 @@ Reads of unused bits return zero.
 Offset    Name            Access  Reset        Fields
 ========  ==============  ======  ===========  ===============================================
 0x000     ID              RO      0x524E4551   block identifier
-0x004     CONFIG          RO      0x30 + D     3:0 WARMUP_STEPS, 7:4 REVISION
+0x004     CONFIG          RO      0x40 + D     3:0 WARMUP_STEPS, 7:4 REVISION
 0x008     STATUS          RO      0            see table below
 0x00C     COMMAND         WO      0            one command bit per write, reads as 0
 0x010     CONTROL         RW      0            0 AUTO_TRAIN
@@ -132,7 +132,8 @@ Offset    Name            Access  Reset        Fields
 
 CONFIG is read-only and holds the depth D in WARMUP_STEPS and the
 metal-programmable revision of the block in REVISION (section 8). Release
-1.3 has D = 5 and revision 3, so CONFIG reads 0x35. Release 1.2 read 0x25.
+1.4 has D = 5 and revision 4, so CONFIG reads 0x45. Releases 1.2 and 1.3
+read 0x25 and 0x35.
 
 The STATUS fields are listed below.
 
@@ -244,26 +245,28 @@ request and the synchronized acknowledgement are low.
 Each domain has its own active-low reset. The table gives what each reset
 alone does at the ports.
 
-==========  ===================================================================================
-Reset       Effect at the ports
-==========  ===================================================================================
-``rst_n``   Asserted asynchronously, released through a two-flop synchronizer on ``clk``. While
-            low and for two ``clk`` edges after it rises, no word is accepted and every AHB access
-            gets an ERROR response without waiting for the core. ``sym_valid`` and ``sym_data`` are
-            zero from the first ``clk`` edge after ``rst_n`` falls, since they leave straight from
-            registers, until the first word's decisions. It clears the pipeline, windows, capture, trainer, BIST results, both banks,
-            the master weights and every register. The first word accepted is the one sampled on
-            the third ``clk`` edge after ``rst_n`` rises. An AHB access in flight when ``rst_n``
-            falls ends with ERROR.
-``hresetn`` Must be released synchronously to ``hclk``, as AHB-Lite requires. It resets the slave
-            synchronously: while it is low ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and
-            ``ahb_hrdata`` is zero from the next ``hclk`` edge. A transfer presented in the first
-            cycle after it rises is accepted. The core domain is not reset. An access whose
-            request had crossed before the reset completes in the core whole, and one that had
-            not crossed is dropped whole.
-``trst_n``  Asserted and released asynchronously, also with ``tck`` stopped. It puts the TAP in
-            Test-Logic-Reset with IDCODE selected and test mode off. Core and fabric logic go on.
-==========  ===================================================================================
+===========  ==================================================================================
+Reset        Effect at the ports
+===========  ==================================================================================
+``rst_n``    Asserted asynchronously, released through a two-flop synchronizer on ``clk``.
+             While low and for two ``clk`` edges after it rises, no word is accepted and every
+             AHB access gets an ERROR response without waiting for the core. ``sym_valid`` and
+             ``sym_data`` are zero from the first ``clk`` edge after ``rst_n`` falls, since
+             they leave straight from registers, until the first word's decisions. It clears
+             the pipeline, windows, capture, trainer, BIST results, both banks, the master
+             weights and every register. The first word accepted is the one sampled on the
+             third ``clk`` edge after ``rst_n`` rises. An AHB access in flight when ``rst_n``
+             falls ends with ERROR.
+``hresetn``  Must be released synchronously to ``hclk``, as AHB-Lite requires. It resets the
+             slave synchronously: while it is low ``ahb_hreadyout`` is high, ``ahb_hresp`` is
+             low and ``ahb_hrdata`` is zero from the next ``hclk`` edge. A transfer presented
+             in the first cycle after it rises is accepted. The core domain is not reset. An
+             access whose request had crossed before the reset completes in the core whole, and
+             one that had not crossed is dropped whole.
+``trst_n``   Asserted and released asynchronously, also with ``tck`` stopped. It puts the TAP
+             in Test-Logic-Reset with IDCODE selected and test mode off. Core and fabric logic
+             go on.
+===========  ==================================================================================
 
 7 Test access
 =============
@@ -281,7 +284,7 @@ reset, and the core starts a run on its rising edge.
 ===========  ======  ==========  =========================================================
 Instruction  Code    Data reg.   Function
 ===========  ======  ==========  =========================================================
-IDCODE       0001    32 bits     reads 0x3A5C0001 (version 3, part 0xA5C0, maker field 0)
+IDCODE       0001    32 bits     reads 0x4A5C0001 (version 4, part 0xA5C0, maker field 0)
 SCAN_MODE    0100    1 bit       bypass register; holds the block in test mode
 BIST_RUN     0101    1 bit       bypass register; Update-IR starts a BIST run if none runs
 BIST_STATUS  0110    13 bits     bit 0 done, bits 12:1 fail bits of memories 0 to 11
@@ -331,8 +334,11 @@ Release  Revision  IDCODE      CONFIG
 1.1      none      0x1A5C0001  0x05
 1.2      2         0x2A5C0001  0x25
 1.3      3         0x3A5C0001  0x35
+1.4      4         0x4A5C0001  0x45
 =======  ========  ==========  ======
 
 Release 1.3 was made by a metal-only fix of the release 1.2 layout of the
 top, in which the V1 via of revision bit 0 moved from its tie-low to its
-tie-high cell (*Lescar-RNEQ hand-off set*, section 7.4).
+tie-high cell (*Lescar-RNEQ hand-off set*, section 7.4). Release 1.4 has
+new base layers, because the top is synthesized and laid out anew, so its
+revision is set in the RTL and not by a metal fix.

@@ -33,7 +33,7 @@ shifted in least significant bit first. The table lists the instructions.
 ===========  ======  =============  ======  ==================================================
 Instruction  Opcode  Data register  Length  Function
 ===========  ======  =============  ======  ==================================================
-IDCODE       0001    IDCODE         32      captures 0x3A5C0001
+IDCODE       0001    IDCODE         32      captures 0x4A5C0001
 SCAN_MODE    0100    bypass         1       sets test mode from Update-IR on
 BIST_RUN     0101    bypass         1       Update-IR starts a BIST run if none is running
 BIST_STATUS  0110    BIST status    13      captures done (bit 0) and the fail bits of
@@ -42,15 +42,17 @@ BYPASS       1111    bypass         1       every unused opcode selects the bypa
 ===========  ======  =============  ======  ==================================================
 
 The bypass register captures 0. The IDCODE value holds the block's
-revision as its version in bits 31:28 (3 in release 1.3), part number
-0xA5C0 in bits 27:12, a manufacturer field of 0 in bits 11:1 and the
-mandatory 1 in bit 0. Release 1.2 reads version 2 (0x2A5C0001), and
-releases 1.0 and 1.1 read version 1 (0x1A5C0001).
-The revision comes from one pair of tie cells for each bit and can be
-altered by a metal-only change, one tie-cell pair a bit, as the
-Lescar-RNEQ interface describes in section 8. IDCODE and BIST status share
-one 32-bit shift register, of which only the low 13 bits shift under
-BIST_STATUS.
+revision as its version in bits 31:28, part number 0xA5C0 in bits 27:12, a
+manufacturer field of 0 in bits 11:1 and the mandatory 1 in bit 0. The
+present sources give revision 4, that of release 1.4. Release 1.3 dies
+read version 3 (0x3A5C0001) and take the scan patterns of release 1.3,
+which are built from that release's own commit, because the chains of
+release 1.4 differ. Release 1.2 reads version 2 (0x2A5C0001), and releases
+1.0 and 1.1 read version 1 (0x1A5C0001). The revision comes from one pair
+of tie cells for each bit and can be altered by a metal-only change, one
+tie-cell pair a bit, as the *Lescar-RNEQ interface* describes in section 8.
+IDCODE and BIST status share one 32-bit shift register, of which only the
+low 13 bits shift under BIST_STATUS.
 
 ``tdo`` changes on the falling edge of ``tck``. It is driven low outside
 Shift-IR and Shift-DR and while ``trst_n`` is low, and it is never high
@@ -146,7 +148,9 @@ therefore stay at 1,358 flops each, as in release 1.2.
 The scan patterns do not cover the flop and the 22 gates around it, and
 they must treat its state as unknown. This logic is covered functionally
 instead, by the testbench and by the gate-level CMD_REFUSED run on the
-final netlist (``make cmd-refused-final``).
+final netlist (``make cmd-refused-final``). That run also reads IDCODE and
+CONFIG, and its testbench expects revision 4 unless ``+revision=N`` selects
+another.
 
 4 Lockup latches
 ================
@@ -233,12 +237,13 @@ The results below come from the TAP-driven run on the final netlists
 (``make bist-final``) and from the same run with an OR-write memory model
 (``make bist-final-broken``), which must set all twelve fail bits. Both use
 the kit's cell models at zero delay. Before the BIST run, each reads IDCODE
-through the TAP and CONFIG over AHB, and fails unless they give revision 3
-of release 1.3 (IDCODE 0x3A5C0001, CONFIG 0x35). The testbench takes
-``+revision=N`` to expect another revision, and expects revision 2 without
-it. ``tests/cases/revision_flip.py`` copies a netlist with bit 0 of the
-revision moved from its tie-low to its tie-high cell, which needs a netlist
-of release 1.2 (revision 2, written by ``make base``). On that copy, run as
+through the TAP and CONFIG over AHB, and fails unless they give the
+expected revision. On the present sources this is revision 4 of release
+1.4 (IDCODE 0x4A5C0001, CONFIG 0x45). The testbench takes ``+revision=N``
+to expect another revision, and expects revision 2 without it.
+``tests/cases/revision_flip.py`` copies a netlist with bit 0 of the revision
+moved from its tie-low to its tie-high cell, which needs a netlist of
+release 1.2 (revision 2, written by ``make base``). On that copy, run as
 below without a revision, the test must exit with 1, both reads must fail
 with revision 3 and the BIST checks must pass.
 

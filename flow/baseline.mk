@@ -1,0 +1,132 @@
+# ============================================================================
+# baseline.mk: clock arrival and hold cells of a layout
+# ============================================================================
+
+# The release 1.3 layouts as its rebuild leaves them: the finals of both
+# levels, and the stage databases of its release 1.2 base.
+BASELINE_LAYOUT := $(BUILD)/release_1.3/tree/build/release
+BASELINE_STAGES := $(BUILD)/release_1.3/tree/build/base/tree/build
+BASELINE_OUT    := $(BUILD)/baseline
+
+# final: extracted parasitics of 8_final. cts: the top's 6_cts.odb on the
+# clock-tree stage's own estimate, for trial layouts; hold is then skipped.
+BASELINE_STAGE  := final
+
+BASELINE_CORNERS       := SS FF
+BASELINE_CLOCK_MODES   := func shift
+BASELINE_HOLD_CORNER   := FF
+BASELINE_HOLD_PREFIXES := hold
+BASELINE_SDC_DIR       := constraints
+BASELINE_INPUT_PORTS   := rx_data*
+BASELINE_OUTPUT_PORTS  := sym_*
+
+BASELINE_RAW       = $(abspath $(BASELINE_OUT))/raw
+BASELINE_TAG       = $(if $(filter cts,$(BASELINE_STAGE)),cts_)
+BASELINE_TOP_DIR   = $(abspath $(if $(filter cts,$(BASELINE_STAGE)),$(BASELINE_STAGES),$(BASELINE_LAYOUT))/$(TOP))
+BASELINE_SLICE_DIR = $(abspath $(BASELINE_LAYOUT)/$(SLICE))
+BASELINE_VIEW      = $(BASELINE_SLICE_DIR)/$(SLICE)_$(1).lib
+BASELINE_SCENES    = $(foreach corner,$(BASELINE_CORNERS),$(foreach mode,$(BASELINE_CLOCK_MODES),$(corner)_$(mode)))
+
+# Hold margin of a level's repair, in ps
+baseline_margin = $(shell echo 'source flow/$(1).cfg.tcl; puts $$hold_margin' | tclsh)
+
+# The machine is shared, and timing sessions gain little from more threads.
+baseline baseline-clock baseline-hold: PNR_THREADS := 4
+
+# $(call baseline_session,SCRIPT,LEVEL,LAYOUT_DIR,CORNER,MODE,STAGE,DATA,WORDS): one
+# session, DATA without its ending. The old records go first, so that a
+# failed session leaves none behind.
+baseline_session = rm -f $(7).tsv && LEVEL=$(2) BUILD_DIR=$(3) \
+  SDC_FILE=$(abspath $(BASELINE_SDC_DIR))/$(2)_$(5).sdc BASELINE_CORNER=$(4) BASELINE_MODE=$(5) \
+  BASELINE_STAGE=$(6) BASELINE_DATA=$(7).tsv $(8) \
+  $(call run_pnr,flow/baseline/$(1).tcl,$(7).log) || { tail -20 $(7).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+
+# Each scene times the top and then the slice, whose own insertion is added
+# to the top's arrival at the slice pins. The slice is read final always,
+# as its views in the top are.
+define baseline_clock
+	@mkdir -p $(BASELINE_RAW)
+	@for scene in $(BASELINE_SCENES); do \
+	  corner=$${scene%_*}; mode=$${scene#*_}; view=$$(echo $$corner | tr A-Z a-z); \
+	  top=$(BASELINE_RAW)/$(TOP)_clock_$(BASELINE_TAG)$$scene; \
+	  slice=$(BASELINE_RAW)/$(SLICE)_clock_$$scene; \
+	  report=$(BASELINE_OUT)/clock_$(BASELINE_TAG)$$scene.txt; \
+	  figures=$(BASELINE_RAW)/clock_$(BASELINE_TAG)$$scene.json; \
+	  echo "== baseline clock $(BASELINE_TAG)$$scene"; \
+	  rm -f $$report $$figures; \
+	  $(call baseline_session,clock,$(TOP),$(BASELINE_TOP_DIR),$$corner,$$mode,$(BASELINE_STAGE),$$top,\
+	    MACRO_VIEWS=$(call BASELINE_VIEW,$$view) \
+	    BASELINE_INPUT_PORTS='$(BASELINE_INPUT_PORTS)' BASELINE_OUTPUT_PORTS='$(BASELINE_OUTPUT_PORTS)'); \
+	  $(call baseline_session,clock,$(SLICE),$(BASELINE_SLICE_DIR),$$corner,$$mode,final,$$slice,\
+	    MACRO_VIEWS= BASELINE_INPUT_PORTS= BASELINE_OUTPUT_PORTS=); \
+	  $(PYTHON) scripts/baseline_clock.py --top $$top.tsv --slice $$slice.tsv \
+	    --out $$report --summary $$figures || exit 1; \
+	  grep -E '^(ungated|gated|TAP|slice registers)' $$report; \
+	done
+endef
+
+.PHONY: baseline-clock
+baseline-clock:
+	$(baseline_clock)
+
+# ----------------------------------------------------------------------------
+# Hold cells
+# ----------------------------------------------------------------------------
+
+# $(call baseline_hold_level,LEVEL,LAYOUT_DIR,STAGE_DIR,MACRO_VIEW,WORDS): the
+# hold cells in each stage database, their timing in every mode, and the
+# clock branches of the same layout.
+define baseline_hold_level
+	@echo "== baseline hold $(1)"
+	@rm -f $(BASELINE_OUT)/hold_$(subst rneq_,,$(1)).txt $(BASELINE_RAW)/hold_$(1).json
+	@$(call baseline_session,stages,$(1),$(2),$(BASELINE_HOLD_CORNER),func,final,$(BASELINE_RAW)/$(1)_stages,\
+	  MACRO_VIEWS= BASELINE_HOLD_PREFIXES='$(BASELINE_HOLD_PREFIXES)' BASELINE_STAGE_FILES="\
+	  $(foreach stage,6_cts 7_route 7_eco 8_final,$(stage) $(3)/$(stage).odb) layout $(2)/8_final.odb")
+	@for mode in $(MODES); do \
+	  $(call baseline_session,hold,$(1),$(2),$(BASELINE_HOLD_CORNER),$$mode,final,$(BASELINE_RAW)/$(1)_hold_$$mode,\
+	    MACRO_VIEWS=$(4) BASELINE_HOLD_PREFIXES='$(BASELINE_HOLD_PREFIXES)'); \
+	done
+	@$(call baseline_session,clock,$(1),$(2),$(BASELINE_HOLD_CORNER),func,final,$(BASELINE_RAW)/$(1)_branches,\
+	  MACRO_VIEWS=$(4) BASELINE_INPUT_PORTS= BASELINE_OUTPUT_PORTS=)
+	@$(PYTHON) scripts/baseline_hold.py $(foreach mode,$(MODES),--mode $(mode)=$(BASELINE_RAW)/$(1)_hold_$(mode).tsv) \
+	  --stages $(BASELINE_RAW)/$(1)_stages.tsv --clock $(BASELINE_RAW)/$(1)_branches.tsv $(5) \
+	  --memory-master $(KIT_SRAM) --prefix '$(BASELINE_HOLD_PREFIXES)' --margin $(call baseline_margin,$(1)) \
+	  --out $(BASELINE_OUT)/hold_$(subst rneq_,,$(1)).txt --summary $(BASELINE_RAW)/hold_$(1).json
+	@grep -E '^(input ports|scan|reset|other paths|unconstrained|all hold cells) ' $(BASELINE_OUT)/hold_$(subst rneq_,,$(1)).txt
+endef
+
+BASELINE_HOLD_VIEW = $(call BASELINE_VIEW,$(shell echo $(BASELINE_HOLD_CORNER) | tr A-Z a-z))
+BASELINE_HOLD_TOP  = $(abspath $(BASELINE_LAYOUT)/$(TOP))
+
+define baseline_hold
+	@mkdir -p $(BASELINE_RAW)
+	$(call baseline_hold_level,$(SLICE),$(BASELINE_SLICE_DIR),$(abspath $(BASELINE_STAGES)/$(SLICE)),,)
+	$(call baseline_hold_level,$(TOP),$(BASELINE_HOLD_TOP),$(abspath $(BASELINE_STAGES)/$(TOP)),$(BASELINE_HOLD_VIEW),--block $(SLICE))
+endef
+
+.PHONY: baseline-hold
+baseline-hold:
+	$(baseline_hold)
+
+# ----------------------------------------------------------------------------
+# Baseline
+# ----------------------------------------------------------------------------
+
+# Clock, then hold on a final layout, then the summary, one session after
+# the other also under make -j
+BASELINE_SUMMARY = $(BASELINE_OUT)/summary$(if $(BASELINE_TAG),_cts).txt
+
+.PHONY: baseline
+baseline:
+	@rm -f $(BASELINE_SUMMARY)
+	$(baseline_clock)
+	$(if $(filter final,$(BASELINE_STAGE)),$(baseline_hold))
+	@$(PYTHON) scripts/baseline_summary.py --layout $(BASELINE_TOP_DIR) \
+	  $(foreach scene,$(BASELINE_SCENES),--clock $(BASELINE_RAW)/clock_$(BASELINE_TAG)$(scene).json) \
+	  $(if $(filter final,$(BASELINE_STAGE)),$(foreach level,$(SLICE) $(TOP),--hold $(BASELINE_RAW)/hold_$(level).json)) \
+	  --out $(BASELINE_SUMMARY)
+	@echo "baseline summary in $(BASELINE_SUMMARY)"

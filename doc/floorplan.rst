@@ -372,6 +372,9 @@ straps under a pad, 12 a pad, from 20 VDD and 17 VSS pads.
 3.7 Clock trees
 ---------------
 
+3.7.1 Release 1.3
+~~~~~~~~~~~~~~~~~
+
 The core tree of ``clk`` and the fabric tree of ``hclk`` are built by the
 tree builder from their ports through the clock muxes, with BUFx12 cells
 and a skew bound of 30 ps. Each memory is taken off the tree while it is
@@ -380,16 +383,121 @@ nearest register leaf and on the same input net, so that it sees the
 registers' insertion delay without loading their leaf.
 
 ``tck`` reaches the core and fabric trees through the muxes, and the TAP,
-its status synchronizer ``u_bist_status_sync`` and the lockup latch
-``scan_lockup_2_0`` directly. In test modes ``tck`` drives every register,
-so its tree balances the two mux inputs against each other for shift and
-capture. The directly clocked registers run on ``tck`` alone in the
-functional mode and need no balance with the muxed trees, because scan
-shift leaves them only through the lockup latch. They hang on the buffer
-``clkbuf_tap_root``, which stays off the pin while the other trees are
-built and then gets a short tree of its own, at 69 to 95 ps from the pin
-against 110 to 561 ps when the builder balanced them with the muxed trees
-(run R16).
+its status synchronizer ``u_bist_status_sync`` and the lockup latches
+``scan_lockup_2_0``, ``scan_lockup_2_3`` and ``scan_lockup_3_5`` directly.
+In test modes ``tck`` drives every register, so its tree balances the two
+mux inputs against each other for shift and capture. The directly clocked
+registers run on ``tck`` alone in the functional mode and need no balance
+with the muxed trees, because scan shift leaves them only through the
+lockup latches. They hang on the buffer ``clkbuf_tap_root``, which stays
+off the pin while the other trees are built and then gets a short tree of
+its own, at 69 to 95 ps from the pin against 110 to 561 ps when the builder
+balanced them with the muxed trees (run R16).
+
+The table gives the late arrival of the core clock at each group of clock
+pins in the release 1.3 layout, with sign-off's extraction and the 5% late
+derate, in the functional mode (run R39). The shift mode adds 70 ps at SS
+and 38 ps at FF to every core group, the length of the ``tck`` path to the
+mux.
+
+===============================  ======  ============  =========  ============  =========
+Group                            Pins    SS mean (ps)  SS spread  FF mean (ps)  FF spread
+===============================  ======  ============  =========  ============  =========
+Slice clock pins                 4       234.8         21.2       149.5         19.5
+Ungated registers                2,042   439.0         40.8       268.6         27.7
+Registers behind the 31 gates    2,031   445.6         38.0       267.3         24.9
+``rx_data`` input registers      192     459.2         6.6        282.8         6.3
+``sym_*`` output registers       65      429.4         15.0       263.4         11.5
+Top memories                     4       458.4         3.4        280.1         3.6
+Slice registers, pin + internal  17,528  432.8         47.8       267.7         31.2
+TAP branch (``tck``)             76      151.5         16.8       86.7          14.9
+===============================  ======  ============  =========  ============  =========
+
+The tree runs from the port through a buffer to the mux (55.6 ps at SS),
+which stands 50 um from the pin between the memory columns, and then
+through eight BUFx12 levels to the registers. Its depth is set by the
+slices: their registers lie 184 to 210 ps behind the slice pin, and the
+trunk reaches the pins of ``u_slice2`` and ``u_slice3`` about 20 ps after
+those of ``u_slice0`` and ``u_slice1``. The builder balances the top's
+registers to the latest slice registers, so the registers nearest the root,
+the ``rx_data`` input registers and the hold registers of the window among
+them, get chains of leaf buffers and end 20 ps after the mean. Gated and
+ungated registers agree within 7 ps on average; the gates of the master
+weights differ by up to 30 ps among themselves.
+
+The top holds 3,445 hold cells and each slice 1,183. The table gives the
+top's by the class of the endpoints they pad, with the slack that those
+endpoints keep beyond the 10 ps margin at FF (run R39). The clock-tree
+stage inserted 1,931 of them and the route stage 1,514.
+
+===========================  =====  =========  ================  =================
+Class                        Cells  Endpoints  Worst above (ps)  Median above (ps)
+===========================  =====  =========  ================  =================
+``rx_data``, ``rx_valid``    1,237  193        13.6              29.3
+AHB inputs                   247    87         31.4              39.3
+``scan_in``                  207    16         36.0              75.6
+Other inputs                 11     1,024      7.3               41.0
+Scan, between core branches  995    860        9.5               18.1
+Scan, TAP lockup to a gate   40     2          125.7             131.0
+Register into memory         220    200        10.1              25.7
+Register to output port      105    36         37.6              68.2
+Register to register         383    165        14.1              32.2
+===========================  =====  =========  ================  =================
+
+Most cells pad endpoints that end far above the margin. The two repairs
+pad on different estimates, placement wires at the clock-tree stage and
+global routes at the route stage, and both time the ports against a
+reference that the flow's timer places earlier than sign-off's (6 to 70 ps
+on outputs, *Lescar-RNEQ constraints*, known limits), so the port classes
+carry the largest surplus. The 40 cells on the TAP lockup ``scan_lockup_3_5``
+were inserted while the lockup still hung on the ``tck`` port net.
+
+3.7.2 Plan for release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lays the top out anew with the slices as they are. The plan
+changes how the core tree is built and how hold is repaired, not the
+constraints or the port references. The table gives each measure with
+what it is expected to remove and what it risks. Figures are estimates from
+the tables above, at FF where hold is concerned.
+
+===  ============================================================  ============================================  ============================================
+No.  Measure                                                       Expected                                      Risk
+===  ============================================================  ============================================  ============================================
+P1   The core clock mux stays where placement puts it, between     no change; the port wire keeps one buffer     none beyond release 1.3's
+     the memory columns, 50 um from ``clk``. Standing at the pin   (26 ps at SS)
+     it would move the root 130 um further from the slice pins,
+     whose trunk sets the tree's depth.
+P2   The trunk reaches the four slice pins at one arrival, with    insertion of every core group down by the     the trunk runs along the strip, whose west
+     the larger clock buffers on its upper levels, and the top's   trunk's gain, 20 to 60 ps at SS; the late     end is the top's most congested area; larger
+     register regions tap it at the level that matches the slice   derate on the branches falls with it, about   drivers raise the slew limit's margin on
+     registers.                                                    2 ps of hold a cross-branch path at FF        their nets; the slices' internal 198 ps
+                                                                                                                 stays
+P3   Gates stay where placement puts them and the builder          none by itself; the 30 ps between gate        none
+     balances gated and ungated branches by level, as now. No      groups is left to P5
+     gate is copied. The gates already agree within 7 ps of the
+     ungated mean, and a copy would add a cell that equivalence
+     must pair, that no spare group plans for and that the test
+     note does not list.
+P4   The ``rx_data`` input registers are built 20 ps early at SS,  2 to 3 of the 6.4 cells a bit on ``rx_data``  ``in_data`` to ``hold_data`` loses the same
+     at the mean that references their budget, as pin latency      (400 to 500 cells)                            hold slack; setup of the inputs loses 20 ps
+     that the builder turns into skew. The hold registers behind                                                 of 500 ps
+     ``u_hold_gate`` stay where they are.
+P5   Scan chains are ordered after the tree, within each region's  scan cells between branches, 995, by a third  longer chain wire and a re-stitch after the
+     stripes, so that consecutive registers share a leaf where     to a half                                     tree; the chain lengths must stay at 1,358,
+     placement allows; lockups stay at every change of tree.                                                     and the test note's chain tables change
+P6   Hold is repaired once on global routes to the 10 ps margin;   the surplus above the margin: by the medians  a miss at sign-off if the removal misjudges
+     the clock-tree stage repairs setup only. After extraction, a  above, about half of the top's 3,445 cells,   a path; the removal must run after the last
+     removal step on the routed layout takes out each hold cell    most on the port classes                      repair, and every mode at both corners must
+     whose endpoints keep more than the margin and the cell's own                                                be timed in it
+     delay in every mode at SS and FF, judged with sign-off's
+     extraction and timer. The 40 cells on ``scan_lockup_3_5`` go
+     with it.
+===  ============================================================  ============================================  ============================================
+
+The memories keep their leaf buffers beside the nearest register leaf, the
+TAP branch stays off the pin, and the fabric tree is unchanged. The slices
+are not laid out anew, so their 4 x 1,183 hold cells stay.
 
 4 Spare cells and revision
 ==========================

@@ -223,6 +223,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include tests/proofs.mk
 -include flow/release_1_3.mk
 -include tests/release_equiv.mk
+-include flow/trials.mk
+-include flow/baseline.mk
 
 # ----------------------------------------------------------------------------
 # Kit files of the GDS merge

@@ -5,6 +5,11 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 
+# A trial of a clock plan adds its settings.
+if {[info exists ::env(PLAN_SETTINGS)]} {
+  source $::env(PLAN_SETTINGS)
+}
+
 open_stage $build_dir/$::env(CTS_INPUT).odb
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers
@@ -57,6 +62,27 @@ if {[llength $port_buffers] > 0} {
 }
 puts "port buffers: [llength $port_buffers] kept"
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock muxes at their pins
+# ----------------------------------------------------------------------------
+
+# A plan may stand a clock mux beside the port that feeds it in the
+# functional mode, so that the tree starts at the pin rather than after an
+# unbuffered wire across the memories.
+if {[info exists clock_mux_sites]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name x y} $clock_mux_sites {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no clock mux $name"
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    puts "clock mux $name moved to $x $y um"
+  }
+  detailed_placement
+}
 
 # ----------------------------------------------------------------------------
 # Memories off the tree
@@ -123,6 +149,28 @@ if {[info exists tap_clock_port]} {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+
+# A plan may build the input registers of some ports early by the latency
+# it names. The tree builder takes that latency as skew and then removes
+# it, so the constraints stay as they are.
+proc input_register_clocks {patterns} {
+  set names {}
+  foreach pin [get_fanout -from [get_ports $patterns] -endpoints_only] {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      lappend names [get_full_name $clock_pin]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+if {[info exists early_leaf_ports]} {
+  set early_pins [get_pins [input_register_clocks $early_leaf_ports]]
+  if {[llength $early_pins] == 0} {
+    error "no input registers behind $early_leaf_ports"
+  }
+  set_clock_latency $early_leaf_latency $early_pins
+  puts "early leaves: [llength $early_pins] register clock pins at $early_leaf_latency ps"
+}
 
 # Clock wires are estimated on M5, where the trunks are routed.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -243,8 +291,12 @@ report_to cts_clock {
 repair_held_ports
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+# A plan may leave hold to the repair on global routes, whose wires come
+# nearer the final ones.
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 run_hook cts_repair

@@ -5,6 +5,11 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 
+# A trial of a clock plan adds its settings.
+if {[info exists ::env(PLAN_SETTINGS)]} {
+  source $::env(PLAN_SETTINGS)
+}
+
 open_stage $build_dir/6_cts.odb
 open_scenes {estimate_parasitics -placement}
 set block [ord::get_db_block]
@@ -56,6 +61,17 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes route_repaired
+
+# A trial of a plan stops at global routing.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  report_to route_global_summary {
+    report_design_area
+    report_clock_skew
+    report_clock_skew -hold
+  }
+  close_stage 7_global
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -8,8 +8,9 @@ BASELINE_LAYOUT := $(BUILD)/release_1.3/tree/build/release
 BASELINE_STAGES := $(BUILD)/release_1.3/tree/build/base/tree/build
 BASELINE_OUT    := $(BUILD)/baseline
 
-# final: extracted parasitics of 8_final. cts: the top's 6_cts.odb on the
-# clock-tree stage's own estimate, for trial layouts; hold is then skipped.
+# final: both levels on the extracted parasitics of 8_final. cts and
+# global: the top's 6_cts.odb or 7_global.odb in BASELINE_STAGES on the
+# estimate of its own stage. The slice stays final.
 BASELINE_STAGE  := final
 
 BASELINE_CORNERS       := SS FF
@@ -21,14 +22,18 @@ BASELINE_INPUT_PORTS   := rx_data*
 BASELINE_OUTPUT_PORTS  := sym_*
 
 BASELINE_RAW       = $(abspath $(BASELINE_OUT))/raw
-BASELINE_TAG       = $(if $(filter cts,$(BASELINE_STAGE)),cts_)
-BASELINE_TOP_DIR   = $(abspath $(if $(filter cts,$(BASELINE_STAGE)),$(BASELINE_STAGES),$(BASELINE_LAYOUT))/$(TOP))
+BASELINE_TAG       = $(if $(filter final,$(BASELINE_STAGE)),,$(BASELINE_STAGE)_)
+BASELINE_TOP_DIR   = $(abspath $(if $(BASELINE_TAG),$(BASELINE_STAGES),$(BASELINE_LAYOUT))/$(TOP))
 BASELINE_SLICE_DIR = $(abspath $(BASELINE_LAYOUT)/$(SLICE))
 BASELINE_VIEW      = $(BASELINE_SLICE_DIR)/$(SLICE)_$(1).lib
 BASELINE_SCENES    = $(foreach corner,$(BASELINE_CORNERS),$(foreach mode,$(BASELINE_CLOCK_MODES),$(corner)_$(mode)))
 
 # Hold margin of a level's repair, in ps
 baseline_margin = $(shell echo 'source flow/$(1).cfg.tcl; puts $$hold_margin' | tclsh)
+
+# Expands to nothing, or stops make on a stage that the sessions do not know
+baseline_check = $(if $(and $(filter 1,$(words $(BASELINE_STAGE))),$(filter $(BASELINE_STAGE),final cts global)),,\
+  $(error BASELINE_STAGE is '$(BASELINE_STAGE)', not final, cts or global))
 
 # The machine is shared, and timing sessions gain little from more threads.
 baseline baseline-clock baseline-hold: PNR_THREADS := 4
@@ -49,7 +54,7 @@ baseline_session = rm -f $(7).tsv && LEVEL=$(2) BUILD_DIR=$(3) \
 # to the top's arrival at the slice pins. The slice is read final always,
 # as its views in the top are.
 define baseline_clock
-	@mkdir -p $(BASELINE_RAW)
+	$(baseline_check)@mkdir -p $(BASELINE_RAW)
 	@for scene in $(BASELINE_SCENES); do \
 	  corner=$${scene%_*}; mode=$${scene#*_}; view=$$(echo $$corner | tr A-Z a-z); \
 	  top=$(BASELINE_RAW)/$(TOP)_clock_$(BASELINE_TAG)$$scene; \
@@ -77,35 +82,58 @@ baseline-clock:
 # Hold cells
 # ----------------------------------------------------------------------------
 
+# The latest placement database of a level folder: the stitched one once
+# the scan chains are stitched. Without either the stages session stops on
+# the missing 5_place.odb.
+baseline_placement = $(if $(wildcard $(1)/5_3_stitch.odb),$(1)/5_3_stitch.odb,$(1)/5_place.odb)
+
+# Stage databases after the placement, in flow order
+BASELINE_DATABASES_final  := 6_cts 7_route 7_eco 8_final
+BASELINE_DATABASES_cts    := 6_cts
+BASELINE_DATABASES_global := 6_cts 7_global
+
+# $(call baseline_stage_files,STAGE_DIR,LAYOUT_DIR): label and file pairs.
+# A final layout, which may stand apart from its stage databases, comes last.
+baseline_stage_files = $(basename $(notdir $(call baseline_placement,$(1)))) $(call baseline_placement,$(1)) \
+  $(foreach stage,$(BASELINE_DATABASES_$(BASELINE_STAGE)),$(stage) $(1)/$(stage).odb) \
+  $(if $(BASELINE_TAG),,layout $(2)/8_final.odb)
+
+# Scene summary that an estimated stage writes beside its database
+BASELINE_STAGE_REPORT_cts    := cts_summary.rpt
+BASELINE_STAGE_REPORT_global := route_repaired.rpt
+
 # $(call baseline_hold_level,LEVEL,LAYOUT_DIR,STAGE_DIR,MACRO_VIEW,WORDS): the
 # hold cells in each stage database, their timing in every mode, and the
 # clock branches of the same layout.
 define baseline_hold_level
-	@echo "== baseline hold $(1)"
-	@rm -f $(BASELINE_OUT)/hold_$(subst rneq_,,$(1)).txt $(BASELINE_RAW)/hold_$(1).json
-	@$(call baseline_session,stages,$(1),$(2),$(BASELINE_HOLD_CORNER),func,final,$(BASELINE_RAW)/$(1)_stages,\
-	  MACRO_VIEWS= BASELINE_HOLD_PREFIXES='$(BASELINE_HOLD_PREFIXES)' BASELINE_STAGE_FILES="\
-	  $(foreach stage,6_cts 7_route 7_eco 8_final,$(stage) $(3)/$(stage).odb) layout $(2)/8_final.odb")
+	@echo "== baseline hold $(BASELINE_TAG)$(1)"
+	@rm -f $(BASELINE_OUT)/hold_$(BASELINE_TAG)$(subst rneq_,,$(1)).txt $(BASELINE_RAW)/hold_$(BASELINE_TAG)$(1).json
+	@$(call baseline_session,stages,$(1),$(2),$(BASELINE_HOLD_CORNER),func,$(BASELINE_STAGE),$(BASELINE_RAW)/$(1)_$(BASELINE_TAG)stages,\
+	  MACRO_VIEWS= BASELINE_HOLD_PREFIXES='$(BASELINE_HOLD_PREFIXES)' \
+	  BASELINE_STAGE_FILES="$(strip $(call baseline_stage_files,$(3),$(2)))")
 	@for mode in $(MODES); do \
-	  $(call baseline_session,hold,$(1),$(2),$(BASELINE_HOLD_CORNER),$$mode,final,$(BASELINE_RAW)/$(1)_hold_$$mode,\
+	  $(call baseline_session,hold,$(1),$(2),$(BASELINE_HOLD_CORNER),$$mode,$(BASELINE_STAGE),$(BASELINE_RAW)/$(1)_hold_$(BASELINE_TAG)$$mode,\
 	    MACRO_VIEWS=$(4) BASELINE_HOLD_PREFIXES='$(BASELINE_HOLD_PREFIXES)'); \
 	done
-	@$(call baseline_session,clock,$(1),$(2),$(BASELINE_HOLD_CORNER),func,final,$(BASELINE_RAW)/$(1)_branches,\
+	@$(call baseline_session,clock,$(1),$(2),$(BASELINE_HOLD_CORNER),func,$(BASELINE_STAGE),$(BASELINE_RAW)/$(1)_$(BASELINE_TAG)branches,\
 	  MACRO_VIEWS=$(4) BASELINE_INPUT_PORTS= BASELINE_OUTPUT_PORTS=)
-	@$(PYTHON) scripts/baseline_hold.py $(foreach mode,$(MODES),--mode $(mode)=$(BASELINE_RAW)/$(1)_hold_$(mode).tsv) \
-	  --stages $(BASELINE_RAW)/$(1)_stages.tsv --clock $(BASELINE_RAW)/$(1)_branches.tsv $(5) \
+	@$(PYTHON) scripts/baseline_hold.py $(foreach mode,$(MODES),--mode $(mode)=$(BASELINE_RAW)/$(1)_hold_$(BASELINE_TAG)$(mode).tsv) \
+	  --stages $(BASELINE_RAW)/$(1)_$(BASELINE_TAG)stages.tsv --clock $(BASELINE_RAW)/$(1)_$(BASELINE_TAG)branches.tsv $(5) \
 	  --memory-master $(KIT_SRAM) --prefix '$(BASELINE_HOLD_PREFIXES)' --margin $(call baseline_margin,$(1)) \
-	  --out $(BASELINE_OUT)/hold_$(subst rneq_,,$(1)).txt --summary $(BASELINE_RAW)/hold_$(1).json
-	@grep -E '^(input ports|scan|reset|other paths|unconstrained|all hold cells) ' $(BASELINE_OUT)/hold_$(subst rneq_,,$(1)).txt
+	  $(if $(BASELINE_TAG),--stage-report $(2)/reports/$(BASELINE_STAGE_REPORT_$(BASELINE_STAGE))) \
+	  --out $(BASELINE_OUT)/hold_$(BASELINE_TAG)$(subst rneq_,,$(1)).txt --summary $(BASELINE_RAW)/hold_$(BASELINE_TAG)$(1).json
+	@grep -E '^(input ports|scan|reset|other paths|unconstrained|all hold cells) ' $(BASELINE_OUT)/hold_$(BASELINE_TAG)$(subst rneq_,,$(1)).txt
 endef
 
-BASELINE_HOLD_VIEW = $(call BASELINE_VIEW,$(shell echo $(BASELINE_HOLD_CORNER) | tr A-Z a-z))
-BASELINE_HOLD_TOP  = $(abspath $(BASELINE_LAYOUT)/$(TOP))
+BASELINE_HOLD_VIEW   = $(call BASELINE_VIEW,$(shell echo $(BASELINE_HOLD_CORNER) | tr A-Z a-z))
+BASELINE_HOLD_LEVELS = $(if $(BASELINE_TAG),$(TOP),$(SLICE) $(TOP))
 
+# The slice is measured on its final layout only, so an estimated stage
+# measures the top alone.
 define baseline_hold
-	@mkdir -p $(BASELINE_RAW)
-	$(call baseline_hold_level,$(SLICE),$(BASELINE_SLICE_DIR),$(abspath $(BASELINE_STAGES)/$(SLICE)),,)
-	$(call baseline_hold_level,$(TOP),$(BASELINE_HOLD_TOP),$(abspath $(BASELINE_STAGES)/$(TOP)),$(BASELINE_HOLD_VIEW),--block $(SLICE))
+	$(baseline_check)@mkdir -p $(BASELINE_RAW)
+	$(if $(BASELINE_TAG),,$(call baseline_hold_level,$(SLICE),$(BASELINE_SLICE_DIR),$(abspath $(BASELINE_STAGES)/$(SLICE)),,))
+	$(call baseline_hold_level,$(TOP),$(BASELINE_TOP_DIR),$(abspath $(BASELINE_STAGES)/$(TOP)),$(BASELINE_HOLD_VIEW),--block $(SLICE))
 endef
 
 .PHONY: baseline-hold
@@ -116,17 +144,42 @@ baseline-hold:
 # Baseline
 # ----------------------------------------------------------------------------
 
-# Clock, then hold on a final layout, then the summary, one session after
-# the other also under make -j
-BASELINE_SUMMARY = $(BASELINE_OUT)/summary$(if $(BASELINE_TAG),_cts).txt
+# Clock, then hold, then the summary, one session after the other also
+# under make -j
+BASELINE_SUMMARY = $(BASELINE_OUT)/summary$(if $(BASELINE_TAG),_$(BASELINE_STAGE)).txt
 
 .PHONY: baseline
 baseline:
-	@rm -f $(BASELINE_SUMMARY)
+	$(baseline_check)@rm -f $(BASELINE_SUMMARY)
 	$(baseline_clock)
-	$(if $(filter final,$(BASELINE_STAGE)),$(baseline_hold))
+	$(baseline_hold)
 	@$(PYTHON) scripts/baseline_summary.py --layout $(BASELINE_TOP_DIR) \
 	  $(foreach scene,$(BASELINE_SCENES),--clock $(BASELINE_RAW)/clock_$(BASELINE_TAG)$(scene).json) \
-	  $(if $(filter final,$(BASELINE_STAGE)),$(foreach level,$(SLICE) $(TOP),--hold $(BASELINE_RAW)/hold_$(level).json)) \
+	  $(foreach level,$(BASELINE_HOLD_LEVELS),--hold $(BASELINE_RAW)/hold_$(BASELINE_TAG)$(level).json) \
 	  --out $(BASELINE_SUMMARY)
 	@echo "baseline summary in $(BASELINE_SUMMARY)"
+
+# ----------------------------------------------------------------------------
+# Power and placed cells
+# ----------------------------------------------------------------------------
+
+# Power at the capture window from sign-off's own power run of each level,
+# with the repair buffers summed from its table of instances. The placed
+# cells of the top by class, counted as sign-off counts placed cells.
+BASELINE_SIGNOFF := $(BUILD)/release_1.3/tree/build/signoff
+BASELINE_SYNTH   := $(BASELINE_STAGES)/$(TOP)/1_synth.v
+
+.PHONY: baseline-power baseline-cells
+baseline-power:
+	@mkdir -p $(BASELINE_OUT)
+	@for level in $(SLICE) $(TOP); do \
+	  $(PYTHON) scripts/baseline_power.py --signoff $(BASELINE_SIGNOFF)/$$level --level $$level || exit 1; \
+	done | tee $(BASELINE_OUT)/power.txt
+
+baseline-cells:
+	@mkdir -p $(BASELINE_OUT)
+	@$(PYTHON) scripts/cell_classes.py --netlist $(BASELINE_SYNTH) --final $(BASELINE_LAYOUT)/$(TOP)/6_final.def \
+	  $(addprefix --lef ,$(KIT_LEFS) $(BASELINE_LAYOUT)/$(SLICE)/$(SLICE).lef) \
+	  --stage place=$(BASELINE_STAGES)/$(TOP)/5_place.def --top 0 > $(BASELINE_OUT)/cells.txt \
+	  || { cat $(BASELINE_OUT)/cells.txt; exit 1; }
+	@sed -n '1,/^all counted/p' $(BASELINE_OUT)/cells.txt

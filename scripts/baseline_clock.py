@@ -212,8 +212,14 @@ def report(top, slice_level, out):
         raise DataError("the slice was measured at %s %s, the top at %s %s"
                         % (slice_level.meta["corner"], slice_level.meta["mode"], meta["corner"], meta["mode"]))
     groups, core = top_groups(top, slice_level)
-    stage_text = "the final layout on extracted parasitics" if meta["stage"] == "final" else \
-        "the clock-tree layout on estimated parasitics (M5 clock wires, placement estimate)"
+    stage_texts = {
+        "final": "the final layout on extracted parasitics",
+        "cts": "the clock-tree layout on estimated parasitics (M5 clock wires, placement estimate)",
+        "global": "the global-route layout on the estimate from its global routes",
+    }
+    if meta["stage"] not in stage_texts:
+        raise DataError("%s: stage %s not known" % (top.path, meta["stage"]))
+    stage_text = stage_texts[meta["stage"]]
 
     lines = []
     title = "Clock arrival at the clock pins of %s, corner %s, mode %s" % (meta["level"], meta["corner"], meta["mode"])

@@ -24,7 +24,7 @@ FIELDS = {
     "stage": 7,
     "cell": 3,
     "load": 4,
-    "path": 12,
+    "path": 14,
     "database": 3,
     "inst": 3,
 }

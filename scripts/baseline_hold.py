@@ -16,8 +16,16 @@ from baseline_data import DataError, median, metadata, number, read_records, sla
 MODES = ["func", "shift", "capture", "mbist"]
 HOLD_KINDS = {"meta", "cell", "load", "path"}
 STAGE_KINDS = {"meta", "database", "inst"}
-META_KEYS = ["level", "corner", "mode", "layout", "constraints", "parasitics", "unannotated",
-             "unannotated_clocks", "worst_hold"]
+META_KEYS = ["level", "corner", "mode", "stage", "layout", "constraints", "parasitics", "unannotated",
+             "unannotated_clocks", "unannotated_partial", "unannotated_hold", "worst_hold"]
+
+# Parasitics of each stage, in the text and in the slack headings
+STAGES = {
+    "final": ("the final parasitics", ""),
+    "cts": ("the clock-tree stage's own estimate (placement, clock wires on M5)", "cts est."),
+    "global": ("the global-route estimate, on the global routes that the database keeps", "global est."),
+}
+SCENE_CORNERS = {"FF": "fast", "SS": "slow"}
 
 # Input port families, by name prefix. The first match wins.
 PORT_FAMILIES = [
@@ -57,8 +65,16 @@ class Mode:
         self.meta = metadata(records, path, META_KEYS)
         if self.meta["mode"] != name:
             raise DataError("%s: measured in mode %s, given as %s" % (path, self.meta["mode"], name))
-        if int(number(self.meta["unannotated"], path)) > 0:
-            raise DataError("%s: %s loaded nets have no parasitics" % (path, self.meta["unannotated"]))
+        if self.meta["stage"] not in STAGES:
+            raise DataError("%s: stage %s not known" % (path, self.meta["stage"]))
+        if self.meta["stage"] == "final":
+            if int(number(self.meta["unannotated"], path)) > 0:
+                raise DataError("%s: %s loaded nets have no parasitics" % (path, self.meta["unannotated"]))
+        else:
+            for key in ("unannotated_clocks", "unannotated_partial", "unannotated_hold"):
+                if int(number(self.meta[key], path)) > 0:
+                    raise DataError("%s: %s is %s, the estimate leaves parasitics out"
+                                    % (path, key, self.meta[key]))
         self.slack = {}
         self.master = {}
         self.loads = collections.defaultdict(list)
@@ -72,7 +88,7 @@ class Mode:
                 self.loads[fields[0]].append(fields[1:])
             elif kind == "path":
                 cell, start, start_kind, start_ref, start_clock, end, end_kind, end_ref, end_clock, \
-                    role, path_slack, end_slack = fields
+                    role, path_slack, end_slack, delay, to_end = fields
                 path_value = slack(path_slack, where)
                 end_value = slack(end_slack, where)
                 if path_value is None or end_value is None:
@@ -80,9 +96,35 @@ class Mode:
                 self.paths[cell].append({
                     "start": start, "start_kind": start_kind, "start_ref": start_ref,
                     "start_clock": start_clock, "end": end, "end_kind": end_kind, "end_ref": end_ref,
-                    "end_clock": end_clock, "role": role, "slack": path_value, "end_slack": end_value})
+                    "end_clock": end_clock, "role": role, "slack": path_value, "end_slack": end_value,
+                    "delay": number(delay, where), "to_end": number(to_end, where)})
         if not self.slack:
             raise DataError("%s: no hold cell" % path)
+
+
+def read_stage_report(path, corner):
+    """Hold slack of each mode in the fast or slow scenes of a stage's own
+    summary report."""
+    if corner not in SCENE_CORNERS:
+        raise DataError("no scene of corner %s in %s" % (corner, path))
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise DataError("missing stage report %s: %s" % (path, error.strerror))
+    if not lines or lines[0].split() != ["scene", "setup", "(ps)", "hold", "(ps)"]:
+        raise DataError("%s: heading not understood" % path)
+    found = {}
+    for line_number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 3 or "_" not in fields[0]:
+            raise DataError("%s:%d: line not understood" % (path, line_number))
+        mode, _, scene_corner = fields[0].partition("_")
+        if scene_corner == SCENE_CORNERS[corner]:
+            found[mode] = None if fields[2] == "none" else number(fields[2], "%s:%d" % (path, line_number))
+    missing = [mode for mode in MODES if mode not in found]
+    if missing:
+        raise DataError("%s: no %s scene of %s" % (path, SCENE_CORNERS[corner], ", ".join(missing)))
+    return found
 
 
 def read_stages(path):
@@ -177,11 +219,68 @@ def classify(paths, loads, branches, memory_master):
 
 
 # ----------------------------------------------------------------------------
+# Removal estimate
+# ----------------------------------------------------------------------------
+
+class Removal:
+    """Hold cells that could go while every endpoint that they pad keeps the
+    margin, by one greedy pass. A cell pads an endpoint in a mode when one of
+    its paths of that mode ends there."""
+
+    def __init__(self, cells, modes, margin):
+        self.surplus = {}
+        self.pads = collections.defaultdict(set)
+        self.saving = {}
+        nearness = collections.defaultdict(dict)
+        for mode in MODES:
+            for name, paths in modes[mode].paths.items():
+                for path in paths:
+                    key = (path["end"], mode)
+                    value = path["end_slack"] - margin
+                    self.surplus[key] = min(self.surplus.get(key, value), value)
+                    self.pads[name].add(key)
+                    self.saving[name] = max(self.saving.get(name, 0.0), path["delay"])
+                    near = nearness[path["end"]]
+                    near[name] = min(near.get(name, path["to_end"]), path["to_end"])
+        self.before = dict(self.surplus)
+        self.keys = collections.defaultdict(list)
+        for key in self.surplus:
+            self.keys[key[0]].append(key)
+
+        # Cells without a timed path pad nothing, so they count as removable.
+        self.bound = {name for name in cells
+                      if all(self.before[key] > self.saving[name] + 1e-6 for key in self.pads[name])}
+        self.removed = {name for name in cells if not self.pads[name]}
+        decided = set(self.removed)
+        for end in sorted(self.keys, key=lambda end: (-self.end_surplus(self.before, end), end)):
+            for name in sorted(nearness[end], key=lambda name: (nearness[end][name], name)):
+                if name in decided:
+                    continue
+                decided.add(name)
+                if all(self.surplus[key] > self.saving[name] + 1e-6 for key in self.pads[name]):
+                    self.removed.add(name)
+                    for key in self.pads[name]:
+                        self.surplus[key] -= self.saving[name]
+        if not self.removed <= self.bound:
+            raise DataError("the greedy pass takes out cells beyond the bound")
+
+    def end_surplus(self, values, end):
+        return min(values[key] for key in self.keys[end])
+
+    def figures(self, names):
+        ends = {key[0] for name in names for key in self.pads[name]}
+        return {"cells": len(names), "removable": len(self.removed.intersection(names)),
+                "bound": len(self.bound.intersection(names)), "endpoints": len(ends),
+                "before": median([self.end_surplus(self.before, end) for end in ends]),
+                "after": median([self.end_surplus(self.surplus, end) for end in ends])}
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 def paragraph(text):
-    return textwrap.fill(" ".join(text.split()), 78)
+    return textwrap.fill(" ".join(text.split()), 78, break_long_words=False, break_on_hyphens=False)
 
 
 def report(args):
@@ -194,13 +293,21 @@ def report(args):
     missing = [name for name in MODES if name not in modes]
     if missing:
         raise DataError("no measurement of mode %s" % ", ".join(missing))
-    level_name = modes["func"].meta["level"]
-    cells = set(modes["func"].slack)
+    first = modes["func"]
+    level_name = first.meta["level"]
+    corner = first.meta["corner"]
+    stage = first.meta["stage"]
+    cells = set(first.slack)
     for mode in modes.values():
-        if mode.meta["level"] != level_name or mode.meta["corner"] != modes["func"].meta["corner"]:
-            raise DataError("%s: another level or corner than %s" % (mode.path, modes["func"].path))
+        for key in ("level", "corner", "stage", "layout"):
+            if mode.meta[key] != first.meta[key]:
+                raise DataError("%s: another %s than %s" % (mode.path, key, first.path))
         if set(mode.slack) != cells:
-            raise DataError("%s: another set of hold cells than %s" % (mode.path, modes["func"].path))
+            raise DataError("%s: another set of hold cells than %s" % (mode.path, first.path))
+    parasitics_text, estimate = STAGES[stage]
+    if (stage == "final") != (args.stage_report is None):
+        raise DataError("a stage report goes with the estimated stages, and with them only")
+    flow_hold = read_stage_report(args.stage_report, corner) if args.stage_report else None
 
     labels, found = read_stages(args.stages)
     measured_label = labels[-1][0]
@@ -211,18 +318,21 @@ def report(args):
     clock = Level(args.clock)
     if clock.meta["level"] != level_name:
         raise DataError("%s: clock branches of %s, not %s" % (args.clock, clock.meta["level"], level_name))
+    if clock.meta["stage"] != stage or clock.meta["layout"] != first.meta["layout"]:
+        raise DataError("%s: clock branches of %s at %s, not of %s"
+                        % (args.clock, clock.meta["layout"], clock.meta["stage"], first.meta["layout"]))
     branches = Branches(clock, set(args.block))
 
     # Stage, asking mode and class of every cell
     rows = {}
     reused = []
     for name in sorted(cells):
-        first = None
+        first_label = None
         for label, file, count in labels:
             if name in found[label]:
-                if first is None:
-                    first = label
-            elif first is not None and label != measured_label:
+                if first_label is None:
+                    first_label = label
+            elif first_label is not None and label != measured_label:
                 reused.append(name)
         timed = [(modes[mode].slack[name], mode) for mode in MODES if modes[mode].slack[name] is not None]
         asking = []
@@ -238,7 +348,7 @@ def report(args):
             paths = []
         kind, subclass = classify(paths, modes[mode].loads[name] if mode else [], branches,
                                   args.memory_master)
-        rows[name] = {"stage": first, "mode": mode, "class": kind, "subclass": subclass,
+        rows[name] = {"stage": first_label, "mode": mode, "class": kind, "subclass": subclass,
                       "slack": None if mode is None else modes[mode].slack[name], "paths": paths,
                       "asking": asking}
 
@@ -258,16 +368,23 @@ def report(args):
         counts = collections.Counter(rows[name]["stage"] for name in names)
         asking = collections.Counter(mode for name in names for mode in rows[name]["asking"])
         endpoints, worst, middle = stats(names)
-        return [label, len(names)] + [counts.get(stage, 0) for stage in stage_labels] + \
+        return [label, len(names)] + [counts.get(database, 0) for database in stage_labels] + \
             [asking.get(mode, 0) for mode in MODES] + [endpoints, worst, middle]
 
+    def members(kind):
+        names = [name for name in rows if rows[name]["class"] == kind]
+        groups = [(subclass, [name for name in names if rows[name]["subclass"] == subclass])
+                  for subclass in sorted({rows[name]["subclass"] for name in names})]
+        return names, groups
+
     class_rows = []
-    summary = {"level": level_name, "cells": len(cells), "margin": margin, "classes": {},
+    summary = {"level": level_name, "cells": len(cells), "margin": margin, "stage": stage,
+               "estimate": estimate, "parasitics": parasitics_text, "corner": corner, "classes": {},
                "stages": {label: 0 for label in stage_labels}}
     for name in rows:
         summary["stages"][rows[name]["stage"]] += 1
     for kind in CLASSES:
-        names = [name for name in rows if rows[name]["class"] == kind]
+        names, groups = members(kind)
         if not names:
             class_rows.append([kind, 0] + [0] * (len(stage_labels) + len(MODES)) + [0, None, None])
             summary["classes"][kind] = {"cells": 0}
@@ -276,42 +393,60 @@ def report(args):
         endpoints, worst, middle = stats(names)
         summary["classes"][kind] = {"cells": len(names), "endpoints": endpoints, "worst": worst,
                                     "median": middle, "subclasses": {}}
-        for subclass in sorted({rows[name]["subclass"] for name in names}):
-            members = [name for name in names if rows[name]["subclass"] == subclass]
-            class_rows.append(line("  " + subclass, members))
-            endpoints, worst, middle = stats(members)
+        for subclass, group in groups:
+            class_rows.append(line("  " + subclass, group))
+            endpoints, worst, middle = stats(group)
             summary["classes"][kind]["subclasses"][subclass] = {
-                "cells": len(members), "endpoints": endpoints, "worst": worst, "median": middle}
+                "cells": len(group), "endpoints": endpoints, "worst": worst, "median": middle}
     class_rows.append(line("all hold cells", list(rows)))
     if sum(row[1] for row in class_rows[:-1] if not row[0].startswith("  ")) != len(cells):
         raise DataError("the classes do not add up to the %d hold cells" % len(cells))
 
     # Text
+    slack_tag = " (ps)" if not estimate else ", %s (ps)" % estimate
     lines = []
     title = "Hold cells of %s by stage and class" % level_name
+    if estimate:
+        title += ", %s stage" % stage
     lines += [title, "=" * len(title), ""]
     lines.append(paragraph(
-        "Hold cells are the instances named %s* in the measured layout. Each is timed at %s on the "
-        "final parasitics in every mode by flow/baseline/hold.tcl, one session a mode, and listed in "
-        "each stage database by flow/baseline/stages.tcl. Cells that the repair resized for hold "
-        "keep their names and are not counted." % (args.prefix, modes["func"].meta["corner"])))
+        "Hold cells are the instances named %s* in the measured layout. Each is timed at %s on %s "
+        "in every mode by flow/baseline/hold.tcl, one session a mode, and listed in each stage "
+        "database by flow/baseline/stages.tcl. Cells that the repair resized for hold keep their "
+        "names and are not counted." % (args.prefix, corner, parasitics_text)))
     lines.append("")
-    source_rows = []
-    for mode in MODES:
-        meta = modes[mode].meta
-        source_rows.append([mode, meta["constraints"], meta["worst_hold"]])
-    lines.append(paragraph("Layout %s with %s. The worst hold slack of each mode serves as a check "
-                           "against the flow's own final report." %
-                           (modes["func"].meta["layout"], modes["func"].meta["parasitics"])))
-    lines.append("")
-    lines.append(table(["mode", "constraints", "worst hold (ps)"], source_rows, right={2}))
+    if estimate:
+        lines.append(paragraph(
+            "Layout %s, timed with %s. Every slack in this report is one of that estimate, not of "
+            "extracted wires. The worst hold slack of each mode is set beside the %s scene of the "
+            "stage's own report %s, from the session that wrote the database." %
+            (first.meta["layout"], first.meta["parasitics"], SCENE_CORNERS[corner], args.stage_report)))
+        lines.append("")
+        source_rows = [[mode, modes[mode].meta["constraints"], modes[mode].meta["worst_hold"],
+                        flow_hold[mode], modes[mode].meta["unannotated"]] for mode in MODES]
+        lines.append(table(["mode", "constraints", "worst hold (ps)", "stage report (ps)",
+                            "nets without parasitics"], source_rows, right={2, 3, 4}))
+        lines.append("")
+        lines.append(paragraph(
+            "The estimate gives no parasitics to nets that the case analysis holds constant. Loaded "
+            "nets without parasitics are accepted only where they carry no clock and touch no hold "
+            "cell with a timed path."))
+    else:
+        lines.append(paragraph(
+            "Layout %s with %s. The worst hold slack of each mode serves as a check against the "
+            "flow's own final report." % (first.meta["layout"], first.meta["parasitics"])))
+        lines.append("")
+        source_rows = [[mode, modes[mode].meta["constraints"], modes[mode].meta["worst_hold"]]
+                       for mode in MODES]
+        lines.append(table(["mode", "constraints", "worst hold (ps)"], source_rows, right={2}))
     lines.append("")
 
     lines.append("1 Stages")
     lines.append("--------")
     lines.append("")
     lines.append(paragraph(
-        "A cell counts for the first database that holds an instance of its name. The last "
+        "A cell counts for the first database that holds an instance of its name. The placement "
+        "database is the latest of 5_place.odb and 5_3_stitch.odb in the level's folder. The last "
         "database is the measured layout."))
     lines.append("")
     stage_rows = []
@@ -336,9 +471,11 @@ def report(args):
         "then reset (reset and set pins, removal checks and the reset synchronizers' paths), then the "
         "rest by endpoint. Endpoints are the distinct endpoints of the paths through the class's "
         "cells in their asking mode, and worst and median are their own hold slack beyond the "
-        "%g ps margin of the repair (slack minus %g ps)." % (margin, margin)))
+        "%g ps margin of the repair (slack minus %g ps)%s." %
+        (margin, margin, ", on %s" % parasitics_text if estimate else "")))
     lines.append("")
-    headings = ["class", "cells"] + stage_labels + MODES + ["endpoints", "worst (ps)", "median (ps)"]
+    headings = ["class", "cells"] + stage_labels + MODES + \
+        ["endpoints", "worst" + slack_tag, "median" + slack_tag]
     lines.append(table(headings, class_rows))
     lines.append("")
     lines.append(paragraph(
@@ -349,6 +486,59 @@ def report(args):
     sets = collections.Counter("+".join(rows[name]["asking"]) or "none" for name in rows)
     lines.append(table(["modes", "cells"], sorted(sets.items(), key=lambda item: (-item[1], item[0]))))
     lines.append("")
+
+    if stage == "final":
+        removal = Removal(cells, modes, margin)
+        lines.append("3 Removable cells (estimate)")
+        lines.append("----------------------------")
+        lines.append("")
+        lines.append(paragraph(
+            "The estimate counts the hold cells that could be taken out while every endpoint that "
+            "they pad keeps the %g ps margin at %s. A cell pads an endpoint in a mode when its worst "
+            "path to that endpoint in the mode passes it. The surplus of an endpoint in a mode is "
+            "its own worst hold slack in that mode minus the margin. Taking a cell out lowers every "
+            "surplus that it pads by the cell's own arc delay, input to output pin, the largest on "
+            "its paths in the sessions of section 2. This is an estimate: it ignores the change of "
+            "wire and of the load on the cell's driver, and nothing is timed again after a removal. "
+            "Setup is not checked." % (margin, corner)))
+        lines.append("")
+        lines.append(paragraph(
+            "One greedy pass visits the endpoints from the largest surplus down and, on each, the "
+            "cells that pad it from the one nearest to the endpoint outward. A cell goes when every "
+            "surplus that it pads stays above zero after its delay is taken off, and later cells see "
+            "the lowered surplus. The bound counts the cells that could go each on its own: those "
+            "whose every padded endpoint exceeds the margin by more than the cell's delay, in every "
+            "mode in which it pads it. Surplus and left are the medians over the class's padded "
+            "endpoints, each at its least surplus over the modes, before and after the pass."))
+        lines.append("")
+        removal_rows = []
+        summary["removal"] = {}
+        for kind in CLASSES:
+            names, groups = members(kind)
+            figures = removal.figures(names)
+            summary["removal"][kind] = figures
+            removal_rows.append([kind, figures["cells"], figures["removable"], figures["bound"],
+                                 figures["endpoints"], figures["before"], figures["after"]])
+            for subclass, group in groups:
+                figures = removal.figures(group)
+                removal_rows.append(["  " + subclass, figures["cells"], figures["removable"],
+                                     figures["bound"], figures["endpoints"], figures["before"],
+                                     figures["after"]])
+        figures = removal.figures(list(rows))
+        summary["removal"]["all hold cells"] = figures
+        summary["removable_cells"] = sorted(removal.removed)
+        removal_rows.append(["all hold cells", figures["cells"], figures["removable"], figures["bound"],
+                             figures["endpoints"], figures["before"], figures["after"]])
+        lines.append(table(["class", "cells", "removable", "bound", "endpoints", "surplus (ps)",
+                            "left (ps)"], removal_rows))
+        lines.append("")
+        savings = [removal.saving[name] for name in rows if name in removal.saving]
+        if not savings:
+            raise DataError("no hold cell of %s lies on a timed path" % level_name)
+        lines.append(paragraph(
+            "The cells' own delays run from %.1f to %.1f ps, with a median of %.1f ps."
+            % (min(savings), max(savings), median(savings))))
+        lines.append("")
 
     with open(args.out, "w") as file:
         file.write("\n".join(lines))
@@ -365,6 +555,7 @@ def main():
     parser.add_argument("--memory-master", required=True, help="master of the memories")
     parser.add_argument("--prefix", required=True, help="name prefix of the hold cells")
     parser.add_argument("--margin", type=float, required=True, help="hold margin of the repair, ps")
+    parser.add_argument("--stage-report", help="scene summary of an estimated stage's own session")
     parser.add_argument("--out", required=True, help="report")
     parser.add_argument("--summary", required=True, help="figures for the summary, as JSON")
     args = parser.parse_args()

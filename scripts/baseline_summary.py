@@ -10,6 +10,8 @@ import textwrap
 
 from baseline_data import DataError, table
 
+STAGE_NAMES = {"final": "final", "cts": "clock-tree", "global": "global-route"}
+
 
 def load(path):
     try:
@@ -22,7 +24,7 @@ def load(path):
 
 
 def paragraph(text):
-    return textwrap.fill(" ".join(text.split()), 78)
+    return textwrap.fill(" ".join(text.split()), 78, break_long_words=False, break_on_hyphens=False)
 
 
 def clock_section(figures, lines):
@@ -45,7 +47,7 @@ def clock_section(figures, lines):
         "Mean late arrival and spread (max - min) of each group at its clock pins, in ps, on the %s "
         "layout. The core tree carries %s. %s The slice registers add the slice's own insertion to "
         "the top's arrival at the slice pins, from two separate analyses."
-        % ("final" if stage == "final" else "clock-tree",
+        % (STAGE_NAMES[stage],
            ", ".join("%s in %s" % (item["core_clock"], scene) for item, scene in zip(figures, scenes)),
            " ".join(others))))
     lines.append("")
@@ -71,9 +73,10 @@ def hold_section(levels, lines):
         stages = item["stages"]
         lines.append(paragraph(
             "%s holds %d hold cells, first seen in %s. Worst and median give the hold slack of the "
-            "endpoints that they pad beyond the %g ps margin, at FF on final parasitics."
+            "endpoints that they pad beyond the %g ps margin, at %s on %s."
             % (item["level"], item["cells"],
-               ", ".join("%s %d" % (label, count) for label, count in stages.items()), item["margin"])))
+               ", ".join("%s %d" % (label, count) for label, count in stages.items()), item["margin"],
+               item["corner"], item["parasitics"])))
         lines.append("")
         rows = []
         for kind, stats in item["classes"].items():
@@ -81,7 +84,30 @@ def hold_section(levels, lines):
                          stats.get("median")])
             for subclass, sub in stats.get("subclasses", {}).items():
                 rows.append(["  " + subclass, sub["cells"], sub["endpoints"], sub["worst"], sub["median"]])
-        lines.append(table(["class", "cells", "endpoints", "worst (ps)", "median (ps)"], rows))
+        tag = " (ps)" if not item["estimate"] else ", %s (ps)" % item["estimate"]
+        lines.append(table(["class", "cells", "endpoints", "worst" + tag, "median" + tag], rows))
+        lines.append("")
+
+
+def removal_section(levels, lines):
+    lines.append("3 Removable hold cells")
+    lines.append("----------------------")
+    lines.append("")
+    lines.append(paragraph(
+        "An estimate of the hold cells that could be taken out while every endpoint that they pad "
+        "keeps the margin at %s, from one greedy pass that takes each cell's own arc delay as the "
+        "loss and ignores the change of wire and load. The bound counts the cells that could go "
+        "each on its own. Left is the median surplus beyond the margin of the padded endpoints "
+        "after the pass. The hold reports give the method." % levels[0]["corner"]))
+    lines.append("")
+    for item in levels:
+        if "removal" not in item:
+            raise DataError("no removal estimate of %s" % item["level"])
+        lines.append("Estimate for %s:" % item["level"])
+        lines.append("")
+        rows = [[kind, figures["cells"], figures["removable"], figures["bound"], figures["after"]]
+                for kind, figures in item["removal"].items()]
+        lines.append(table(["class", "cells", "removable", "bound", "left (ps)"], rows))
         lines.append("")
 
 
@@ -102,13 +128,17 @@ def main():
             "Figures from the reports beside this file, which name the databases, parasitics and "
             "constraints that each session read."))
         lines.append("")
-        clock_section([load(path) for path in args.clock], lines)
-        if args.hold:
-            hold_section([load(path) for path in args.hold], lines)
-        else:
-            lines.append(paragraph("Hold cells were not measured: they are counted on final "
-                                   "layouts only."))
-            lines.append("")
+        if not args.hold:
+            raise DataError("no hold figures")
+        clocks = [load(path) for path in args.clock]
+        holds = [load(path) for path in args.hold]
+        stages = {item["stage"] for item in clocks + holds}
+        if len(stages) != 1:
+            raise DataError("clock and hold figures of stages %s" % ", ".join(sorted(stages)))
+        clock_section(clocks, lines)
+        hold_section(holds, lines)
+        if stages == {"final"}:
+            removal_section(holds, lines)
     except DataError as error:
         print("baseline_summary: %s" % error, file=sys.stderr)
         return 1

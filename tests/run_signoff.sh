@@ -50,7 +50,7 @@ mkdir -p build/signoff
 step "release 1.3: layouts, sign-off and own checks" make -s release-1.3-signoff JOBS="$JOBS" PYTHON="$PYTHON"
 step "release 1.3: own equivalence proof of the fixed top" make -s release-equivalence PYTHON="$PYTHON"
 step "release 1.3: test note tables" make -s test-note-1.3 PYTHON="$PYTHON"
-step "release 1.3: clock and hold baseline" make -s baseline PYTHON="$PYTHON"
+step "release 1.3: clock, hold, power and cell baseline" make -s baseline baseline-power baseline-cells PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
 # Present sources

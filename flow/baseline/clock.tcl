@@ -17,7 +17,7 @@ record meta mode $mode
 record meta stage $stage
 record meta layout $layout
 record meta constraints $sdc_file
-record meta parasitics [expr {$stage eq "final" ? "$build_dir/8_final.spef" : "estimate_parasitics -placement"}]
+record meta parasitics [parasitics_source $stage]
 lassign [unannotated_loads] unannotated unannotated_clocks
 record meta unannotated $unannotated
 record meta unannotated_clocks $unannotated_clocks

@@ -6,19 +6,21 @@ source $::env(FLOW_DIR)/baseline/session.tcl
 
 set corner $::env(BASELINE_CORNER)
 set mode   $::env(BASELINE_MODE)
-set layout [open_layout $corner final]
+set stage  $::env(BASELINE_STAGE)
+set layout [open_layout $corner $stage]
 
 open_records $::env(BASELINE_DATA)
 record meta level $level
 record meta corner $corner
 record meta mode $mode
-record meta stage final
+record meta stage $stage
 record meta layout $layout
 record meta constraints $sdc_file
-record meta parasitics $build_dir/8_final.spef
-lassign [unannotated_loads] unannotated unannotated_clocks
+record meta parasitics [parasitics_source $stage]
+lassign [unannotated_loads] unannotated unannotated_clocks unannotated_nets unannotated_partial
 record meta unannotated $unannotated
 record meta unannotated_clocks $unannotated_clocks
+record meta unannotated_partial $unannotated_partial
 record meta worst_hold [ps [worst_slack -min]]
 
 proc slack_text {value} {
@@ -48,6 +50,28 @@ foreach prefix $::env(BASELINE_HOLD_PREFIXES) {
 if {[llength $hold_cells] == 0} {
   error "no cell named $::env(BASELINE_HOLD_PREFIXES)*"
 }
+
+# The estimates leave the nets that a case analysis holds constant bare,
+# among them a few hold chains in mbist. Bare nets are accepted only at
+# hold cells without a timed path.
+set bare_nets [dict create]
+foreach net $unannotated_nets {
+  dict set bare_nets $net 1
+}
+set unannotated_hold 0
+foreach inst $hold_cells {
+  if {[slack_text [get_property [cell_pins $inst output] slack_min]] eq "inf"} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    set net [pin_net $pin]
+    if {$net ne "" && [dict exists $bare_nets [get_full_name $net]]} {
+      incr unannotated_hold
+      break
+    }
+  }
+}
+record meta unannotated_hold $unannotated_hold
 
 # Loads past buffers, which take in the other hold cells of a chain
 proc sink_pins {inst} {
@@ -79,12 +103,33 @@ proc sink_pins {inst} {
   return $found
 }
 
+# Delay of the cell's own arc on a path, and from its output to the
+# endpoint, as {cell rest}
+proc cell_delays {end name input_names output_name} {
+  set input  ""
+  set output ""
+  foreach point [$end points] {
+    set pin_name [get_full_name [$point pin]]
+    set arrival  [sta::time_sta_ui [$point arrival]]
+    if {$pin_name in $input_names} {
+      set input $arrival
+    } elseif {$pin_name eq $output_name} {
+      set output $arrival
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    error "path through $name to [get_full_name [get_property $end endpoint]] misses its pins"
+  }
+  return [list [ps [expr {$output - $input}]] [ps [expr {$arrival - $output}]]]
+}
+
 foreach inst $hold_cells {
   set name   [get_full_name $inst]
   set output [cell_pins $inst output]
   if {[llength $output] != 1} {
     error "hold cell $name has [llength $output] outputs"
   }
+  set input_names [lmap pin [cell_pins $inst input] {get_full_name $pin}]
   record cell $name [get_property $inst ref_name] [slack_text [get_property $output slack_min]]
 
   foreach sink [sink_pins $inst] {
@@ -92,7 +137,7 @@ foreach inst $hold_cells {
   }
 
   # Worst path through the cell to each endpoint, with the endpoint's own
-  # worst slack beside it
+  # worst slack and the cell's delay on the path beside it
   set ends [find_timing_paths -through $output -path_delay min -group_path_count 20000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $ends] >= 20000} {
@@ -109,7 +154,8 @@ foreach inst $hold_cells {
       [get_full_name $endpoint] {*}[object_kind $endpoint] \
       [expr {$end_clock eq "NULL" || $end_clock eq "" ? "-" : [get_name $end_clock]}] \
       [$end check_role] [slack_text [get_property $end slack]] \
-      [slack_text [get_property $endpoint slack_min]]
+      [slack_text [get_property $endpoint slack_min]] \
+      {*}[cell_delays $end $name $input_names [get_full_name $output]]
   }
 }
 

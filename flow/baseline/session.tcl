@@ -15,8 +15,10 @@ proc require_file {file} {
   return $file
 }
 
-# A final layout is timed on its extracted wires, a clock-tree one on the
-# estimate that the clock-tree stage itself uses.
+# A final layout is timed on its extracted wires, an earlier one on the
+# estimate that its own stage uses.
+set stage_databases {final 8_final.odb cts 6_cts.odb global 7_global.odb}
+
 proc load_parasitics {stage} {
   global build_dir rc_script clock_wire_layer
   switch $stage {
@@ -28,21 +30,34 @@ proc load_parasitics {stage} {
       set_wire_rc -clock -layer $clock_wire_layer
       estimate_parasitics -placement
     }
-    default {
-      error "stage $stage is neither final nor cts"
+    global {
+      # The router keeps its global routes in 7_global.odb, so they are
+      # read with it and not routed again. Without them the estimate stops.
+      source $rc_script
+      estimate_parasitics -global_routing
     }
   }
+}
+
+proc parasitics_source {stage} {
+  global build_dir
+  return [dict get [list final $build_dir/8_final.spef \
+    cts "estimate_parasitics -placement" \
+    global "estimate_parasitics -global_routing"] $stage]
 }
 
 # The constraints take their port budgets from the built tree, so the
 # parasitics stand before them. They are read again after, because loads
 # that the constraints set count the wire only then.
 proc open_layout {corner stage} {
-  global build_dir sram_lib rc_script
+  global build_dir sram_lib rc_script stage_databases
   foreach lib [concat [kit_libs $corner] [list $sram_lib] $::env(MACRO_VIEWS)] {
     read_liberty [require_file $lib]
   }
-  set db_file [dict get {final 8_final.odb cts 6_cts.odb} $stage]
+  if {![dict exists $stage_databases $stage]} {
+    error "stage $stage is none of [dict keys $stage_databases]"
+  }
+  set db_file [dict get $stage_databases $stage]
   read_db [require_file $build_dir/$db_file]
   source $rc_script
   load_parasitics $stage
@@ -53,9 +68,11 @@ proc open_layout {corner stage} {
   return $build_dir/$db_file
 }
 
-# Loaded nets without parasitics, as {all clock}: every such net, and those
-# that carry a clock. Unloaded outputs (spares, unused ports) have no wire
-# to time and are not counted.
+# Loaded nets without parasitics, as {all clock names partial}: the count
+# of every such net, the count of those that carry a clock, the names of the
+# unannotated ones and the count of the partially annotated ones, which are
+# also in the first count. Unloaded outputs (spares, unused ports) have no
+# wire to time and are not counted.
 proc unannotated_loads {} {
   tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated} $annotation]} {
@@ -63,6 +80,7 @@ proc unannotated_loads {} {
   }
   set count 0
   set clocks 0
+  set names {}
   foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {[string match "Found * partially*" $name]} {
@@ -85,16 +103,17 @@ proc unannotated_loads {} {
     set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
     if {$loads > 1} {
       incr count
+      lappend names [get_full_name $net]
       set driver [net_driver $net]
       if {$driver ne "" && [sta::is_clock $driver]} {
         incr clocks
       }
     }
   }
-  if {[regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
-    incr count $partial
-  }
-  return [list $count $clocks]
+  set partial 0
+  regexp {Found (\d+) partially unannotated} $annotation -> partial
+  incr count $partial
+  return [list $count $clocks $names $partial]
 }
 
 # ----------------------------------------------------------------------------

@@ -27,6 +27,17 @@ shift simulation or test note was run for this review.
 The change of revision for release 1.4, whose top has new base layers,
 added the case V-1.
 
+A review of the release 1.4 clock plan (*Lescar-RNEQ floorplan*, section
+3.7.2) added the cases K-1 to K-11. They were worked through the release
+1.3 layout and its baseline (run R39). That layout's final top, with its
+extracted parasitics and the slices' timing views, was timed again in
+sessions of one mode and one corner each: hold in all four modes at SS and
+FF and setup in ``func`` at SS with the flow's timer, and hold in ``func``
+and ``shift`` at FF with the open timer on the final netlist. The chain
+table of the present build's stitching stage was also read. No trial layout
+was read, and no flow stage, shift simulation or sign-off was run for this
+review.
+
 2 Findings
 ==========
 
@@ -130,4 +141,120 @@ V-1    high      A release 1.4 die that read release 1.3's IDCODE would be given
                  release 1.3's scan patterns, which do not fit its chains, because a  IDCODE 0x4A5C0001 and CONFIG 0x45                                top testbench, and the test note's chain
                  new synthesis puts the CMD_REFUSED register on a chain and may                                                                        table, which is written again from each
                  reorder the chains                                                                                                                    release's layout
+K-1    low       In ``shift`` at FF the release 1.3 layout (run R39) has 4,038 chain  P2's hold gain is claimed for the port paths only, whose         the trial record's scan hold classes after the
+                 links between core registers of the top. The 2,018 links within one  reference pin gets no reconvergence credit (about a tenth of     route-stage repair, ``shift`` hold at FF in
+                 leaf carry no hold cell and keep 14.4 ps at worst. The 850 padded    the trunk's gain at FF). P5's target is set from the leaves of   sign-off
+                 links (995 cells) change leaf within a gate group (204) or change    each segment. With every leaf contiguous the leaf changes fall
+                 gate group (646), and every one leaves the tree at or below          from 2,004 to 422 and the gate group changes from 1,124 to 160,
+                 ``clkbuf_4_0__f__05136_``. The trunk above it and the 38 ps of       well beyond the third to a half stated
+                 ``tck`` path before the mux are common to both ends, so
+                 reconvergence credit removes their derate and P2 gains these links
+                 nothing, not 2 ps
+K-2    none      Paths across the slice pins of the release 1.3 layout (run R39),     none: the top's registers may move up to 37 ps earlier           ``make flat-timing`` on the release 1.4 layout
+                 none of them padded. At FF ``win_*`` keeps 75.3 ps of hold into      (``win_*`` hold at FF) or 85 ps later (``cap_rdata`` hold at     in all four modes, and the trial record's
+                 ``u_slice0`` and ``u_slice1`` and 47.7 and 50.5 ps into              FF) against the slice registers before a slice path needs a      arrival at the slice pins
+                 ``u_slice2`` and ``u_slice3``, ``cap_*`` 86.1 ps, ``wgt_*`` 101.3    cell, which covers P2's stated range
+                 ps and ``cap_rdata`` out 95.2 ps. ``scan_in`` keeps 499 ps in
+                 ``func`` and 5,000 ps in ``shift``, and ``scan_out`` 5,020 ps to
+                 the tails, because both latches open on the falling edge. At SS
+                 ``soft_*`` out keeps 127.1 ps of setup (``u_slice0``),
+                 ``cap_rdata`` out 97.0 ps (``u_slice3``) and ``win_*`` in 182.5 ps.
+                 One arrival at the four pins moves ``u_slice0`` and ``u_slice1`` by
+                 the 19 ps they now lead. P4 moves no window register, and
+                 ``in_data`` into ``win_data`` keeps 37.2 ps at FF, about 25 ps
+                 after P4
+K-3    high      In ``func`` and ``mbist`` the TAP branch lockups                     P6 treats the 40 cells like every other hold cell, so that at    ``func`` and ``mbist`` hold at FF in sign-off,
+                 ``scan_lockup_2_3`` and ``scan_lockup_3_5`` (``tck``, falling edge)  most 125.7 and 136.4 ps of delay (about 8 cells on each path)    and the removal stage's list of removed cells
+                 reach the SI pins of ``u_weight_ctrl.g_master[4].master[0]`` and     are removed. The latches are found by their clock and their      by endpoint
+                 ``g_master[16].master[0]`` on ``clk``. Each path carries 20 hold     endpoint, not by name, because stitching numbers them anew in
+                 cells, 309.3 and 301.1 ps at FF (604 and 590 ps at SS), and keeps    each layout
+                 135.7 and 146.4 ps of hold slack at FF. With all 40 cells taken
+                 out, as P6 states, the paths miss by 173.6 and 154.7 ps. Release
+                 1.3 has no ``scan_lockup_2_0``, the 40 cells are not all on
+                 ``scan_lockup_3_5``, and ``scan_lockup_2_2`` and
+                 ``scan_lockup_3_4`` stand on the fabric tree. In ``shift`` and
+                 ``capture`` both paths keep 5,098 ps or more
+K-4    low       The top memories need 50 ps of hold from the typical-only Liberty    The removal step leaves paths into memory pins alone, because    memory input hold at FF in all four modes in
+                 of ``fakeram_256x64``, which serves both corners, and the 10%        their margin rests on a typical-only model. The trial record     the trial record and in sign-off
+                 derate changes the macro's arcs but not this check. The worst        gives, for each top memory, the point where its clock leaves
+                 input, ``u_sram2.addr_q[1]`` into ``u_sram2.u_ram/addr_in[1]``,      that of the registers that drive it
+                 keeps 20.1 ps at FF with two cells (34.4 ps), and its 34.1 ps of
+                 reconvergence credit holds because the memory's leaf buffer shares
+                 the input net of ``clkbuf_6_2__f__05136_`` with the leaf of the
+                 collar register. By the R39 figures the removal of P6 would take
+                 about 120 of the 220 cells on memory inputs down to the 10 ps
+                 margin above an estimated hold time. P2 leaves the leaf rule as it
+                 is
+K-5    medium    The stitching stage cannot run a second time on the clock-tree       The stitch stays before the tree and is not run again. P5        ``make scan-shift-check`` and
+                 database. It takes each head's source from the head gate's B input   reorders each run of flops that the stitch linked directly,      ``make test-note`` on the release 1.4 layout,
+                 and each tail's from the tail register's D input, which after a      within itself, keeping its ends, members, lockups and            sign-off's equivalence check of the final top
+                 first stitch are the last head flop and the gated slice output, and  synchronizer pairs, so no source is taken anew, no latch is
+                 it names the added latches ``scan_lockup_CHAIN_N`` from 0 again      added and every chain keeps its length (1,358 and 1,359). The
+                 beside those of the first stitch (6 in the present build). The       test note's chain tables, the shift simulation and the patterns
+                 present build already has 1,359 flops in chain 0, since CMD_REFUSED  of revision 4 read the final netlist
+                 is now a scan flop, so not every chain can stay at 1,358. The test
+                 note traces the chains in ``5_3_stitch.v`` and checks lockups in
+                 the final netlist by name only, and the shift simulation passes any
+                 order of the same length, so a note written from the netlist before
+                 the tree would pass unseen
+K-6    low       In release 1.3 the legalization after the tree and the route-stage   Spare cells are locked from the spare stage on, and the          ``make check-floorplan-top`` on the final
+                 repair moved 17 spare cells by up to 2.6 um (group 17, at x 11 um    floorplan check's spare rules also run on the final DEF. The     layout, the test note's spare section
+                 and y 117 um, among the ``rx_data`` input registers, where 1,577 of  leaves with their wire on M2 to M4 within reach of a spare flop
+                 the 3,445 hold cells stand). P6 places every hold cell at the route  near the register file are listed from the new tree. The test
+                 stage in that area, and the floorplan check reads ``5_place.def``    note's section on the unscanned flop of release 1.3 is written
+                 only, so the 8 um group rule and the 20 um reach are not checked on  again for release 1.4
+                 the final layout. A new tree also changes which leaves near the
+                 register file run on M4 and below, the limit that chose the spare
+                 flop of release 1.3's fix. Under P5 the spare flops stay outside
+                 the chains with their clock pins tied, and ``spare_g14_dffr_0`` is
+                 free again
+K-7    high      Judged one cell at a time, as written, 3,064 of the top's 3,445      The removal shares each endpoint's surplus among the cells on    hold in all four modes at SS and FF in
+                 hold cells pass the test (endpoint slack above the 10 ps margin      its paths (about 1,750 cells by the R39 figures) and times       sign-off, and the removal stage's report of
+                 plus the cell's delay at FF), because a path with several cells      again after each batch. It runs as a stage of its own after      removed and restored cells
+                 counts its surplus once for each cell. Removing them would leave     ``7_eco``, routes the rejoined nets incrementally, extracts the
+                 303 endpoints below zero by the R39 figures, down to -181 ps at the  result as sign-off does, times all eight scenes in sign-off's
+                 first head flops of chains 10 to 15. A cell's own delay also leaves  way and puts back every cell whose endpoint ends below the
+                 out its wire detour (``hold3923`` adds 43.7 ps on the                margin. No stage after it repairs hold
+                 ``scan_lockup_3_5`` path against 15.5 ps for its neighbours), and
+                 the rejoined nets are routed anew. In ``shift`` at FF the open
+                 timer reads inputs 3.2 ps worse and outputs 12 to 41 ps better than
+                 the flow's timer on the same layout, and it drops the registers
+                 behind clock gates in ``shift``. An ECO stage after the removal,
+                 timed by the flow, would pad the outputs again
+K-8    medium    In R39, 2,591 of the top's 3,445 hold cells stand in the west        The trial record gives the overflow of global routing in the     the trial record's overflow after the
+                 region (x below 46.08 um), 1,577 of them at y 100 um and above       west region after the route-stage repair. If it rises against    route-stage repair, and the DRC count of the
+                 beside the ``rx_data`` pins, and 1,931 were placed at the            release 1.3, the input port classes (``rx_data``, ``rx_valid``,  route stage
+                 clock-tree stage before global routing (1,039 on ``rx_data``). P6    AHB and ``scan_in``) keep their repair at the clock-tree stage,
+                 moves all of them into the repair on global routes, which places     since their need follows the port reference and not the wires
+                 them and routes their nets incrementally in the area that P2 names
+                 as the top's most congested
+K-9    low       At FF, where the ``rx_data`` cells are needed, 20 ps at SS is about  P4's gain is restated at FF, about 140 cells less about 28 new   the trial record's ``rx_data`` and ``in_data``
+                 12 ps (FF arrivals are 61% of SS on this tree), less than one 16 ps  ones. The measure itself stays                                   hold classes, ``rx_*`` setup at SS and hold at
+                 cell a bit, so P4 saves about 140 cells rather than 400 to 500.                                                                       FF in sign-off
+                 Before padding the worst bit misses 49.3 ps in ``func`` and 56.7 ps
+                 in ``shift`` at FF, mostly the derate on the reference pin's clock
+                 path, which gets no reconvergence credit, and the 10 ps
+                 uncertainty, so ``func`` alone needs nearly four cells on it. With
+                 ``in_data`` 12 ps earlier, 28 endpoints that it launches fall under
+                 the margin (worst 18.0 ps, into ``hold_data`` and the next chain
+                 flop), while 73 cells on paths into ``in_data`` gain. ``rx_*``
+                 setup keeps 198.3 ps at SS with seven hold cells (262 ps) on the
+                 worst path, and about 178 ps after P4, of the 570 ps that the
+                 budget leaves inside the block
+K-10   none      In ``shift`` and ``capture`` the fabric tree takes ``tck`` through   none: the line belongs to the ``tck`` tree, which the new top    ``capture`` hold at FF in the trial record and
+                 a line of 13 buffers ahead of ``u_fabric_clock_mux`` that matches    builds again against the new core tree. The trial must show the  in sign-off, ``port_skew`` of ``tck`` in
+                 it to the core tree (fabric registers 297.7 ps, core 306.7 ps at     two trees balanced                                               ``shift``
+                 FF). The 14 paths from the core into the fabric in ``capture``,
+                 ``u_ahb.acknowledge`` into ``u_ahb.u_acknowledge_sync.first_stage``
+                 the worst, keep 42.2 ps at FF with 33 cells. If P2 lowered the core
+                 by 12 to 35 ps at FF and the line kept its delay, they would keep 7
+                 to 30 ps. The TAP branch only gains from P2, since its lockups have
+                 half a period and the offset of C-2 (377 ps) shrinks
+K-11   none      Two of P3's reasons for keeping the gates uncopied do not hold. The  none to the measure. P3 gives the added branches and the         the trial record's scan hold classes,
+                 test note lists no clock gates, and the spare groups serve logic     pairing in equivalence as its reasons                            sign-off's equivalence check of the final top
+                 fixes. Stitching finds each flop's tree through the clock gates, so
+                 a moved or copied gate changes no chain, lockup, pin or length. A
+                 copy adds a branch, and the 1,126 chain links across gate groups
+                 already carry 646 of the 850 padded links (774 of 995 cells), so
+                 every copy would add such links unless P5 orders the chains by leaf
 =====  ========  ===================================================================  ===============================================================  ==============================================

@@ -384,7 +384,7 @@ registers' insertion delay without loading their leaf.
 
 ``tck`` reaches the core and fabric trees through the muxes, and the TAP,
 its status synchronizer ``u_bist_status_sync`` and the lockup latches
-``scan_lockup_2_0``, ``scan_lockup_2_3`` and ``scan_lockup_3_5`` directly.
+``scan_lockup_2_3`` and ``scan_lockup_3_5`` directly.
 In test modes ``tck`` drives every register, so its tree balances the two
 mux inputs against each other for shift and capture. The directly clocked
 registers run on ``tck`` alone in the functional mode and need no balance
@@ -449,8 +449,9 @@ pad on different estimates, placement wires at the clock-tree stage and
 global routes at the route stage, and both time the ports against a
 reference that the flow's timer places earlier than sign-off's (6 to 70 ps
 on outputs, *Lescar-RNEQ constraints*, known limits), so the port classes
-carry the largest surplus. The 40 cells on the TAP lockup ``scan_lockup_3_5``
-were inserted while the lockup still hung on the ``tck`` port net.
+carry the largest surplus. The 40 cells on the TAP lockups, 20 on each of
+``scan_lockup_2_3`` and ``scan_lockup_3_5``, pad paths into ``clk``
+registers in the functional mode that keep 136 and 146 ps of hold at FF.
 
 3.7.2 Plan for release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,35 +470,48 @@ P1   The core clock mux stays where placement puts it, between     no change; th
      it would move the root 130 um further from the slice pins,
      whose trunk sets the tree's depth.
 P2   The trunk reaches the four slice pins at one arrival, with    insertion of every core group down by the     the trunk runs along the strip, whose west
-     the larger clock buffers on its upper levels, and the top's   trunk's gain, 20 to 60 ps at SS; the late     end is the top's most congested area; larger
-     register regions tap it at the level that matches the slice   derate on the branches falls with it, about   drivers raise the slew limit's margin on
-     registers.                                                    2 ps of hold a cross-branch path at FF        their nets; the slices' internal 198 ps
-                                                                                                                 stays
-P3   Gates stay where placement puts them and the builder          none by itself; the 30 ps between gate        none
-     balances gated and ungated branches by level, as now. No      groups is left to P5
-     gate is copied. The gates already agree within 7 ps of the
-     ungated mean, and a copy would add a cell that equivalence
-     must pair, that no spare group plans for and that the test
-     note does not list.
-P4   The ``rx_data`` input registers are built 20 ps early at SS,  2 to 3 of the 6.4 cells a bit on ``rx_data``  ``in_data`` to ``hold_data`` loses the same
-     at the mean that references their budget, as pin latency      (400 to 500 cells)                            hold slack; setup of the inputs loses 20 ps
-     that the builder turns into skew. The hold registers behind                                                 of 500 ps
+     larger clock buffers (BUFx16f, BUFx24) on its upper levels    trunk's gain, 20 to 60 ps at SS, and setup    end is the top's most congested area; larger
+     and a BUFx24 root, and the top's register regions tap it at   gains the derate on it; no hold cell on scan  drivers raise the slew on their nets; the
+     the level that matches the slice registers.                   paths, whose ends share the trunk (K-1), and  slices' internal 198 ps stays; paths across
+                                                                   about a tenth of the gain on port paths       the slice pins allow 37 ps earlier or 85 ps
+                                                                                                                 later (K-2)
+P3   Gates stay where placement puts them and the builder          none by itself                                none
+     balances gated and ungated branches by level, as now. No
+     gate is copied: the gates agree within 7 ps of the ungated
+     mean, a copy adds a branch and so more chain links across
+     branches unless P5 orders them, and equivalence must pair
+     every copy (K-11).
+P4   The ``rx_data`` input registers are built 20 ps early at SS,  about 12 ps at FF, some 140 of the 1,237      ``in_data`` to ``hold_data`` and to the next
+     toward the mean that references their budget, as pin latency  cells on ``rx_data``, less about 28 new ones  chain flop lose the same hold slack;
+     that the builder turns into skew. The hold registers behind   on paths that ``in_data`` launches (K-9)      ``rx_*`` setup keeps about 178 of 198 ps
      ``u_hold_gate`` stay where they are.
-P5   Scan chains are ordered after the tree, within each region's  scan cells between branches, 995, by a third  longer chain wire and a re-stitch after the
-     stripes, so that consecutive registers share a leaf where     to a half                                     tree; the chain lengths must stay at 1,358,
-     placement allows; lockups stay at every change of tree.                                                     and the test note's chain tables change
-P6   Hold is repaired once on global routes to the 10 ps margin;   the surplus above the margin: by the medians  a miss at sign-off if the removal misjudges
-     the clock-tree stage repairs setup only. After extraction, a  above, about half of the top's 3,445 cells,   a path; the removal must run after the last
-     removal step on the routed layout takes out each hold cell    most on the port classes                      repair, and every mode at both corners must
-     whose endpoints keep more than the margin and the cell's own                                                be timed in it
-     delay in every mode at SS and FF, judged with sign-off's
-     extraction and timer. The 40 cells on ``scan_lockup_3_5`` go
-     with it.
+P5   Once the tree stands, each run of scan flops that stitching   in release 1.3 all 1,035 scan cells pad       chain wire; the chain table's wire column,
+     linked directly, between ports, lockups and slice pins, is    links between leaves and the 2,149 links      the test note and the shift simulation must
+     taken again leaf by leaf, the nearest leaf next, keeping its  within one leaf need none; with every leaf    read the netlist after the tree (K-5)
+     first and last flop, its members and its synchronizer pairs.  contiguous the leaf changes fall from about
+     No latch is added and no chain changes length (K-5).          2,004 to 422 (K-1), so most of the 995 cells
+                                                                   between core branches
+P6   Hold is repaired once, on global routes, to the 10 ps         by the R39 surplus, about 1,700 of the top's  a miss at sign-off if the removal misjudges
+     margin; the clock-tree stage repairs setup only. A removal    3,445 cells, most on the port classes, and    a path; the repair on global routes places
+     stage of its own after the last repair takes out hold cells   about 8 of the 20 cells on each TAP lockup    every cell in the crowded west region, so if
+     while every endpoint they pad keeps the margin: it shares     path (K-3)                                    its overflow rises the input-port classes
+     each endpoint's surplus among the cells on its paths, times                                                 keep their repair at the clock-tree stage
+     again after each batch in all four modes at SS and FF with                                                  (K-8)
+     sign-off's extraction, routes the rejoined nets
+     incrementally and puts back every cell whose endpoint ends
+     below the margin. Paths into memory pins are left alone
+     (K-4). No stage after it repairs hold (K-7).
 ===  ============================================================  ============================================  ============================================
 
 The memories keep their leaf buffers beside the nearest register leaf, the
-TAP branch stays off the pin, and the fabric tree is unchanged. The slices
-are not laid out anew, so their 4 x 1,183 hold cells stay.
+TAP branch stays off the pin, and the fabric tree and its ``tck`` delay line
+are built again against the new core tree (K-10). Spare cells are locked
+from the spare stage on, and the floorplan check's spare rules also run on
+the final layout (K-6). The slices are not laid out anew, so their 4 x
+1,183 hold cells stay.
+
+The plan was reviewed before any trial; the findings K-1 to K-11 of
+*Lescar-RNEQ design review* changed P2 to P6 as the table now gives them.
 
 4 Spare cells and revision
 ==========================

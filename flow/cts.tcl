@@ -268,6 +268,11 @@ if {$tap_buffer ne "NULL"} {
 global_connect
 detailed_placement
 
+# A plan may order the scan chains by clock leaf once the leaves stand.
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  source $flow_dir/scan_reorder.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Scenes behind the tree
 # ----------------------------------------------------------------------------

@@ -62,7 +62,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes route_repaired
 
-# A trial of a plan stops at global routing.
+# A trial of a plan stops at global routing. Its congestion after the
+# repair is read from a second global route of the repaired placement.
 if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
   report_to route_global_summary {
     report_design_area
@@ -70,6 +71,8 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
     report_clock_skew -hold
   }
   close_stage 7_global
+  global_route -congestion_iterations 100 \
+    -congestion_report_file $build_dir/reports/route_congestion_repaired.rpt
   exit
 }
 

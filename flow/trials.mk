@@ -25,7 +25,25 @@ $(TRIAL_DIR)/%/$(TOP)/7_global.odb: $(TRIAL_DIR)/%/$(TOP)/6_cts.odb flow/route.t
 
 .PRECIOUS: $(TRIAL_DIR)/%/$(TOP)/6_cts.odb $(TRIAL_DIR)/%/$(TOP)/7_global.odb
 
+# Release 1.3 read the same way: its own clock-tree database and slice
+# views, through the same route stage
+RELEASE_1_3_TRIAL := $(TRIAL_DIR)/r13/$(TOP)
+$(RELEASE_1_3_TRIAL)/7_global.odb: flow/route.tcl
+	@test -f $(RELEASE_1_3_BASE)/$(TOP)/6_cts.odb || { echo "run make release-1.3 first"; exit 1; }
+	@mkdir -p $(@D)
+	@ln -sfn $(abspath $(RELEASE_1_3_BASE)/$(TOP)/6_cts.odb) $(@D)/6_cts.odb
+	$(call stage,$(TOP),flow/route.tcl,$(@D)/route.log,BUILD_DIR=$(abspath $(@D)) ROUTE_STOP=global \
+	  MACRO_LEFS="$(abspath $(RELEASE_1_3_BASE)/$(SLICE)/$(SLICE).lef)" \
+	  MACRO_LIBS="$(abspath $(RELEASE_1_3_BASE)/$(SLICE)/$(SLICE)_ss.lib)" \
+	  MACRO_LIBS_FAST="$(abspath $(RELEASE_1_3_BASE)/$(SLICE)/$(SLICE)_ff.lib)")
+
+# Overflow after the repair, over the die and in the west region, where the
+# input registers and most hold cells stand
+TRIAL_WEST_EDGE := 46.08
+
 # Timing at both stages and the overflow of global routing
 trial-%: $(TRIAL_DIR)/%/$(TOP)/7_global.odb
 	@grep -h -E '^(cts_summary|route_global|route_repaired): ' $(TRIAL_DIR)/$*/$(TOP)/cts.log $(TRIAL_DIR)/$*/$(TOP)/route.log
-	@grep -h -E 'overflow' $(TRIAL_DIR)/$*/$(TOP)/route.log | tail -3
+	@grep -h 'GRT-9010' $(TRIAL_DIR)/$*/$(TOP)/route.log
+	@$(PYTHON) scripts/congestion_region.py --report $(TRIAL_DIR)/$*/$(TOP)/reports/route_congestion_repaired.rpt \
+	  --west $(TRIAL_WEST_EDGE)

@@ -114,4 +114,18 @@ fx2   top    5   metal fix  +67.8     0           +14.4     none      0         
 so28  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R36: SIGNOFF PASS, 27 passed (lock n/a), recorded
 so29  top    5   sign-off   +66.2     0           +14.4     none      0          78%   3,343     R36: SIGNOFF PASS, 29 passed (lock n/a), recorded
 rl4   both   5   release    +30.6     0           +12.3     none      0          n/a   n/a       R37: --release on R36's layouts, PASS, 29 and 31 passed
+b20   slice  5   routed     +30.5     0           +12.3     none      0          57%   3,749     R38: release 1.3 from 91c877c, base sums equal
+t24   top    5   routed     +67.8     0           +14.4     none      0          78%   3,343     R38: release 1.3 from 91c877c, base sums equal
+fx3   top    5   metal fix  +67.8     0           +14.4     none      0          78%   3,343     R38: fixed top equal to release/1.3.sha256
+so30  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R38: SIGNOFF PASS, 27 passed (lock n/a)
+so31  top    5   sign-off   +66.2     0           +14.4     none      0          78%   3,343     R38: SIGNOFF PASS, 29 passed (lock n/a)
+bl1   both   5   baseline   n/a       n/a         +14.4     n/a       n/a        n/a   n/a       R39: clock arrival by group, hold cells by class
+trb   top    5   glob. rt.  +72.8     0           +11.1     none      n/a        n/a   n/a       R40: r13, release 1.3 read through the trial stage
+tr0   top    5   glob. rt.  +52.1     0           +10.3     none      n/a        n/a   n/a       R40: control, release 1.3 tree on revision 4
+tr1   top    5   glob. rt.  +2.4      0           +4.8      none      n/a        n/a   n/a       R40: probe, mux at the pin, latency +80 ps
+tr2   top    5   glob. rt.  +56.6     0           -3.5      none      n/a        n/a   n/a       R40: P2 P4 P5, hold short after 3,812 cells
+tr3   top    5   glob. rt.  +50.3     0           +11.7     none      n/a        n/a   n/a       R40: P4 P5, 2,702 hold cells, chosen
+tr4   top    5   glob. rt.  +30.5     0           +10.3     none      n/a        n/a   n/a       R40: P4 P5 hold on global routes, 2,628 cells
+tr5   top    5   glob. rt.  +41.6     0           +10.4     none      n/a        n/a   n/a       R40: P5 hold on global routes, 3,003 cells
+tr6   top    5   glob. rt.  -38.8     n/a         +10.9     none      n/a        n/a   n/a       R40: t3 with P4 at 10 ps, setup missed
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

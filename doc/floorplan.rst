@@ -513,6 +513,38 @@ the final layout (K-6). The slices are not laid out anew, so their 4 x
 The plan was reviewed before any trial; the findings K-1 to K-11 of
 *Lescar-RNEQ design review* changed P2 to P6 as the table now gives them.
 
+3.7.3 Trials
+~~~~~~~~~~~~
+
+The measures were tried on the present sources through the clock-tree
+stage and global routing (run R40), beside release 1.3's own tree read
+through the same stage. The table gives the trial that the second part
+starts from against release 1.3, after the repair on global routes.
+
+=====================================  ===========  ==========================
+Figure at global routing               Release 1.3  P4 and P5, hold at both
+                                                    stages (trial t3)
+=====================================  ===========  ==========================
+Hold cells of the top                  2,882        2,702
+Of them on scan paths                  722          250
+Setup, ``func`` at SS (ps)             +72.8        +50.3
+Hold, worst at FF (ps)                 +11.1        +11.7
+Overflow over the adjusted capacity,   2,658 / 142  1,990 / 133
+die / west region (tracks)
+=====================================  ===========  ==========================
+
+P1 stands: with the mux at the pin the tree's latency rose by 80 ps. P2 is
+dropped: the larger trunk buffers left the latency as it was and the
+repair on global routes ran out of buffers. P5 takes most cells off the
+scan paths and shortens the chain wire by a quarter. P4 brings the slice
+pins together and the input registers ahead of the mean, but the tree
+comes 27 ps later and the registers it launches into need more cells, so
+its net gain is small. Hold on global routes alone gave the fewest cells
+without raising the west region's overflow, but less setup; the second
+part keeps the repair at both stages and relies on P6's removal stage for
+the surplus. The figures that the routed layout is expected to reach are
+given with their reasons in R40.
+
 4 Spare cells and revision
 ==========================
 

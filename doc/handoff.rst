@@ -170,13 +170,16 @@ revision pairs of *Lescar-RNEQ floorplan*, section 4, stand ready for it.
 7.2 Procedure
 -------------
 
-A fix starts from the released layout, rebuilt from its commit. ``make
-base`` reads the release 1.2 commit (2f0ce74) from the branch's history,
-builds both levels from it, and fails unless the layouts match the sums in
-``release/1.2.sha256``. A GDS is summed with its dates zeroed. ``make
-release`` then fixes the top in the steps below, the routing and checks in
-the router (``flow/metal_fix.tcl``), and writes the fixed top under
-``build/release``, beside the released slice.
+A fix starts from the released layout, rebuilt from its commit. In
+release 1.3's commit (91c877c), ``make base`` reads the release 1.2 commit
+(2f0ce74) from the branch's history, builds both levels from it, and fails
+unless the layouts match the sums in ``release/1.2.sha256``. A GDS is
+summed with its dates zeroed. ``make release`` then fixes the top in the
+steps below, the routing and checks in the router (``flow/metal_fix.tcl``),
+and writes the fixed top under ``build/release``, beside the released
+slice. Since the present sources carry revision 4, those targets run in
+the tree that ``make release-1.3`` unpacks from that commit, and the
+scripts of the steps stay in the present tree for the next fix.
 
 1. The functions of the tapped gate nets are checked against the released
    netlist by random simulation (``flow/fixes/tap_nets.py`` with the list
@@ -206,7 +209,8 @@ top against the released DEF, keeping the base layers, the pins, the
 outline and the layers above M4, which hold the grid's straps. A copy in
 which one spare buffer also moved by its width must fail it on
 ``base_layers``. ``make metal-fix`` runs both, together with the slice's
-rehearsal of section 7.3, and ``make signoff`` runs the whole.
+rehearsal of section 7.3, and that commit's ``make signoff`` runs the
+whole, which ``make release-1.3-signoff`` starts (run R38).
 
 7.3 Rehearsal
 -------------

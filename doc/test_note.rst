@@ -243,16 +243,18 @@ expected revision. On the present sources this is revision 4 of release
 to expect another revision, and expects revision 2 without it.
 ``tests/cases/revision_flip.py`` copies a netlist with bit 0 of the revision
 moved from its tie-low to its tie-high cell, which needs a netlist of
-release 1.2 (revision 2, written by ``make base``). On that copy, run as
-below without a revision, the test must exit with 1, both reads must fail
-with revision 3 and the BIST checks must pass.
+release 1.2 (revision 2, rebuilt by ``make release-1.3`` as that release's
+base). On that copy, run as below without a revision, the test must exit
+with 1, both reads must fail with revision 3 and the BIST checks must
+pass.
 
 .. code-block:: text
 
-   make base
+   make release-1.3
+   base=build/release_1.3/tree/build/base/tree/build
    mkdir -p build/revision_flip/rneq_top build/revision_flip/rneq_slice
-   python3 tests/cases/revision_flip.py build/base/tree/build/rneq_top/8_final.v build/revision_flip/rneq_top/8_final.v
-   cp build/base/tree/build/rneq_slice/8_final.v build/revision_flip/rneq_slice/8_final.v
+   python3 tests/cases/revision_flip.py $base/rneq_top/8_final.v build/revision_flip/rneq_top/8_final.v
+   cp $base/rneq_slice/8_final.v build/revision_flip/rneq_slice/8_final.v
    BIST_BUILD=build/revision_flip bash tests/bist_final.sh
 
 .. include:: test_note/bist.rst

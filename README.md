@@ -13,23 +13,30 @@ groups, and twelve 256 x 64 SRAMs, at a warm-up depth of five steps. A
 4-bit revision, read in IDCODE and CONFIG, can be changed in the metal
 layers alone. Release 1.3 is the release 1.2 layout with one such change:
 STATUS bit 12 (CMD_REFUSED), built from 23 spare cells of the top, and
-revision 3.
+revision 3. It is the signed-off release, built from its own commit.
+
+The present sources carry revision 4 for release 1.4, whose top will be
+laid out anew with a new core clock tree. This commit holds the first part
+of that work: the clock and hold baseline of release 1.3 (R39), the plan
+for the tree with its review (*Lescar-RNEQ floorplan*, section 3.7.2;
+*Lescar-RNEQ design review*, K-1 to K-11) and its trials through global
+routing (R40). No layout of the present sources is signed off.
 
 ![Routed top level: PLL keep-out (north-west), four slices, four top SRAMs (west), data path strip (south), with its signal wires](doc/images/rneq_top.png)
 
 ## Targets
 
-The table gives the specification's targets against the measured results.
-Every figure comes from run R36, one `make signoff` on a clean clone of
-commit 91c877c with an empty `build/`, and its whole sign-off runs of both
-levels; `signoff run --release` passed at both levels on the same layouts
-(R37). That run rebuilt the release 1.2 layouts from their commit, found
-them equal to their committed sums, and fixed the top in the metal layers,
-so the slice is that of release 1.2 and its figures equal R34's. Later
-commits add the project's own equivalence proof of the fixed top, follow
-the new register in the mutant proofs' pair harness and change documents
-and records, not the layout or its sign-off. The runs are recorded in
-[runs/](runs/runs.rst).
+The table gives the specification's targets against the measured results
+of release 1.3, commit 91c877c. Every figure comes from run R36, one `make
+signoff` on a clean clone of that commit with an empty `build/`, and its
+whole sign-off runs of both levels; `signoff run --release` passed at both
+levels on the same layouts (R37). That run rebuilt the release 1.2 layouts
+from their commit, found them equal to their committed sums, and fixed the
+top in the metal layers, so the slice is that of release 1.2 and its
+figures equal R34's. R38 rebuilt and signed off release 1.3 again from its
+commit, from the present tree's `make release-1.3-signoff`: the layouts
+matched the committed sums and all 17 steps passed, so its figures are
+R36's. The runs are recorded in [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
@@ -46,14 +53,31 @@ and records, not the layout or its sign-off. The runs are recorded in
 
 ## Status
 
-Both levels are signed off at their targets. In the clean run R36 the whole
+Release 1.3 is signed off at its targets at both levels, from its own
+commit; the present sources are not laid out. `make signoff` on this
+commit builds release 1.3 from commit 91c877c with that commit's RTL
+(revision 3), scripts and sign-off configuration, and runs that commit's
+whole sign-off on it (R38: 17 of 17 steps, SIGNOFF PASS at both levels),
+the project's equivalence proof of its fixed top, its test note tables, and
+its clock, hold, power and cell baseline; on the present sources it runs
+sign-off's function checks (design, bench, coverage and mutants), which
+need no layout. Sign-off's netlist simulation of revision 4 waits for the
+release 1.4 layout.
+
+The present sources differ from release 1.3 in the revision, raised to 4
+(CONFIG 0x45, IDCODE 0x4A5C0001) because release 1.4 gets new base layers
+and release 1.3's scan patterns will not fit its chains (review finding
+V-1). The testbench's 12 runs pass on it, coverage is 96.83% of lines and
+94.00% of branches as in release 1.3, mutants 30 of 30 and 19 of 20
+control mutants; the same bench fails every run on the revision 3 RTL.
+
+For release 1.3, in the clean run R36 and again in R38, the whole
 sign-off ends in SIGNOFF PASS for the slice (27 checks passed) and for the
 fixed top (29 checks passed, the slice's verdict and the frozen check
-against the release 1.2 layout included), with nothing pending. Its clone
-lay outside the project's folder, where the lock check has nothing to
-compare and is not applicable; the release runs of R37 ran it on the same
-layouts. All 17 steps of
-`make signoff` passed: the release 1.2 base rebuilt from its commit and
+against the release 1.2 layout included), with nothing pending. Those
+trees lay outside the project's folder, where the lock check has nothing
+to compare and is not applicable; the release runs of R37 ran it on the
+same layouts. All 17 steps of that commit's `make signoff` passed: the release 1.2 base rebuilt from its commit and
 equal to its sums, the top's fix with no router marker or wiring fault, the
 drop with one VSS bump removed, the floorplan, scan and spare-cell check and
 its negative case, the scan shift through all 16 chains, the four-state
@@ -72,7 +96,7 @@ alone (R35, R36; *Lescar-RNEQ hand-off set*, section 7.4). The fix takes 23
 spare cells of groups 00, 01 and 14, taps 19 nets of the released top
 without rerouting them, and changes the masks V1 to M4 only: 48 nets and
 552 um of wire. Sign-off's equivalence and RTL checks prove the fixed top
-against the new RTL, and its frozen check holds it to the release 1.2
+against that release's RTL, and its frozen check holds it to the release 1.2
 layout in the base layers, the pins, the outline and M5 to M9.
 
 Release 1.2 adds spare-cell groups to both levels (22 in the slice, 21 in
@@ -82,10 +106,11 @@ revision, and rehearses a metal-only fix with the sign-off frozen check
 set*, section 7). The flow now also judges the slew of the scan enable's
 tree, which is held by case analysis in every mode (R33).
 
-The RTL is frozen at commit 11c1fa0 (release 1.3: CMD_REFUSED and revision
-3, for the request that a refused command must leave a sticky status bit),
-after a162bee (release 1.2: the metal-programmable revision). A later RTL
-change must cite a report, a review finding or a failing test.
+The RTL is frozen at commit 35eb212 (release 1.4: revision 4 for the new
+base layers, finding V-1), after 11c1fa0 (release 1.3: CMD_REFUSED and
+revision 3, for the request that a refused command must leave a sticky
+status bit) and a162bee (release 1.2: the metal-programmable revision). A
+later RTL change must cite a report, a review finding or a failing test.
 
 Since release 1.0 this build changed, with a run record for each:
 
@@ -145,13 +170,15 @@ Open points that no check fails:
   muxed trees, about 360 ps after the TAP's branch, so their slack in those
   modes overstates the margin at the pins; the functional `tdo` slack
   (+105.4 ps) is the margin.
-- Hold padding remains the largest class of added cells in the top
-  (3,652, from 4,671 in R20), 1,282 of them on `rx_data` into `u_window`.
-  At FF the input registers are clocked 52 ps after the reference pin,
-  half of it from the derates and half from their late leaves, which takes
-  five or six buffers a bit, and the tree and route stages add about two
-  more, so these paths keep 26 to 50 ps of hold slack against a 10 ps
-  margin (R27). Three changes were tried and withdrawn. A setup repair on
+- Hold padding remains the largest class of added cells in release 1.3's
+  top: 3,445 of its 21,560 placed cells, and 1,183 in each slice (R39).
+  1,237 of the top's pad `rx_data` and `rx_valid`, 1,035 pad scan paths,
+  all of them between registers on different clock leaves, and the rest
+  pad other ports, memory inputs and register paths. The tree and route
+  stages pad on different estimates, so the endpoints keep a median of
+  31 ps above the 10 ps margin at FF, and by R39's estimate about half of
+  the top's cells could go. The release 1.4 plan addresses this (R40).
+  Three earlier changes were tried and withdrawn. A setup repair on
   global routes cut to failing paths took out only 166 hold buffers and
   cost 26 ps of setup (R29). A routed hold repair without slack in hand
   took 399 cells out of each slice, but the top's setup repair on global
@@ -159,8 +186,9 @@ Open points that no check fails:
   the top by 2,989 cells for 22 ps less setup (R30). Hold repair with the
   kit's delay cells took 1,163 cells out of the whole design, but cost the
   top 44 ps of setup on the padded `scan_in` paths (R31). A chain order by
-  branch, a planned window bus and a repair that takes the surplus out
-  were not tried (R17, R27).
+  clock leaf was tried through global routing in R40 and takes most cells
+  off the scan paths; a stage that takes the surplus out is planned for
+  release 1.4 and not yet written, and a planned window bus was not tried.
 - Sign-off counts slice mutants 101, 103 and 107 as survivors (17 of 20
   control mutants over the slice's own modules), since it does not read the
   project's proofs. The proofs of 101 and 103 are split into tasks whose
@@ -169,10 +197,38 @@ Open points that no check fails:
   runs, since with `scan_en` high the trainer loads `read_data` in every
   cycle (shown by a failing control).
 
+## Release 1.4, first part
+
+Release 1.4 will lay the top out anew to recover what its core clock tree
+costs in hold padding and margin; the slices stay as they are. This part
+measured, planned, reviewed and tried, and no routed layout or release is
+made here.
+
+- Baseline (R39, on R38's layouts): the core clock reaches the top's
+  registers at 420 to 468 ps at SS (mean 439 ps ungated, 446 ps behind the
+  31 clock gates), the slice pins at 235 ps, and the slice registers at 433
+  ps through their own 198 ps of insertion, which sets the tree's depth.
+  Gated and ungated registers agree within 7 ps on average. Power at the
+  capture window: top 119.9 mW, of which 0.61 mW in hold buffers and 0.91
+  mW in setup buffers; slice 22.16 mW, 0.25 and 0.29 mW (R38).
+- Plan (*Lescar-RNEQ floorplan*, section 3.7.2), reviewed before any
+  trial with eleven findings (K-1 to K-11), two of them high, both on the
+  removal of surplus hold cells, which the plan then changed.
+- Trials (R40, through global routing, beside release 1.3 read through
+  the same stage): the chain order by clock leaf takes the scan cells from
+  722 to 250 and the chain wire down by a quarter; early leaves for the
+  `rx_data` registers gain little; larger trunk buffers and a mux at the
+  pin were worse and are dropped. The chosen trial holds 2,702 hold cells
+  at global routing against 2,882, with setup at +50.3 ps against +72.8 ps
+  and less congestion. With the planned removal stage the routed top is
+  expected to hold 1,500 to 1,900 hold cells against 3,445, with top setup
+  of +35 to +55 ps and hold at the 10 ps margin (R40, section 4).
+
 ## Release 1.3
 
 Release 1.3 is commit 91c877c of the main branch, tagged `v1.3` where tags
-travel. It is the release 1.2 layout of both levels, rebuilt from commit
+travel, and `make release-1.3` rebuilds it from that commit. It is the
+release 1.2 layout of both levels, rebuilt from commit
 2f0ce74 and equal to the sums in `release/1.2.sha256`, with a metal-only
 fix of the top; its own sums stand in `release/1.3.sha256`. Its figures
 come from R36, the clean `make signoff` of that commit, and `signoff run
@@ -220,15 +276,20 @@ OpenROAD (pictures and the extraction of the ECO and final stages), KLayout
 Python 3 with NumPy and Tkinter (`tkinter`, Debian package `python3-tk`),
 which the floorplan check imports to read the flow's Tcl settings. `make
 slice` and `make top` build each level of the present sources from
-synthesis to GDS and views into `build/`. `make base` rebuilds the release
-1.2 layouts from their commit, read from the branch's git history, and
-checks them against their sums; `make release` fixes the top in the metal
-layers and writes release 1.3 into `build/release`; `make handoff`
-collects the hand-off views. `make signoff` runs all of these, the
-sign-off of both levels, the project's own checks and the hand-off
-(91 minutes on 8 threads in R36). `make release-equivalence`
-proves the fixed top against the RTL with the project's own equivalence
-checker. The landing tests run with
+synthesis to GDS and views into `build/`, and `make handoff` collects the
+hand-off views of a layout. `make release-1.3` unpacks commit 91c877c from
+the branch's git history into `build/release_1.3/tree`, whose own make
+rebuilds the release 1.2 base and the fix and checks both against their
+sums; `make release-1.3-signoff` runs that commit's whole `make signoff`
+there (94 minutes on 8 threads in R38). `make release-equivalence` proves
+release 1.3's fixed top against its RTL with the project's own
+equivalence checker. `make baseline`, `baseline-power` and
+`baseline-cells` measure a layout's clock arrival, hold cells, power and
+placed cells, release 1.3's by default, and `make trial-NAME` builds the
+top's clock tree and global routes with the settings of
+`flow/trials/NAME.tcl`. `make signoff` runs release 1.3's sign-off, its
+equivalence proof, test note tables and baseline, and the function checks
+of the present sources. The landing tests run with
 
     make test
 

@@ -42,36 +42,7 @@ sign-off of the fixed top proves it against that commit's RTL at revision
 3 (equiv and rtl checks). The lock check was not applicable, as in R36,
 because the tree lies outside the project's folder.
 
-3 Power by group
-================
+3 Baseline
+==========
 
-``make baseline-power`` reads sign-off's power runs of this sign-off. The
-buffers are part of sign-off's combinational group.
-
-=========================  ===========  ===========
-Group (mW)                 Slice        Top
-=========================  ===========  ===========
-Total                      22.164       119.901
-Clock tree                 1.326        1.442
-Registers                  5.135        2.830
-Combinational logic        4.065        3.695
-Memories and slices        11.638       111.933
-Leakage, of all cells      0.335        0.667
-Hold buffers               0.250        0.609
-Setup buffers              0.287        0.907
-Design-rule buffers        0.001        1.083
-Port buffers               0.100        0.141
-=========================  ===========  ===========
-
-The hold buffers count 1,183 in the slice and 3,445 in the top, the setup
-buffers 932 and 1,603.
-
-4 Placed cells of the top
-=========================
-
-``make baseline-cells`` counts the top's cells as sign-off counts placed
-cells (21,560): 14,431 of the synthesized cells and 7,129 added ones. Of
-the added cells 3,445 are hold buffers, 1,603 setup buffers and 19 cells
-of rebuilt logic, 1,169 slew, capacitance and long-wire buffers, 321 port
-buffers, 250 clock buffers (4 of them memory leaves), 294 spare cells, 20
-tie cells and 8 lockup latches.
+The clock, hold, power and cell baseline of these layouts is R39.

@@ -54,9 +54,37 @@ of ``u_slice2`` and ``u_slice3`` see the clock about 20 ps after those of
 The late path to the latest ungated register (``u_window.in_data[181]``)
 runs from the port through ``clkbuf_0_clk`` (26.7 ps), the mux (55.6 ps at
 its output) and eight BUFx12 levels, three of them leaf buffers in series,
-to 460.9 ps at SS. The 31 clock gates' registers sit 430.7 to 467.2 ps on
-average per gate; the 22 gates of the master weights alone span 436.9 to
-467.2 ps.
+to 460.9 ps at SS:
+
+.. code-block:: text
+
+   step  pin                                cell                 edge  part   delay (ps)  arrival (ps)
+   ----  ---------------------------------  -------------------  ----  -----  ----------  ------------
+      1  clk                                port                 rise  start           -           0.0
+      2  clkbuf_0_clk/A                     BUFx12f_ASAP7_75t_L  rise  wire          5.3           5.3
+      3  clkbuf_0_clk/Y                     BUFx12f_ASAP7_75t_L  rise  cell         21.3          26.7
+      4  u_core_clock_mux.u_mux/A1          AO22x2_ASAP7_75t_SL  rise  wire          3.3          30.0
+      5  u_core_clock_mux.u_mux/Y           AO22x2_ASAP7_75t_SL  rise  cell         25.7          55.6
+      6  clkbuf_0__05136_/A                 BUFx12f_ASAP7_75t_L  rise  wire          0.5          56.1
+      7  clkbuf_0__05136_/Y                 BUFx12f_ASAP7_75t_L  rise  cell         23.2          79.3
+      8  clkbuf_2_0_0__05136_/A             BUFx12_ASAP7_75t_L   rise  wire         12.2          91.5
+      9  clkbuf_2_0_0__05136_/Y             BUFx12_ASAP7_75t_L   rise  cell         38.8         130.3
+     10  clkbuf_3_0__f__05136_/A            BUFx12f_ASAP7_75t_L  rise  wire         13.1         143.4
+     11  clkbuf_3_0__f__05136_/Y            BUFx12f_ASAP7_75t_L  rise  cell         33.2         176.6
+     12  clkbuf_4_0__f__05136_/A            BUFx12_ASAP7_75t_L   rise  wire          3.7         180.3
+     13  clkbuf_4_0__f__05136_/Y            BUFx12_ASAP7_75t_L   rise  cell         43.2         223.6
+     14  clkbuf_leaf_2__05136_/A            BUFx12_ASAP7_75t_L   rise  wire         12.9         236.4
+     15  clkbuf_leaf_2__05136_/Y            BUFx12_ASAP7_75t_L   rise  cell         48.5         285.0
+     16  clkbuf_leaf_6__05136_/A            BUFx12_ASAP7_75t_L   rise  wire         11.6         296.6
+     17  clkbuf_leaf_6__05136_/Y            BUFx12_ASAP7_75t_L   rise  cell         45.5         342.1
+     18  clkbuf_6_2__f__05136_/A            BUFx12_ASAP7_75t_L   rise  wire          6.0         348.1
+     19  clkbuf_6_2__f__05136_/Y            BUFx12_ASAP7_75t_L   rise  cell         49.1         397.2
+     20  clkbuf_leaf_51__05136_/A           BUFx12_ASAP7_75t_L   rise  wire         11.7         408.9
+     21  clkbuf_leaf_51__05136_/Y           BUFx12_ASAP7_75t_L   rise  cell         49.5         458.4
+     22  u_window.in_data[181]$_DFF_P_/CLK  SDFHx1_ASAP7_75t_R   rise  wire          2.5         460.9
+
+The 31 clock gates' registers sit 430.7 to 467.2 ps on average per gate;
+the 22 gates of the master weights alone span 436.9 to 467.2 ps.
 
 3 Hold cells
 ============
@@ -97,7 +125,97 @@ The slice's 1,183 cells are 304 on its input ports (248 on the window),
 642 on scan paths (8.8 ps worst, 16.2 ps median above the margin) and 237
 on other paths, 213 of them into its memories.
 
-4 Findings
+The report's class tables give the stage, the modes with the least slack
+(a cell counts in each mode that reaches it) and the endpoints, for the top
+and then the slice:
+
+.. code-block:: text
+
+   class                      cells  5_3_stitch  6_cts  7_route  7_eco  8_final  layout  func  shift  capture  mbist  endpoints  worst (ps)  median (ps)
+   -------------------------  -----  ----------  -----  -------  -----  -------  ------  ----  -----  -------  -----  ---------  ----------  -----------
+   input ports                 1702           7   1318      377      0        0       0   190   1512     1512    190       1319         7.3         39.4
+     AHB                        247           0    121      126      0        0       0     0    247      247      0         87        31.4         39.3
+     TAP                          6           0      3        3      0        0       0     6      0        0      6          7         7.3         12.5
+     rst_n                        5           0      4        1      0        0       0     0      5        5      0       1017        17.7         41.0
+     rx_data, rx_valid         1237           7   1032      198      0        0       0     0   1237     1237      0        193        13.6         29.3
+     scan_in                    207           0    158       49      0        0       0   184     23       23    184         16        36.0         75.6
+   scan                        1035           0    355      680      0        0       0  1023    986      984   1023        862         9.5         18.1
+     TAP -> gated                40           0     28       12      0        0       0    40      0        0     40          2       125.7        131.0
+     gated -> gated             304           0    100      204      0        0       0   302    304      302    302        271         9.7         18.5
+     gated -> ungated           292           0    121      171      0        0       0   286    283      285    286        230        10.1         18.6
+     ungated -> gated           240           0     74      166      0        0       0   238    240      240    238        217         9.5         17.2
+     ungated -> ungated         159           0     32      127      0        0       0   157    159      157    157        142        10.0         17.7
+   reset                          0           0      0        0      0        0       0     0      0        0      0          0           -            -
+   other paths                  708           0    251      457      0        0       0   338    705      707    152        400        10.1         26.9
+     register into memory       220           0    166       54      0        0       0   220    220      220     34        200        10.1         25.7
+     register to output port    105           0      0      105      0        0       0     0    105      105      0         36        37.6         68.2
+     register to register       383           0     85      298      0        0       0   118    380      382    118        165        14.1         32.2
+   unconstrained                  0           0      0        0      0        0       0     0      0        0      0          0           -            -
+   all hold cells              3445           7   1924     1514      0        0       0  1551   3203     3203   1365       2543         7.3         30.8
+
+.. code-block:: text
+
+   class                   cells  5_3_stitch  6_cts  7_route  7_eco  8_final  layout  func  shift  capture  mbist  endpoints  worst (ps)  median (ps)
+   ----------------------  -----  ----------  -----  -------  -----  -------  ------  ----  -----  -------  -----  ---------  ----------  -----------
+   input ports               304           1    192      111      0        0       0   304    304      304    304        124         5.8         17.5
+     BIST                     12           0      0       12      0        0       0    12     12       12     12         12        23.9         28.3
+     capture read             10           0      0       10      0        0       0    10     10       10     10          9        17.0         25.6
+     rst_n                     2           0      1        1      0        0       0     2      2        2      2          1        13.6         13.6
+     weights                  32           1     18       13      0        0       0    32     32       32     32         14        11.8         16.3
+     window                  248           0    173       75      0        0       0   248    248      248    248         88         5.8         16.5
+   scan                      642           0    140      502      0        0       0   640    642      640    640        618         8.8         16.2
+     gated -> gated           21           0      4       17      0        0       0    21     21       21     21         20        11.2         15.8
+     gated -> ungated        195           0     46      149      0        0       0   195    195      195    195        194        10.3         16.6
+     ungated -> gated        268           0     82      186      0        0       0   266    268      266    266        246        10.0         14.8
+     ungated -> ungated      158           0      8      150      0        0       0   158    158      158    158        158         8.8         17.0
+   reset                       0           0      0        0      0        0       0     0      0        0      0          0           -            -
+   other paths               237           0    195       42      0        0       0   233    233      233     76        172        11.9         22.6
+     register into memory    213           0    195       18      0        0       0   209    209      209     52        148        11.9         23.8
+     register to register     24           0      0       24      0        0       0    24     24       24     24         24        15.8         19.4
+   unconstrained               0           0      0        0      0        0       0     0      0        0      0          0           -            -
+   all hold cells           1183           1    527      655      0        0       0  1177   1179     1177   1020        914         5.8         17.1
+
+By the greedy estimate of ``make baseline`` 1,681 of the top's cells and
+573 of the slice's could go while every endpoint they pad keeps the margin
+at FF; a session that removed them left the slice at 10.67 ps and the top
+at 9.77 ps in shift and capture, 0.23 ps under the margin at 7 endpoints,
+so the estimate is slightly optimistic.
+
+4 Power
+=======
+
+``make baseline-power`` reads sign-off's power runs of R38 at the capture
+window. The buffers are part of sign-off's combinational group.
+
+=========================  ===========  ===========
+Group (mW)                 Slice        Top
+=========================  ===========  ===========
+Total                      22.164       119.901
+Clock tree                 1.326        1.442
+Registers                  5.135        2.830
+Combinational logic        4.065        3.695
+Memories and slices        11.638       111.933
+Leakage, of all cells      0.335        0.667
+Hold buffers               0.250        0.609
+Setup buffers              0.287        0.907
+Design-rule buffers        0.001        1.083
+Port buffers               0.100        0.141
+=========================  ===========  ===========
+
+5 Placed cells of the top
+=========================
+
+The floorplan check counts 21,266 placed cells on the final top and 294
+spare cells apart, 21,560 in all as sign-off counts them. ``make
+baseline-cells`` classes them: 14,431 synthesized cells kept, and 7,129
+added ones, of which 3,445 hold buffers, 1,603 setup buffers and 19 cells
+of rebuilt logic, 1,169 slew, capacitance and long-wire buffers, 321 port
+buffers, 250 clock buffers (4 of them memory leaves), 294 spare cells, 20
+tie cells and 8 lockup latches. On the final layout the check's spare
+group rules fail for groups 00, 01 and 14, whose cells the release 1.3 fix
+uses, and every reach rule passes.
+
+6 Findings
 ==========
 
 * The tree's depth follows the slices: their registers lie 198 ps behind
@@ -108,10 +226,10 @@ on other paths, 213 of them into its memories.
   seen between registers of this layout.
 * Most hold cells pad endpoints far above the margin. The port classes,
   1,702 cells, keep 29 to 76 ps above it at the median.
-* Sign-off's power run gives the window's power by group; the hold and
-  setup buffers are counted from its per-instance table in R38's record.
+* The chain links within one clock leaf carry no hold cell; the padded
+  scan links all change leaf (review finding K-1, from these layouts).
 
-5 Not measured
+7 Not measured
 ==============
 
 Hold cells resized rather than inserted keep their names and are not

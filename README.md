@@ -173,7 +173,8 @@ Open points that no check fails:
 - Hold padding remains the largest class of added cells in release 1.3's
   top: 3,445 of its 21,560 placed cells, and 1,183 in each slice (R39).
   1,237 of the top's pad `rx_data` and `rx_valid`, 1,035 pad scan paths,
-  all of them between registers on different clock leaves, and the rest
+  on links between registers of different clock leaves (review finding
+  K-1), and the rest
   pad other ports, memory inputs and register paths. The tree and route
   stages pad on different estimates, so the endpoints keep a median of
   31 ps above the 10 ps margin at FF, and by R39's estimate about half of

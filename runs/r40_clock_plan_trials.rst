@@ -93,20 +93,28 @@ Gated registers          465.6 / 31.2    447.6 / 24.9    484.5 / 23.1
 Slice registers          451.6 / 53.6    452.5 / 44.4    483.2 / 28.6
 =======================  ==============  ==============  ==============
 
-The scenes at the tree stage and after the repair on global routes
-(setup at SS and hold at FF, ps):
+The scenes at the tree stage and after the repair on global routes, each
+as setup / hold in ps, from the stages' own reports:
 
 .. code-block:: text
 
-   trial  stage   func          shift          capture        mbist
-   r13    tree    64.2 / 10.0   405.7 / 10.0   405.7 / 10.0   64.2 / 10.0
-   r13    global  72.8 / 11.1   438.8 / 11.1   438.8 / 11.1   72.8 / 11.1
-   t0     tree    35.9 / 10.1   384.7 / 10.1   384.7 / 10.1   35.9 / 10.1
-   t0     global  52.1 / 11.9   422.1 / 10.3   422.1 / 10.3   52.1 / 11.9
-   t3     tree    32.6 / 10.4   414.1 /  9.6   414.1 /  9.6   32.6 / 10.4
-   t3     global  50.3 / 11.7   470.1 / 11.7   470.1 / 11.7   50.3 / 11.7
-   t4     tree    32.6 / -224.5 414.1 / -41.4  414.1 / -41.4  32.6 / -224.5
-   t4     global  30.5 / 10.3   491.0 / 11.4   491.0 / 11.4   30.5 / 10.3
+   trial  stage  func SS         func FF         shift SS        shift FF        capture SS      capture FF      mbist SS        mbist FF
+   r13    tree      64.2/31.4      132.9/10.0      405.7/31.4      331.6/10.0      405.7/31.4      331.6/10.0       64.2/31.4      132.9/10.0
+   r13    global    72.8/38.5      136.7/11.1      438.8/38.5      351.7/11.1      438.8/38.5      351.7/11.1       72.8/38.5      136.7/11.1
+   t0     tree      35.9/32.7      134.6/10.1      384.7/32.7      316.5/10.1      384.7/32.7      316.5/10.1       35.9/34.1      134.6/10.1
+   t0     global    52.1/40.4      137.0/11.9      422.1/40.4      342.9/10.3      422.1/40.4      342.9/10.3       52.1/40.4      137.0/11.9
+   t1     tree      43.4/32.3      134.3/10.0      529.6/32.3      407.0/10.0      529.6/32.3      407.0/10.0       43.4/32.3      134.3/10.0
+   t1     global     2.4/45.7      138.2/4.8       630.6/46.0      488.9/11.5      630.6/46.0      488.9/11.5        2.4/45.7      138.2/4.8
+   t2     tree      44.6/-298.2    134.3/-212.5    358.1/-62.5     312.1/-51.7     358.1/-62.5     312.1/-51.7      44.6/-298.2    134.3/-212.5
+   t2     global    56.6/14.7      136.5/-3.5      389.7/10.4      339.9/11.5      389.7/10.4      339.9/11.5       56.6/14.7      136.5/-3.5
+   t3     tree      32.6/29.3      134.6/10.4      414.1/29.3      333.7/9.6       414.1/29.3      333.7/9.6        32.6/29.3      134.6/10.4
+   t3     global    50.3/44.4      137.1/11.7      470.1/44.4      355.0/11.7      470.1/44.4      355.0/11.7       50.3/44.5      137.1/11.7
+   t4     tree      32.6/-352.0    134.6/-224.5    414.1/-60.4     333.7/-41.4     414.1/-60.4     333.7/-41.4      32.6/-352.0    134.6/-224.5
+   t4     global    30.5/41.3      137.2/10.3      491.0/42.4      388.9/11.4      491.0/42.4      388.9/11.4       30.5/41.3      137.2/10.3
+   t5     tree      52.1/-315.5    134.6/-209.5    384.7/-58.7     316.5/-53.7     384.7/-58.7     316.5/-53.7      52.1/-315.5    134.6/-209.5
+   t5     global    41.6/39.9      134.8/10.4      453.4/40.3      350.7/10.6      453.4/40.3      350.7/10.6       41.6/39.9      134.8/10.4
+   t6     tree      42.5/34.5      134.6/10.1      396.0/34.5      325.1/10.1      396.0/34.5      325.1/10.1       42.5/34.5      134.6/10.1
+   t6     global   -38.8/35.6      137.3/10.9      424.4/35.6      346.1/10.9      424.4/35.6      346.1/10.9      -38.8/43.9      137.3/11.4
 
 Hold at SS after the repair was 38.5 ps or more in every trial but t2
 (10.4 ps) and t6 (35.6 ps). At the tree stage t4 carries no hold repair,

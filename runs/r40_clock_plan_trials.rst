@@ -117,8 +117,8 @@ as setup / hold in ps, from the stages' own reports:
    t6     global   -38.8/35.6      137.3/10.9      424.4/35.6      346.1/10.9      424.4/35.6      346.1/10.9      -38.8/43.9      137.3/11.4
 
 Hold at SS after the repair was 38.5 ps or more in every trial but t2
-(10.4 ps) and t6 (35.6 ps). At the tree stage t4 carries no hold repair,
-which is why its hold there is negative.
+(10.4 ps) and t6 (35.6 ps). t2, t4 and t5 carry no hold repair at the tree
+stage, which is why their hold there is negative.
 
 3 Reading
 =========

@@ -12,6 +12,10 @@ R40 Trials of the core clock plan to global routing
 Each trial builds the top's clock tree and its global routes from the
 placement of the present sources (revision 4, stitched as before) with the
 settings of ``flow/trials/NAME.tcl`` (``make trial-NAME``), on 8 threads.
+They ran on the sources of commits 3db4662 to 57b5159, which differ in the
+trial settings, the chain order script and the second global route alone;
+t0, t3, t4 and t5 ran their route stage again at 57b5159 with the same
+figures.
 The route stage stops after its repair on global routes and routes the
 repaired placement once more for its congestion. ``r13`` reads release
 1.3's own clock-tree database through the same route stage, so that every

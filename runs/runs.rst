@@ -128,4 +128,5 @@ tr3   top    5   glob. rt.  +50.3     0           +11.7     none      n/a       
 tr4   top    5   glob. rt.  +30.5     0           +10.3     none      n/a        n/a   n/a       R40: P4 P5 hold on global routes, 2,628 cells
 tr5   top    5   glob. rt.  +41.6     0           +10.4     none      n/a        n/a   n/a       R40: P5 hold on global routes, 3,003 cells
 tr6   top    5   glob. rt.  -38.8     n/a         +10.9     none      n/a        n/a   n/a       R40: t3 with P4 at 10 ps, setup missed
+so32  both   5   function   n/a       n/a         n/a       n/a       n/a        n/a   n/a       R41: make signoff of 57b5159, 6 of 6 steps
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

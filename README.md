@@ -62,7 +62,9 @@ the project's equivalence proof of its fixed top, its test note tables, and
 its clock, hold, power and cell baseline; on the present sources it runs
 sign-off's function checks (design, bench, coverage and mutants), which
 need no layout. Sign-off's netlist simulation of revision 4 waits for the
-release 1.4 layout.
+release 1.4 layout. R41 ran it on a clean clone of commit 57b5159, whose
+later commits change documents and records only: 6 of 6 steps passed in
+102 minutes on 8 threads.
 
 The present sources differ from release 1.3 in the revision, raised to 4
 (CONFIG 0x45, IDCODE 0x4A5C0001) because release 1.4 gets new base layers

@@ -148,6 +148,11 @@ Since release 1.0 this build changed, with a run record for each:
 
 Open points that no check fails:
 
+- Release 1.4 is planned and tried, not laid out: the stage that removes
+  surplus hold cells (P6) is not written, no trial was routed in detail,
+  so R40's figures rest on the router's estimates, and sign-off's netlist
+  simulation of revision 4 waits for its layout. The test note and its
+  chain tables describe release 1.3 until then.
 - The CMD_REFUSED register of release 1.3 and its 22 gates are in no scan
   chain, so scan patterns do not cover them; the testbench and the
   gate-level CMD_REFUSED run on the final netlist do (*Lescar-RNEQ test

@@ -185,7 +185,9 @@ so the estimate is slightly optimistic.
 =======
 
 ``make baseline-power`` reads sign-off's power runs of R38 at the capture
-window. The buffers are part of sign-off's combinational group.
+window. The totals equal the figures that ``runs/signoff.csv`` holds from
+R36 (22.1643 and 119.901 mW). The buffers are part of sign-off's
+combinational group.
 
 =========================  ===========  ===========
 Group (mW)                 Slice        Top

@@ -3,6 +3,7 @@
 # ============================================================================
 
 repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
+  -hold_args [list -setup_margin $::hold_setup_margin] \
   -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 
 set markers [finish_route]

@@ -139,7 +139,7 @@ $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_2_spares.odb
 
 # Clock tree, setup and hold repair in every mode
 $$($(1)_DIR)/cts.sha: FORCE
-	$$(call stamp,flow/cts.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(foreach mode,$$(MODES),constraints/$(1)_$$(mode).sdc),$$(CTS_INPUT))
+	$$(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(foreach mode,$$(MODES),constraints/$(1)_$$(mode).sdc),$$(CTS_INPUT))
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/cts.sha $$($(1)_DIR)/$$(CTS_INPUT).odb $$($(1)_MACRO_LIBS_FAST)
 	$$(call stage,$(1),flow/cts.tcl,$$($(1)_DIR)/cts.log,CTS_INPUT=$$(CTS_INPUT))
 
@@ -155,10 +155,16 @@ $$($(1)_DIR)/eco.sha: FORCE
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.sha $$($(1)_DIR)/7_route.odb
 	$$(call stage,$(1),flow/eco.tcl,$$($(1)_DIR)/eco.log)
 
+# Removal of surplus hold cells, after the last hold repair
+$$($(1)_DIR)/trim.sha: FORCE
+	$$(call stamp,flow/hold_trim.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+$$($(1)_DIR)/7_trim.odb: $$($(1)_DIR)/trim.sha $$($(1)_DIR)/7_eco.odb
+	$$(call stage,$(1),flow/hold_trim.tcl,$$($(1)_DIR)/trim.log)
+
 # Extraction, final timing, DEF, netlist, SPEF and SDC
 $$($(1)_DIR)/final.sha: FORCE
 	$$(call stamp,flow/final.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
-$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.sha $$($(1)_DIR)/7_eco.odb
+$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.sha $$($(1)_DIR)/7_trim.odb
 	$$(call stage,$(1),flow/final.tcl,$$($(1)_DIR)/final.log)
 $$($(1)_DIR)/8_final.def $$($(1)_DIR)/8_final.v $$($(1)_DIR)/8_final.spef $$($(1)_DIR)/8_final.sdc: $$($(1)_DIR)/8_final.odb ;
 
@@ -191,7 +197,7 @@ $$($(1)_DIR)/$(1)_ss.lib: $$($(1)_DIR)/views.sha $$($(1)_DIR)/8_final.odb $$($(1
 $$($(1)_DIR)/$(1)_tt.lib $$($(1)_DIR)/$(1)_ff.lib $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(1)_ss.lib ;
 
 .PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) scan-$(1) gpl-$(1) spares-$(1) place-$(1)
-.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) signoff-files-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) trim-$(1) final-$(1) gds-$(1) views-$(1) signoff-files-$(1)
 synth-$(1):     $$($(1)_DIR)/synth/$(1).v
 floorplan-$(1): $$($(1)_DIR)/1_floorplan.odb
 pins-$(1):      $$($(1)_DIR)/2_pins.odb
@@ -203,6 +209,7 @@ place-$(1):     $$($(1)_DIR)/5_place.odb
 cts-$(1):       $$($(1)_DIR)/6_cts.odb
 route-$(1):     $$($(1)_DIR)/7_route.odb
 eco-$(1):       $$($(1)_DIR)/7_eco.odb
+trim-$(1):      $$($(1)_DIR)/7_trim.odb
 final-$(1):     $$($(1)_DIR)/8_final.odb
 gds-$(1):       $$($(1)_DIR)/8_final.gds
 views-$(1):     $$($(1)_DIR)/$(1)_ss.lib
@@ -222,6 +229,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/test_note.mk
 -include tests/proofs.mk
 -include flow/release_1_3.mk
+-include flow/views_compare.mk
 -include tests/release_equiv.mk
 -include flow/trials.mk
 -include flow/baseline.mk
@@ -318,6 +326,14 @@ check-floorplan-slice: $(LAYOUT)/$(SLICE)/5_place.def
 	$(CHECK_FLOORPLAN) --level $(SLICE) --def $< --settings flow/$(SLICE).cfg.tcl
 check-floorplan-top: $(LAYOUT)/$(TOP)/5_place.def
 	$(CHECK_FLOORPLAN) --level $(TOP) --def $< --settings flow/$(TOP).cfg.tcl \
+	  --lef $(LAYOUT)/$(SLICE)/$(SLICE).lef
+
+# The same rules on the final layouts, where spare cells must still stand in
+# their groups after the tree, the repairs and the hold trim
+.PHONY: check-floorplan-final
+check-floorplan-final: $(LAYOUT)/$(SLICE)/8_final.def $(LAYOUT)/$(TOP)/8_final.def
+	$(CHECK_FLOORPLAN) --final --level $(SLICE) --def $(LAYOUT)/$(SLICE)/8_final.def --settings flow/$(SLICE).cfg.tcl
+	$(CHECK_FLOORPLAN) --final --level $(TOP) --def $(LAYOUT)/$(TOP)/8_final.def --settings flow/$(TOP).cfg.tcl \
 	  --lef $(LAYOUT)/$(SLICE)/$(SLICE).lef
 
 # The check must fail on a copy of the slice DEF with a turned memory and a

@@ -300,7 +300,7 @@ repair_timing -setup -setup_margin $setup_margin
 # nearer the final ones.
 if {![info exists cts_hold_repair] || $cts_hold_repair} {
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 }
 detailed_placement
 check_placement -verbose

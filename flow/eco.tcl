@@ -42,7 +42,7 @@ proc report_violations {name} {
   set missed 0
   foreach scene [get_scenes *] {
     set scene_name [get_name $scene]
-    if {[worst_slack -max -scene $scene_name] < 0 || [worst_slack -min -scene $scene_name] < 0} {
+    if {[worst_slack -max -scene $scene_name] < 0 || [worst_slack -min -scene $scene_name] < $::eco_hold_margin} {
       set missed 1
     }
   }
@@ -59,6 +59,13 @@ proc report_violations {name} {
   set ::limit_violations [tcl::mathop::+ {*}[lrange $counts 2 end]]
   return [expr {$missed || [tcl::mathop::+ {*}$counts] > 0}]
 }
+
+# Hold is mended to the project's margin, raised by the gap between the
+# flow's hold and sign-off's where a trim stage follows. Options that only
+# some routers take come from the hook.
+set eco_hold_margin [expr {$hold_margin + ([info exists hold_trim_gap] ? $hold_trim_gap : 0)}]
+set eco_hold_args {}
+run_hook eco_setup
 
 open_scenes {extract_scenes $build_dir/eco_before.spef}
 set violated [report_violations eco_before]
@@ -132,11 +139,10 @@ if {$limit_violations > 0} {
 }
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold is mended to zero here, not to the hold margin of the clock tree and
-# routing stages. With that margin the repair also pads every endpoint that
-# meets it narrowly, which took 386 buffers for two missed endpoints on the
-# slice.
-repair_timing -hold -hold_margin 0
+# Only endpoints that miss the margin get cells. A repair that also pads
+# every endpoint meeting it narrowly took 386 buffers for two missed
+# endpoints on the slice.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin {*}$eco_hold_args
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
 
-open_stage $build_dir/7_eco.odb
+open_stage $build_dir/7_trim.odb
 set block [ord::get_db_block]
 run_hook final_setup
 

@@ -66,6 +66,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spare cells stay where this stage leaves them through the tree, the
+# repairs and the hold trim, so that the groups a metal-only fix relies on
+# keep their planned places.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -105,6 +105,25 @@ set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_max_skew         30
 set hold_margin          10
 
+# Hold repair keeps this much setup slack on the paths it pads. A hold
+# cell that lands on a path of the slice's setup bound (release 1.3's worst,
+# 30.6 ps at SS) would otherwise take that path below it.
+set hold_setup_margin    35
+
+# Release 1.4: once the tree stands, each chain segment is ordered again
+# leaf by leaf, keeping its first and last flop and its members, so that
+# the top's chains and its lockups at the slice pins stay as they are
+# (Lescar-RNEQ floorplan, plan for release 1.4, P5).
+set scan_order_by_leaf   1
+
+# Release 1.4: a stage after the last hold repair takes out hold cells while
+# every endpoint that they pad keeps the margin (P6). Its own margin lies
+# above hold_margin by the gap in ps between the flow's hold and
+# sign-off's: 0.05 ps at worst in every mode and corner on release 1.3's
+# layouts (run R38), 1.3 ps in run R15; 1.5 ps is kept.
+set hold_trim            1
+set hold_trim_gap        1.5
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

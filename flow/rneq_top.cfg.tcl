@@ -144,6 +144,23 @@ set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_max_skew         30
 set hold_margin          10
 
+# Hold repair keeps this much setup slack on the paths it pads. A hold
+# cell that lands on a path of the slice's setup bound (release 1.3's worst,
+# 30.6 ps at SS) would otherwise take that path below it.
+set hold_setup_margin    35
+
+# Release 1.4 (Lescar-RNEQ floorplan, plan for release 1.4, trial t3): the
+# rx_data input registers are built 20 ps early at SS toward the mean that
+# references their budget (P4); once the tree stands the chains are ordered
+# leaf by leaf (P5); hold is repaired at the clock-tree stage and on global
+# routes, and a stage after the last repair takes out the surplus (P6), with
+# the gap between the flow's hold and sign-off's as in the slice.
+set early_leaf_ports     {rx_data*}
+set early_leaf_latency   -20
+set scan_order_by_leaf   1
+set hold_trim            1
+set hold_trim_gap        1.5
+
 # The TAP's own registers take a branch of tck that the tree builder does
 # not balance against the muxed core and fabric trees.
 set tap_clock_port       tck

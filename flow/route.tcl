@@ -56,7 +56,7 @@ report_scenes route_global
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -77,6 +77,20 @@ proc run_measure {run} {
   return [list $wire $crossings]
 }
 
+# Each run's wire and leaf changes before and after, for the chain tables
+set dbu [$block getDbUnitsPerMicron]
+set order_report [open $build_dir/scan_order.txt w]
+puts $order_report "# [$block getName] scan runs ordered by clock leaf, wire between cell centres"
+puts $order_report [format "# %-44s %-44s %6s %10s %10s %8s %8s" first last flops \
+  wire_before wire_after changes_before changes_after]
+
+proc report_run {run wire_before wire_after crossings_before crossings_after} {
+  global order_report dbu
+  puts $order_report [format "  %-44s %-44s %6d %10.1f %10.1f %8d %8d" \
+    [[lindex $run 0] getName] [[lindex $run end] getName] [llength $run] \
+    [expr {double($wire_before) / $dbu}] [expr {double($wire_after) / $dbu}] $crossings_before $crossings_after]
+}
+
 foreach run $runs {
   lassign [run_measure $run] wire crossings
   incr reorder_wire_before $wire
@@ -84,6 +98,7 @@ foreach run $runs {
   if {[llength $run] < 6} {
     incr reorder_wire_after $wire
     incr reorder_crossings_after $crossings
+    report_run $run $wire $wire $crossings $crossings
     continue
   }
 
@@ -159,13 +174,18 @@ foreach run $runs {
     $scan_input disconnect
     $scan_input connect [[[lindex $new_run [expr {$index - 1}]] findITerm QN] getNet]
   }
+  set wire_before $wire
+  set crossings_before $crossings
   lassign [run_measure $new_run] wire crossings
   incr reorder_wire_after $wire
   incr reorder_crossings_after $crossings
   incr reordered
+  report_run $new_run $wire_before $wire $crossings_before $crossings
 }
-
-set dbu [$block getDbUnitsPerMicron]
 puts [format "scan order by leaf: %d runs, %d reordered, leaf changes %d -> %d, chain wire %.0f -> %.0f um" \
   [llength $runs] $reordered $reorder_crossings_before $reorder_crossings_after \
   [expr {double($reorder_wire_before) / $dbu}] [expr {double($reorder_wire_after) / $dbu}]]
+puts $order_report [format "# runs %d, reordered %d, leaf changes %d -> %d, wire %.1f -> %.1f um" \
+  [llength $runs] $reordered $reorder_crossings_before $reorder_crossings_after \
+  [expr {double($reorder_wire_before) / $dbu}] [expr {double($reorder_wire_after) / $dbu}]]
+close $order_report

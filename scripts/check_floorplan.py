@@ -410,7 +410,7 @@ def check_threshold_mix(report, design, level):
                  "%s SLVT cells %d of %d (%.1f%%), at most %.0f%%" % (level, flavours["SL"], cells, share, SLVT_LIMIT))
 
 
-def check_slice(report, design, settings, sizes):
+def check_slice(report, design, settings, sizes, final=False):
     die = design["die"]
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -424,9 +424,14 @@ def check_slice(report, design, settings, sizes):
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                for c in design["components"] if c["master"] in sizes)
     utilization = 100.0 * used / core_area
-    report.check(abs(utilization - SLICE_UTILIZATION) <= SLICE_UTILIZATION_TOLERANCE,
-                 "slice utilization %.1f%% within %.0f +- %.0f points (cells, taps and memories over %.0f um2 of core)"
-                 % (utilization, SLICE_UTILIZATION, SLICE_UTILIZATION_TOLERANCE, core_area))
+    # The starting utilization is a placement figure; fill takes a final
+    # layout to nearly 100%.
+    if final:
+        report.note("slice utilization %.1f%% of a final layout, fill included, not judged" % utilization)
+    else:
+        report.check(abs(utilization - SLICE_UTILIZATION) <= SLICE_UTILIZATION_TOLERANCE,
+                     "slice utilization %.1f%% within %.0f +- %.0f points (cells, taps and memories over %.0f um2 of core)"
+                     % (utilization, SLICE_UTILIZATION, SLICE_UTILIZATION_TOLERANCE, core_area))
     signal_pins = [p for p in design["pins"] if p["use"] == "SIGNAL"]
     report.check(len(signal_pins) > 0, "slice has %d signal pins" % len(signal_pins))
     for pin in signal_pins:
@@ -878,6 +883,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--final", action="store_true", help="the DEF is a final layout, fill included")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -891,7 +897,7 @@ def main():
     check_scan(report, design, settings)
     check_threshold_mix(report, design, arguments.level)
     if arguments.level == "rneq_slice":
-        check_slice(report, design, settings, sizes)
+        check_slice(report, design, settings, sizes, arguments.final)
     else:
         check_top(report, design, settings, sizes, macros)
     check_pin_order(report, design, settings, arguments.settings)

@@ -110,3 +110,31 @@ reason = "lockup latches at the ends of the four scan chains, for the crossing i
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice's clock gates take scan_en as their test enable, so test mode has no load inside the slice; the pin stays in the partition's test interface"
+
+# ----------------------------------------------------------------------------
+# Release 1.4 bounds
+# ----------------------------------------------------------------------------
+
+# No path of release 1.4 may end below release 1.3's worst: setup at its
+# slice's worst path, hold at the project's 10 ps margin.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.03062
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+# Peak power at the capture window no higher than release 1.3's
+[[goal]]
+figure = "power_mw"
+max    = 22.1643
+
+# Exceptions and excepted endpoints no more than release 1.3's
+[[goal]]
+figure = "exceptions"
+max    = 9
+
+[[goal]]
+figure = "excepted_endpoints"
+max    = 0

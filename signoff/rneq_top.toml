@@ -217,3 +217,31 @@ reason = "held from the request until the synchronized acknowledgement returns; 
 scheme = "qualified"
 from   = ["u_ahb.response_error", "u_ahb.response_data"]
 reason = "held by the core from its acknowledgement until the request falls; the fabric side reads them when its synchronized acknowledgement rises"
+
+# ----------------------------------------------------------------------------
+# Release 1.4 bounds
+# ----------------------------------------------------------------------------
+
+# No path of release 1.4 may end below release 1.3's worst: setup at its
+# slice's worst path, hold at the project's 10 ps margin.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.03062
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+# Peak power at the capture window no higher than release 1.3's
+[[goal]]
+figure = "power_mw"
+max    = 119.901
+
+# Exceptions and excepted endpoints no more than release 1.3's
+[[goal]]
+figure = "exceptions"
+max    = 39
+
+[[goal]]
+figure = "excepted_endpoints"
+max    = 4600

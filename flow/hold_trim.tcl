@@ -21,13 +21,14 @@
 #     once.
 #  4. The rejoined nets are routed incrementally, the layout is extracted
 #     again and timed in every scene, and every removed cell in the fan-in
-#     of an endpoint that ends below the margin is put back, until none
-#     does.
+#     of an endpoint that the removal took below the margin is put back,
+#     until none is. A removed cell whose driver now loads a path that fell
+#     below the setup margin of hold repair goes back too.
 #
 # Hold cells on paths into memory pins stay: the memories' hold time comes
 # from a typical-only model (K-4). A cell that drives an output port stays,
 # since its net carries the port's name. No stage after this one repairs
-# hold (K-7).
+# hold (K-7), and the stage stops on a marker of the router's checker.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
@@ -223,6 +224,17 @@ proc find_candidates {} {
 set removed [dict create]
 set removal_order {}
 
+# A port buffer is held against repair, and so refuses a new net while the
+# hold is on; it is lifted for the move alone.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
 proc remove_cell {name} {
   global block removed removal_order
   set inst   [$block findInst $name]
@@ -245,8 +257,7 @@ proc remove_cell {name} {
     if {$iterm eq $output} {
       continue
     }
-    $iterm disconnect
-    $iterm connect $input_net
+    reconnect $iterm $input_net
   }
   $input disconnect
   $output disconnect
@@ -290,9 +301,7 @@ proc restore_cell {name} {
   [$inst findITerm $input_pin] connect $input_net
   [$inst findITerm $output_pin] connect $output_net
   foreach load $loads {
-    set iterm [[$block findInst [file dirname $load]] findITerm [file tail $load]]
-    $iterm disconnect
-    $iterm connect $output_net
+    reconnect [[$block findInst [file dirname $load]] findITerm [file tail $load]] $output_net
   }
 }
 
@@ -360,12 +369,14 @@ proc route_changes {before label} {
   puts "trim: $label, $rerouted nets routed again"
 }
 
-# Endpoints below the margin, by scene, with their slack
-proc below_margin {} {
-  global trim_margin
+# Endpoints under a slack, by scene, with their slack: hold below the
+# stage's margin, or setup below the margin that hold repair keeps
+proc below_margin {{side min}} {
+  global trim_margin hold_setup_margin
+  set limit [expr {$side eq "min" ? $trim_margin : $hold_setup_margin}]
   set found [dict create]
   foreach scene [scene_names] {
-    foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $trim_margin \
+    foreach path [find_timing_paths -scenes $scene -path_delay $side -slack_max $limit \
         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       dict set found $scene [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
@@ -373,16 +384,16 @@ proc below_margin {} {
   return $found
 }
 
-# Endpoints that the removal took below the margin, or further below it,
-# as scene and endpoint pairs
-proc missed_endpoints {before} {
+# Endpoints that the removal took under the limit, or further under it, as
+# scene, endpoint and side
+proc missed_endpoints {before side} {
   set missed {}
-  dict for {scene ends} [below_margin] {
+  dict for {scene ends} [below_margin $side] {
     dict for {endpoint slack} $ends {
       if {[dict exists $before $scene $endpoint] && $slack >= [dict get $before $scene $endpoint] - 0.1} {
         continue
       }
-      lappend missed [list $scene $endpoint]
+      lappend missed [list $scene $endpoint $side]
     }
   }
   return $missed
@@ -390,14 +401,14 @@ proc missed_endpoints {before} {
 
 # Removed cells to put back for a missed endpoint: those that listed it,
 # and those whose loads now sit on a net of its worst path
-proc cells_behind {scene endpoint} {
+proc cells_behind {scene endpoint side} {
   global removal_order removed shares
   set nets [dict create]
   set pin [get_pins -quiet $endpoint]
   if {[llength $pin] == 0} {
     set pin [get_ports $endpoint]
   }
-  foreach path [find_timing_paths -to $pin -scenes $scene -path_delay min -group_path_count 1] {
+  foreach path [find_timing_paths -to $pin -scenes $scene -path_delay $side -group_path_count 1] {
     foreach point [$path points] {
       set net [get_nets -quiet -of_objects [$point pin]]
       if {[llength $net] > 0} {
@@ -407,7 +418,8 @@ proc cells_behind {scene endpoint} {
   }
   set cells {}
   foreach name $removal_order {
-    if {$endpoint in [lindex [dict get $shares $name] 2] || [dict exists $nets [lindex [dict get $removed $name] 6]]} {
+    set listed [expr {$side eq "min" && $endpoint in [lindex [dict get $shares $name] 2]}]
+    if {$listed || [dict exists $nets [lindex [dict get $removed $name] 6]]} {
       lappend cells $name
     }
   }
@@ -420,7 +432,8 @@ proc cells_behind {scene endpoint} {
 
 open_scenes {extract_scenes $build_dir/trim_before.spef}
 report_state trim_before
-set below_before [below_margin]
+set below_before [below_margin min]
+set setup_before [below_margin max]
 puts "trim: [llength [concat {*}[lmap scene [dict keys $below_before] {dict keys [dict get $below_before $scene]}]]]\
   scene endpoints below the margin before the removal"
 remove_fillers
@@ -443,7 +456,7 @@ foreach candidate $candidates {
     }
     foreach corner {slow fast} {
       set slack [corner_slack $pin $corner]
-      dict set surplus $endpoint $corner [expr {$slack eq "" ? 1e30 : $slack - $trim_margin}]
+      dict set surplus $endpoint $corner [expr {$slack eq "" ? -1 : $slack - $trim_margin}]
     }
   }
 }
@@ -489,8 +502,8 @@ route_changes $nets_before removal
 set restored {}
 for {set round 1} {1} {incr round} {
   extract_scenes $build_dir/trim_round$round.spef
-  set missed [missed_endpoints $below_before]
-  puts "trim: round $round, [llength $missed] scene endpoints taken below the margin"
+  set missed [concat [missed_endpoints $below_before min] [missed_endpoints $setup_before max]]
+  puts "trim: round $round, [llength $missed] scene endpoints taken below the hold or setup margin"
   if {[llength $missed] == 0} {
     break
   }
@@ -501,11 +514,19 @@ for {set round 1} {1} {incr round} {
   foreach item $missed {
     set cells [cells_behind {*}$item]
     if {[llength $cells] == 0} {
+      if {[lindex $item 2] eq "max"} {
+        puts "trim: setup of [lindex $item 1] in [lindex $item 0] fell behind no removed cell"
+        continue
+      }
       error "trim: [lindex $item 1] in [lindex $item 0] fell below the margin behind no removed cell"
     }
     lappend back {*}$cells
   }
   set back [lsort -unique $back]
+  if {[llength $back] == 0} {
+    puts "trim: the setup misses left lie behind no removed cell"
+    break
+  }
   set nets_before [net_snapshot]
   global_route -start_incremental
   # Later removals first, so that each cell finds its loads as it left them
@@ -534,6 +555,9 @@ set drc_file [open $build_dir/reports/trim_drc_final.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 puts "trim: $markers DRC markers by the router's checker"
+if {$markers > 0} {
+  error "trim: the router's checker left $markers DRC markers, see reports/trim_drc_final.rpt"
+}
 
 extract_scenes $build_dir/trim_after.spef
 report_state trim_after

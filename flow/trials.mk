@@ -7,17 +7,23 @@
 # own. Trials stop at global routing, after its repair.
 TRIAL_DIR := $(BUILD)/trials
 
+# The placement and the slice views are those of the present build unless
+# a trial names others; they must stand, and a trial does not remake them
+# when a flow script changes.
+TRIAL_PLACEMENT ?= $(BUILD)/$(TOP)/5_3_stitch.odb
+TRIAL_SLICE     ?= $(BUILD)/$(SLICE)
+
 # $(call trial_stage,SCRIPT,LOG,NAME,WORDS)
 trial_stage = $(call stage,$(TOP),$(1),$(2),BUILD_DIR=$(abspath $(TRIAL_DIR)/$(3)/$(TOP)) \
-  PLAN_SETTINGS=$(abspath flow/trials/$(3).tcl) $(4))
+  PLAN_SETTINGS=$(abspath flow/trials/$(3).tcl) MACRO_LEFS="$(abspath $(TRIAL_SLICE)/$(SLICE).lef)" \
+  MACRO_LIBS="$(abspath $(TRIAL_SLICE)/$(SLICE)_ss.lib)" MACRO_LIBS_FAST="$(abspath $(TRIAL_SLICE)/$(SLICE)_ff.lib)" $(4))
 
-# The placement and the slice views are those of the present build, which
-# must stand; a trial does not remake them when a flow script changes.
-$(TRIAL_DIR)/%/$(TOP)/6_cts.odb: flow/trials/%.tcl flow/cts.tcl flow/scenes.tcl $(FLOW_COMMON)
-	@for file in $(BUILD)/$(TOP)/5_3_stitch.odb $(BUILD)/$(SLICE)/$(SLICE)_ss.lib $(BUILD)/$(SLICE)/$(SLICE)_ff.lib; do \
+$(TRIAL_DIR)/%/$(TOP)/6_cts.odb: flow/trials/%.tcl flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl $(FLOW_COMMON)
+	@for file in $(TRIAL_PLACEMENT) $(TRIAL_SLICE)/$(SLICE)_ss.lib $(TRIAL_SLICE)/$(SLICE)_ff.lib; do \
 	  test -f $$file || { echo "missing $$file: build the present placement first"; exit 1; }; done
 	@mkdir -p $(@D)
-	@ln -sfn $(abspath $(BUILD)/$(TOP)/5_3_stitch.odb) $(@D)/5_3_stitch.odb
+	@ln -sfn $(abspath $(TRIAL_PLACEMENT)) $(@D)/5_3_stitch.odb
+	@echo "$(abspath $(TRIAL_PLACEMENT)) $(abspath $(TRIAL_SLICE))" > $(@D)/inputs.txt
 	$(call trial_stage,flow/cts.tcl,$(@D)/cts.log,$*,CTS_INPUT=5_3_stitch)
 
 $(TRIAL_DIR)/%/$(TOP)/7_global.odb: $(TRIAL_DIR)/%/$(TOP)/6_cts.odb flow/route.tcl

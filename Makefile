@@ -64,12 +64,16 @@ $(SLICE)_BLACKBOXES      :=
 $(SLICE)_RTL             := $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/$(SLICE).json"))["files"])')
 
 # The top sees the routed slice through its views, the slow one for setup
-# and the fast one for hold.
+# and the fast one for hold. Release 1.4 keeps the slice of release 1.2,
+# which the rebuild of release 1.3 lays out from its commit and checks
+# against its sums; the slice of the present sources is laid out in
+# $(BUILD)/$(SLICE) for trials (run R42).
+SLICE_LAYOUT             ?= $(BUILD)/release_1.3/tree/build/base/tree/build/$(SLICE)
 $(TOP)_SDC               := constraints/$(TOP)_func.sdc
-$(TOP)_MACRO_LEFS        := $(BUILD)/$(SLICE)/$(SLICE).lef
-$(TOP)_MACRO_LIBS        := $(BUILD)/$(SLICE)/$(SLICE)_ss.lib
-$(TOP)_MACRO_LIBS_FAST   := $(BUILD)/$(SLICE)/$(SLICE)_ff.lib
-$(TOP)_MACRO_GDS         := $(BUILD)/$(SLICE)/6_final.gds
+$(TOP)_MACRO_LEFS        := $(SLICE_LAYOUT)/$(SLICE).lef
+$(TOP)_MACRO_LIBS        := $(SLICE_LAYOUT)/$(SLICE)_ss.lib
+$(TOP)_MACRO_LIBS_FAST   := $(SLICE_LAYOUT)/$(SLICE)_ff.lib
+$(TOP)_MACRO_GDS         := $(SLICE_LAYOUT)/6_final.gds
 $(TOP)_BLACKBOXES        := $(SLICE)
 $(TOP)_RTL               := $(RTL)
 
@@ -82,12 +86,17 @@ CTS_INPUT := $(if $(wildcard flow/scan.mk),5_3_stitch,5_place)
 
 FLOW_COMMON := flow/common.tcl flow/kit.tcl $(PNR_INPUTS)
 
+# Every stage of a level reads the views of the blocks it holds, so their
+# content joins each stage's stamp.
+$(SLICE)_MACRO_VIEWS :=
+$(TOP)_MACRO_VIEWS   := $($(TOP)_MACRO_LEFS) $($(TOP)_MACRO_LIBS) $($(TOP)_MACRO_LIBS_FAST)
+
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 
 # Synthesis
 $$($(1)_DIR)/synth.sha: FORCE
-	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_INPUTS) flow/kit.tcl,$$(TOOL_VERSIONS) $$(WARMUP_STEPS))
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_INPUTS) flow/kit.tcl $$($(1)_MACRO_LIBS),$$(TOOL_VERSIONS) $$(WARMUP_STEPS))
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.sha $$($(1)_MACRO_LIBS)
 	@echo "== $(1) synthesis"
 	@rm -rf $$(@D) && mkdir -p $$(@D)
@@ -100,37 +109,37 @@ $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.sha $$($(1)_MACRO_LIBS)
 
 # Floorplan, macros and taps
 $$($(1)_DIR)/floorplan.sha: FORCE
-	$$(call stamp,flow/floorplan.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC),$$(TOOL_VERSIONS))
+	$$(call stamp,flow/floorplan.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS) $$($(1)_SDC),$$(TOOL_VERSIONS))
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/floorplan.sha $$($(1)_DIR)/synth/$(1).v $$($(1)_MACRO_LEFS)
 	$$(call stage,$(1),flow/floorplan.tcl,$$($(1)_DIR)/floorplan.log)
 
 # Pins
 $$($(1)_DIR)/pins.sha: FORCE
-	$$(call stamp,flow/pins.tcl flow/$(1).cfg.tcl flow/$(1).pins $$(FLOW_COMMON))
+	$$(call stamp,flow/pins.tcl flow/$(1).cfg.tcl flow/$(1).pins $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/2_pins.odb: $$($(1)_DIR)/pins.sha $$($(1)_DIR)/1_floorplan.odb
 	$$(call stage,$(1),flow/pins.tcl,$$($(1)_DIR)/pins.log)
 
 # Power grid
 $$($(1)_DIR)/pdn.sha: FORCE
-	$$(call stamp,flow/pdn.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/pdn.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/pdn.sha $$($(1)_DIR)/2_pins.odb
 	$$(call stage,$(1),flow/pdn.tcl,$$($(1)_DIR)/pdn.log)
 
 # Scan flop swap
 $$($(1)_DIR)/scan.sha: FORCE
-	$$(call stamp,flow/scan_swap.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/scan_swap.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/scan.sha $$($(1)_DIR)/3_pdn.odb
 	$$(call stage,$(1),flow/scan_swap.tcl,$$($(1)_DIR)/scan.log)
 
 # Placement
 $$($(1)_DIR)/place.sha: FORCE
-	$$(call stamp,flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC))
+	$$(call stamp,flow/place.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS) $$($(1)_SDC))
 $$($(1)_DIR)/5_1_gpl.odb: $$($(1)_DIR)/place.sha $$($(1)_DIR)/4_scan.odb
 	$$(call stage,$(1),flow/place.tcl,$$($(1)_DIR)/gpl.log,PLACE_PART=global)
 
 # Spare-cell groups and revision pairs
 $$($(1)_DIR)/spares.sha: FORCE
-	$$(call stamp,flow/spares.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/spares.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/5_2_spares.odb: $$($(1)_DIR)/spares.sha $$($(1)_DIR)/5_1_gpl.odb
 	$$(call stage,$(1),flow/spares.tcl,$$($(1)_DIR)/spares.log)
 
@@ -139,31 +148,31 @@ $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/5_2_spares.odb
 
 # Clock tree, setup and hold repair in every mode
 $$($(1)_DIR)/cts.sha: FORCE
-	$$(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$(foreach mode,$$(MODES),constraints/$(1)_$$(mode).sdc),$$(CTS_INPUT))
+	$$(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS) $$(foreach mode,$$(MODES),constraints/$(1)_$$(mode).sdc),$$(CTS_INPUT))
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/cts.sha $$($(1)_DIR)/$$(CTS_INPUT).odb $$($(1)_MACRO_LIBS_FAST)
 	$$(call stage,$(1),flow/cts.tcl,$$($(1)_DIR)/cts.log,CTS_INPUT=$$(CTS_INPUT))
 
 # Global and detailed route, fill
 $$($(1)_DIR)/route.sha: FORCE
-	$$(call stamp,flow/route.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/route.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.sha $$($(1)_DIR)/6_cts.odb
 	$$(call stage,$(1),flow/route.tcl,$$($(1)_DIR)/route.log)
 
 # Repair left after routing, on extracted wires
 $$($(1)_DIR)/eco.sha: FORCE
-	$$(call stamp,flow/eco.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/eco.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/eco.sha $$($(1)_DIR)/7_route.odb
 	$$(call stage,$(1),flow/eco.tcl,$$($(1)_DIR)/eco.log)
 
 # Removal of surplus hold cells, after the last hold repair
 $$($(1)_DIR)/trim.sha: FORCE
-	$$(call stamp,flow/hold_trim.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/hold_trim.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/7_trim.odb: $$($(1)_DIR)/trim.sha $$($(1)_DIR)/7_eco.odb
 	$$(call stage,$(1),flow/hold_trim.tcl,$$($(1)_DIR)/trim.log)
 
 # Extraction, final timing, DEF, netlist, SPEF and SDC
 $$($(1)_DIR)/final.sha: FORCE
-	$$(call stamp,flow/final.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/final.tcl flow/scenes.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.sha $$($(1)_DIR)/7_trim.odb
 	$$(call stage,$(1),flow/final.tcl,$$($(1)_DIR)/final.log)
 $$($(1)_DIR)/8_final.def $$($(1)_DIR)/8_final.v $$($(1)_DIR)/8_final.spef $$($(1)_DIR)/8_final.sdc: $$($(1)_DIR)/8_final.odb ;
@@ -188,7 +197,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth/$(1).v
 
 # Abstract and timing views, one corner a session
 $$($(1)_DIR)/views.sha: FORCE
-	$$(call stamp,flow/views.tcl $$(FLOW_COMMON) $$($(1)_SDC),$$(VIEW_FILTER))
+	$$(call stamp,flow/views.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS) $$($(1)_SDC),$$(VIEW_FILTER))
 $$($(1)_DIR)/$(1)_ss.lib: $$($(1)_DIR)/views.sha $$($(1)_DIR)/8_final.odb $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LIBS_FAST)
 	@grep -v -F $$(VIEW_FILTER) $$($(1)_SDC) > $$($(1)_DIR)/views.sdc
 	$$(call view_stage,$(1),FF,$$($(1)_MACRO_LIBS_FAST))
@@ -230,6 +239,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include tests/proofs.mk
 -include flow/release_1_3.mk
 -include flow/views_compare.mk
+-include flow/release_1_4.mk
 -include tests/release_equiv.mk
 -include flow/trials.mk
 -include flow/baseline.mk
@@ -250,8 +260,12 @@ KIT_SRAM     := $(shell echo 'source flow/kit.tcl; puts $$sram_master' | tclsh)
 .PHONY: place slice top views-slice early-defs clean-slice clean-top
 place: place-$(SLICE) place-$(TOP)
 slice: signoff-files-$(SLICE) views-$(SLICE)
-top:   slice signoff-files-$(TOP) views-$(TOP)
+top:   release-1.3 signoff-files-$(TOP) views-$(TOP) release-1.4-layout
 views-slice: views-$(SLICE)
+
+# The slice's views come from the rebuild of release 1.3.
+$(addprefix $(SLICE_LAYOUT)/,$(SLICE).lef $(SLICE)_ss.lib $(SLICE)_tt.lib $(SLICE)_ff.lib 6_final.gds):
+	@$(MAKE) -s release-1.3 PYTHON=$(PYTHON)
 
 # Pictures of the placed levels, drawn by the open layout viewer
 .PHONY: images

@@ -183,3 +183,16 @@ baseline-cells:
 	  --stage place=$(BASELINE_STAGES)/$(TOP)/5_place.def --top 0 > $(BASELINE_OUT)/cells.txt \
 	  || { cat $(BASELINE_OUT)/cells.txt; exit 1; }
 	@sed -n '1,/^all counted/p' $(BASELINE_OUT)/cells.txt
+
+# ----------------------------------------------------------------------------
+# Release 1.4
+# ----------------------------------------------------------------------------
+
+# The same measurements on the present layouts, whose stage databases lie
+# beside their finals and include the hold trim.
+BASELINE_1_4 := BASELINE_LAYOUT=$(BUILD) BASELINE_STAGES=$(BUILD) BASELINE_OUT=$(BUILD)/baseline_1.4 \
+  BASELINE_SIGNOFF=$(BUILD)/signoff BASELINE_DATABASES_final="6_cts 7_route 7_eco 7_trim 8_final"
+
+.PHONY: baseline-1.4
+baseline-1.4:
+	@$(MAKE) -s baseline baseline-power baseline-cells $(BASELINE_1_4) PYTHON=$(PYTHON)

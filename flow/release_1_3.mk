@@ -55,6 +55,16 @@ release-1.3-signoff: $(RELEASE_1_3_DIR)/commit.txt
 	  grep -E '^(-- |SIGNOFF|[0-9]+ passed)' $(RELEASE_1_3_DIR)/signoff.log; \
 	  [ $$status -eq 0 ] && grep -q '^[0-9][0-9]* passed, 0 failed$$' $(RELEASE_1_3_DIR)/signoff.log
 
+# Release 1.3's hand-off, which release 1.4's views are held to, from its
+# own make on its layouts
+.PHONY: release-1.3-handoff
+release-1.3-handoff: $(RELEASE_1_3_DIR)/commit.txt
+	@test -f $(RELEASE_1_3_LAYOUT)/$(TOP)/8_final.odb || { echo "run make release-1.3 first"; exit 1; }
+	@echo "== release 1.3 hand-off from $(RELEASE_1_3_COMMIT)"
+	@$(MAKE) -s -C $(RELEASE_1_3_TREE) handoff LAYOUT=build/release PYTHON=$(PYTHON) \
+	  > $(RELEASE_1_3_DIR)/handoff.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/handoff.log; exit 1; }
+	@tail -1 $(RELEASE_1_3_DIR)/handoff.log
+
 # Files of the release that checks of the present tree read
 $(RELEASE_1_3_LAYOUT)/$(TOP)/8_final.v $(RELEASE_1_3_BASE)/$(TOP)/8_final.v:
 	@$(MAKE) -s release-1.3 PYTHON=$(PYTHON)

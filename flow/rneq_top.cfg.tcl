@@ -144,10 +144,11 @@ set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_max_skew         30
 set hold_margin          10
 
-# Hold repair keeps this much setup slack on the paths it pads. A hold
-# cell that lands on a path of the slice's setup bound (release 1.3's worst,
-# 30.6 ps at SS) would otherwise take that path below it.
-set hold_setup_margin    35
+# Hold repair may spend setup slack down to zero in the top. A guard at
+# the setup bound (31 ps) left hold misses of up to 20.9 ps unrepaired on
+# global routes, as 35 ps did on the slice views of the present sources
+# (run R42).
+set hold_setup_margin    0
 
 # Release 1.4 (Lescar-RNEQ floorplan, plan for release 1.4, trial t3): the
 # rx_data input registers are built 20 ps early at SS toward the mean that

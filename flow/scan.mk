@@ -14,7 +14,7 @@ SLICE_CHAIN_REPORT     := SLICE_CHAINS=$(abspath $(BUILD)/$(SLICE)/scan_chains.t
 
 define stitch_rules
 $$($(1)_DIR)/stitch.sha: FORCE
-	$$(call stamp,flow/scan_stitch.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON))
+	$$(call stamp,flow/scan_stitch.tcl flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_MACRO_VIEWS))
 $$($(1)_DIR)/5_3_stitch.odb: $$($(1)_DIR)/stitch.sha $$($(1)_DIR)/5_place.odb $$($(1)_STITCH_INPUTS)
 	$$(call stage,$(1),flow/scan_stitch.tcl,$$($(1)_DIR)/stitch.log,$$(SLICE_CHAIN_REPORT))
 $$($(1)_DIR)/5_3_stitch.v $$($(1)_DIR)/5_3_stitch.def $$($(1)_DIR)/scan_chains.txt: $$($(1)_DIR)/5_3_stitch.odb ;

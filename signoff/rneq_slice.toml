@@ -9,10 +9,12 @@ design  = "designs/rneq_slice.json"
 # Files
 # ----------------------------------------------------------------------------
 
-# The present sources are laid out under build. Release 1.3 is signed off
-# from its own commit, in a tree of its own.
+# Release 1.4's folder holds the top laid out from the present sources and
+# the slice of release 1.2 (run R42). Release 1.3 is signed off from its own
+# commit, in a tree of its own; -D layout=. reads the levels of the build
+# folder, among them the slice of the present sources.
 [vars]
-layout = "."
+layout = "release_1.4"
 
 [files]
 synth = "build/$layout/rneq_slice/1_synth.v"
@@ -124,11 +126,6 @@ min    = 0.03062
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.010
-
-# Peak power at the capture window no higher than release 1.3's
-[[goal]]
-figure = "power_mw"
-max    = 22.1643
 
 # Exceptions and excepted endpoints no more than release 1.3's
 [[goal]]

@@ -9,10 +9,12 @@ design  = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 
-# The present sources are laid out under build. Release 1.3 is signed off
-# from its own commit, in a tree of its own.
+# Release 1.4's folder holds the top laid out from the present sources and
+# the slice of release 1.2 (run R42). Release 1.3 is signed off from its own
+# commit, in a tree of its own; -D layout=. reads the levels of the build
+# folder, among them the slice of the present sources.
 [vars]
-layout = "."
+layout = "release_1.4"
 
 [files]
 synth = "build/$layout/rneq_top/1_synth.v"

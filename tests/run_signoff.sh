@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh: release 1.3 and the present sources' function checks
+# run_signoff.sh: release 1.4 layouts, sign-off and own checks
 # ============================================================================
 
 set -u
@@ -27,37 +27,62 @@ step() {
   fi
 }
 
-# The function checks of the present sources need no layout. PARTIAL is
-# their verdict; a failed or erroneous check fails the step.
-function_checks() {
+# Only SIGNOFF PASS counts here: OPEN and FAIL both leave the step failed.
+# The figures go to the run table, which a release run compares with.
+signoff_level() {
   local level=$1
-  signoff run "signoff/$level.toml" --only design,bench,coverage,mutants --out "build/signoff/${level}_function" \
-    -j "$JOBS" > "build/signoff/${level}_function.log" 2>&1
-  local status=$?
-  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "build/signoff/${level}_function.log"
-  [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "build/signoff/${level}_function.log" \
-    && ! grep -qE '^(FAIL|ERROR) ' "build/signoff/${level}_function.log"
+  signoff run "signoff/$level.toml" --record -j "$JOBS" > "build/signoff/$level.log" 2>&1
+  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' "build/signoff/$level.log"
+  grep -q '^SIGNOFF PASS' "build/signoff/$level.log"
 }
 
 mkdir -p build/signoff
 
 # ----------------------------------------------------------------------------
-# Release 1.3, from its commit
+# Release 1.3, from its commit: its layouts against its sums and its
+# hand-off, which release 1.4's views are held to
 # ----------------------------------------------------------------------------
 
-# Its own make rebuilds the release 1.2 base and the fix, checks both
-# against their sums, and runs the sign-off command and its own checks.
-step "release 1.3: layouts, sign-off and own checks" make -s release-1.3-signoff JOBS="$JOBS" PYTHON="$PYTHON"
-step "release 1.3: own equivalence proof of the fixed top" make -s release-equivalence PYTHON="$PYTHON"
-step "release 1.3: test note tables" make -s test-note-1.3 PYTHON="$PYTHON"
-step "release 1.3: clock, hold, power and cell baseline" make -s baseline baseline-power baseline-cells PYTHON="$PYTHON"
+step "release 1.3 layouts from its commit, against its sums" make -s release-1.3 PYTHON="$PYTHON"
+step "release 1.3 hand-off" make -s release-1.3-handoff PYTHON="$PYTHON"
+
+RELEASE="LAYOUT=build/release_1.4"
 
 # ----------------------------------------------------------------------------
-# Present sources
+# Layout of the top from the present sources
 # ----------------------------------------------------------------------------
 
-step "slice function checks" function_checks rneq_slice
-step "top function checks" function_checks rneq_top
+step "top to GDS and views on the release 1.2 slice" make -s top PYTHON="$PYTHON"
+step "release 1.4 layout sums" make -s release-1.4-sums PYTHON="$PYTHON"
+
+# ----------------------------------------------------------------------------
+# Sign-off, the slice first, since the top's levels check reads its report
+# ----------------------------------------------------------------------------
+
+step "slice sign-off" signoff_level rneq_slice
+step "top sign-off" signoff_level rneq_top
+step "top drop with one VSS bump removed" bash tests/bump_removed.sh
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layouts and netlists
+# ----------------------------------------------------------------------------
+
+step "floorplan and spare rules, placed and final" \
+  make -s check-floorplan check-floorplan-final check-floorplan-spares-broken "$RELEASE" PYTHON="$PYTHON"
+step "scan shift through all 16 chains" make -s scan-shift-check scan-shift-broken "$RELEASE" PYTHON="$PYTHON"
+step "four-state reset simulation" make -s reset-four-state "$RELEASE" PYTHON="$PYTHON"
+step "TAP-driven BIST on the final netlists" make -s bist-final bist-final-broken "$RELEASE" PYTHON="$PYTHON"
+step "CMD_REFUSED on the final netlists" make -s cmd-refused-final cmd-refused-broken "$RELEASE" PYTHON="$PYTHON"
+step "flat timing across both levels" make -s flat-timing "$RELEASE" PYTHON="$PYTHON"
+
+# ----------------------------------------------------------------------------
+# Hand-off, with the test note's tables from the runs above
+# ----------------------------------------------------------------------------
+
+step "test note tables" make -s test-note test-note-broken "$RELEASE" PYTHON="$PYTHON"
+step "hand-off views" make -s handoff "$RELEASE" PYTHON="$PYTHON"
+step "hand-off read back" make -s readback readback-broken "$RELEASE" PYTHON="$PYTHON"
+step "hand-off views against release 1.3" make -s views-compare views-compare-broken PYTHON="$PYTHON"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

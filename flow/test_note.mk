@@ -22,7 +22,9 @@ test-note: scripts/test_note.py
 	@echo "== test note tables from $(LAYOUT)"
 	@$(TEST_NOTE) --out $(TEST_NOTE_DIR)
 
-# Each bad chain table must stop the script with exit 1 and its own message.
+# Each bad chain table or scan order report must stop the script with exit 1
+# and its own message. The bad report holds one run whose first flop is in
+# no chain.
 test-note-broken: scripts/test_note.py
 	@echo "== test note script on bad chain tables"
 	@mkdir -p $(TEST_NOTE_WORK)/bad
@@ -30,9 +32,14 @@ test-note-broken: scripts/test_note.py
 	  $(LAYOUT)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/unparsable.txt
 	@awk '!/^#/ && $$1 == 5 { at = index($$0, $$8); $$0 = substr($$0, 1, at - 1) "moved_" substr($$0, at) } 1' \
 	  $(LAYOUT)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/wrong_first.txt
-	@for case in unparsable:'unparsable line' wrong_first:'chain 5 first: chain table gives' missing:'missing input'; do \
-	  name=$${case%%:*}; expected=$${case#*:}; \
-	  $(TEST_NOTE) --top-chains $(TEST_NOTE_WORK)/bad/$$name.txt --out $(TEST_NOTE_WORK)/bad/out \
+	@awk '!/^#/ && $$1 == 5 { print "# rneq_top scan runs ordered by clock leaf"; \
+	  printf "  moved_%s %s 2 10.0 10.0 0 0\n", $$8, $$8; \
+	  print "# runs 1, reordered 0, leaf changes 0 -> 0, wire 10.0 -> 10.0 um" }' \
+	  $(LAYOUT)/rneq_top/scan_chains.txt > $(TEST_NOTE_WORK)/bad/stray_run.txt
+	@for case in unparsable:--top-chains:'unparsable line' wrong_first:--top-chains:'chain 5 first: chain table gives' \
+	  missing:--top-chains:'missing input' stray_run:--top-order:'matches no chain'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; option=$${rest%%:*}; expected=$${rest#*:}; \
+	  $(TEST_NOTE) $$option $(TEST_NOTE_WORK)/bad/$$name.txt --out $(TEST_NOTE_WORK)/bad/out \
 	    > $(TEST_NOTE_WORK)/bad/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "$$expected" $(TEST_NOTE_WORK)/bad/$$name.log; then \
 	    echo "$$name: stopped with exit 1, as it must"; \

@@ -178,20 +178,20 @@ def final_latches(path):
 
 def walk_back(module, net, limit=64):
     """Back from a net through buffers and inverters, to a port or a cell pin."""
-    inversions = 0
+    inverters = 0
     for _ in range(limit):
         if module.ports.get(net) == "input":
-            return None, net, inversions
+            return None, net, inverters
         if net not in module.driver:
             fail(f"{module.name}: net {net} has no driver")
         inst, pin = module.driver[net]
         cell, pins = module.insts[inst]
-        if BUFFER.match(cell) or INVERTER.match(cell):
-            if INVERTER.match(cell):
-                inversions += 1
-            net = pins["A"]
-            continue
-        return inst, pin, inversions
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+            return inst, pin, inverters
+        if sorted(pins) != ["A", "Y"]:
+            fail(f"{module.name}: buffer {inst} ({cell}) has pins {', '.join(sorted(pins))}, not A and Y")
+        inverters += INVERTER.match(cell) is not None
+        net = pins["A"]
     fail(f"{module.name}: more than {limit} buffers behind net {net}")
 
 
@@ -234,14 +234,16 @@ def trace_back(module, net, level, tree_name, stop, crossing=None):
     """Scan elements from the start port to net, in shift order, with the inversions."""
     elements = []
     inversions = 0
+    inverters = 0
     for _ in range(10000):
         inst, pin, walked = walk_back(module, net)
         inversions += walked
+        inverters += walked
         if inst is None:
             if pin != stop:
                 fail(f"{module.name}: chain ending at {stop} starts at port {pin}")
             elements.reverse()
-            return elements, inversions
+            return {"elements": elements, "inversions": inversions, "inverters": inverters}
         cell, pins = module.insts[inst]
         if SCAN_FLOP.match(cell):
             if pin != "QN":
@@ -253,9 +255,10 @@ def trace_back(module, net, level, tree_name, stop, crossing=None):
             elements.append(element(module, inst, level, tree_name))
             net = pins["D"]
         elif cell == "rneq_slice" and crossing:
-            inner, inner_inversions, net = crossing(inst, pin)
+            inner, inner_path, net = crossing(inst, pin)
             elements.extend(inner)
-            inversions += inner_inversions
+            inversions += inner_path["inversions"]
+            inverters += inner_path["inverters"]
         elif GATE.match(cell):
             inputs = [name for name in pins if name != "Y"]
             found = []
@@ -287,15 +290,14 @@ def trace_chains(top, slice_module):
 
     def crossing(inst, pin):
         index = int(re.match(r"scan_out\[(\d+)\]", pin).group(1))
-        elements, inversions = slice_paths[index]
-        placed = [dict(item, level=inst, name=f"{inst}.{item['name']}", chain=index) for item in elements]
-        return list(reversed(placed)), inversions, top.insts[inst][1][f"scan_in[{index}]"]
+        path = slice_paths[index]
+        placed = [dict(item, level=inst, name=f"{inst}.{item['name']}", chain=index)
+                  for item in path["elements"]]
+        return list(reversed(placed)), path, top.insts[inst][1][f"scan_in[{index}]"]
 
     chains = {}
     for chain in range(CHAINS):
-        elements, inversions = trace_back(top, f"scan_out[{chain}]", "top", top_tree,
-                                          f"scan_in[{chain}]", crossing)
-        chains[chain] = {"elements": elements, "inversions": inversions}
+        chains[chain] = trace_back(top, f"scan_out[{chain}]", "top", top_tree, f"scan_in[{chain}]", crossing)
     return slice_paths, chains
 
 
@@ -338,16 +340,16 @@ def read_chain_table(path, row, count):
 
 def compare(what, table, netlist):
     if table != netlist:
-        fail(f"{what}: chain table gives {table}, stitched netlist gives {netlist}")
+        fail(f"{what}: chain table gives {table}, final netlist gives {netlist}")
 
 
 def check_slice(slice_rows, slice_paths):
-    for index, (elements, inversions) in slice_paths.items():
+    for index, path in slice_paths.items():
         fields = slice_rows[index]
-        flops = [item for item in elements if item["kind"] == "flop"]
-        latches = [item["name"] for item in elements if item["kind"] == "latch"]
+        flops = [item for item in path["elements"] if item["kind"] == "flop"]
+        latches = [item["name"] for item in path["elements"] if item["kind"] == "latch"]
         compare(f"slice chain {index} length", int(fields[1]), len(flops))
-        compare(f"slice chain {index} inversion parity", int(fields[2]) % 2, inversions % 2)
+        compare(f"slice chain {index} inversion parity", int(fields[2]) % 2, path["inversions"] % 2)
         compare(f"slice chain {index} first", fields[4], flops[0]["name"])
         compare(f"slice chain {index} last", fields[5], flops[-1]["name"])
         compare(f"slice chain {index} lockups", sorted(fields[6].split(",")), sorted(latches))
@@ -378,6 +380,106 @@ def split_chain(chain, info, fields):
     compare(f"chain {chain} last", fields[8], tail[-1]["name"])
     compare(f"chain {chain} lockups", sorted(fields[9].split(",")), sorted(latches))
     return segment
+
+
+# ----------------------------------------------------------------------------
+# Scan order after the tree
+# ----------------------------------------------------------------------------
+
+ORDER_ROW = re.compile(r"^\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+\.\d)\s+(\d+\.\d)\s+(\d+)\s+(\d+)\s*$")
+ORDER_TRAILER = re.compile(r"^# runs (\d+), reordered (\d+), leaf changes (\d+) -> (\d+), "
+                           r"wire (\d+\.\d) -> (\d+\.\d) um$")
+REORDER_LOG = re.compile(r"^scan order by leaf: (\d+) runs, (\d+) reordered, leaf changes (\d+) -> (\d+), "
+                         r"chain wire (\d+) -> (\d+) um$", re.M)
+SHORT_RUN = 6
+
+
+def read_order(path):
+    """Runs of the clock-tree stage's scan order report, with the closing totals."""
+    runs = []
+    trailer = None
+    for line in read_text(path).splitlines():
+        if not line.strip():
+            continue
+        if line.startswith("#"):
+            match = ORDER_TRAILER.match(line)
+            if match:
+                trailer = match.groups()
+            continue
+        match = ORDER_ROW.match(line)
+        if not match:
+            fail(f"{path}: unparsable line: {line.strip()}")
+        first, last, flops, before, after, changes_before, changes_after = match.groups()
+        run = {"first": first.replace("\\", ""), "last": last.replace("\\", ""), "flops": int(flops),
+               "before": float(before), "after": float(after)}
+        if run["flops"] < SHORT_RUN and (before != after or changes_before != changes_after):
+            fail(f"{path}: run {run['first']} of {flops} flops is too short to reorder but changed")
+        runs.append(run)
+    if trailer is None:
+        fail(f"{path}: no closing line with the run count and wire")
+    if int(trailer[0]) != len(runs):
+        fail(f"{path}: closing line gives {trailer[0]} runs, the file lists {len(runs)}")
+
+    # Every row is rounded to 0.1 um, so the sums may differ from the totals by that much each.
+    margin = 0.05 * (len(runs) + 1)
+    for index, key in ((4, "before"), (5, "after")):
+        total = sum(run[key] for run in runs)
+        if abs(total - float(trailer[index])) > margin:
+            fail(f"{path}: runs add up to {total:.1f} um of wire {key}, "
+                 f"the closing line gives {trailer[index]}")
+    return runs, trailer
+
+
+def check_reorder_log(log, order, trailer):
+    """The clock-tree log must show the same reorder as the report, or none without one."""
+    if not os.path.isfile(log):
+        return
+    found = REORDER_LOG.findall(read_text(log))
+    if order is None:
+        if found:
+            fail(f"{log} reports a reorder by clock leaf, but there is no scan order report beside it")
+        return
+    if not found:
+        fail(f"{order}: {log} reports no reorder by clock leaf")
+    counts, wire = found[-1][:4], found[-1][4:]
+    if counts != trailer[:4] or any(abs(float(a) - float(b)) > 1 for a, b in zip(wire, trailer[4:])):
+        fail(f"{order}: closing line differs from the reorder line of {log}, so the two come from "
+             f"different runs of the clock-tree stage")
+
+
+def match_runs(path, runs, flop_lists, what):
+    """Runs of each chain, found by their first flop. A run must lie whole in its chain."""
+    place = {}
+    for chain, flops in flop_lists.items():
+        for position, name in enumerate(flops):
+            if name in place:
+                fail(f"{name} stands in {what} {place[name][0]} and {chain}")
+            place[name] = (chain, position)
+    matched = {chain: [] for chain in flop_lists}
+    for run in runs:
+        if run["first"] not in place:
+            fail(f"{path}: run from {run['first']} matches no {what} of the final netlist")
+        chain, position = place[run["first"]]
+        end = position + run["flops"] - 1
+        flops = flop_lists[chain]
+        if end >= len(flops) or flops[end] != run["last"]:
+            fail(f"{path}: run from {run['first']} to {run['last']} ({run['flops']} flops) is not "
+                 f"a stretch of {what} {chain} in the final netlist")
+        matched[chain].append(run)
+    return matched
+
+
+def reordered_wire(stitch_wire, order):
+    """Stitch wire of each chain less the savings that the report gives for its runs."""
+    if order is None:
+        return None
+    return [wire - sum(run["before"] - run["after"] for run in order[chain])
+            for chain, wire in enumerate(stitch_wire)]
+
+
+def check_newer(newer, older, hint):
+    if os.path.getmtime(newer) < os.path.getmtime(older):
+        fail(f"{newer} is older than {older}: {hint}")
 
 
 # ----------------------------------------------------------------------------
@@ -506,42 +608,74 @@ def header(inputs):
     return "\n".join(lines) + "\n\n"
 
 
-def chains_page(top_rows, trailer, segments, chains):
+def wire_text(level, order, stitch_wire, reordered):
+    if order is None:
+        return (f"The wire column gives the {level} wire between cell centres as stitching measured it. "
+                f"The build has no scan order report from the clock-tree stage, so the table has no "
+                f"column for the wire after reordering.")
+    runs = sum(len(chain_runs) for chain_runs in order.values())
+    saved = sum(stitch_wire) - sum(reordered)
+    return (f"The wire column gives the {level} wire between cell centres as stitching measured it. "
+            f"The clock-tree stage then reorders every run of directly linked registers by clock leaf, "
+            f"keeping the run's first and last register. The reordered column is the stitch wire less "
+            f"what the scan order report gives as saved on the chain's runs ({number(runs)} runs, "
+            f"{number(round(saved))} um in all).")
+
+
+def chains_page(top_rows, trailer, segments, chains, order):
+    stitch_wire = [float(top_rows[chain][6]) for chain in range(CHAINS)]
+    reordered = reordered_wire(stitch_wire, order)
     rows = []
     for chain in range(CHAINS):
         segment = segments[chain]
         latches = [item["name"] for item in chains[chain]["elements"]
                    if item["kind"] == "latch" and item["level"] == "top"]
-        rows.append([chain, literal(f"scan_in[{chain}]"), literal(f"scan_out[{chain}]"),
-                     number(int(top_rows[chain][1])), len(segment["head"]),
-                     f"{segment['slice_instance']} chain {segment['slice_chain']}",
-                     number(len(segment["slice"])), len(segment["tail"]),
-                     number(chains[chain]["inversions"]),
-                     "inverted" if chains[chain]["inversions"] % 2 else "true",
-                     len(latches)])
+        row = [chain, literal(f"scan_in[{chain}]"), literal(f"scan_out[{chain}]"),
+               number(int(top_rows[chain][1])), len(segment["head"]),
+               f"{segment['slice_instance']} chain {segment['slice_chain']}",
+               number(len(segment["slice"])), len(segment["tail"]),
+               number(chains[chain]["inversions"]),
+               "inverted" if chains[chain]["inversions"] % 2 else "true",
+               len(latches), number(round(stitch_wire[chain]))]
+        if reordered:
+            row.append(number(round(reordered[chain])))
+        rows.append(row)
     lengths = [int(top_rows[chain][1]) for chain in range(CHAINS)]
     if min(lengths) == max(lengths):
         size = f"of {number(lengths[0])} registers each"
     else:
         size = f"of {number(min(lengths))} to {number(max(lengths))} registers"
     reported = sorted({int(top_rows[chain][2]) for chain in range(CHAINS)})
-    text = prose(f"The stitched netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
+    inverters = sorted({chains[chain]["inverters"] for chain in range(CHAINS)})
+    if inverters[-1]:
+        counted = (f"one for every inverting gate, the output gate of ``scan_out`` among them, and one for "
+                   f"every inverter that buffering in the layout placed on the path ({number(inverters[0])} "
+                   f"to {number(inverters[-1])} on a chain)")
+        because = ("it takes the output gate as undoing the tail register's inversion and was written "
+                   "before those inverters were placed")
+    else:
+        counted = "one for every inverting gate, the output gate of ``scan_out`` among them"
+        because = "it takes the output gate as undoing the tail register's inversion"
+    text = prose(f"The final netlists hold {CHAINS} chains {size}, {number(sum(lengths))} in all. "
                  f"The table gives the registers of each segment, the inverting cells on the path from "
                  f"``scan_in`` to ``scan_out`` and the polarity that ``scan_out`` shows. The top lockup "
                  f"column counts the head lockup and the latches added by stitching "
                  f"({trailer[3]} in this build).\n\n"
-                 f"The inversions are counted in the stitched netlist, one for every register (from ``QN`` "
-                 f"to the next ``SI``) and one for every inverting gate, the output gate of ``scan_out`` "
-                 f"among them. The chain table gives {' or '.join(number(value) for value in reported)} "
-                 f"instead, because it takes "
-                 f"the output gate as undoing the tail register's inversion. Both counts have the same "
-                 f"parity on every chain, which the script checks.\n\n")
+                 f"The inversions are counted in the final netlist, one for every register (from ``QN`` "
+                 f"to the next ``SI``), {counted}. The chain table gives "
+                 f"{' or '.join(number(value) for value in reported)} instead, because {because}. Both "
+                 f"counts have the same parity on every chain, which the script checks. Buffers on the "
+                 f"path (hold, port and repair buffers) are passed through and not counted.\n\n"
+                 f"{wire_text('top', order, stitch_wire, reordered)} The slice chains' own wire is given "
+                 f"with their segment ends.\n\n")
     headers = ["Chain", "Input", "Output", "Length", "Head", "Slice segment", "Slice", "Tail",
-               "Inversions", "Polarity", "Top lockups"]
+               "Inversions", "Polarity", "Top lockups", "Wire (um)"]
+    if reordered:
+        headers.append("Reordered (um)")
     return text + table(headers, rows)
 
 
-def segments_page(segments, slice_rows):
+def segments_page(segments, slice_rows, order):
     rows = []
     for chain in range(CHAINS):
         segment = segments[chain]
@@ -549,14 +683,23 @@ def segments_page(segments, slice_rows):
                      literal(segment["tail"][0]["name"]), literal(segment["tail"][-1]["name"])])
     text = prose("The first and last registers of each top segment are listed below.\n\n")
     text += table(["Chain", "Head first", "Head last", "Tail first", "Tail last"], rows)
+    stitch_wire = [float(slice_rows[index][3]) for index in range(SLICE_CHAINS)]
+    reordered = reordered_wire(stitch_wire, order)
     rows = []
     for index in range(SLICE_CHAINS):
         fields = slice_rows[index]
-        rows.append([index, number(int(fields[1])), literal(fields[4]), literal(fields[5])])
+        row = [index, number(int(fields[1])), literal(fields[4]), literal(fields[5]),
+               number(round(stitch_wire[index]))]
+        if reordered:
+            row.append(number(round(reordered[index])))
+        rows.append(row)
     text += "\n" + prose("Every slice instance holds the same four chains. Top chain j runs through chain "
                          "j mod 4 of ``u_slice`` j/4, and its registers carry that instance name in front of "
-                         "the names below.\n\n")
-    text += table(["Slice chain", "Length", "First", "Last"], rows)
+                         "the names below. " + wire_text("slice", order, stitch_wire, reordered) + "\n\n")
+    headers = ["Slice chain", "Length", "First", "Last", "Wire (um)"]
+    if reordered:
+        headers.append("Reordered (um)")
+    text += table(headers, rows)
     return text
 
 
@@ -674,6 +817,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--top-chains")
     parser.add_argument("--slice-chains")
+    parser.add_argument("--top-order", help="scan order report of the top, if not the build's own")
+    parser.add_argument("--slice-order", help="scan order report of the slice, if not the build's own")
     parser.add_argument("--bist", help="log of the BIST run on the final netlists")
     parser.add_argument("--bist-broken", help="log of the BIST run with the OR-write model")
     parser.add_argument("--shift", help="log of the shift run")
@@ -688,22 +833,30 @@ def main():
     bist_broken_log = args.bist_broken or os.path.join(build, "bist_final_broken", "run.log")
     shift_log = args.shift or os.path.join(build, "scan_shift", "run.log")
     shift_broken_log = args.shift_broken or os.path.join(build, "scan_shift_broken", "run.log")
-    top_netlist = os.path.join(build, "rneq_top", "5_3_stitch.v")
-    slice_netlist = os.path.join(build, "rneq_slice", "5_3_stitch.v")
     top_final = os.path.join(build, "rneq_top", "8_final.v")
     slice_final = os.path.join(build, "rneq_slice", "8_final.v")
+
+    # The clock-tree stage writes a scan order report only where it reorders the chains.
+    top_order = args.top_order or os.path.join(build, "rneq_top", "scan_order.txt")
+    slice_order = args.slice_order or os.path.join(build, "rneq_slice", "scan_order.txt")
+    if not args.top_order and not os.path.exists(top_order):
+        top_order = None
+    if not args.slice_order and not os.path.exists(slice_order):
+        slice_order = None
 
     try:
         top_rows, top_trailer = read_chain_table(top_chains, TOP_ROW, CHAINS)
         slice_rows, _ = read_chain_table(slice_chains, SLICE_ROW, SLICE_CHAINS)
-        slice_module = read_netlist(slice_netlist)
+        top_runs, top_totals = read_order(top_order) if top_order else (None, None)
+        slice_runs, slice_totals = read_order(slice_order) if slice_order else (None, None)
+        slice_module = read_netlist(slice_final)
         if slice_module.name != "rneq_slice":
-            fail(f"{slice_netlist}: module {slice_module.name}, not rneq_slice")
+            fail(f"{slice_final}: module {slice_module.name}, not rneq_slice")
         macros = {"rneq_slice": slice_module.ports,
                   "fakeram_256x64": {f"rd_out[{bit}]": "output" for bit in range(64)}}
-        top = read_netlist(top_netlist, macros)
+        top = read_netlist(top_final, macros)
         if top.name != "rneq_top":
-            fail(f"{top_netlist}: module {top.name}, not rneq_top")
+            fail(f"{top_final}: module {top.name}, not rneq_top")
         slice_paths, chains = trace_chains(top, slice_module)
         check_slice(slice_rows, slice_paths)
         segments = {chain: split_chain(chain, chains[chain], top_rows[chain]) for chain in range(CHAINS)}
@@ -713,17 +866,41 @@ def main():
         final_top = final_latches(top_final)
         final_slice = final_latches(slice_final)
 
+        top_order_runs = slice_order_runs = None
+        if top_order:
+            top_flops = {chain: [item["name"] for item in chains[chain]["elements"]
+                                 if item["kind"] == "flop" and item["level"] == "top"] for chain in range(CHAINS)}
+            top_order_runs = match_runs(top_order, top_runs, top_flops, "chain")
+        if slice_order:
+            slice_flops = {index: [item["name"] for item in slice_paths[index]["elements"]
+                                   if item["kind"] == "flop"] for index in range(SLICE_CHAINS)}
+            slice_order_runs = match_runs(slice_order, slice_runs, slice_flops, "slice chain")
+
+        # A final netlist older than its chain table or its scan order report
+        # comes from an earlier pass of the flow. A build copied without its
+        # clock-tree log is checked by the dates alone.
+        for level, chain_table, order, totals, final in (
+                ("rneq_top", top_chains, top_order, top_totals, top_final),
+                ("rneq_slice", slice_chains, slice_order, slice_totals, slice_final)):
+            check_newer(final, chain_table, "the layout was not run to the end after stitching")
+            if order:
+                check_newer(order, chain_table, "the report predates stitching")
+                check_newer(final, order, "the layout was not run to the end after the tree")
+            check_reorder_log(os.path.join(build, level, "cts.log"), order, totals)
+
         bist = read_bist(bist_log, build, "bist-final")
         bist_broken = read_bist(bist_broken_log, build, "bist-final-broken")
         shift = read_shift(shift_log, build, "scan-shift-check")
         shift_broken = read_shift(shift_broken_log, build, "scan-shift-broken")
 
+        chain_inputs = [top_chains, slice_chains, top_final, slice_final]
+        chain_inputs += [path for path in (top_order, slice_order) if path]
         pages = {
-            "chains.rst": header([top_chains, slice_chains, top_netlist, slice_netlist])
-            + chains_page(top_rows, top_trailer, segments, chains),
-            "segments.rst": header([top_chains, slice_chains, top_netlist, slice_netlist])
-            + segments_page(segments, slice_rows),
-            "lockups.rst": header([top_netlist, slice_netlist, top_final, slice_final])
+            "chains.rst": header(chain_inputs)
+            + chains_page(top_rows, top_trailer, segments, chains, top_order_runs),
+            "segments.rst": header(chain_inputs)
+            + segments_page(segments, slice_rows, slice_order_runs),
+            "lockups.rst": header([top_final, slice_final])
             + lockups_page(chains, final_top, final_slice),
             "bist.rst": header([bist_log, bist_broken_log]) + bist_page(bist, bist_broken),
             "shift.rst": header([shift_log, shift_broken_log]) + shift_page(shift, shift_broken),

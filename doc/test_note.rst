@@ -130,27 +130,29 @@ A fix that puts a spare flop into the function costs scan in three ways:
   others. The tables of this note must then be written again from the fixed
   netlist.
 
-3.4 Unscanned flop of release 1.3
----------------------------------
+3.4 Changes since release 1.3
+-----------------------------
 
-Release 1.3 adds STATUS bit 12, CMD_REFUSED, by a metal-only fix of the top
-(*Lescar-RNEQ hand-off set*, section 7.4). The bit is held in the spare
-flop ``spare_g14_dffr_0`` of group 14, a DFFASRHQNx1 cell, and its logic
-is made from 22 further spare gates. The flop's clock pin joins the core
-clock tree leaf ``clknet_leaf_31__05136_``, so in shift and capture it runs
-on ``tck`` like the register-file flops on that leaf.
+Release 1.4 is a new layout of the top on the slice of release 1.2, so its
+patterns are written from its own netlists. Release 1.3's patterns do not
+fit, for three reasons:
 
-The flop is left outside the chains. Stitching it into one in the metal
-layers alone would mean rerouting scan nets and making one chain longer,
-and the test programs rely on the present chain lengths. The 16 chains
-therefore stay at 1,358 flops each, as in release 1.2.
+* The top reads revision 4 (IDCODE 0x4A5C0001, CONFIG 0x45).
+* STATUS bit 12, CMD_REFUSED, which release 1.3 held in the unscanned spare
+  flop ``spare_g14_dffr_0``, is a register of the RTL in release 1.4.
+  Synthesis makes it a scan flop and stitching puts it into chain 0, which
+  is therefore 1,359 flops long, the others 1,358. Every flop of the block
+  outside the TAP and the core reset synchronizer is in a chain again, and
+  the spare flop of group 14 is free.
+* Once the clock tree stands, every run of registers that stitching linked
+  directly between ports, lockups and slice pins is ordered again by clock
+  leaf, keeping its first and last register and its members. The order
+  inside the top's segments therefore differs from release 1.3's, while the
+  head and tail lengths and the segment ends of the table in section 3.2
+  follow stitching. The slice chains are those of release 1.2.
 
-The scan patterns do not cover the flop and the 22 gates around it, and
-they must treat its state as unknown. This logic is covered functionally
-instead, by the testbench and by the gate-level CMD_REFUSED run on the
-final netlist (``make cmd-refused-final``). That run also reads IDCODE and
-CONFIG, and its testbench expects revision 4 unless ``+revision=N`` selects
-another.
+The chain and lockup tables of this note are traced in the final netlists,
+after the reorder.
 
 4 Lockup latches
 ================
@@ -268,8 +270,8 @@ levels are built and the four simulations have run.
 
 .. code-block:: text
 
-   make bist-final bist-final-broken scan-shift-check scan-shift-broken
-   make test-note
+   make bist-final bist-final-broken scan-shift-check scan-shift-broken LAYOUT=build/release_1.4
+   make test-note LAYOUT=build/release_1.4
 
 The script reads the inputs listed below.
 
@@ -277,6 +279,8 @@ The script reads the inputs listed below.
 Input                                         Written by
 ============================================  ====================================================
 ``build/LEVEL/scan_chains.txt``               stitching, stage ``5_3_stitch``
+``build/LEVEL/scan_order.txt``                the chain reorder of the clock-tree stage, ``6_cts``
+``build/LEVEL/cts.log``                       the clock-tree stage, whose reorder line must agree
 ``build/LEVEL/8_final.v``                     the final stage of the layout flow
 ``build/bist_final/run.log``                  ``make bist-final``
 ``build/bist_final_broken/run.log``           ``make bist-final-broken``
@@ -292,7 +296,8 @@ final netlist, or when an input is missing or has a line it cannot read.
 It also stops on a simulation log that is older than the netlists it names
 or whose file list names other netlists. ``make test-note-broken`` feeds it
 a chain table with an unreadable line, one with a wrong first register and
-a missing one, and passes only if each stops the script with exit 1.
+a missing one, and a scan order report with a run in no chain, and passes
+only if each stops the script with exit 1.
 
 8 Not checked
 =============
@@ -306,6 +311,7 @@ The following have not been checked:
 - The BIST with timing. The run on the final netlists is at zero delay
   with a behavioural memory model.
 - TAP chaining with other lanes.
-- The IDCODE and CONFIG reads on the routed top netlist. They have been run
-  only on a synthesized top netlist with the routed slices, where both
-  passed and both failed on the copy with revision bit 0 flipped.
+- The revision flip of section 6.2 on a release 1.4 netlist. The reads of
+  IDCODE and CONFIG on the routed release 1.4 top pass (``make bist-final``
+  and ``make cmd-refused-final``); the flipped copy is made from release
+  1.2's netlist.

@@ -57,6 +57,10 @@ check_resolved = { grep -q '^create_clock' $(1) || { echo "$(1): no clocks writt
   if grep -n -E '^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival' $(1); then \
     echo "$(1): port budgets not resolved"; exit 1; fi; }
 
+# $(call handoff_views,LEVEL,CORNER): timing views of the blocks that a
+# level holds, from the same layout folder
+handoff_views = $(foreach block,$($(1)_BLACKBOXES),$(LAYOUT)/$(block)/$(block)_$(2).lib)
+
 # Each mode's constraints are read into the routed level and written back
 # with the port budgets resolved, because an integrator has no
 # at_mean_arrival.
@@ -78,7 +82,7 @@ $(HANDOFF_LEVELS): handoff-%: handoff-inputs
 	  --lef $(HANDOFF)/$*/$*.lef $(foreach corner,ss tt ff,--lib $(HANDOFF)/$*/$*_$(corner).lib)
 	@for mode in $(MODES); do for corner in ss ff; do \
 	  sdc=$(HANDOFF)/$*/$*_$${mode}_$$corner.sdc; \
-	  if [ $$corner = ss ]; then views="$(abspath $(subst $(BUILD)/,$(LAYOUT)/,$($*_MACRO_LIBS)))"; else views="$(abspath $(subst $(BUILD)/,$(LAYOUT)/,$($*_MACRO_LIBS_FAST)))"; fi; \
+	  views="$(abspath $(call handoff_views,$*,$$corner))"; \
 	  LEVEL=$* BUILD_DIR=$(abspath $(LAYOUT)/$*) SDC_FILE=$(abspath $($*_SDC)) \
 	    MACRO_LIBS="$$views" HANDOFF_MODE=$$mode HANDOFF_CORNER=$$(echo $$corner | tr a-z A-Z) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF))/$*/$*_$${mode}_$$corner.sdc \

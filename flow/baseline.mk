@@ -92,10 +92,14 @@ BASELINE_DATABASES_final  := 6_cts 7_route 7_eco 8_final
 BASELINE_DATABASES_cts    := 6_cts
 BASELINE_DATABASES_global := 6_cts 7_global
 
-# $(call baseline_stage_files,STAGE_DIR,LAYOUT_DIR): label and file pairs.
-# A final layout, which may stand apart from its stage databases, comes last.
+# A level may have a list of its own, BASELINE_DATABASES_STAGE_LEVEL.
+baseline_databases = $(or $(BASELINE_DATABASES_$(BASELINE_STAGE)_$(1)),$(BASELINE_DATABASES_$(BASELINE_STAGE)))
+
+# $(call baseline_stage_files,STAGE_DIR,LAYOUT_DIR,LEVEL): label and file
+# pairs. A final layout, which may stand apart from its stage databases,
+# comes last.
 baseline_stage_files = $(basename $(notdir $(call baseline_placement,$(1)))) $(call baseline_placement,$(1)) \
-  $(foreach stage,$(BASELINE_DATABASES_$(BASELINE_STAGE)),$(stage) $(1)/$(stage).odb) \
+  $(foreach stage,$(call baseline_databases,$(3)),$(stage) $(1)/$(stage).odb) \
   $(if $(BASELINE_TAG),,layout $(2)/8_final.odb)
 
 # Scene summary that an estimated stage writes beside its database
@@ -110,7 +114,7 @@ define baseline_hold_level
 	@rm -f $(BASELINE_OUT)/hold_$(BASELINE_TAG)$(subst rneq_,,$(1)).txt $(BASELINE_RAW)/hold_$(BASELINE_TAG)$(1).json
 	@$(call baseline_session,stages,$(1),$(2),$(BASELINE_HOLD_CORNER),func,$(BASELINE_STAGE),$(BASELINE_RAW)/$(1)_$(BASELINE_TAG)stages,\
 	  MACRO_VIEWS= BASELINE_HOLD_PREFIXES='$(BASELINE_HOLD_PREFIXES)' \
-	  BASELINE_STAGE_FILES="$(strip $(call baseline_stage_files,$(3),$(2)))")
+	  BASELINE_STAGE_FILES="$(strip $(call baseline_stage_files,$(3),$(2),$(1)))")
 	@for mode in $(MODES); do \
 	  $(call baseline_session,hold,$(1),$(2),$(BASELINE_HOLD_CORNER),$$mode,$(BASELINE_STAGE),$(BASELINE_RAW)/$(1)_hold_$(BASELINE_TAG)$$mode,\
 	    MACRO_VIEWS=$(4) BASELINE_HOLD_PREFIXES='$(BASELINE_HOLD_PREFIXES)'); \
@@ -188,10 +192,10 @@ baseline-cells:
 # Release 1.4
 # ----------------------------------------------------------------------------
 
-# The same measurements on the present layouts, whose stage databases lie
-# beside their finals and include the hold trim.
-BASELINE_1_4 := BASELINE_LAYOUT=$(BUILD) BASELINE_STAGES=$(BUILD) BASELINE_OUT=$(BUILD)/baseline_1.4 \
-  BASELINE_SIGNOFF=$(BUILD)/signoff BASELINE_DATABASES_final="6_cts 7_route 7_eco 7_trim 8_final"
+# The same measurements on release 1.4's layouts, whose stage databases lie
+# beside their finals; the top's include the hold trim.
+BASELINE_1_4 := BASELINE_LAYOUT=$(BUILD)/release_1.4 BASELINE_STAGES=$(BUILD)/release_1.4 BASELINE_OUT=$(BUILD)/baseline_1.4 \
+  BASELINE_SIGNOFF=$(BUILD)/signoff BASELINE_DATABASES_final_$(TOP)="6_cts 7_route 7_eco 7_trim 8_final"
 
 .PHONY: baseline-1.4
 baseline-1.4:

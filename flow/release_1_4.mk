@@ -30,6 +30,6 @@ release-1.4-sums:
 # Written once from the candidate's layouts, then committed
 release-1.4-sums-write:
 	@{ echo "# Release 1.4: layout sums, written by flow/layout_sums.py from make release-1.4-sums-write"; \
-	  echo "# on 8 threads; both levels are laid out from the present sources."; } > $(RELEASE_1_4_SUMS)
+	  echo "# on 8 threads; the top is laid out from the present sources, the slice is release 1.2's."; } > $(RELEASE_1_4_SUMS)
 	@$(PYTHON) flow/layout_sums.py $(RELEASE_1_4_FILES) >> $(RELEASE_1_4_SUMS)
 	@cat $(RELEASE_1_4_SUMS)

@@ -540,6 +540,111 @@ for {set round 1} {1} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Power given back
+# ----------------------------------------------------------------------------
+
+# Setup repair on global routes sized and buffered against paths that the
+# hold cells above had lengthened. Once they are out, a level that names a
+# setup margin for it gives the setup slack beyond that margin back as
+# smaller and slower cells. Cells that the change leaves alone are locked
+# while the others are legalized, and a cell on the worst path of an
+# endpoint that falls below the hold margin gets its old size again.
+set resized {}
+if {[info exists trim_power_setup_margin]} {
+  set below_rounds [below_margin min]
+  set sizes [dict create]
+  foreach inst [$block getInsts] {
+    dict set sizes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  # Spare cells keep the sizes of their groups.
+  set spares [get_cells -quiet spare_g*]
+  set_dont_touch $spares
+  set nets_before [net_snapshot]
+  global_route -start_incremental
+  repair_timing -recover_power 100 -setup_margin $trim_power_setup_margin
+  unset_dont_touch $spares
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $sizes $name]} {
+      continue
+    }
+    if {[lindex [dict get $sizes $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "trim: [llength $resized] cells sized down for power to a setup margin of $trim_power_setup_margin ps"
+  route_changes $nets_before power
+
+  # Endpoints are held to their state after the removal rounds. Behind a
+  # miss, a resized cell gets its old size, or else the removed hold cells
+  # go back.
+  for {set round 1} {1} {incr round} {
+    extract_scenes $build_dir/trim_power$round.spef
+    set missed [missed_endpoints $below_rounds min]
+    puts "trim: power round $round, [llength $missed] scene endpoints taken below the hold margin"
+    if {[llength $missed] == 0} {
+      break
+    }
+    if {$round > $trim_rounds} {
+      error "trim: endpoints stay below the hold margin after sizing for power: [lrange $missed 0 9]"
+    }
+    set back_sizes {}
+    set back_cells {}
+    foreach item $missed {
+      lassign $item scene endpoint
+      set pin [get_pins -quiet $endpoint]
+      if {[llength $pin] == 0} {
+        set pin [get_ports $endpoint]
+      }
+      set found {}
+      foreach path [find_timing_paths -to $pin -scenes $scene -path_delay min -group_path_count 1] {
+        foreach point [$path points] {
+          set inst [get_property [$point pin] instance]
+          if {$inst ne "" && [get_full_name $inst] in $resized} {
+            lappend found [get_full_name $inst]
+          }
+        }
+      }
+      if {[llength $found] > 0} {
+        lappend back_sizes {*}$found
+        continue
+      }
+      set cells [cells_behind {*}$item]
+      if {[llength $cells] == 0} {
+        error "trim: $endpoint in $scene fell below the hold margin behind no resized or removed cell"
+      }
+      lappend back_cells {*}$cells
+    }
+    set back_sizes [lsort -unique $back_sizes]
+    set back_cells [lsort -unique $back_cells]
+    set nets_before [net_snapshot]
+    global_route -start_incremental
+    foreach name $back_sizes {
+      set inst [$block findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $sizes $name] 0]]
+      set resized [lsearch -all -inline -not -exact $resized $name]
+    }
+    foreach name [lreverse $removal_order] {
+      if {$name in $back_cells} {
+        restore_cell $name
+        lappend restored $name
+      }
+    }
+    detailed_placement
+    route_changes $nets_before power_back$round
+    puts "trim: [llength $back_sizes] cells given their old size again, [llength $back_cells] hold cells put back"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------------
 
@@ -574,6 +679,7 @@ puts $out [format "%-10s %8d" selected [llength $selected]]
 puts $out [format "%-10s %8d" restored [llength $restored]]
 puts $out [format "%-10s %8d" removed [llength $removal_order]]
 puts $out [format "%-10s %8.1f" margin $trim_margin]
+puts $out [format "%-10s %8d" resized [llength $resized]]
 puts $out ""
 foreach name $selected {
   lassign [dict get $shares $name] slow fast endpoints

@@ -162,6 +162,13 @@ set scan_order_by_leaf   1
 set hold_trim            1
 set hold_trim_gap        1.5
 
+# Once the hold cells are out, the trim stage gives the setup slack beyond
+# this margin back as smaller cells: release 1.4's first top came out 0.46
+# mW over release 1.3's power with 102.6 ps of setup, most of it in buffers
+# that setup repair on global routes set against the hold padding (run
+# R43). The margin keeps 10 ps over the setup bound for the rerouting.
+set trim_power_setup_margin 40
+
 # The TAP's own registers take a branch of tck that the tree builder does
 # not balance against the muxed core and fabric trees.
 set tap_clock_port       tck

@@ -7,10 +7,10 @@
 # ----------------------------------------------------------------------------
 
 # The top shares its flops out against the slice chain lengths, so it reads
-# the slice report.
+# the report of the slice that it holds.
 $(SLICE)_STITCH_INPUTS :=
-$(TOP)_STITCH_INPUTS   := $(BUILD)/$(SLICE)/scan_chains.txt
-SLICE_CHAIN_REPORT     := SLICE_CHAINS=$(abspath $(BUILD)/$(SLICE)/scan_chains.txt)
+$(TOP)_STITCH_INPUTS   := $(SLICE_LAYOUT)/scan_chains.txt
+SLICE_CHAIN_REPORT     := SLICE_CHAINS=$(abspath $(SLICE_LAYOUT)/scan_chains.txt)
 
 define stitch_rules
 $$($(1)_DIR)/stitch.sha: FORCE

@@ -38,6 +38,27 @@ table of the present build's stitching stage was also read. No trial layout
 was read, and no flow stage, shift simulation or sign-off was run for this
 review.
 
+A review of the slice change of release 1.4 (*Lescar-RNEQ floorplan*,
+section 3.7.2, measures S1 and S2) added the cases L-1 to L-11. It read the
+chain reorder, the removal stage, the settings and make rules of both
+levels, the run records R30, R39 and R40, and the scan and test note
+documents. The layouts were the routed release 1.2 slice and the new slice
+through the flow's tree, routing and ECO stages, whose tree stage ran with
+S1 and whose placement and ECO stages came before the spare lock and the
+ECO margin of the present flow. Copies of the new
+slice's ``7_eco`` were put through two revisions of the removal stage
+outside the build folder, the one that stood in the tree when the review
+began and the one that stood there later, a copy of the release 1.2
+slice's ``7_eco`` through the later one, and the results were timed with
+the flow's timer in all eight scenes on parasitics extracted as at
+sign-off. Timing views of the new slice before and after the removal were
+written as the views stage writes them, release 1.3's final top was timed
+at its slice pins against them and against release 1.2's views, and the
+release 1.2 slice was timed on its final parasitics to apply the removal's
+selection. No final stage, sign-off, shift simulation, test note, trial or
+top layout was run, the ECO stage now in the tree was not run, and the new
+slice's own removal and final stages had not run when the review ended.
+
 2 Findings
 ==========
 
@@ -257,4 +278,97 @@ K-11   none      Two of P3's reasons for keeping the gates uncopied do not hold.
                  copy adds a branch, and the 1,126 chain links across gate groups
                  already carry 646 of the 850 padded links (774 of 995 cells), so
                  every copy would add such links unless P5 orders the chains by leaf
+L-1    high      The revision of the removal stage that stood in the tree when this   Fixed by the revision now in the tree, which lists endpoints     memory input hold at FF in all four modes in
+                 review began took each cell's endpoints from its fan-out in          from the timed paths through each cell in every fast scene and   the slice's sign-off, the stage's report of
+                 whatever mode the timer had set last. In ``mbist`` case analysis     puts back the cells behind any endpoint that the removal takes   removed and restored cells
+                 cuts the functional arc of the memory write-data gates               below the margin, or further below it. On the same copy it kept
+                 (``_23688_/A2``, an AO21), so the fan-out stopped at the gate. The   221 cells on memory paths, removed 25 of 257 candidates and
+                 memory rule did not see ``g_memory[1]``, and the gate pin, which     left hold at 9.5 ps as it found it. An endpoint without a timed
+                 ends no timed path, was given an unlimited surplus. Run on a copy    path should keep its cell (no surplus rather than 1e30)
+                 of the new slice's ``7_eco`` it removed 169 of 401 candidates, put
+                 none back and exited 0 with hold at -15.0 ps at FF in ``func``,
+                 ``shift`` and ``capture``. 34 ``wd_in`` pins of ``g_memory[1]``
+                 ended below 10 ps, ``wd_in[51]`` the worst, because the rounds
+                 watched only the listed gate pins
+L-2    medium    Run on a copy of the release 1.2 slice's ``7_eco``, the present      Fixed in a different way: ``remove_cell`` and ``restore_cell``   the removal stage run on the release 1.2
+                 revision selects 354 of 969 candidates and then stops with the       lift the port buffer's dont_touch for the move alone and set it  slice's ``7_eco`` (R42)
+                 database's error (exit 1) on ``hold2087``, which stands between the  again, so such a cell can go. On the release 1.2 slice's
+                 pin ``win_data[50]`` and its port buffer ``port_buffer1671`` (12.4   ``7_eco`` the stage then removed 354 of 969 candidates and put
+                 ps at FF, endpoint ``g_sample[8].line[0][2]`` D). The port buffer    none back (R42)
+                 is dont_touch, so ``remove_cell`` may not move its input. The
+                 output-port rule never applies, since every switching port has such
+                 a buffer. The new slice's selection holds no such cell, but a later
+                 repair can place one
+L-3    medium    The new slice's ``7_eco`` reaches the removal stage with hold at     The ECO stage repairs hold to the margin plus the gap (11.5 ps)  the slice's sign-off in R42 (bound 10 ps)
+                 9.5 ps at FF in every mode (36 scene endpoints below 11.5 ps,        for missed endpoints only. In R42 it added 3 cells to the new
+                 ``u_weights.step_booth[95]`` SI the worst), because the ECO stage    slice, which ended at 11.6 ps in the flow and 11.55 ps in sign-
+                 that built it repaired hold to 0 ps and found nothing to mend. The   off
+                 removal stage repairs nothing, so the slice would end under the 10
+                 ps hold bound of release 1.4
+L-4    low       S2 expects about 573 cells, R39's estimate at FF alone to the 10 ps  S2's expected figure is restated from these counts. Most of the  the stage's report of removed cells on the new
+                 margin on release 1.2's chain order. In the new slice the tree       slice's gain comes from S1 and the new tree, and the removal     slice
+                 stage with S1 already brings the hold cells from 1,183 to 479        stage adds little to it
+                 (cells that drive an SI pin from 618 to 27), and the present
+                 removal stage then takes 25 of its 257 candidates out. On the
+                 release 1.2 layout it selects 354 of 969
+L-5    none      In the new slice's ``6_cts`` each of the four segments keeps its     none: the top's chains, lengths, lockups and the slice pins'     ``make scan-shift-check`` and ``make
+                 length (1,095, 1,095, 1,094 and 1,094), its first and last flop,     scan arcs (``scan_in`` within 0.4 ps) stay                       test-note`` on the final netlists
+                 its members and its end latch ``g_chain[i].u_lockup.u_latch``
+                 against release 1.2's ``5_3_stitch``, and only the order within
+                 changes. Leaf changes fell from 1,418 to 150 and the wire between
+                 cell centres from 9,161 to 6,705 um. The slice chains hold no
+                 synchronizer and no falling-edge flop (4,378 rising-edge SDFH
+                 cells), the three clock gates take ``scan_en`` as their test
+                 enable, and the inverter pairs of the setup repair leave every
+                 segment's polarity as it was
+L-6    medium    The shift simulation and the hand-off read the chain order from      The test note traces the final netlists, takes the wire after    ``make test-note``, and ``make
+                 ``8_final.v``, after the reorder. The committed test note script     the reorder and checks every link against the reorder's report.  test-note-broken`` with a case that gives it
+                 traces both levels in ``5_3_stitch.v``, before it, and checks        A rework of the script in that sense stood uncommitted in the    ``5_3_stitch.v`` and must fail
+                 lengths, ends and lockups, which S1 keeps, so a note from the        tree during this review and was neither read in full nor run
+                 netlist before the reorder passes unseen. The shift simulation
+                 passes any order of the same length. The slice's chain table keeps
+                 the stitching stage's wire (9,207 um with the pin legs) against
+                 6,705 um after the reorder
+L-7    low       The new slice's views, written for this review from its ``7_eco``    none to the measures: the views push no hold need into the top   ``make flat-timing`` on the release 1.4
+                 and after the earlier revision's removal of 169 cells, were          on these paths. K-2's allowance for an earlier top register      layout, the slice-pin classes in the trial
+                 compared with release 1.2's at FF and at 20 ps slews. Hold arcs      shrinks from 37 to about 33 ps                                   comparison
+                 rise by up to 18.7 ps on ``win_data``, 20.3 ps on ``cap_addr`` and
+                 17.4 ps on ``win_bank`` and ``wgt_bank``, and the removal adds 25.6
+                 ps on ``bist_addr``. Timed on release 1.3's top with its
+                 parasitics, the worst hold across the slice pins falls from 47.7 to
+                 43.4 ps (``win_*`` into ``u_slice2``), every class keeps 43 ps or
+                 more, and the top's worst hold (14.4 ps) and setup (+67.8 ps) do
+                 not move. Setup goes from 96.9 to 95.6 ps on ``cap_rdata`` out of
+                 ``u_slice3`` and from 127.1 to 130.0 ps on ``soft_*`` out of
+                 ``u_slice0``, and the inputs gain up to 37 ps
+L-8    medium    R30's slice views are not kept and its record names no failing       The trial rule now names its placement and slice folder          the trial comparison of R42
+                 endpoint of the top, so what in them set off the 4,046 buffers       (``TRIAL_PLACEMENT``, ``TRIAL_SLICE``) and depends on
+                 cannot be shown from the layouts. The new views move no slice-pin    ``scan_reorder.tcl``. R42 ran t3r (t3's placement, release 1.2
+                 path of release 1.3's top by more than 3 ps at the tight outputs     views), t3x (t3's placement, new views) and t3n (new placement,
+                 (L-7), so a repeat would come through the top's tree and repair      new views), so that the views and the placement are told apart
+                 path, which only the trial comparison sees. A trial's tree rule
+                 depends on neither the slice views nor ``scan_reorder.tcl`` and
+                 takes the views from ``build/rneq_slice`` alone. The planned pair
+                 is t3, run in R40 on the release 1.2 views, and t3n on the new
+                 ones. t3n starts from the top placement that the new views give,
+                 since the top's synthesis and floorplan depend on them, and from a
+                 flow whose route stage and hold repairs changed after R40, so the
+                 pair does not isolate the views
+L-9    none      The new slice read here was placed before spare cells were locked.   none: the placement stage now locks the spare cells, and the     ``make check-floorplan-final`` on the final
+                 From ``5_place`` to ``7_eco`` 4 of its 308 spares (groups 12 and     sign-off script in the tree runs ``make check-floorplan-final``  layout
+                 18) moved by up to 0.11 um, against 37 by up to 1.40 um in release
+                 1.2. The removal stage takes only cells named ``hold`` and S1 only
+                 scan flops, so neither touches a spare. The final-layout check
+                 passes every spare rule on the removal's result, the farthest cell
+                 2.2 um from its site (at most 8 um)
+L-10   low       The gap of 1.5 ps rests on worst-slack comparisons, one endpoint     Not done endpoint by endpoint. The worst endpoint of each mode   hold at FF in both levels' sign-off (R42, R43)
+                 for each scene (R15, R23). The 0.05 ps that the settings cite for    and corner was compared on the release 1.4 layouts: at the
+                 R38 stands in no record. After the removal many endpoints sit at     slice the flow read 11.6 ps and sign-off 11.551 ps, at the top
+                 11.5 ps, where the gap endpoint by endpoint has not been measured    11.5 ps and 10.936 ps (shift at FF), a gap of 0.56 ps within
+                                                                                      the 1.5 ps kept (R42, R43)
+L-11   low       The removal stage judges neither setup nor its DRC markers. Removed  Each round now also puts back the removed cells whose drivers    setup in both levels' sign-off, the stage's
+                 cells change their drivers' loads, and the earlier revision's run    load a path that fell below the setup margin of hold repair,     DRC report (R42, R43)
+                 took ``func_slow`` setup from +32.3 to +31.6 ps against release      and the stage stops on a marker of the router's checker
+                 1.4's slice bound of +30.62 ps. Markers are counted and printed
+                 only, as in the ECO stage
 =====  ========  ===================================================================  ===============================================================  ==============================================

@@ -507,11 +507,62 @@ The memories keep their leaf buffers beside the nearest register leaf, the
 TAP branch stays off the pin, and the fabric tree and its ``tck`` delay line
 are built again against the new core tree (K-10). Spare cells are locked
 from the spare stage on, and the floorplan check's spare rules also run on
-the final layout (K-6). The slices are not laid out anew, so their 4 x
-1,183 hold cells stay.
+the final layout (K-6).
 
 The plan was reviewed before any trial; the findings K-1 to K-11 of
 *Lescar-RNEQ design review* changed P2 to P6 as the table now gives them.
+
+**The slice.** The first plan kept the release 1.2 slice. Its four copies
+hold 4,732 hold cells, more than the top, 642 of each slice's 1,183 on scan
+paths (run R39), so the second part of release 1.4 lays the slice out anew
+with two of the top's measures. Nothing else of the slice changes: RTL,
+constraints, outline, pins, power grid, placement, spare groups and the
+chain segments' ends stay, so the slice's placement stage gives the release
+1.2 placement again.
+
+===  ============================================================  ============================================  ============================================
+No.  Measure                                                       Expected                                      Risk
+===  ============================================================  ============================================  ============================================
+S1   P5 in the slice: once the tree stands, each of the slice's    most of the 642 cells on scan paths; in a     the shift simulation and the test note's
+     four chain segments, from its ``scan_in`` pin to its          first build of the tree stage the leaf        chain table must read the slice's final
+     ``scan_out`` pin, is taken again leaf by leaf, keeping its    changes fell from 1,418 to 150 and the chain  netlist, since the order inside each segment
+     first and last flop and its members. The top's chains, its    wire from 9,161 to 6,705 um                   changes while its ends do not
+     lockups at the slice pins and the segment lengths stay.
+S2   P6 in the slice: the same removal stage after the slice's     by R39's removal estimate about 573 of the    a miss at sign-off if the removal misjudges
+     last hold repair, to the same margin, with paths into the     1,183 cells, most on the port classes         a path; the slice's timing views change
+     capture memories left alone.                                                                                with it (below)
+===  ============================================================  ============================================  ============================================
+
+The slice's timing views set what the top's tree and repairs work against.
+When a slice with 399 fewer cells came in R30, the top's setup repair on
+global routes inserted 4,046 buffers and the top ended 2,989 cells larger at
++23.9 ps. The new slice is therefore decided before the top: its own
+sign-off must hold the bounds of release 1.4, and the top's trial t3 is
+built on its views and on the release 1.2 slice's and compared at global
+routing (setup in every mode, hold cells by class, cells added by each
+repair, overflow). The new slice is adopted if the trial on its views keeps
+setup within 5 ps of the trial on the release 1.2 views and adds fewer
+cells over it than the four slices give up; otherwise the cause is found
+and steadied, or the release 1.2 slice is kept by its sums. A new slice
+gets its own sums, spare groups (at the same sites), Liberty at SS, TT and
+FF and abstract.
+
+The new slice passed its own sign-off with 474 hold cells against 1,183,
++38.2 ps of setup and 22.149 mW, but the top's trial on its views lost
+39.2 ps of setup on t3's own placement and added 1,206 hold cells, most of
+them on paths into the top's memories and on scan links, which follow the
+tree that the builder lays against the views (run R42). Release 1.4
+therefore keeps the release 1.2 slice by its sums. The new slice remains
+buildable with ``make slice`` for trials.
+
+On the release 1.2 slice the top with P4, P5 and the trim stage meets
+setup (+102.6 ps) and hold (+10.9 ps) at sign-off and holds 2,636 hold cells
+against 3,445, but its power at the capture window is 120.36 mW against
+release 1.3's 119.901 mW, from a clock tree of 287 buffers against 250 and
+setup buffers that the route stage set against hold padding which the trim
+later removed. Giving the surplus setup slack back in the trim and leaving
+P4 out brought it to 120.22 and 120.18 mW (run R43), so release 1.4 is not
+made and release 1.3 stays the signed-off release.
 
 3.7.3 Trials
 ~~~~~~~~~~~~

@@ -129,4 +129,16 @@ tr4   top    5   glob. rt.  +30.5     0           +10.3     none      n/a       
 tr5   top    5   glob. rt.  +41.6     0           +10.4     none      n/a        n/a   n/a       R40: P5 hold on global routes, 3,003 cells
 tr6   top    5   glob. rt.  -38.8     n/a         +10.9     none      n/a        n/a   n/a       R40: t3 with P4 at 10 ps, setup missed
 so32  both   5   function   n/a       n/a         n/a       n/a       n/a        n/a   n/a       R41: make signoff of 57b5159, 6 of 6 steps
+b21   slice  5   routed     +35.1     0           +11.6     none      0          57%   3,704     R42: S1 and S2, 474 hold cells
+so33  slice  5   sign-off   +38.2     0           +11.6     none      0          57%   3,704     R42: SIGNOFF PASS, 29 passed, not adopted
+tr7   top    5   glob. rt.  +50.3     0           +11.7     none      n/a        n/a   n/a       R42: t3r, t3 again, equal to R40
+tr8   top    5   glob. rt.  +11.1     0           -21.8     none      n/a        n/a   n/a       R42: t3x, new slice views, 1,206 more cells
+tr9   top    5   glob. rt.  +15.7     0           -6.9      none      n/a        n/a   n/a       R42: t3n, new views and placement
+tr10  top    5   glob. rt.  +4.6      0           +8.7      none      n/a        n/a   n/a       R42: t3n0, t3n without the setup guard
+t25   top    5   glob. rt.  +37.2     0           -20.9     none      n/a        n/a   n/a       R43: guard 31 ps, hold unrepaired, stopped
+t26   top    5   routed     +93.7     0           +11.5     none      0          79%   3,316     R43: P4 P5 P6 on the 1.2 slice, 2,636 hold cells
+so34  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R43: release 1.2 slice, SIGNOFF PASS, 28 passed
+so35  top    5   sign-off   +102.6    0           +10.9     none      0          79%   3,316     R43: SIGNOFF FAIL, power 120.36 mW over 119.901
+t27   top    5   routed     +44.8     0           +11.6     none      0          79%   n/a       R43: power sizing in the trim, 120.22 mW
+t28   top    5   routed     +93.4     0           +11.7     none      0          79%   n/a       R43: without P4, 120.18 mW
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -15,12 +15,16 @@ layers alone. Release 1.3 is the release 1.2 layout with one such change:
 STATUS bit 12 (CMD_REFUSED), built from 23 spare cells of the top, and
 revision 3. It is the signed-off release, built from its own commit.
 
-The present sources carry revision 4 for release 1.4, whose top will be
-laid out anew with a new core clock tree. This commit holds the first part
-of that work: the clock and hold baseline of release 1.3 (R39), the plan
-for the tree with its review (*Lescar-RNEQ floorplan*, section 3.7.2;
-*Lescar-RNEQ design review*, K-1 to K-11) and its trials through global
-routing (R40). No layout of the present sources is signed off.
+The present sources carry revision 4 for release 1.4, whose top is laid
+out anew on the release 1.2 slice with chains ordered by clock leaf and a
+stage that removes surplus hold cells. Its candidate meets setup (+102.6
+ps) and hold (+10.9 ps) at sign-off with 2,636 hold cells in the top
+against 3,445, but its power at the capture window, 120.36 mW, exceeds
+release 1.3's 119.901 mW, and two further attempts reached 120.22 and
+120.18 mW (R43). Release 1.4 is therefore not made; release 1.3 stays the
+signed-off release. A slice laid out with the same measures passed its own
+sign-off with 474 hold cells against 1,183, but the top lost setup and
+gained hold cells on its views, so it was not adopted (R42).
 
 ![Routed top level: PLL keep-out (north-west), four slices, four top SRAMs (west), data path strip (south), with its signal wires](doc/images/rneq_top.png)
 
@@ -54,8 +58,12 @@ R36's. The runs are recorded in [runs/](runs/runs.rst).
 ## Status
 
 Release 1.3 is signed off at its targets at both levels, from its own
-commit; the present sources are not laid out. `make signoff` on this
-commit builds release 1.3 from commit 91c877c with that commit's RTL
+commit. The layout of the present sources (release 1.4's candidate) is
+not signed off: the top misses the power bound (R43). `make signoff` on
+this commit now lays out and signs off release 1.4 and ends failed on that
+goal and on the missing `release/1.4.sha256`; it has not been run whole.
+The paragraph below describes the `make signoff` of the previous commit,
+which builds release 1.3 from commit 91c877c with that commit's RTL
 (revision 3), scripts and sign-off configuration, and runs that commit's
 whole sign-off on it (R38: 17 of 17 steps, SIGNOFF PASS at both levels),
 the project's equivalence proof of its fixed top, its test note tables, and
@@ -148,11 +156,15 @@ Since release 1.0 this build changed, with a run record for each:
 
 Open points that no check fails:
 
-- Release 1.4 is planned and tried, not laid out: the stage that removes
-  surplus hold cells (P6) is not written, no trial was routed in detail,
-  so R40's figures rest on the router's estimates, and sign-off's netlist
-  simulation of revision 4 waits for its layout. The test note and its
-  chain tables describe release 1.3 until then.
+- Release 1.4's top misses its power bound by 0.28 mW at best (120.18
+  against 119.901 mW, R43): its clock tree has 37 more buffers than release
+  1.3's, and setup repair on global routes added about 700 buffers against
+  hold padding that the trim stage later removed. Removing those buffers
+  was not tried. The clean `make signoff` and `signoff run --release` of
+  release 1.4 were not run.
+- The hold trim keeps the 934 top hold cells on paths into memories, whose
+  50 ps hold comes from a typical-only model (finding K-4), and the 1.5 ps
+  gap to sign-off was checked at the worst endpoints only (finding L-10).
 - The CMD_REFUSED register of release 1.3 and its 22 gates are in no scan
   chain, so scan patterns do not cover them; the testbench and the
   gate-level CMD_REFUSED run on the final netlist do (*Lescar-RNEQ test
@@ -195,8 +207,8 @@ Open points that no check fails:
   kit's delay cells took 1,163 cells out of the whole design, but cost the
   top 44 ps of setup on the padded `scan_in` paths (R31). A chain order by
   clock leaf was tried through global routing in R40 and takes most cells
-  off the scan paths; a stage that takes the surplus out is planned for
-  release 1.4 and not yet written, and a planned window bus was not tried.
+  off the scan paths, and the trim stage of release 1.4's candidate takes
+  the top to 2,636 hold cells (R43); a planned window bus was not tried.
 - Sign-off counts slice mutants 101, 103 and 107 as survivors (17 of 20
   control mutants over the slice's own modules), since it does not read the
   project's proofs. The proofs of 101 and 103 are split into tasks whose
@@ -204,6 +216,22 @@ Open points that no check fails:
   (section 5), and the proof of 101 assumes `scan_en` low during training
   runs, since with `scan_en` high the trainer loads `read_data` in every
   cycle (shown by a failing control).
+
+## Release 1.4, second part
+
+- The slice with chains by leaf (S1) and the hold trim (S2), reviewed as
+  findings L-1 to L-11: 474 hold cells against 1,183, setup +38.2 ps, hold
+  +11.55 ps, 22.149 mW, SIGNOFF PASS; not adopted, because on its views the
+  top's trial lost 39 ps of setup and gained 1,206 hold cells on t3's own
+  placement (R42).
+- The top on the release 1.2 slice with P4, P5 and the trim (`flow/hold_trim.tcl`):
+  3,144 of 5,780 hold cells removed and 5 put back, setup +102.6 ps, hold
+  +10.9 ps, 21,292 placed cells, flat timing +30.50 and +11.33 ps, all own
+  checks passed, hand-off views equal to release 1.3's (`make
+  views-compare`); power 120.36 mW over its bound (R43).
+- Spare cells are locked after legalization and their rules pass on the
+  final layouts (`make check-floorplan-final`); the test note is traced in
+  the final netlists, with CMD_REFUSED in chain 0 (1,359 flops).
 
 ## Release 1.4, first part
 

@@ -121,11 +121,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_cells {
 # The request is synchronized, so it has no hold relation
 set_false_path -hold -from [get_clocks tck] -to [get_cells {u_bist_start_sync.first_stage*}]
 
-# The BIST result bits enter tck through a two-flop synchronizer and are
-# quiet from the end of a run to the next start. One clk period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_bist_status_sync.first_stage*}]
-# The result bits are synchronized, so they have no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_cells {u_bist_status_sync.first_stage*}]
+# The BIST result enters tck: done through a two-flop synchronizer, and the
+# fail flags into registers that load them while the delayed done is low and
+# hold them while it is high. The flags change only at the clk edge that
+# sets or clears done, so they have been steady for two tck periods when
+# the delayed done rises and the registers take them for the last time. One
+# clk period bounds both.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_bist_status_sync.first_stage* bist_fail_tck*}]
+# Neither has a hold relation: done is synchronized, and a flag register
+# that catches a change resolves before the delayed done rises
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_bist_status_sync.first_stage* bist_fail_tck*}]
 
 # scan_in feeds only the scan chains on the core and fabric trees, whose
 # scan flops scan_en holds deselected here. Its 4500 ps budget on tck plus

@@ -50,9 +50,18 @@ module rneq_slicer (
   logic        valid_q;
   logic        capture_q;
   logic        first_q;
+  logic        output_rst_n;
+
+  // The core reset asserts asynchronously. One register takes it at a clk
+  // edge, and the output registers take that register's copy at the next
+  // edge, all at once: a word leaves whole with sym_valid high, or both
+  // outputs are zero. The copy is released one edge after the core reset.
+  always_ff @(posedge clk) begin
+    output_rst_n <= rst_n;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !soft_valid) begin
+    if (!output_rst_n || !soft_valid) begin
       data_q <= '0;
     end else begin
       data_q <= decisions;
@@ -60,7 +69,7 @@ module rneq_slicer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!output_rst_n) begin
       valid_q   <= 1'b0;
       capture_q <= 1'b0;
       first_q   <= 1'b0;

@@ -156,15 +156,34 @@ module rneq_top #(
     .q   (tap_bist_request)
   );
 
-  // The status bits change once, at the end of a run, and are read long
-  // after it.
+  // BIST result into tck. done crosses alone through a two-flop
+  // synchronizer; the fail flags, which change at the same clk edge as done,
+  // are loaded into tck while the delayed done is low and held while it is
+  // high. The delayed done and the loaded flags therefore rise and change at
+  // the same tck edge, two tck cycles after the synchronizer first saw done,
+  // when the flags have long been steady: a read that shows done shows the
+  // fail flags of the run that ended.
+  logic        bist_done_sync;
+  logic        bist_done_tck;
+  logic [11:0] bist_fail_tck;
+
   rneq_sync #(
-    .WIDTH (13)
+    .WIDTH (1)
   ) u_bist_status_sync (
     .clk (tck),
-    .d   ({bist_fail, bist_done}),
-    .q   (bist_status)
+    .d   (bist_done),
+    .q   (bist_done_sync)
   );
+
+  // No reset, so that scan can use the kit's scan flops here
+  always_ff @(posedge tck) begin
+    bist_done_tck <= bist_done_sync;
+    if (!bist_done_tck) begin
+      bist_fail_tck <= bist_fail;
+    end
+  end
+
+  assign bist_status = {bist_fail_tck, bist_done_tck};
 
   rneq_mbist u_mbist (
     .clk         (core_clk),
@@ -364,7 +383,9 @@ module rneq_top #(
   logic [3:0][3:0]  slice_scan_in;
   logic [3:0][3:0]  slice_scan_out;
 
-  rneq_slice u_slice0 (
+  rneq_slice #(
+    .WARMUP_STEPS (WARMUP_STEPS)
+  ) u_slice0 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -398,7 +419,9 @@ module rneq_top #(
     .bist_fail    (memory_fail[5:4])
   );
 
-  rneq_slice u_slice1 (
+  rneq_slice #(
+    .WARMUP_STEPS (WARMUP_STEPS)
+  ) u_slice1 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -432,7 +455,9 @@ module rneq_top #(
     .bist_fail    (memory_fail[7:6])
   );
 
-  rneq_slice u_slice2 (
+  rneq_slice #(
+    .WARMUP_STEPS (WARMUP_STEPS)
+  ) u_slice2 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -466,7 +491,9 @@ module rneq_top #(
     .bist_fail    (memory_fail[9:8])
   );
 
-  rneq_slice u_slice3 (
+  rneq_slice #(
+    .WARMUP_STEPS (WARMUP_STEPS)
+  ) u_slice3 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),

@@ -183,8 +183,8 @@ reason = "AHB-Lite inputs that a single-word slave does not need: bursts, protec
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.acknowledge", "u_ahb.request", "u_mbist.done", "u_mbist.fail_flags", "u_tap.bist_run_request"]
-reason = "two-flop synchronizers: the AHB request into clk and its acknowledgement into hclk, the BIST result into tck, which changes once at the end of a run, and the TAP's BIST request level into clk"
+from   = ["u_ahb.acknowledge", "u_ahb.request", "u_mbist.done", "u_tap.bist_run_request"]
+reason = "two-flop synchronizers: the AHB request into clk and its acknowledgement into hclk, the BIST done bit into tck, and the TAP's BIST request level into clk"
 
 [[crossing]]
 scheme = "reset"
@@ -203,7 +203,7 @@ reason = "the synchronized core reset, also sent into the fabric domain through 
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
-reason = "the core reset reaches the synchronously reset registers only through the synchronizer's asynchronous clear: its assertion reaches them at any time and is held for at least two clk cycles, so a register that resolves either way takes its reset value at the next edge, and its release comes from the second stage on clk"
+reason = "the core reset reaches the synchronously reset registers only through the synchronizer's asynchronous clear: its assertion reaches them at any time and is held for at least two clk cycles, so a register that resolves either way takes its reset value at the next edge, and its release comes from the second stage on clk; the east output registers take it from one register of their own at one later edge, so that no word leaves in part"
 
 [[crossing]]
 scheme = "other"
@@ -214,6 +214,11 @@ reason = "IEEE 1149.1 TAP reset, asynchronous on the controller, instruction, te
 scheme = "qualified"
 from   = ["u_ahb.hold_data", "u_ahb.hold_write", "u_ahb.hold_address"]
 reason = "held from the request until the synchronized acknowledgement returns; the core copies them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.fail_flags"]
+reason = "change only at the clk edge that sets or clears the BIST done bit; tck loads them while its synchronized and delayed done is low and holds them while it is high, so the delayed done rises at the tck edge that loads them for the last time, two tck periods after they settled"
 
 [[crossing]]
 scheme = "qualified"

@@ -2,8 +2,14 @@
 // rneq_slice.sv: equalizer slice for eight symbols
 // ============================================================================
 
+// The slice is hardened, so its instances take no parameter override: the
+// depth of a build is set here and in rneq_top by one define
+`ifndef RNEQ_WARMUP_STEPS
+`define RNEQ_WARMUP_STEPS 5
+`endif
+
 module rneq_slice #(
-  parameter int WARMUP_STEPS = 5
+  parameter int WARMUP_STEPS = `RNEQ_WARMUP_STEPS
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

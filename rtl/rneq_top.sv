@@ -2,8 +2,14 @@
 // rneq_top.sv: Lescar-RNEQ top level
 // ============================================================================
 
+// The slices are hardened and take no parameter override, so a build at
+// another depth sets this define, which both modules read
+`ifndef RNEQ_WARMUP_STEPS
+`define RNEQ_WARMUP_STEPS 5
+`endif
+
 module rneq_top #(
-  parameter int WARMUP_STEPS = 5
+  parameter int WARMUP_STEPS = `RNEQ_WARMUP_STEPS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -383,9 +389,14 @@ module rneq_top #(
   logic [3:0][3:0]  slice_scan_in;
   logic [3:0][3:0]  slice_scan_out;
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice0 (
+  // A depth set on this module alone would leave the slices at the define's
+  initial begin
+    assert (WARMUP_STEPS == `RNEQ_WARMUP_STEPS)
+      else $error("WARMUP_STEPS %0d differs from the slices' %0d: set RNEQ_WARMUP_STEPS",
+                  WARMUP_STEPS, `RNEQ_WARMUP_STEPS);
+  end
+
+  rneq_slice u_slice0 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -419,9 +430,7 @@ module rneq_top #(
     .bist_fail    (memory_fail[5:4])
   );
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice1 (
+  rneq_slice u_slice1 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -455,9 +464,7 @@ module rneq_top #(
     .bist_fail    (memory_fail[7:6])
   );
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice2 (
+  rneq_slice u_slice2 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
@@ -491,9 +498,7 @@ module rneq_top #(
     .bist_fail    (memory_fail[9:8])
   );
 
-  rneq_slice #(
-    .WARMUP_STEPS (WARMUP_STEPS)
-  ) u_slice3 (
+  rneq_slice u_slice3 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),

@@ -150,14 +150,14 @@ set hold_margin          10
 # (run R42).
 set hold_setup_margin    0
 
-# Release 1.4 (Lescar-RNEQ floorplan, plan for release 1.4, trial t3): the
-# rx_data input registers are built 20 ps early at SS toward the mean that
-# references their budget (P4); once the tree stands the chains are ordered
-# leaf by leaf (P5); hold is repaired at the clock-tree stage and on global
-# routes, and a stage after the last repair takes out the surplus (P6), with
-# the gap between the flow's hold and sign-off's as in the slice.
-set early_leaf_ports     {rx_data*}
-set early_leaf_latency   -20
+# Release 1.4 (Lescar-RNEQ floorplan, plan for release 1.4): once the tree
+# stands the chains are ordered leaf by leaf (P5); hold is repaired at the
+# clock-tree stage and on global routes, and a stage after the last repair
+# takes out the surplus (P6), with the gap between the flow's hold and
+# sign-off's as in the slice. P4, early rx_data leaves, is left out: the
+# tree builder turns pin latencies into skew for every clock, which took
+# the top's clock buffers from 267 to 371 and its clock power over
+# release 1.3's by 0.48 mW (run R44).
 set scan_order_by_leaf   1
 set hold_trim            1
 set hold_trim_gap        1.5

@@ -7,6 +7,7 @@ module rneq_regs #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              threshold_rst_n,
 
   // Requests from the AHB slave
   input  logic              reg_request,
@@ -321,9 +322,6 @@ module rneq_regs #(
       idle_limit  <= 4'd2;
       level       <= 8'd32;
       lrate       <= 5'd14;
-      thresh_low  <= 10'h3C0;
-      thresh_mid  <= 10'h000;
-      thresh_high <= 10'h040;
       mem_addr    <= 12'd0;
     end else if (write_ok) begin
       unique case (word)
@@ -332,10 +330,25 @@ module rneq_regs #(
         IDLE:       idle_limit  <= reg_write_data[3:0];
         LEVEL:      level       <= reg_write_data[7:0];
         LRATE:      lrate       <= reg_write_data[4:0];
+        MEM_ADDR:   mem_addr    <= reg_write_data[11:0];
+        default:    ;
+      endcase
+    end
+  end
+
+  // The slicer reads the thresholds in the cycle before its output
+  // registers, so they reset from the slicer's own copy of the core reset,
+  // at the edge where the output registers do.
+  always_ff @(posedge clk) begin
+    if (!threshold_rst_n) begin
+      thresh_low  <= 10'h3C0;
+      thresh_mid  <= 10'h000;
+      thresh_high <= 10'h040;
+    end else if (write_ok) begin
+      unique case (word)
         THRESH_LO:  thresh_low  <= reg_write_data[9:0];
         THRESH_MID: thresh_mid  <= reg_write_data[9:0];
         THRESH_HI:  thresh_high <= reg_write_data[9:0];
-        MEM_ADDR:   mem_addr    <= reg_write_data[11:0];
         default:    ;
       endcase
     end

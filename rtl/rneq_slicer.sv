@@ -16,7 +16,8 @@ module rneq_slicer (
   output logic             sym_valid,
   output logic [63:0]      decision_data,
   output logic             decision_write,
-  output logic             decision_first
+  output logic             decision_first,
+  output logic             output_rst_n
 );
 
   // --------------------------------------------------------------------------
@@ -50,12 +51,13 @@ module rneq_slicer (
   logic        valid_q;
   logic        capture_q;
   logic        first_q;
-  logic        output_rst_n;
 
   // The core reset asserts asynchronously. One register takes it at a clk
   // edge, and the output registers take that register's copy at the next
   // edge, all at once: a word leaves whole with sym_valid high, or both
   // outputs are zero. The copy is released one edge after the core reset.
+  // The thresholds take the same copy, so that no word leaving before the
+  // output registers reset is sliced with thresholds reset in part.
   always_ff @(posedge clk) begin
     output_rst_n <= rst_n;
   end

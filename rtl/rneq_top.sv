@@ -243,6 +243,7 @@ module rneq_top #(
   logic [3:0]        idle_limit;
   logic [7:0]        level;
   logic [4:0]        lrate;
+  logic              output_rst_n;
   logic [9:0]        thresh_low;
   logic [9:0]        thresh_mid;
   logic [9:0]        thresh_high;
@@ -280,6 +281,7 @@ module rneq_top #(
   ) u_regs (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .threshold_rst_n  (output_rst_n),
     .reg_request      (reg_request),
     .reg_address      (reg_address),
     .reg_write        (reg_write),
@@ -562,7 +564,8 @@ module rneq_top #(
     .sym_valid      (sym_valid),
     .decision_data  (decision_data),
     .decision_write (decision_write),
-    .decision_first (decision_first)
+    .decision_first (decision_first),
+    .output_rst_n   (output_rst_n)
   );
 
   // ==========================================================================

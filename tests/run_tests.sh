@@ -56,6 +56,11 @@ step "model self-tests" "$PYTHON" model/test_model.py
 step "slice lock, design, bench" signoff_checks signoff/rneq_slice.toml build/ci/slice_bench lock,design,bench
 step "top lock, design, bench, mutants, coverage" signoff_checks signoff/rneq_top.toml build/ci/top_bench lock,design,bench,mutants,coverage
 step "BIST fails with an OR-write memory model" bash tests/bist_orwrite.sh
+step "bench at WARMUP_STEPS 2" bash tests/warmup_depth.sh
+step "BIST_STATUS with skewed crossing bits" bash tests/bist_status.sh
+step "east outputs at rst_n with skewed reset arrival" bash tests/output_reset.sh
+step "east outputs at rst_n with written thresholds" \
+  env OUTPUT_RESET_THRESHOLDS="-96 24 80" OUTPUT_RESET_WORK=build/tb/output_reset_thresholds bash tests/output_reset.sh
 step "mutant proofs and their negative controls" make -s mutant-proofs
 
 # ----------------------------------------------------------------------------

@@ -221,8 +221,10 @@ No.    Modes         Paths                                      Exception       
                                                                                                 synchronized the request
 4      func, mbist   ``tck`` to ``u_bist_start_sync``           max 1000 ps, no hold check      TAP BIST request through a two-flop
                                                                                                 synchronizer
-5      func, mbist   ``clk`` to ``u_bist_status_sync``          max 1000 ps, no hold check      BIST result bits through a two-flop
-                                                                                                synchronizer, quiet between runs
+5      func, mbist   ``clk`` to the first stage of              max 1000 ps, no hold check      BIST done through a two-flop
+                     ``u_bist_status_sync`` (done) and to the                                   synchronizer. The fail flags load while
+                     12 fail flag registers ``bist_fail_tck``                                   the delayed done is low, so they have been
+                                                                                                steady two ``tck`` periods when it rises
 6      func, mbist   from ``scan_in``                           max 5500 ps, hold kept          feeds only the scan chains, deselected
                                                                                                 here. The bound is the 4500 ps budget
                                                                                                 plus one ``clk`` period
@@ -235,9 +237,10 @@ need no exception.
 
 Note that ``rst_n`` also reaches the whole core reset tree through the
 bypass mux of the reset synchronizer, and the timer cannot see that test
-mode blocks it. The first bound therefore covers that tree and the reset
-gating of ``sym_data`` and ``sym_valid``, which leaves 500 ps from the west
-pin to the east pins.
+mode blocks it. The first bound therefore covers that tree and the input of
+``u_slicer.output_rst_n``, a register on ``clk`` from which the east output
+registers take their reset. ``sym_data`` and ``sym_valid`` leave straight
+from those registers, so the bound does not cover the east output paths.
 
 7 Checks
 ========
@@ -265,8 +268,10 @@ Limit                                Effect
 ===================================  =====================================================================
 ``tdo`` budget                       The falling-edge flop has about 200 ps to the pin, so it must stand
                                      beside the pin with a short clock path.
-Reset gating of ``sym_*``            The synchronized reset gates the east outputs, so the reset tree
-                                     shares their 470 ps. It took 300 ps before placement.
+East output reset                    The east output registers reset one ``clk`` edge after the core
+                                     reset reaches ``u_slicer.output_rst_n``, so ``sym_*`` are zero one
+                                     edge later than the rest of the core (the third edge after ``rst_n``
+                                     falls). Their 470 ps to the pins carries no reset logic.
 ``scan_in`` hold in ``func``         The hold check from ``tck`` to the core latches stays, as sign-off
                                      requires of a clocked port. The inputs count from the TAP's own
                                      ``tck`` branch (about 130 ps), the chain heads sit on the core tree

@@ -383,8 +383,9 @@ nearest register leaf and on the same input net, so that it sees the
 registers' insertion delay without loading their leaf.
 
 ``tck`` reaches the core and fabric trees through the muxes, and the TAP,
-its status synchronizer ``u_bist_status_sync`` and the lockup latches
-``scan_lockup_2_3`` and ``scan_lockup_3_5`` directly.
+its status registers (``u_bist_status_sync``, ``bist_done_tck`` and
+``bist_fail_tck``) and the lockup latches that stitching puts after them
+directly.
 In test modes ``tck`` drives every register, so its tree balances the two
 mux inputs against each other for shift and capture. The directly clocked
 registers run on ``tck`` alone in the functional mode and need no balance

@@ -142,12 +142,16 @@ Bit    Name                Meaning
 =====  ==================  ===========================================================
 0      SNAP_BUSY           a snapshot waits for a drain, tags words or completes writes
 1      SNAP_VALID          a complete snapshot is held
-2      SNAP_ABORTED        the last snapshot was aborted
-3      TRAIN_BUSY          training runs or waits for its load
+2      SNAP_ABORTED        the last snapshot was aborted. Cleared when a SNAPSHOT is
+                           accepted
+3      TRAIN_BUSY          set from the start of training to the end of its drain.
+                           Clear while an AUTO_TRAIN snapshot captures
 4      TRAIN_DONE          training ended with a load since the last SNAPSHOT
 5      ACTIVE_BANK         the bank that the next accepted word uses
 6      SWITCH_BUSY         a load, switch or drain is in progress
-8:7    OWNER               owner of the master weights: 0 none, 1 trainer, 2 AHB
+8:7    OWNER               owner of the master weights: 0 none, 1 trainer, 2 AHB.
+                           Returns to none one cycle after SWITCH_BUSY falls at the
+                           end of a drain
 9      BIST_BUSY           a BIST run is in progress
 10     BIST_DONE           a BIST run has ended since reset
 11     BIST_FAIL           some fail bit is set
@@ -189,16 +193,20 @@ Bit    Name        Action, and the cases that get an ERROR response
 
 A MASTER[k] write gets an ERROR response while the trainer owns the master
 weights, or while a COMMIT is in progress. A MEM_DATA_LO read gets an ERROR
-response while a snapshot, training or BIST runs, or when MEM_ADDR names a
-memory above 11. An IDLE write whose bits 3:0 are zero gets an ERROR
-response. A MASTER[k] write takes bits 15:0 and ignores the rest, and a read
-returns the weight in bits 15:0 with zeros above. ``sym_data`` is zero
-whenever ``sym_valid`` is low. TRAIN_DONE is set when the trainer's drain
-ends and cleared by SNAPSHOT. BIST_DONE stays set once a run has ended since
-reset. A TAP BIST start is ignored while a snapshot, training or BIST runs,
+response while SNAP_BUSY, TRAIN_BUSY or BIST_BUSY is set (also while a
+snapshot waits for a drain and in its last 64 cycles), or when MEM_ADDR
+names a memory above 11. An IDLE write whose bits 3:0 are zero gets an
+ERROR response. A MASTER[k] write takes bits 15:0 and ignores the rest, and
+a read returns the weight in bits 15:0 with zeros above. ``sym_data`` is
+zero whenever ``sym_valid`` is low. TRAIN_DONE is set when the trainer's
+drain ends and cleared by SNAPSHOT. BIST_DONE stays set once a run has ended
+since reset. The done bit of the BIST register clears when a run starts and
+sets when it ends, and its fail bits keep the previous run's result until
+then. A TAP BIST start is ignored while a snapshot, training or BIST runs,
 or when an AHB SNAPSHOT, TRAIN or BIST command is decoded in the same cycle,
 and a TAP start that lands during a MEM_DATA_LO read makes that read get an
-ERROR response.
+ERROR response. A MEM_DATA_LO read that gets an ERROR response leaves
+MEM_DATA_HI unchanged.
 
 4 Requests that meet
 ====================
@@ -235,9 +243,10 @@ a four-phase request and acknowledge handshake with two-flop synchronizers
 on each side, and ``ahb_hreadyout`` stays low until the acknowledgement. An
 OKAY response ends with ``ahb_hreadyout`` high and ``ahb_hresp`` low. An
 ERROR response takes two cycles with ``ahb_hresp`` high, the first with
-``ahb_hreadyout`` low. The address, write flag and write data that cross
-are held in registers that are not reset and that load only while both the
-request and the synchronized acknowledgement are low.
+``ahb_hreadyout`` low. ``ahb_hreadyout`` is high outside the slave's data
+phases. The address, write flag and write data that cross are held in
+registers that are not reset and that load only while both the request and
+the synchronized acknowledgement are low.
 
 6 Resets
 ========
@@ -249,14 +258,23 @@ alone does at the ports.
 Reset        Effect at the ports
 ===========  ==================================================================================
 ``rst_n``    Asserted asynchronously, released through a two-flop synchronizer on ``clk``.
-             While low and for two ``clk`` edges after it rises, no word is accepted and every
-             AHB access gets an ERROR response without waiting for the core. ``sym_valid`` and
-             ``sym_data`` are zero from the first ``clk`` edge after ``rst_n`` falls, since
-             they leave straight from registers, until the first word's decisions. It clears
+             While low and for two ``clk`` edges after it rises, no word is accepted. It clears
              the pipeline, windows, capture, trainer, BIST results, both banks, the master
              weights and every register. The first word accepted is the one sampled on the
-             third ``clk`` edge after ``rst_n`` rises. An AHB access in flight when ``rst_n``
-             falls ends with ERROR.
+             third ``clk`` edge after ``rst_n`` rises. An AHB access that the core has not
+             answered when ``rst_n`` falls ends with ERROR, and one that it has answered can
+             still end with OKAY up to two ``hclk`` cycles after the fall. The accesses that
+             follow get an ERROR response without waiting for the core. The slave serves every
+             transfer whose address phase is sampled from the fourth ``hclk`` edge after the
+             second ``clk`` edge after ``rst_n`` rises. ``sym_valid`` and ``sym_data`` change
+             only at ``clk`` edges. One register of the output stage
+             (``u_slicer.output_rst_n``) takes the core reset at a ``clk`` edge, and the 65
+             east output registers and the three threshold registers take its copy together at
+             the next edge. Both outputs are therefore zero from the third ``clk`` edge after
+             ``rst_n`` falls (the second when the fall leads the first edge by more than the
+             reset path's delay) until the first word's decisions. A word that leaves with
+             ``sym_valid`` high before then carries all its decisions, and the rule of section
+             3 for ``sym_data`` holds throughout.
 ``hresetn``  Must be released synchronously to ``hclk``, as AHB-Lite requires. It resets the
              slave synchronously: while it is low ``ahb_hreadyout`` is high, ``ahb_hresp`` is
              low and ``ahb_hrdata`` is zero from the next ``hclk`` edge. A transfer presented
@@ -287,9 +305,18 @@ Instruction  Code    Data reg.   Function
 IDCODE       0001    32 bits     reads 0x4A5C0001 (version 4, part 0xA5C0, maker field 0)
 SCAN_MODE    0100    1 bit       bypass register; holds the block in test mode
 BIST_RUN     0101    1 bit       bypass register; Update-IR starts a BIST run if none runs
-BIST_STATUS  0110    13 bits     bit 0 done, bits 12:1 fail bits of memories 0 to 11
+BIST_STATUS  0110    13 bits     bit 0 done, bits 12:1 fail bits of memories 0 to 11,
+                                 both taken into ``tck`` from the BIST register
 BYPASS       1111    1 bit       bypass register; every unused code also selects it
 ===========  ======  ==========  =========================================================
+
+BIST_STATUS bit 0 behaves as the done bit of the BIST register. It crosses
+into ``tck`` through a two-flop synchronizer and one more register, so it
+rises about three ``tck`` cycles after a run ends. The fail bits are loaded
+into ``tck`` while that delayed done is low and held while it is high, so a
+read that shows done shows the fail bits of the run that ended. While done
+reads 0 they follow the fail bits of the BIST register, which keep the
+previous run's result (zero after ``rst_n``) until the run ends.
 
 7.2 Memory BIST
 ---------------
@@ -298,8 +325,9 @@ A BIST run applies March C- to all twelve memories in parallel at the core
 clock, with solid all-zero and all-one words: up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0), up(r0). It takes about 2,600 cycles, and each
 memory's fail bit is set if any of its reads differs. A run overwrites all
-capture data and clears SNAP_VALID. Functional capture is held off during a
-run, and equalization goes on.
+capture data and clears SNAP_VALID, and it leaves the SNAPSHOT count
+unchanged. Functional capture is held off during a run, and equalization
+goes on.
 
 7.3 Scan
 --------

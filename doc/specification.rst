@@ -25,7 +25,11 @@ twelve ``fakeram_256x64`` memories.
 
 The sizing parameter is ``WARMUP_STEPS`` (written D below), legal from 2 to
 5. Its value is recorded in the run records with the cell count that chose
-it. Every figure below that depends on it is given as a formula.
+it. Every figure below that depends on it is given as a formula. A build at
+another depth sets the define ``RNEQ_WARMUP_STEPS``, which gives the default
+of ``WARMUP_STEPS`` in both ``rneq_top`` and ``rneq_slice``, because the
+hardened slices take no parameter override. ``rneq_top`` stops a simulation
+in which its parameter alone differs from the define.
 
 2 Numbers
 =========
@@ -84,7 +88,8 @@ hidden unit u computes
 
 where s is the SCALE register (0 to 7). c is the clamp flag. All sums are
 exact. Steps 0 to D-1 only warm up the state. Step D+j (j = 0 to 7) feeds
-output layer j.
+output layer j. A SCALE write while words are in flight can give each step
+of those words either the old or the new shift.
 
 2.4 Output layer and decision
 -----------------------------
@@ -104,7 +109,8 @@ THRESH_LO, THRESH_MID and THRESH_HI:
 
 The level d (0 to 3) is sent Gray coded on two bits of ``sym_data``:
 d = 0, 1, 2, 3 gives 00, 01, 11, 10. Symbol i of a word (0 to 31) is on
-``sym_data[2i+1:2i]``.
+``sym_data[2i+1:2i]``. A threshold write while words are in flight slices
+each word with either the old or the new thresholds.
 
 3 Stream and windows
 ====================
@@ -134,18 +140,21 @@ word is accepted for IDLE consecutive cycles after word n (the IDLE
 register, default 2), word n is equalized with s[n+1][0] taken as zero and
 the stream ends. A stream starts at the first word after reset or after a
 flush, and samples before that word are taken as zero. A flush also aborts a
-running snapshot (section 5.2).
+running snapshot (section 5.2). An IDLE write applies at once, also to a
+word that already waits for its successor, which is flushed when its idle
+cycles reach the new value.
 
 3.3 Latency and throughput
 --------------------------
 
 At full rate the decisions of word n are presented 2D + 23 cycles after the
 cycle in which word n is presented on ``rx_data`` with ``rx_valid`` high
-(29 cycles at D = 3). The latency is counted as the number of rising edges
-of ``clk`` from the edge that samples ``rx_valid`` for word n to the edge
-that samples ``sym_valid`` high with its decisions. A gap of g cycles after
-word n adds g to its latency, and a flush adds IDLE. The requirement is at
-most 33 cycles at D = 3, plus two per added step.
+(29 cycles at D = 3). The latency is the index of the ``clk`` edge that
+samples ``sym_valid`` high with the decisions of word n less the index of
+the edge that samples ``rx_valid`` for word n. In general it is 2D + 23
+plus the gap after word n, which is at most IDLE because a flush ends the
+gap. The requirement is at most 2D + 27 cycles (31 at D = 2, 33 at D = 3),
+so it holds for every word while IDLE is at most 4.
 
 ``sym_valid`` is high for exactly one cycle for each accepted word, and
 decisions leave in the order the words arrived. Throughput at full rate is
@@ -193,8 +202,9 @@ always holds the rounded master weights once a load has switched.
 
 The master weights have one owner at a time: none, the trainer or AHB.
 
-* AHB takes ownership at its first master weight write while the owner is
-  none, and keeps it until its COMMIT has loaded, switched and drained.
+* AHB takes ownership at its first master weight write or at a COMMIT while
+  the owner is none, and keeps it until its COMMIT has loaded, switched and
+  drained.
 * The trainer takes ownership when a snapshot starts with AUTO_TRAIN set,
   or when a TRAIN command starts, and keeps it until its load has switched
   and drained, or until the snapshot is aborted.
@@ -234,8 +244,10 @@ The first of them also carries a first-word tag. Tags travel through the
 pipeline with the data, and each writer (top samples, top decisions, each
 slice) loads address 0 on the first-word tag and advances its own address
 counter on each tagged word, so every writer stores word i at index i
-whatever happened before. A SNAPSHOT command while a load, switch or drain
-is in progress waits for it to end. The snapshot is complete 64 cycles after
+whatever happened before. A SNAPSHOT command while the load, switch or drain
+of a COMMIT is in progress waits for it to end. While the trainer's own
+load, switch or drain is in progress it gets an ERROR response, because
+training runs until its drain ends. The snapshot is complete 64 cycles after
 its 256th word is accepted, and a complete snapshot is held until the next
 SNAPSHOT, a COMMIT or a BIST run. A snapshot that starts with no traffic
 waits for its words or for an ABORT.
@@ -244,11 +256,14 @@ An ABORT command, or an idle flush after the first tagged word and before
 the 256th, ends a running snapshot. Words already tagged still complete
 their writes, no more words are tagged, and the snapshot stays busy for 64
 cycles. An ABORT while the snapshot waits for a drain ends it at once. The
-snapshot is then marked aborted and is not valid for training.
+snapshot is then marked aborted and is not valid for training. An ABORT in
+the 64 cycles after the 256th word also marks the snapshot aborted, which
+still ends 64 cycles after that word.
 
 A snapshot without AUTO_TRAIN and a COMMIT may overlap. The COMMIT loads at
 once and its switch waits for the snapshot to end. The snapshot then ends
-not valid, because its words used the old set.
+not valid, because its words used the old set, and it is not marked
+aborted.
 
 6 Trainer
 =========
@@ -298,7 +313,9 @@ register, because the state is the pre-activation divided by 2^s, so their
 true gradient carries that factor. Without it they move 2^s times too fast
 against the output weights, and training diverges.
 
-and the new set is loaded and switched as in section 4.3. A snapshot taken
-with AUTO_TRAIN set starts training as soon as it is complete. A TRAIN
-command starts it on a held, valid snapshot. Training takes less than
-400,000 cycles, and the capture memories are busy throughout.
+and the new set is loaded and switched as in section 4.3. AUTO_TRAIN is read
+when the SNAPSHOT command is accepted, and a snapshot taken with it set
+starts training as soon as it is complete. A TRAIN command starts it on a
+held, valid snapshot. Training takes less than 400,000 cycles, and the
+capture memories are busy throughout. A LEVEL or LRATE write while training
+runs takes effect at no defined point of that run.

@@ -227,7 +227,8 @@ follows:
    cycles.
 3. Load BIST_STATUS and shift out its 13 bits. Bit 0 (done) comes first,
    then the fail bits of memories 0 to 11. A set bit marks a failing
-   memory.
+   memory. Done rises there about three ``tck`` cycles after the run ends,
+   and a read that shows done shows the fail bits of that run.
 
 The same run can be started with the BIST command over AHB and read in the
 BIST register (offset 0x030). A run overwrites the capture memories.

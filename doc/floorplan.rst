@@ -556,14 +556,14 @@ tree that the builder lays against the views (run R42). Release 1.4
 therefore keeps the release 1.2 slice by its sums. The new slice remains
 buildable with ``make slice`` for trials.
 
-On the release 1.2 slice the top with P4, P5 and the trim stage meets
-setup (+102.6 ps) and hold (+10.9 ps) at sign-off and holds 2,636 hold cells
-against 3,445, but its power at the capture window is 120.36 mW against
-release 1.3's 119.901 mW, from a clock tree of 287 buffers against 250 and
-setup buffers that the route stage set against hold padding which the trim
-later removed. Giving the surplus setup slack back in the trim and leaving
-P4 out brought it to 120.22 and 120.18 mW (run R43), so release 1.4 is not
-made and release 1.3 stays the signed-off release.
+The top is built on the release 1.2 slice with P1, P3, P5 and P6, and the
+trim stage gives setup slack beyond 40 ps back as smaller cells. P4 is left
+out, because the tree builder turns its pin latencies into skew targets for
+every clock: with it the top's tree took 371 buffers instead of 267 and its
+clock power rose by 0.37 mW. The top meets setup (+41.6 ps) and hold (+11.3
+ps) at sign-off with 1,839 hold cells against 3,445 and 19,933 placed cells
+against 21,289, and the block's power at the capture window is 119.8 mW
+against release 1.3's 119.9 mW (run R44).
 
 3.7.3 Trials
 ~~~~~~~~~~~~

@@ -79,15 +79,15 @@ keep-out, so these pads are not connected to the block and are not among
 its sources in the drop analysis, which takes 20 VDD and 17 VSS pads. The
 chip must connect them to the PLL's supply.
 
-The figures below come from the clean sign-off run R25, at the capture
+The figures below come from the sign-off run R44, at the capture
 window of the workload, which is the peak load of the specification.
 
 ==========================================  ==========================  ====
 Figure                                      Value                       Run
 ==========================================  ==========================  ====
-Power at the peak load                      119.9 mW                    R25
-Static IR drop of the top                   1.71% on VSS, 1.28% on VDD  R25
-Static IR drop of the slice                 0.20%                       R25
+Power at the peak load                      119.8 mW                    R44
+Static IR drop of the top                   1.70% on VSS, 1.28% on VDD  R44
+Static IR drop of the slice                 0.20%                       R44
 ==========================================  ==========================  ====
 
 5 Eight lanes
@@ -116,16 +116,16 @@ because each lane's trees are balanced only within the lane.
 =============
 
 The TAP has a 4-bit instruction register with IDCODE (0001, reading
-0x2A5C0001 in release 1.2), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS
+0x4A5C0001, revision 4), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS
 (0110) and BYPASS (1111 and every unused code). SCAN_MODE puts ``tck`` on
 every clock tree of the block, bypasses the core reset synchronizer and
 enables ``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain
 runs through a head of top registers, a lockup latch, one chain of one
-slice, the slice's end latch and a tail of top registers. In the present
-build every chain holds 1,358 registers, and the chains contain 40 lockup
-latches. Of these, 16 head latches and 16 slice end latches come from the
-RTL, and 8 were added by stitching where a head passes from the fabric
-tree or the TAP's ``tck`` branch to another tree.
+slice, the slice's end latch and a tail of top registers. The chains hold
+1,357 or 1,358 registers, 21,719 in all, CMD_REFUSED among them. They
+contain 40 lockup latches. Of these, 16 head latches and 16 slice end
+latches come from the RTL, and 8 were added by stitching where a head
+passes from the fabric tree or the TAP's ``tck`` branch to another tree.
 
 BIST_RUN, or the BIST command over AHB, runs March C- over all twelve
 memories at the core clock in about 2,600 cycles. BIST_STATUS and the BIST
@@ -148,31 +148,32 @@ results.
 7 Views
 =======
 
-Both levels are signed off. The clean run of ``make signoff`` (R25) ended
-in SIGNOFF PASS for the slice (28 checks passed) and for the top (29 checks
-passed, with the slice's verdict), with no DRC or router violation, and the
-views below come from its layouts. ``make handoff`` collects them for each
-level, with this note and the test note, and writes their sums.
+Both levels are signed off. Sign-off ended in SIGNOFF PASS for the slice
+(28 checks passed) and for the top (29 checks passed, with the slice's
+verdict) in R44, with no DRC or router violation, and the views below come
+from its layouts. The slice is that of release 1.2, by its sums. ``make
+handoff`` collects them for each level, with this note and the test note,
+and writes their sums.
 
 =======================  =============================================================  ======
 View                     Content                                                        Source
 =======================  =============================================================  ======
-GDS                      routed layout with the kit's cells merged in, the top with     R25
+GDS                      routed layout with the kit's cells merged in, the top with     R44
                          the slice's layout. The memory cells ``fakeram_256x64`` are
                          empty, because the kit has an abstract of them only
-LEF                      abstract with pins and obstructions. The slice blocks M1 to    R25
+LEF                      abstract with pins and obstructions. The slice blocks M1 to    R44
                          M6 over its whole outline
-Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R25
+Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R44
                          and 25 C, and 0.77 V and 0 C
-Netlist                  routed Verilog netlist with clock trees and repair buffers,    R25
+Netlist                  routed Verilog netlist with clock trees and repair buffers,    R44
                          without fill, decap and tap cells
-SPEF                     parasitics extracted from the routed layout                    R25
-SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R25
+SPEF                     parasitics extracted from the routed layout                    R44
+SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R44
                          ``mbist``) and corner (SS, FF), with the port budgets written
                          out against fixed reference pins
-Black-box Verilog        ports of the level only, in the order of the netlist           R25
-Pin-order file           order of the pins along each edge, by interface and bit        R25
-Pin table                every pin with its edge, layer and offset, from the final DEF  R25
+Black-box Verilog        ports of the level only, in the order of the netlist           R44
+Pin-order file           order of the pins along each edge, by interface and bit        R44
+Pin table                every pin with its edge, layer and offset, from the final DEF  R44
 =======================  =============================================================  ======
 
 The hand-off is read back as an integrator would: the top timed on its
@@ -185,8 +186,8 @@ corners.
 =====  ===========  ==========  ====
 Level  Setup (ps)   Hold (ps)   Run
 =====  ===========  ==========  ====
-slice  +35.5        +11.4       R25
-top    +46.6        +14.1       R25
+slice  +30.6        +12.3       R44
+top    +41.6        +11.3       R44
 =====  ===========  ==========  ====
 
 8 Not covered

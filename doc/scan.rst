@@ -37,11 +37,11 @@ the RTL default of 5).
 Item                            Value       Note
 ==============================  ==========  ===========================================
 Chains                          16          one for each ``scan_in`` and ``scan_out`` bit
-Chain length                    1,358       all chains, in flops
+Chain length                    1,358       longest, in flops; shortest 1,357
 Slice scan flops                4,378       4 chains of 1,094 or 1,095
-Top scan flops                  4,216       16 heads and 16 tails
+Top scan flops                  4,207       16 heads and 16 tails
 Lockup latches in the RTL       32          16 head latches, 4 in each slice
-Lockup latches added            4 or 5      where a head changes clock tree, by layout
+Lockup latches added            4 to 8      where a head changes clock tree, by layout
 Shift cycles simulated          1,422       longest chain and 64
 ==============================  ==========  ===========================================
 
@@ -67,8 +67,9 @@ Chain  Length  Inversions  Wire (um)  End latch
 2.2 Top
 -------
 
-Each head holds 131 flops. Each tail is one flop longer where its slice
-chain is one flop shorter, so that all 16 chains come out at 1,358 flops.
+Each head holds 130 flops. Each tail is one flop longer where its slice
+chain is one flop shorter, so that the 16 chains differ by one flop at most
+(1,357 or 1,358 in the present build).
 The tail counts include the tail register. The lockups that stitching adds
 depend on where placement puts the flops of each clock tree, so their
 number changes from one layout to the next. The chain, segment and lockup
@@ -84,8 +85,8 @@ Each flop passes QN to the scan input of the next, so every flop inverts and
 no inverter is added. A slice chain of n flops ends on a latch that follows
 the last QN, so it inverts n times. At the top the tail register's own
 inversion is undone by the logic that drives ``scan_out``, so a chain of N
-flops inverts N - 1 times. With N = 1,358 each ``scan_out`` shows the
-complement of its ``scan_in`` from 1,358 cycles before.
+flops inverts N - 1 times, and each ``scan_out`` shows the complement of
+its ``scan_in`` from N cycles before.
 
 3 Stitching order
 =================

@@ -135,15 +135,19 @@ A fix that puts a spare flop into the function costs scan in three ways:
 
 Release 1.4 is a new layout of the top on the slice of release 1.2, so its
 patterns are written from its own netlists. Release 1.3's patterns do not
-fit, for three reasons:
+fit, for four reasons:
 
 * The top reads revision 4 (IDCODE 0x4A5C0001, CONFIG 0x45).
 * STATUS bit 12, CMD_REFUSED, which release 1.3 held in the unscanned spare
   flop ``spare_g14_dffr_0``, is a register of the RTL in release 1.4.
-  Synthesis makes it a scan flop and stitching puts it into chain 0, which
-  is therefore 1,359 flops long, the others 1,358. Every flop of the block
-  outside the TAP and the core reset synchronizer is in a chain again, and
-  the spare flop of group 14 is free.
+  Synthesis makes it a scan flop and stitching puts it into chain 4. Every
+  flop of the block outside the TAP and the core reset synchronizer is in a
+  chain again, and the spare flop of group 14 is free.
+* The BIST result enters ``tck`` through a synchronizer for done alone,
+  one more done register and 12 fail-flag registers (``bist_fail_tck``, in
+  chains 2 and 3), in place of 13 two-flop synchronizers, and the slicer
+  holds one more register, its copy of the core reset (``output_rst_n``, in
+  chain 7). The chains hold 21,719 registers, 1,357 or 1,358 each.
 * Once the clock tree stands, every run of registers that stitching linked
   directly between ports, lockups and slice pins is ordered again by clock
   leaf, keeping its first and last register and its members. The order

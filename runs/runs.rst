@@ -141,4 +141,10 @@ so34  slice  5   sign-off   +30.6     0           +12.3     none      0         
 so35  top    5   sign-off   +102.6    0           +10.9     none      0          79%   3,316     R43: SIGNOFF FAIL, power 120.36 mW over 119.901
 t27   top    5   routed     +44.8     0           +11.6     none      0          79%   n/a       R43: power sizing in the trim, 120.22 mW
 t28   top    5   routed     +93.4     0           +11.7     none      0          79%   n/a       R43: without P4, 120.18 mW
+t29   top    5   routed     +56.8     0           +11.7     none      0          79%   n/a       R44: first mends, with P4, 371 clock buffers
+tr11  top    5   tree       +46.6     0           +10.4     n/a       n/a        n/a   n/a       R44: tree stage without P4, 267 clock buffers
+t30   top    5   routed     +42.0     0           +11.7     none      0          79%   n/a       R44: without P4, 31.083 mW at Liberty slices
+t31   top    5   routed     +41.6     0           +11.8     none      0          79%   3,186     R44: thresholds mended, 1,839 hold cells
+so36  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R44: release 1.2 slice, SIGNOFF PASS, 28 passed
+so37  top    5   sign-off   +41.6     0           +11.3     none      0          79%   3,186     R44: SIGNOFF PASS, 29 passed, 119.8 mW, recorded
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

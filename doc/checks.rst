@@ -15,15 +15,15 @@ clock trees and repair buffers in place. The top netlist
 instances ``u_slice0`` to ``u_slice3`` and the four top memories
 ``u_sram0`` to ``u_sram3``. The slice netlist ``build/rneq_slice/8_final.v``
 holds ``rneq_slice`` with its two memories, so twelve memories are
-simulated in all. The layouts of the clean sign-off run R25 contain the
-cells below. The netlists leave out the fill, tap and decap cells, which
-carry no logic.
+simulated in all. The layouts of run R44 contain the cells below, spare
+cells among the logic cells. The netlists leave out the fill, tap and
+decap cells, which carry no logic.
 
 ===============  ==============  ===================  ==========
 Netlist          Logic cells     Fill, tap, decap     Memories
 ===============  ==============  ===================  ==========
-``rneq_top``     21,394          37,265               4
-``rneq_slice``   23,232          31,393               2 each
+``rneq_top``     19,933          37,309               4
+``rneq_slice``   23,474          31,010               2 each
 ===============  ==============  ===================  ==========
 
 The cells run from the kit's Verilog models with specify blocks off, so

@@ -62,25 +62,25 @@ of the hand-off, in ps. Every loaded net was annotated.
 =======  ======  =========  =========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  ======  =========  =========  ========  ========
-func     SS      35.42      0          35.32     0
-shift    SS      424.73     0          35.32     0
-capture  SS      424.73     0          35.32     0
-mbist    SS      35.42      0          35.32     0
-func     FF      136.93     0          11.36     0
-shift    FF      342.98     0          11.36     0
-capture  FF      342.98     0          11.36     0
-mbist    FF      136.93     0          11.36     0
+func     SS      30.50      0          37.83     0
+shift    SS      406.64     0          37.83     0
+capture  SS      406.64     0          37.83     0
+mbist    SS      30.50      0          37.83     0
+func     FF      136.57     0          11.77     0
+shift    FF      333.69     0          11.77     0
+capture  FF      333.69     0          11.77     0
+mbist    FF      136.57     0          11.77     0
 =======  ======  =========  =========  ========  ========
 
-The eight sessions took 47 s in all, on the layouts of the clean sign-off
-run R25. The worst setup path in ``func`` and ``mbist`` at SS lies inside
-slice 0, from the capture alignment registers to a soft-value output
-register (35.4 ps, against the slice's own +35.4 ps in the flow), and the
-worst hold path lies inside the slice's Booth-coded weight pipeline
-(``u_weights.output_booth`` to ``u_weights.output_offset``, 11.4 ps at FF).
-In the test modes the worst setup path is ``u_tap.tdo`` to the ``tdo`` pin,
-which keeps 94.7 ps in ``func`` at SS. The paths across the slice boundary
-have more slack than these, so the views hid no miss at this layout.
+The eight sessions took 28 s in all, on the layouts of run R44. The worst
+setup path in ``func`` and ``mbist`` at SS lies inside each slice, from
+the Booth-coded step weights to a partial sum of step 2 (``u_weights.step_booth[151]``
+to ``g_step[2].u_step.g_unit[2].partial_sum[5]``, 30.5 ps, against the
+slice's own +30.6 ps at sign-off). The worst hold path at FF runs from the
+slicer's output registers into the trainer (``u_slicer.data_q`` to
+``u_trainer.middle_carry[0]``, 11.8 ps). ``u_tap.tdo`` to the ``tdo`` pin
+keeps 93.7 ps in ``func`` at SS. The paths across the slice boundary have
+more slack than these, so the views hid no miss at this layout.
 
 4 Failing run
 =============

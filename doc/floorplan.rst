@@ -561,8 +561,8 @@ trim stage gives setup slack beyond 40 ps back as smaller cells. P4 is left
 out, because the tree builder turns its pin latencies into skew targets for
 every clock: with it the top's tree took 371 buffers instead of 267 and its
 clock power rose by 0.37 mW. The top meets setup (+41.6 ps) and hold (+11.3
-ps) at sign-off with 1,839 hold cells against 3,445 and 19,933 placed cells
-against 21,289, and the block's power at the capture window is 119.8 mW
+ps) at sign-off with 1,839 hold cells against 3,445 and 19,639 placed cells
+against 21,289 (spare cells aside), and the block's power at the capture window is 119.8 mW
 against release 1.3's 119.9 mW (run R44).
 
 3.7.3 Trials

@@ -102,7 +102,8 @@ Synthesized cells                   14,410       14,397       -0.09%
 Setup fell because the trim gives slack beyond 40 ps back as smaller
 cells; it stays above release 1.3's worst path of the block (+30.62 ps in
 the slice). Hold sits at the trim's margin. Cell area and wire fell with
-1,839 hold cells against 3,445 and 19,933 placed cells against 21,289. The
+1,839 hold cells against 3,445 and 19,639 placed cells against 21,289,
+spare cells aside. The
 excepted endpoints fell with the status synchronizer (26 flops to 2) and
 the scan paths that the exceptions cover. Exceptions (39), die and core
 area, latency, throughput and the drop (1.70% on VSS, 1.28% on VDD) are

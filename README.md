@@ -7,7 +7,7 @@ partitions, each running a quantized three-unit recurrent network unrolled
 over its window, and presents 32 PAM4 decisions a cycle. A snapshot path
 and an on-chip trainer fine-tune the weights in the field, an AHB-Lite port
 loads them offline, and full scan, March C- memory BIST and an IEEE 1149.1
-TAP give production test. The block holds 112,597 placed cells, without
+TAP give production test. The block holds 112,303 placed cells, without
 fill, decaps, taps and spare cells, 1,526 spare cells in metal-fixable
 groups, and twelve 256 x 64 SRAMs, at a warm-up depth of five steps. A
 4-bit revision, read in IDCODE and CONFIG, can be changed in the metal
@@ -44,7 +44,7 @@ sums, so its figures equal release 1.3's. The runs are recorded in
 | Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.70%; 2.4% on VSS in all scaled to 1.25 times; 1.72% with one VSS bump removed | R44, R18 |
 | Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R44, goals |
 | 16 scan chains, longest within 10% of shortest | 16 chains of 1,357 or 1,358 registers, 21,719 in all, spares outside | R44, test note |
-| About 118,000 cells | 112,597 placed cells (top 19,933 and four slices of 23,166), and 1,526 spare cells apart (294 and 4 x 308) | R44 |
+| About 118,000 cells | 112,303 placed cells (top 19,639 and four slices of 23,166), and 1,526 spare cells apart (294 and 4 x 308) | R44 |
 
 Power at the capture window is 119.8 mW (release 1.3: 119.9 mW).
 
@@ -133,7 +133,7 @@ the release 1.2 slice; the slices stay as they are.
   out surplus hold cells (P6, `flow/hold_trim.tcl`, findings L-1 to L-11),
   whose margin is the 10 ps margin plus the 1.5 ps gap to sign-off. The
   same stage gives setup slack beyond 40 ps back as smaller cells.
-- Top: 1,839 hold cells against 3,445, 19,933 placed cells against 21,289,
+- Top: 1,839 hold cells against 3,445, 19,639 placed cells against 21,289,
   250 clock buffers, setup +41.6 ps, hold +11.3 ps, 119.8 mW (R44).
 - A first candidate with P4 came out at 120.36 mW, and two attempts at
   120.22 and 120.18 mW (R43); with the mends and without P4 the block is

@@ -5,6 +5,7 @@
 module rneq_regs_read_pair (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              threshold_rst_n,
   input  logic              reg_request,
   input  logic [11:0]       reg_address,
   input  logic              reg_write,
@@ -66,6 +67,7 @@ module rneq_regs_read_pair (
 `endif
       .clk              (clk),
       .rst_n            (rst_n),
+      .threshold_rst_n  (threshold_rst_n),
       .reg_request      (reg_request),
       .reg_address      (reg_address),
       .reg_write        (reg_write),

@@ -42,23 +42,26 @@ module rneq_slice_decisions (
       .sym_valid      (sym_valid[c]),
       .decision_data  (decision_data[c]),
       .decision_write (decision_write[c]),
-      .decision_first (decision_first[c])
+      .decision_first (decision_first[c]),
+      .output_rst_n   ()
     );
   end
 
-  // Every output register loads on every edge, so all agree after the first.
-  logic known;
+  // Every output register loads on every edge, the reset copy after the
+  // first and the registers that it resets after the second, so all agree
+  // from then on.
+  logic [1:0] known;
 
-  initial known = 1'b0;
+  initial known = 2'b00;
 
   always_ff @(posedge clk) begin
-    known <= 1'b1;
+    known <= {known[0], 1'b1};
   end
 
   always_comb begin
     if (soft_valid)
       assume (soft_data[0] == soft_data[1]);
-    if (known)
+    if (known[1])
       assert (sym_data[0] == sym_data[1] && sym_valid[0] == sym_valid[1] &&
               decision_data[0] == decision_data[1] && decision_write[0] == decision_write[1] &&
               decision_first[0] == decision_first[1]);

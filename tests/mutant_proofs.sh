@@ -54,9 +54,9 @@ mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
 mutate rtl/rneq_slice_weights.sv 92 "$weight_term" \
   "end else if ((write || (b == 0 && k == 6)) && write_bank == b[0] && write_addr == k[4:0]) begin" \
   rneq_slice_weights_weight6.sv
-mutate rtl/rneq_slice.sv 172 "rneq_slice_weights #(" "rneq_slice_weights_mutant #(" \
+mutate rtl/rneq_slice.sv 178 "rneq_slice_weights #(" "rneq_slice_weights_mutant #(" \
   rneq_slice_m103.sv
-mutate rtl/rneq_slicer.sv 55 "if (!rst_n || !soft_valid) begin" "if (!rst_n) begin" \
+mutate rtl/rneq_slicer.sv 66 "if (!output_rst_n || !soft_valid) begin" "if (!output_rst_n) begin" \
   rneq_slicer_unclear.sv
 mutate rtl/rneq_weight_ctrl.sv 210 "wgt_bank <= ~bank;" "wgt_bank <= bank;" \
   rneq_weight_ctrl_active_loaded.sv
@@ -76,7 +76,7 @@ mutate rtl/rneq_capture.sv 230 "cap_select   <= read_memory[0];" \
 
 # Users of read_data that ignore read_valid, and a BIST collar that compares
 # in every cycle
-mutate rtl/rneq_regs.sv 440 "if (fetching && read_valid) begin" "if (fetching) begin" \
+mutate rtl/rneq_regs.sv 453 "if (fetching && read_valid) begin" "if (fetching) begin" \
   rneq_regs_fetch_unchecked.sv
 mutate rtl/rneq_trainer.sv 223 ".enable      (read_valid && arrival == 3'd0)," \
   ".enable      (arrival == 3'd0)," \
@@ -88,14 +88,14 @@ mutate rtl/rneq_sram.sv 98 "mismatch[i] <= check & |(rdata[8*i+:8] ^ {8{expected
 # Tops for the net checks: slice 2 reset from the pin, soft_data of slice 2
 # read by the capture control, read_data read by the weight controller, and
 # a capture control that also reads the slice words into cap_addr
-mutate rtl/rneq_top.sv 437 ".rst_n        (core_rst_n)," ".rst_n        (rst_n)," \
+mutate rtl/rneq_top.sv 471 ".rst_n        (core_rst_n)," ".rst_n        (rst_n)," \
   rneq_top_reset_apart.sv
-mutate rtl/rneq_top.sv 573 ".decision_data    (decision_data)," \
+mutate rtl/rneq_top.sv 608 ".decision_data    (decision_data)," \
   ".decision_data    (soft_data[2][63:0])," \
   rneq_top_soft_tapped.sv
-mutate rtl/rneq_top.sv 613 ".host_value      (host_value)," ".host_value      (read_data[15:0])," \
+mutate rtl/rneq_top.sv 648 ".host_value      (host_value)," ".host_value      (read_data[15:0])," \
   rneq_top_read_tapped.sv
-mutate rtl/rneq_top.sv 557 "rneq_capture u_capture (" "rneq_capture_mutant u_capture (" \
+mutate rtl/rneq_top.sv 592 "rneq_capture u_capture (" "rneq_capture_mutant u_capture (" \
   rneq_top_capture_tapped.sv
 mutate rtl/rneq_capture.sv 231 "cap_addr     <= read_index;" "cap_addr     <= read_index ^ cap_rdata[0][7:0];" \
   rneq_capture_tapped.sv

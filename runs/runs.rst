@@ -147,4 +147,6 @@ t30   top    5   routed     +42.0     0           +11.7     none      0         
 t31   top    5   routed     +41.6     0           +11.8     none      0          79%   3,186     R44: thresholds mended, 1,839 hold cells
 so36  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R44: release 1.2 slice, SIGNOFF PASS, 28 passed
 so37  top    5   sign-off   +41.6     0           +11.3     none      0          79%   3,186     R44: SIGNOFF PASS, 29 passed, 119.8 mW, recorded
+so38  both   5   sign-off   +41.6     0           +11.3     none      0          79%   3,186     R45: make signoff of 5102728, 17 of 17, sums equal
+rl5   both   5   release    +41.6     0           +11.3     none      0          n/a   n/a       R45: --release on R45's layouts
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

@@ -13,10 +13,9 @@ groups, and twelve 256 x 64 SRAMs, at a warm-up depth of five steps. A
 4-bit revision, read in IDCODE and CONFIG, can be changed in the metal
 layers alone.
 
-The layout of the present sources (revision 4) is signed off at its
-targets at both levels: the top laid out anew on the release 1.2 slice,
-with chains ordered by clock leaf, a stage that removes surplus hold
-cells, and three mends of the RTL. The slices follow the block's
+Release 1.4 (revision 4) is the signed-off release: the top laid out
+anew on the release 1.2 slice, with chains ordered by clock leaf, a stage
+that removes surplus hold cells, and three mends of the RTL. The slices follow the block's
 warm-up depth at every legal value, BIST_STATUS shows done only with the
 fail bits of the run that ended, and a word leaves the east outputs whole
 or not at all when `rst_n` falls. Release 1.3, the release 1.2 layout with
@@ -27,10 +26,15 @@ a metal-only fix, stays buildable from its own commit.
 ## Targets
 
 The table gives the specification's targets against the measured results
-of the present sources, commit 5921571 (later commits change documents and records only). Every figure comes from run R44,
-whole sign-off runs of both levels with `--record` and the project's own
-checks on the same layouts; The slice is that of release 1.2, by its
-sums, so its figures equal release 1.3's. The runs are recorded in
+of release 1.4, commit 5102728; later commits change documents, records
+and the landing tests of the mutant proofs only. Every figure comes from
+run R44, whole sign-off runs of both levels with `--record` and the
+project's own checks on the same layouts. R45, one `make signoff` on a
+clean clone of 5102728 with an empty `build/` and HOME, rebuilt both
+layouts equal to `release/1.4.sha256`, passed all 17 steps and left the
+recorded figures as committed, and `signoff run --release` passed at both
+levels on its layouts. The slice is that of release 1.2, by its sums, so
+its figures equal release 1.3's. The runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
@@ -50,9 +54,10 @@ Power at the capture window is 119.8 mW (release 1.3: 119.9 mW).
 
 ## Status
 
-Closed, with SIGNOFF PASS at both levels in R44 (slice 28 checks passed,
-top 29 passed with the slice's verdict, every goal of the configuration
-held): the layouts of the present sources, their sums in
+Closed, with SIGNOFF PASS at both levels in R44 and again in the clean
+run R45 (slice 28 checks passed, top 29 passed with the slice's verdict,
+every goal of the configuration held), and `signoff run --release` at
+both levels (R45): the layouts of release 1.4, their sums in
 `release/1.4.sha256`, and the figures in `runs/signoff.csv`. The goals
 hold the block to release 1.3's worst path (setup at least +30.62 ps),
 the 10 ps hold margin, release 1.3's power (119.901 mW) and its exceptions
@@ -124,8 +129,10 @@ whose own make `make release-1.3` uses.
 
 ## Release 1.4
 
-Release 1.4 (revision 4) lays the top out anew from the present sources on
-the release 1.2 slice; the slices stay as they are.
+Release 1.4 (revision 4) is commit 5102728 of the main branch, tagged
+`v1.4` where tags travel. It lays the top out anew from its sources on the
+release 1.2 slice; the slices stay as they are. `make signoff` rebuilds it
+and checks it against `release/1.4.sha256` (R45).
 
 - Plan and trials (R39, R40; *Lescar-RNEQ floorplan*, sections 3.7.2 and
   3.7.3; review findings K-1 to K-11): chains ordered by clock leaf once

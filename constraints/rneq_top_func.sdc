@@ -105,9 +105,14 @@ set_false_path -hold -from [get_ports trst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Fabric to core is synchronized, so it has no hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# Core to fabric, bounded like the other direction
+# Core to fabric, bounded like the other direction. The core reset enters
+# the fabric as the AHB slave's copy: a pair that it clears at once and
+# that releases on hclk, then a two-flop synchronizer. The bound covers the
+# release at the pair's clear pins and the path through their clear arcs
+# into the synchronizer's first stage.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Core to fabric is synchronized, so it has no hold relation
+# Core to fabric is synchronized, so it has no hold relation; the pair's
+# release resolves in its second flop
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # The TAP's BIST request enters clk through a two-flop synchronizer, and

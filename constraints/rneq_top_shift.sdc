@@ -70,8 +70,9 @@ set_input_delay  {*}$test_clock -min 0    [get_ports {tms tdi scan_in* scan_en}]
 set_output_delay {*}$test_clock -max 4500 [get_ports {tdo scan_out*}]
 set_output_delay {*}$test_clock -min 0    [get_ports {tdo scan_out*}]
 
-# The reset synchronizer is bypassed in test mode, so the tester drives
-# rst_n in step with tck like any other input.
+# The core reset synchronizer and the AHB slave's copy of the core reset
+# are bypassed in test mode, so the tester drives rst_n in step with tck
+# like any other input.
 set_input_delay  {*}$test_clock -max 4500 [get_ports rst_n]
 set_input_delay  {*}$test_clock -min 0    [get_ports rst_n]
 

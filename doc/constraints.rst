@@ -101,8 +101,9 @@ every other port but the clocks and ``trst_n``      tck    shift, capture   4500
 ``hresetn`` is released synchronously to ``hclk``, so it is an input on
 ``hclk`` with the AHB budget rather than an asynchronous port. ``rst_n`` in
 ``func`` and ``mbist`` and ``trst_n`` in every mode are asynchronous and are
-bounded instead (section 6). In test mode the reset synchronizer is
-bypassed, and the tester drives ``rst_n`` in step with ``tck``.
+bounded instead (section 6). In test mode the reset synchronizer and the
+AHB slave's copy of the core reset are bypassed, and the tester drives
+``rst_n`` in step with ``tck``.
 
 Every budget counts from the mean arrival of its clock at the registers, as
 the sign-off helper ``at_mean_arrival`` gives it. Before the clock tree it
@@ -218,7 +219,11 @@ No.    Modes         Paths                                      Exception       
 3      func, mbist   ``hclk`` to ``clk`` and back               max 1000 ps, no hold check      AHB handshake through two-flop
                                                                                                 synchronizers, with address, data and
                                                                                                 response held until the other side has
-                                                                                                synchronized the request
+                                                                                                synchronized the request. The core
+                                                                                                reset clears the slave's copy
+                                                                                                (``u_ahb.u_core_reset_catch``) at once,
+                                                                                                which releases on ``hclk`` ahead of a
+                                                                                                two-flop synchronizer
 4      func, mbist   ``tck`` to ``u_bist_start_sync``           max 1000 ps, no hold check      TAP BIST request through a two-flop
                                                                                                 synchronizer
 5      func, mbist   ``clk`` to the first stage of              max 1000 ps, no hold check      BIST done through a two-flop

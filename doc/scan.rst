@@ -150,6 +150,8 @@ Cells                        Count  Reason
 TAP (``u_tap``)              48     it controls test mode, and 11 of its flops have an
                                     asynchronous reset
 Core reset synchronizer      2      asynchronous reset, bypassed in test mode
+AHB slave's core reset copy  2      ``u_ahb.u_core_reset_catch``, asynchronous reset
+                                    from the core reset, bypassed in test mode
 ===========================  =====  ====================================================
 
 4 Lockup latches

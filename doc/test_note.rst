@@ -71,7 +71,8 @@ set, the following holds:
   ``hclk``). The slices take their ``clk`` from the core tree, so every scan
   register of the block runs on ``tck``.
 - The core reset synchronizer ``u_core_reset_sync`` is bypassed, and the
-  core reset follows the ``rst_n`` pin directly.
+  core reset follows the ``rst_n`` pin directly. So does the AHB slave's
+  copy of it, whose pair ``u_ahb.u_core_reset_catch`` is bypassed too.
 - The slice scan outputs reach the tail segments, and ``scan_out`` is
   enabled. Outside test mode ``scan_out`` is 0.
 
@@ -79,8 +80,9 @@ The muxes are AO22 cells, which can glitch when the select changes while
 a clock input is high. The select changes while ``tck`` is low, so ``clk``
 and ``hclk`` must be held low when SCAN_MODE is loaded and when test mode
 is left. ``hresetn`` is a synchronous reset of the AHB slave and is not
-bypassed, so it must be held high in test mode. The 48 cells of the TAP
-and the two flops of the core reset synchronizer are in no chain.
+bypassed, so it must be held high in test mode. The 48 cells of the TAP,
+the two flops of the core reset synchronizer and the two of
+``u_ahb.u_core_reset_catch`` are in no chain.
 
 3 Scan chains
 =============

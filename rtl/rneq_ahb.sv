@@ -28,6 +28,7 @@ module rneq_ahb (
   // Core side
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
   output logic        reg_request,
   output logic [11:0] reg_address,
   output logic        reg_write,
@@ -83,9 +84,24 @@ module rneq_ahb (
     .q   (acknowledge_sync)
   );
 
+  // A core reset of any length, also one that falls and rises between two
+  // hclk edges, clears this pair at once, and it stays low until the second
+  // hclk edge after the release. Its output falls at any time, so the
+  // two-flop synchronizer behind it gives the fabric a core_ready that
+  // changes only on hclk: it falls at the first or second hclk edge after
+  // core_rst_n falls.
+  logic core_reset_caught;
+
+  rneq_reset_sync u_core_reset_catch (
+    .clk       (hclk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_caught)
+  );
+
   rneq_sync u_core_reset_sync (
     .clk (hclk),
-    .d   (core_rst_n),
+    .d   (core_reset_caught),
     .q   (core_ready)
   );
 

@@ -105,6 +105,7 @@ module rneq_top #(
     .ahb_hresp      (ahb_hresp),
     .clk            (core_clk),
     .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
     .reg_request    (reg_request),
     .reg_address    (reg_address),
     .reg_write      (reg_write),

@@ -197,7 +197,7 @@ reason = "the core reset asserts at once through the synchronizer's asynchronous
 scheme = "reset"
 from   = ["u_core_reset_sync.second_stage"]
 modes  = ["func", "mbist"]
-reason = "the synchronized core reset, also sent into the fabric domain through a two-flop synchronizer so the AHB slave answers ERROR while the core is in reset"
+reason = "the synchronized core reset, which also clears the AHB slave's copy in the fabric domain (u_ahb.u_core_reset_catch) at once; that pair releases on hclk, and a two-flop synchronizer behind it gives the slave a ready bit that changes only on hclk, so a core reset of any length, also one between two hclk edges, makes the slave answer ERROR"
 
 [[crossing]]
 scheme = "other"

@@ -61,6 +61,7 @@ step "BIST_STATUS with skewed crossing bits" bash tests/bist_status.sh
 step "east outputs at rst_n with skewed reset arrival" bash tests/output_reset.sh
 step "east outputs at rst_n with written thresholds" \
   env OUTPUT_RESET_THRESHOLDS="-96 24 80" OUTPUT_RESET_WORK=build/tb/output_reset_thresholds bash tests/output_reset.sh
+step "AHB write held at a short rst_n pulse" bash tests/ahb_core_reset.sh
 step "mutant proofs and their negative controls" make -s mutant-proofs
 
 # ----------------------------------------------------------------------------

@@ -116,7 +116,7 @@ because each lane's trees are balanced only within the lane.
 =============
 
 The TAP has a 4-bit instruction register with IDCODE (0001, reading
-0x4A5C0001, revision 4), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS
+0x5A5C0001, revision 5), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS
 (0110) and BYPASS (1111 and every unused code). SCAN_MODE puts ``tck`` on
 every clock tree of the block, bypasses the core reset synchronizer and
 enables ``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain

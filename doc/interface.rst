@@ -132,8 +132,8 @@ Offset    Name            Access  Reset        Fields
 
 CONFIG is read-only and holds the depth D in WARMUP_STEPS and the
 metal-programmable revision of the block in REVISION (section 8). Release
-1.4 has D = 5 and revision 4, so CONFIG reads 0x45. Releases 1.2 and 1.3
-read 0x25 and 0x35.
+1.5 has D = 5 and revision 5, so CONFIG reads 0x55. Releases 1.2 to 1.4
+read 0x25, 0x35 and 0x45.
 
 The STATUS fields are listed below.
 
@@ -304,7 +304,7 @@ reset, and the core starts a run on its rising edge.
 ===========  ======  ==========  =========================================================
 Instruction  Code    Data reg.   Function
 ===========  ======  ==========  =========================================================
-IDCODE       0001    32 bits     reads 0x4A5C0001 (version 4, part 0xA5C0, maker field 0)
+IDCODE       0001    32 bits     reads 0x5A5C0001 (version 5, part 0xA5C0, maker field 0)
 SCAN_MODE    0100    1 bit       bypass register; holds the block in test mode
 BIST_RUN     0101    1 bit       bypass register; Update-IR starts a BIST run if none runs
 BIST_STATUS  0110    13 bits     bit 0 done, bits 12:1 fail bits of memories 0 to 11,
@@ -365,10 +365,11 @@ Release  Revision  IDCODE      CONFIG
 1.2      2         0x2A5C0001  0x25
 1.3      3         0x3A5C0001  0x35
 1.4      4         0x4A5C0001  0x45
+1.5      5         0x5A5C0001  0x55
 =======  ========  ==========  ======
 
 Release 1.3 was made by a metal-only fix of the release 1.2 layout of the
 top, in which the V1 via of revision bit 0 moved from its tie-low to its
-tie-high cell (*Lescar-RNEQ hand-off set*, section 7.4). Release 1.4 has
-new base layers, because the top is synthesized and laid out anew, so its
-revision is set in the RTL and not by a metal fix.
+tie-high cell (*Lescar-RNEQ hand-off set*, section 7.4). Releases 1.4 and
+1.5 have new base layers, because the top is synthesized and laid out anew
+in each, so their revisions are set in the RTL and not by a metal fix.

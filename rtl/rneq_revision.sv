@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rneq_revision #(
-  parameter logic [3:0] REVISION = 4'd4
+  parameter logic [3:0] REVISION = 4'd5
 ) (
   output logic [3:0] revision
 );

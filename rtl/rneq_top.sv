@@ -137,7 +137,7 @@ module rneq_top #(
   logic [3:0]  revision;
 
   rneq_revision #(
-    .REVISION (4'd4)
+    .REVISION (4'd5)
   ) u_revision (
     .revision (revision)
   );

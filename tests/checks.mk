@@ -16,7 +16,7 @@ endef
 .PHONY: reset-four-state reset-four-state-broken bist-final bist-final-broken
 
 # The revision that the final netlists of the present sources read
-REVISION := 4
+REVISION := 5
 
 # ----------------------------------------------------------------------------
 # Four-state reset

@@ -1,12 +1,12 @@
 #!/bin/bash
 # ============================================================================
-# cmd_refused.sh: STATUS bit 12 (CMD_REFUSED) and revision 4 on a netlist
+# cmd_refused.sh: STATUS bit 12 (CMD_REFUSED) and revision 5 on a netlist
 # ============================================================================
 
 # Runs tests/cmd_refused_tb.sv on a top netlist and the slice netlist with
 # the kit's cell models. CMD_REFUSED_TOP and CMD_REFUSED_SLICE name the
 # netlists (the final top and slice of the present layout by
-# default), CMD_REFUSED_REVISION the revision that they must read (4), and
+# default), CMD_REFUSED_REVISION the revision that they must read (5), and
 # CMD_REFUSED_WORK the work folder. Exits with 0 when every check passed,
 # 1 when a check failed, and 2 when an input is missing or the run ended
 # without its closing line (a time-out among them).
@@ -18,7 +18,7 @@ cd "$root"
 
 top_netlist=${CMD_REFUSED_TOP:-build/rneq_top/8_final.v}
 slice_netlist=${CMD_REFUSED_SLICE:-build/rneq_slice/8_final.v}
-revision=${CMD_REFUSED_REVISION:-4}
+revision=${CMD_REFUSED_REVISION:-5}
 work=${CMD_REFUSED_WORK:-build/cmd_refused/run}
 simulate=${SIMULATE:-tools/simulate.sh}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell

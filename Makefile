@@ -64,7 +64,7 @@ $(SLICE)_BLACKBOXES      :=
 $(SLICE)_RTL             := $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/$(SLICE).json"))["files"])')
 
 # The top sees the routed slice through its views, the slow one for setup
-# and the fast one for hold. Release 1.4 keeps the slice of release 1.2,
+# and the fast one for hold. Release 1.5 keeps the slice of release 1.2,
 # which the rebuild of release 1.3 lays out from its commit and checks
 # against its sums; the slice of the present sources is laid out in
 # $(BUILD)/$(SLICE) for trials (run R42).
@@ -239,7 +239,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include tests/proofs.mk
 -include flow/release_1_3.mk
 -include flow/views_compare.mk
--include flow/release_1_4.mk
+-include flow/release_1_5.mk
 -include tests/release_equiv.mk
 -include flow/trials.mk
 -include flow/baseline.mk
@@ -260,7 +260,7 @@ KIT_SRAM     := $(shell echo 'source flow/kit.tcl; puts $$sram_master' | tclsh)
 .PHONY: place slice top views-slice early-defs clean-slice clean-top
 place: place-$(SLICE) place-$(TOP)
 slice: signoff-files-$(SLICE) views-$(SLICE)
-top:   release-1.3 signoff-files-$(TOP) views-$(TOP) release-1.4-layout
+top:   release-1.3 signoff-files-$(TOP) views-$(TOP) release-1.5-layout
 views-slice: views-$(SLICE)
 
 # The slice's views come from the rebuild of release 1.3.

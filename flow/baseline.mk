@@ -189,14 +189,14 @@ baseline-cells:
 	@sed -n '1,/^all counted/p' $(BASELINE_OUT)/cells.txt
 
 # ----------------------------------------------------------------------------
-# Release 1.4
+# Release 1.5
 # ----------------------------------------------------------------------------
 
-# The same measurements on release 1.4's layouts, whose stage databases lie
+# The same measurements on release 1.5's layouts, whose stage databases lie
 # beside their finals; the top's include the hold trim.
-BASELINE_1_4 := BASELINE_LAYOUT=$(BUILD)/release_1.4 BASELINE_STAGES=$(BUILD)/release_1.4 BASELINE_OUT=$(BUILD)/baseline_1.4 \
+BASELINE_1_5 := BASELINE_LAYOUT=$(BUILD)/release_1.5 BASELINE_STAGES=$(BUILD)/release_1.5 BASELINE_OUT=$(BUILD)/baseline_1.5 \
   BASELINE_SIGNOFF=$(BUILD)/signoff BASELINE_DATABASES_final_$(TOP)="6_cts 7_route 7_eco 7_trim 8_final"
 
-.PHONY: baseline-1.4
-baseline-1.4:
-	@$(MAKE) -s baseline baseline-power baseline-cells $(BASELINE_1_4) PYTHON=$(PYTHON)
+.PHONY: baseline-1.5
+baseline-1.5:
+	@$(MAKE) -s baseline baseline-power baseline-cells $(BASELINE_1_5) PYTHON=$(PYTHON)

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Release 1.3 (revision 3) is the release 1.2 layout with a metal-only fix
-# of the top. The present sources carry revision 4 for the new base layers
-# of release 1.4, so release 1.3 is no longer built from them: its RTL,
+# of the top. The present sources carry revision 5 for the new base layers
+# of release 1.5, so release 1.3 is no longer built from them: its RTL,
 # scripts and sign-off configuration are unpacked from its commit into a
 # tree of their own, and that tree's own make builds and checks it. Its
 # base, release 1.2, is unpacked by the same make from the history, which
@@ -55,7 +55,7 @@ release-1.3-signoff: $(RELEASE_1_3_DIR)/commit.txt
 	  grep -E '^(-- |SIGNOFF|[0-9]+ passed)' $(RELEASE_1_3_DIR)/signoff.log; \
 	  [ $$status -eq 0 ] && grep -q '^[0-9][0-9]* passed, 0 failed$$' $(RELEASE_1_3_DIR)/signoff.log
 
-# Release 1.3's hand-off, which release 1.4's views are held to, from its
+# Release 1.3's hand-off, which release 1.5's views are held to, from its
 # own make on its layouts
 .PHONY: release-1.3-handoff
 release-1.3-handoff: $(RELEASE_1_3_DIR)/commit.txt

@@ -9,12 +9,12 @@ design  = "designs/rneq_slice.json"
 # Files
 # ----------------------------------------------------------------------------
 
-# Release 1.4's folder holds the top laid out from the present sources and
+# Release 1.5's folder holds the top laid out from the present sources and
 # the slice of release 1.2 (run R42). Release 1.3 is signed off from its own
 # commit, in a tree of its own; -D layout=. reads the levels of the build
 # folder, among them the slice of the present sources.
 [vars]
-layout = "release_1.4"
+layout = "release_1.5"
 
 [files]
 synth = "build/$layout/rneq_slice/1_synth.v"
@@ -114,10 +114,10 @@ names  = ["test_mode"]
 reason = "the slice's clock gates take scan_en as their test enable, so test mode has no load inside the slice; the pin stays in the partition's test interface"
 
 # ----------------------------------------------------------------------------
-# Release 1.4 bounds
+# Release bounds
 # ----------------------------------------------------------------------------
 
-# No path of release 1.4 may end below release 1.3's worst: setup at its
+# No path of release 1.5 may end below release 1.3's worst: setup at its
 # slice's worst path, hold at the project's 10 ps margin.
 [[goal]]
 figure = "setup_slack_ns"

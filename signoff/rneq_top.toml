@@ -9,12 +9,12 @@ design  = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 
-# Release 1.4's folder holds the top laid out from the present sources and
+# Release 1.5's folder holds the top laid out from the present sources and
 # the slice of release 1.2 (run R42). Release 1.3 is signed off from its own
 # commit, in a tree of its own; -D layout=. reads the levels of the build
 # folder, among them the slice of the present sources.
 [vars]
-layout = "release_1.4"
+layout = "release_1.5"
 
 [files]
 synth = "build/$layout/rneq_top/1_synth.v"
@@ -226,10 +226,10 @@ from   = ["u_ahb.response_error", "u_ahb.response_data"]
 reason = "held by the core from its acknowledgement until the request falls; the fabric side reads them when its synchronized acknowledgement rises"
 
 # ----------------------------------------------------------------------------
-# Release 1.4 bounds
+# Release bounds
 # ----------------------------------------------------------------------------
 
-# No path of release 1.4 may end below release 1.3's worst: setup at its
+# No path of release 1.5 may end below release 1.3's worst: setup at its
 # slice's worst path, hold at the project's 10 ps margin.
 [[goal]]
 figure = "setup_slack_ns"

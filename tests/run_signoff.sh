@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_signoff.sh: release 1.4 layouts, sign-off and own checks
+# run_signoff.sh: release 1.5 layouts, sign-off and own checks
 # ============================================================================
 
 set -u
@@ -40,20 +40,20 @@ mkdir -p build/signoff
 
 # ----------------------------------------------------------------------------
 # Release 1.3, from its commit: its layouts against its sums and its
-# hand-off, which release 1.4's views are held to
+# hand-off, which release 1.5's views are held to
 # ----------------------------------------------------------------------------
 
 step "release 1.3 layouts from its commit, against its sums" make -s release-1.3 PYTHON="$PYTHON"
 step "release 1.3 hand-off" make -s release-1.3-handoff PYTHON="$PYTHON"
 
-RELEASE="LAYOUT=build/release_1.4"
+RELEASE="LAYOUT=build/release_1.5"
 
 # ----------------------------------------------------------------------------
 # Layout of the top from the present sources
 # ----------------------------------------------------------------------------
 
 step "top to GDS and views on the release 1.2 slice" make -s top PYTHON="$PYTHON"
-step "release 1.4 layout sums" make -s release-1.4-sums PYTHON="$PYTHON"
+step "release 1.5 layout sums" make -s release-1.5-sums PYTHON="$PYTHON"
 
 # ----------------------------------------------------------------------------
 # Sign-off, the slice first, since the top's levels check reads its report

@@ -139,7 +139,11 @@ set timing_modes         {func shift capture mbist}
 set sram_clock_pin       clk
 set port_buffer_cell     BUFx4_ASAP7_75t_R
 set clock_wire_layer     M5
-set cts_buffers          {BUFx12_ASAP7_75t_L}
+# The tree builder sizes each cell by its load from these. With BUFx12
+# alone, the leaves of a gated group whose registers placement scatters
+# drove one to seven registers each with the largest cell, and the top's
+# clock power rose by 0.14 mW over release 1.4's (run R46).
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer      BUFx12f_ASAP7_75t_L
 set cts_max_skew         30
 set hold_margin          10

@@ -264,9 +264,12 @@ Reset        Effect at the ports
              third ``clk`` edge after ``rst_n`` rises. An AHB access that the core has not
              answered when ``rst_n`` falls ends with ERROR, and one that it has answered can
              still end with OKAY up to two ``hclk`` cycles after the fall. The accesses that
-             follow get an ERROR response without waiting for the core. This holds for a pulse
-             of any length, also one that falls and rises between two ``hclk`` edges, because
-             the core reset clears the slave's copy of it at once. The slave serves every
+             follow get an ERROR response without waiting for the core, and one whose address
+             phase is sampled from the third ``hclk`` edge after the fall gets its two-cycle
+             ERROR response at once (from the fourth edge when the fall comes within a setup
+             time of an ``hclk`` edge). This holds for a pulse of any length, also one that
+             falls and rises between two ``hclk`` edges, because the core reset clears the
+             slave's copy of it at once. The slave serves every
              transfer whose address phase is sampled from the sixth ``hclk`` edge after the
              second ``clk`` edge after ``rst_n`` rises. ``sym_valid`` and ``sym_data`` change
              only at ``clk`` edges. One register of the output stage

@@ -15,14 +15,14 @@ clock trees and repair buffers in place. The top netlist
 instances ``u_slice0`` to ``u_slice3`` and the four top memories
 ``u_sram0`` to ``u_sram3``. The slice netlist ``build/rneq_slice/8_final.v``
 holds ``rneq_slice`` with its two memories, so twelve memories are
-simulated in all. The layouts of run R44 contain the cells below, spare
+simulated in all. The layouts of run R46 contain the cells below, spare
 cells among the logic cells. The netlists leave out the fill, tap and
 decap cells, which carry no logic.
 
 ===============  ==============  ===================  ==========
 Netlist          Logic cells     Fill, tap, decap     Memories
 ===============  ==============  ===================  ==========
-``rneq_top``     19,933          37,309               4
+``rneq_top``     19,835          38,017               4
 ``rneq_slice``   23,474          31,010               2 each
 ===============  ==============  ===================  ==========
 
@@ -89,17 +89,17 @@ Output               Expected      Reason
 2.3 Result
 ----------
 
-The check passes on the final netlists, and the runs are listed below.
-The run time is the wall time of the script, with the cell models prepared
-and the simulation built from scratch.
+The check passes on the final netlists of R46, and the runs are listed
+below. The run time is the wall time of the script, with the cell models
+prepared and the simulation built from scratch.
 
 ============================  =====================  ====  ==========
 Run                           Verdict                Exit  Wall time
 ============================  =====================  ====  ==========
-all resets applied            14 passed, 0 failed    0     1.0 s
-``trst_n`` never asserted     0 passed, 14 failed    1     1.4 s
-``rst_n`` never asserted      10 passed, 4 failed    1     1.0 s
-``hresetn`` never asserted    8 passed, 6 failed     1     1.0 s
+all resets applied            14 passed, 0 failed    0     0.5 s
+``trst_n`` never asserted     0 passed, 14 failed    1     1.0 s
+``rst_n`` never asserted      10 passed, 4 failed    1     0.7 s
+``hresetn`` never asserted    8 passed, 6 failed     1     0.5 s
 ============================  =====================  ====  ==========
 
 The run without ``trst_n`` is the seen-to-fail run of the check. Every
@@ -180,8 +180,7 @@ fail bits are set and the check ends with 6 passed and 2 failed.
 The CMD_REFUSED check drives the top's AHB port on the final netlists. In
 release 1.3 STATUS bit 12 comes from spare cells of the top, and the check
 expects revision 3 there (``+revision=3``); on the present sources it
-expects revision 4. After
-the resets it reads STATUS, writes a COMMAND with two bits set, which the
+expects revision 5. After the resets it reads STATUS, writes a COMMAND with two bits set, which the
 core refuses, and reads STATUS twice, then writes ABORT, which the core
 accepts, and reads STATUS twice more. It repeats the pair with TRAIN
 without a valid snapshot, and reads CONFIG over AHB and IDCODE through the
@@ -194,8 +193,8 @@ STATUS after reset                     bit 12 clear
 refused COMMAND (two bits)             ERROR, then bit 12 set in two reads
 accepted ABORT                         OKAY, then bit 12 clear in two reads
 TRAIN without a valid snapshot         ERROR, then bit 12 set, cleared by ABORT
-CONFIG                                 0x45 (revision 4, depth 5)
-IDCODE                                 0x4A5C0001
+CONFIG                                 0x55 (revision 5, depth 5)
+IDCODE                                 0x5A5C0001
 =====================================  ==========================================
 
 ``make cmd-refused-broken`` runs the same bench on the release 1.2 top,

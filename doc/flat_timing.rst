@@ -62,25 +62,25 @@ of the hand-off, in ps. Every loaded net was annotated.
 =======  ======  =========  =========  ========  ========
 Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =======  ======  =========  =========  ========  ========
-func     SS      30.50      0          37.83     0
-shift    SS      406.64     0          37.83     0
-capture  SS      406.64     0          37.83     0
-mbist    SS      30.50      0          37.83     0
-func     FF      136.57     0          11.77     0
-shift    FF      333.69     0          11.77     0
-capture  FF      333.69     0          11.77     0
-mbist    FF      136.57     0          11.77     0
+func     SS      30.50      0          33.90     0
+shift    SS      382.95     0          33.90     0
+capture  SS      382.95     0          33.90     0
+mbist    SS      30.50      0          33.90     0
+func     FF      138.78     0          11.86     0
+shift    FF      318.58     0          11.86     0
+capture  FF      318.58     0          11.86     0
+mbist    FF      138.78     0          11.86     0
 =======  ======  =========  =========  ========  ========
 
-The eight sessions took 28 s in all, on the layouts of run R44. The worst
-setup path in ``func`` and ``mbist`` at SS lies inside each slice, from
-the Booth-coded step weights to a partial sum of step 2 (``u_weights.step_booth[151]``
-to ``g_step[2].u_step.g_unit[2].partial_sum[5]``, 30.5 ps, against the
-slice's own +30.6 ps at sign-off). The worst hold path at FF runs from the
-slicer's output registers into the trainer (``u_slicer.data_q`` to
-``u_trainer.middle_carry[0]``, 11.8 ps). ``u_tap.tdo`` to the ``tdo`` pin
-keeps 93.7 ps in ``func`` at SS. The paths across the slice boundary have
-more slack than these, so the views hid no miss at this layout.
+The eight sessions ran on the layouts of run R46. The worst setup path in
+``func`` and ``mbist`` at SS lies inside each slice, from the Booth-coded
+step weights to a partial sum of step 2 (``u_weights.step_booth[151]`` to
+``g_step[2].u_step.g_unit[2].partial_sum[5]``, 30.5 ps, against the slice's
+own +30.6 ps at sign-off). The worst hold path at FF runs between two
+threshold registers of the register file (``u_regs.thresh_high[2]`` to
+``u_regs.thresh_mid[4]``, 11.9 ps). ``u_tap.tdo`` to the ``tdo`` pin keeps
+95.5 ps in ``func`` at SS. The paths across the slice boundary have more
+slack than these, so the views hid no miss at this layout.
 
 4 Failing run
 =============

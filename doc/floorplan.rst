@@ -565,6 +565,18 @@ ps) at sign-off with 1,839 hold cells against 3,445 and 19,639 placed cells
 against 21,289 (spare cells aside), and the block's power at the capture window is 119.8 mW
 against release 1.3's 119.9 mW (run R44).
 
+Release 1.5 lays the top out again with the same plan, after a mend of
+the AHB slave. In its first layout the tree of ``clk`` took 245 BUFx12
+cells against 218 for the same registers, because placement had put a few
+registers of gated groups far from the rest, and each got a leaf of its
+own (``u_window.u_hold_gate`` took 30 buffers for 222 registers, against
+12). The block then came out at 119.96 mW. The top's tree builder now sizes
+each cell by its load, from BUFx4 to BUFx12. The top meets setup (+89.4
+ps) and hold (+11.1 ps) at sign-off with 1,570 hold cells and 19,541 placed
+cells (spare cells aside), its clock tree takes 1.48 mW against 1.57 in
+release 1.4, and the block's power at the capture window is 119.7 mW (run
+R46).
+
 3.7.3 Trials
 ~~~~~~~~~~~~
 

@@ -116,28 +116,27 @@ the hand-off files, each of which fails the target:
 3. The pins of each LEF are compared with the pins of the final DEF by
    name, direction, layer and rectangle.
 
-The table gives the timing of step 1 on the hand-off of run R44, in ps.
+The table gives the timing of step 1 on the hand-off of run R46, in ps.
 
 ======  ==========  ===========  =========  ==========
 Corner  Setup       Layout       Hold       Layout
 ======  ==========  ===========  =========  ==========
-SS      41.59       41.6         43.60      43.6
-FF      136.57      136.6        11.77      11.8
+SS      89.44       89.4         33.90      33.9
+FF      138.78      138.8        11.86      11.9
 ======  ==========  ===========  =========  ==========
 
 Every loaded net was annotated. The black box compiled and ran with the
 top's RTL, and the LEF pins matched the DEF at both levels (288 pins and
 1,960 shapes in the slice, 396 pins and 957 shapes in the top). The port
 check found all 286 port bits of the slice and 394 of the top in each LEF
-and Liberty file. In R44 the hand-off took 17 s and the read-back, with its
-failing inputs, 7 s.
+and Liberty file.
 
 6 Checks seen to fail
 =====================
 
 ``make readback-broken`` gives each check a bad input made from the
 hand-off, and passes only if the check fails by its own verdict. The table
-lists the inputs. Every check rejected its input on the hand-off of R44.
+lists the inputs. Every check rejected its input on the hand-off of R46.
 
 ======================  ================================================  ====================================
 Check                   Bad input                                         Verdict

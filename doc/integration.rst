@@ -79,15 +79,15 @@ keep-out, so these pads are not connected to the block and are not among
 its sources in the drop analysis, which takes 20 VDD and 17 VSS pads. The
 chip must connect them to the PLL's supply.
 
-The figures below come from the sign-off run R44, at the capture
+The figures below come from the sign-off run R46, at the capture
 window of the workload, which is the peak load of the specification.
 
 ==========================================  ==========================  ====
 Figure                                      Value                       Run
 ==========================================  ==========================  ====
-Power at the peak load                      119.8 mW                    R44
-Static IR drop of the top                   1.70% on VSS, 1.28% on VDD  R44
-Static IR drop of the slice                 0.20%                       R44
+Power at the peak load                      119.7 mW                    R46
+Static IR drop of the top                   1.70% on VSS, 1.28% on VDD  R46
+Static IR drop of the slice                 0.20%                       R46
 ==========================================  ==========================  ====
 
 5 Eight lanes
@@ -118,8 +118,9 @@ because each lane's trees are balanced only within the lane.
 The TAP has a 4-bit instruction register with IDCODE (0001, reading
 0x5A5C0001, revision 5), SCAN_MODE (0100), BIST_RUN (0101), BIST_STATUS
 (0110) and BYPASS (1111 and every unused code). SCAN_MODE puts ``tck`` on
-every clock tree of the block, bypasses the core reset synchronizer and
-enables ``scan_out``. The 16 chains then shift with ``scan_en`` high. Each chain
+every clock tree of the block, bypasses the core reset synchronizer and the
+AHB slave's copy of the core reset, and enables ``scan_out``. The 16 chains
+then shift with ``scan_en`` high. Each chain
 runs through a head of top registers, a lockup latch, one chain of one
 slice, the slice's end latch and a tail of top registers. The chains hold
 1,357 or 1,358 registers, 21,719 in all, CMD_REFUSED among them. They
@@ -150,7 +151,7 @@ results.
 
 Both levels are signed off. Sign-off ended in SIGNOFF PASS for the slice
 (28 checks passed) and for the top (29 checks passed, with the slice's
-verdict) in R44, with no DRC or router violation, and the views below come
+verdict) in R46, with no DRC or router violation, and the views below come
 from its layouts. The slice is that of release 1.2, by its sums. ``make
 handoff`` collects them for each level, with this note and the test note,
 and writes their sums.
@@ -158,22 +159,22 @@ and writes their sums.
 =======================  =============================================================  ======
 View                     Content                                                        Source
 =======================  =============================================================  ======
-GDS                      routed layout with the kit's cells merged in, the top with     R44
+GDS                      routed layout with the kit's cells merged in, the top with     R46
                          the slice's layout. The memory cells ``fakeram_256x64`` are
                          empty, because the kit has an abstract of them only
-LEF                      abstract with pins and obstructions. The slice blocks M1 to    R44
+LEF                      abstract with pins and obstructions. The slice blocks M1 to    R46
                          M6 over its whole outline
-Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R44
+Liberty SS, TT, FF       timing model of the routed level at 0.63 V and 100 C, 0.70 V   R46
                          and 25 C, and 0.77 V and 0 C
-Netlist                  routed Verilog netlist with clock trees and repair buffers,    R44
+Netlist                  routed Verilog netlist with clock trees and repair buffers,    R46
                          without fill, decap and tap cells
-SPEF                     parasitics extracted from the routed layout                    R44
-SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R44
+SPEF                     parasitics extracted from the routed layout                    R46
+SDC                      one file for each mode (``func``, ``shift``, ``capture``,      R46
                          ``mbist``) and corner (SS, FF), with the port budgets written
                          out against fixed reference pins
-Black-box Verilog        ports of the level only, in the order of the netlist           R44
-Pin-order file           order of the pins along each edge, by interface and bit        R44
-Pin table                every pin with its edge, layer and offset, from the final DEF  R44
+Black-box Verilog        ports of the level only, in the order of the netlist           R46
+Pin-order file           order of the pins along each edge, by interface and bit        R46
+Pin table                every pin with its edge, layer and offset, from the final DEF  R46
 =======================  =============================================================  ======
 
 The hand-off is read back as an integrator would: the top timed on its
@@ -186,8 +187,8 @@ corners.
 =====  ===========  ==========  ====
 Level  Setup (ps)   Hold (ps)   Run
 =====  ===========  ==========  ====
-slice  +30.6        +12.3       R44
-top    +41.6        +11.3       R44
+slice  +30.6        +12.3       R46
+top    +89.4        +11.1       R46
 =====  ===========  ==========  ====
 
 8 Not covered

@@ -44,13 +44,14 @@ BYPASS       1111    bypass         1       every unused opcode selects the bypa
 The bypass register captures 0. The IDCODE value holds the block's
 revision as its version in bits 31:28, part number 0xA5C0 in bits 27:12, a
 manufacturer field of 0 in bits 11:1 and the mandatory 1 in bit 0. The
-present sources give revision 4, that of release 1.4. Release 1.3 dies
-read version 3 (0x3A5C0001) and take the scan patterns of release 1.3,
-which are built from that release's own commit, because the chains of
-release 1.4 differ. Release 1.2 reads version 2 (0x2A5C0001), and releases
-1.0 and 1.1 read version 1 (0x1A5C0001). The revision comes from one pair
-of tie cells for each bit and can be altered by a metal-only change, one
-tie-cell pair a bit, as the *Lescar-RNEQ interface* describes in section 8.
+present sources give revision 5, that of release 1.5. Release 1.4 dies
+read version 4 (0x4A5C0001) and release 1.3 dies version 3 (0x3A5C0001),
+and each takes the scan patterns of its own release, which are built from
+that release's commit, because the chains of release 1.5 differ. Release
+1.2 reads version 2 (0x2A5C0001), and releases 1.0 and 1.1 read version 1
+(0x1A5C0001). The revision comes from one pair of tie cells for each bit
+and can be altered by a metal-only change, one tie-cell pair a bit, as the
+*Lescar-RNEQ interface* describes in section 8.
 IDCODE and BIST status share one 32-bit shift register, of which only the
 low 13 bits shift under BIST_STATUS.
 
@@ -132,30 +133,24 @@ A fix that puts a spare flop into the function costs scan in three ways:
   others. The tables of this note must then be written again from the fixed
   netlist.
 
-3.4 Changes since release 1.3
+3.4 Changes since release 1.4
 -----------------------------
 
-Release 1.4 is a new layout of the top on the slice of release 1.2, so its
-patterns are written from its own netlists. Release 1.3's patterns do not
-fit, for four reasons:
+Release 1.5 is a new layout of the top on the slice of release 1.2, so its
+patterns are written from its own netlists. Release 1.4's patterns do not
+fit, for three reasons:
 
-* The top reads revision 4 (IDCODE 0x4A5C0001, CONFIG 0x45).
-* STATUS bit 12, CMD_REFUSED, which release 1.3 held in the unscanned spare
-  flop ``spare_g14_dffr_0``, is a register of the RTL in release 1.4.
-  Synthesis makes it a scan flop and stitching puts it into chain 4. Every
-  flop of the block outside the TAP and the core reset synchronizer is in a
-  chain again, and the spare flop of group 14 is free.
-* The BIST result enters ``tck`` through a synchronizer for done alone,
-  one more done register and 12 fail-flag registers (``bist_fail_tck``, in
-  chains 2 and 3), in place of 13 two-flop synchronizers, and the slicer
-  holds one more register, its copy of the core reset (``output_rst_n``, in
-  chain 7). The chains hold 21,719 registers, 1,357 or 1,358 each.
-* Once the clock tree stands, every run of registers that stitching linked
-  directly between ports, lockups and slice pins is ordered again by clock
-  leaf, keeping its first and last register and its members. The order
-  inside the top's segments therefore differs from release 1.3's, while the
-  head and tail lengths and the segment ends of the table in section 3.2
-  follow stitching. The slice chains are those of release 1.2.
+* The top reads revision 5 (IDCODE 0x5A5C0001, CONFIG 0x55).
+* The AHB slave takes the core reset through two more flops,
+  ``u_ahb.u_core_reset_catch``, which the core reset clears. They are in no
+  chain and are bypassed in test mode, so the fabric's synchronizer pair
+  ``u_ahb.u_core_reset_sync`` (chain 0) takes ``rst_n`` there as before.
+* The top is placed anew, so stitching and the reorder by clock leaf give
+  other runs of registers. CMD_REFUSED (``u_regs.cmd_refused``) is in chain
+  2, the fail-flag registers ``bist_fail_tck`` in chains 2 and 3, and the
+  slicer's copy of the core reset (``output_rst_n``) in chain 7. The chains
+  hold 21,719 registers, 1,357 or 1,358 each, and the slice chains are
+  those of release 1.2.
 
 The chain and lockup tables of this note are traced in the final netlists,
 after the reorder.
@@ -247,8 +242,8 @@ The results below come from the TAP-driven run on the final netlists
 (``make bist-final-broken``), which must set all twelve fail bits. Both use
 the kit's cell models at zero delay. Before the BIST run, each reads IDCODE
 through the TAP and CONFIG over AHB, and fails unless they give the
-expected revision. On the present sources this is revision 4 of release
-1.4 (IDCODE 0x4A5C0001, CONFIG 0x45). The testbench takes ``+revision=N``
+expected revision. On the present sources this is revision 5 of release
+1.5 (IDCODE 0x5A5C0001, CONFIG 0x55). The testbench takes ``+revision=N``
 to expect another revision, and expects revision 2 without it.
 ``tests/cases/revision_flip.py`` copies a netlist with bit 0 of the revision
 moved from its tie-low to its tie-high cell, which needs a netlist of
@@ -277,8 +272,8 @@ levels are built and the four simulations have run.
 
 .. code-block:: text
 
-   make bist-final bist-final-broken scan-shift-check scan-shift-broken LAYOUT=build/release_1.4
-   make test-note LAYOUT=build/release_1.4
+   make bist-final bist-final-broken scan-shift-check scan-shift-broken LAYOUT=build/release_1.5
+   make test-note LAYOUT=build/release_1.5
 
 The script reads the inputs listed below.
 
@@ -318,7 +313,7 @@ The following have not been checked:
 - The BIST with timing. The run on the final netlists is at zero delay
   with a behavioural memory model.
 - TAP chaining with other lanes.
-- The revision flip of section 6.2 on a release 1.4 netlist. The reads of
-  IDCODE and CONFIG on the routed release 1.4 top pass (``make bist-final``
+- The revision flip of section 6.2 on a release 1.5 netlist. The reads of
+  IDCODE and CONFIG on the routed release 1.5 top pass (``make bist-final``
   and ``make cmd-refused-final``); the flipped copy is made from release
   1.2's netlist.

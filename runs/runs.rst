@@ -149,4 +149,12 @@ so36  slice  5   sign-off   +30.6     0           +12.3     none      0         
 so37  top    5   sign-off   +41.6     0           +11.3     none      0          79%   3,186     R44: SIGNOFF PASS, 29 passed, 119.8 mW, recorded
 so38  both   5   sign-off   +41.6     0           +11.3     none      0          79%   3,186     R45: make signoff of 5102728, 17 of 17, sums equal
 rl5   both   5   release    +41.6     0           +11.3     none      0          n/a   n/a       R45: --release on R45's layouts
+t32   top    5   routed     +41.6     0           +12.2     none      0          79%   3,194     R46: AHB core reset mended, 119.96 mW
+so39  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R46: FAIL, mutants, RTL changed during the run
+so40  top    5   sign-off   +43.2     0           +11.2     none      0          79%   3,194     R46: FAIL, power 119.96 mW over 119.901
+tr12  top    5   tree       +46.5     0           +10.0     n/a       n/a        n/a   n/a       R46: clone, gate copies, tree unchanged
+tr13  top    5   tree       +48.4     0           +10.5     n/a       n/a        n/a   n/a       R46: sizes, BUFx4 to BUFx12, clock 1.86 mW est.
+t33   top    5   routed     +89.4     0           +10.6     none      0          79%   3,171     R46: sized clock tree, 1,570 hold cells
+so41  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R46: release 1.2 slice, SIGNOFF PASS, recorded
+so42  top    5   sign-off   +89.4     0           +11.1     none      0          79%   3,171     R46: SIGNOFF PASS, 29 passed, 119.66 mW, recorded
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

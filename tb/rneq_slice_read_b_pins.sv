@@ -124,6 +124,7 @@ module rneq_slice_read_b_pins (
     .ahb_hresp      (),
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .test_mode      (1'b0),
     .reg_request    (reg_request),
     .reg_address    (),
     .reg_write      (),

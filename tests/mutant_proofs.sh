@@ -88,14 +88,14 @@ mutate rtl/rneq_sram.sv 98 "mismatch[i] <= check & |(rdata[8*i+:8] ^ {8{expected
 # Tops for the net checks: slice 2 reset from the pin, soft_data of slice 2
 # read by the capture control, read_data read by the weight controller, and
 # a capture control that also reads the slice words into cap_addr
-mutate rtl/rneq_top.sv 471 ".rst_n        (core_rst_n)," ".rst_n        (rst_n)," \
+mutate rtl/rneq_top.sv 472 ".rst_n        (core_rst_n)," ".rst_n        (rst_n)," \
   rneq_top_reset_apart.sv
-mutate rtl/rneq_top.sv 608 ".decision_data    (decision_data)," \
+mutate rtl/rneq_top.sv 609 ".decision_data    (decision_data)," \
   ".decision_data    (soft_data[2][63:0])," \
   rneq_top_soft_tapped.sv
-mutate rtl/rneq_top.sv 648 ".host_value      (host_value)," ".host_value      (read_data[15:0])," \
+mutate rtl/rneq_top.sv 649 ".host_value      (host_value)," ".host_value      (read_data[15:0])," \
   rneq_top_read_tapped.sv
-mutate rtl/rneq_top.sv 592 "rneq_capture u_capture (" "rneq_capture_mutant u_capture (" \
+mutate rtl/rneq_top.sv 593 "rneq_capture u_capture (" "rneq_capture_mutant u_capture (" \
   rneq_top_capture_tapped.sv
 mutate rtl/rneq_capture.sv 231 "cap_addr     <= read_index;" "cap_addr     <= read_index ^ cap_rdata[0][7:0];" \
   rneq_capture_tapped.sv

@@ -157,4 +157,6 @@ tr13  top    5   tree       +48.4     0           +10.5     n/a       n/a       
 t33   top    5   routed     +89.4     0           +10.6     none      0          79%   3,171     R46: sized clock tree, 1,570 hold cells
 so41  slice  5   sign-off   +30.6     0           +12.3     none      0          57%   3,749     R46: release 1.2 slice, SIGNOFF PASS, recorded
 so42  top    5   sign-off   +89.4     0           +11.1     none      0          79%   3,171     R46: SIGNOFF PASS, 29 passed, 119.66 mW, recorded
+so43  both   5   sign-off   +89.4     0           +11.1     none      0          79%   3,171     R47: make signoff of d28e732, 17 of 17, sums equal
+rl6   both   5   release    +89.4     0           +11.1     none      0          n/a   n/a       R47: --release on R47's layouts
 ====  =====  ==  =========  ========  ==========  ========  ========  =========  ====  ========  ==============================================

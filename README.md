@@ -7,84 +7,89 @@ partitions, each running a quantized three-unit recurrent network unrolled
 over its window, and presents 32 PAM4 decisions a cycle. A snapshot path
 and an on-chip trainer fine-tune the weights in the field, an AHB-Lite port
 loads them offline, and full scan, March C- memory BIST and an IEEE 1149.1
-TAP give production test. The block holds 112,303 placed cells, without
+TAP give production test. The block holds 112,205 placed cells, without
 fill, decaps, taps and spare cells, 1,526 spare cells in metal-fixable
 groups, and twelve 256 x 64 SRAMs, at a warm-up depth of five steps. A
 4-bit revision, read in IDCODE and CONFIG, can be changed in the metal
 layers alone.
 
-Release 1.4 (revision 4) is the signed-off release: the top laid out
-anew on the release 1.2 slice, with chains ordered by clock leaf, a stage
-that removes surplus hold cells, and three mends of the RTL. The slices follow the block's
-warm-up depth at every legal value, BIST_STATUS shows done only with the
-fail bits of the run that ended, and a word leaves the east outputs whole
-or not at all when `rst_n` falls. Release 1.3, the release 1.2 layout with
-a metal-only fix, stays buildable from its own commit.
+Release 1.5 (revision 5) is the signed-off release: the top laid out anew
+on the release 1.2 slice, with the AHB slave taking a core reset of any
+length and a clock tree sized by load. Releases 1.4 and 1.3 stay buildable
+from their own commits.
 
 ![Routed top level: PLL keep-out (north-west), four slices, four top SRAMs (west), data path strip (south), with its signal wires](doc/images/rneq_top.png)
 
 ## Targets
 
 The table gives the specification's targets against the measured results
-of release 1.4, commit 5102728; later commits change documents, records
-and the landing tests of the mutant proofs only. Every figure comes from
-run R44, whole sign-off runs of both levels with `--record` and the
-project's own checks on the same layouts. R45, one `make signoff` on a
-clean clone of 5102728 with an empty `build/` and HOME, rebuilt both
-layouts equal to `release/1.4.sha256`, passed all 17 steps and left the
+of release 1.5, commit d28e732; later commits change documents, records
+and the landing test of the mutant proofs only. Every figure comes from
+run R46, whole sign-off runs of both levels with `--record` and the
+project's own checks on the same layouts. R47, one `make signoff` on a
+clean clone of d28e732 with an empty `build/` and HOME, rebuilt both
+layouts equal to `release/1.5.sha256`, passed all 17 steps and left the
 recorded figures as committed, and `signoff run --release` passed at both
-levels on its layouts. The slice is that of release 1.2, by its sums, so
-its figures equal release 1.3's. The runs are recorded in
-[runs/](runs/runs.rst).
+levels on its layouts. The slice is that of release 1.2, by its sums. The
+runs are recorded in [runs/](runs/runs.rst).
 
 | Target (SS, 0.63 V, 100 C; hold also at FF) | Measured | Run |
 |---|---|---|
-| Setup and hold closed in all four modes | slice: setup +30.6 ps, hold +12.3 ps; top: setup +41.6 ps, hold +11.3 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +30.50 ps and +11.77 ps | R44 |
-| Latency at most 2D + 27 cycles (33 at depth 3, 37 at depth 5, 31 at depth 2) | 35 at depth 5, the worst over all runs: 2D + 23 = 33 plus a gap of 2 cycles; 29 at depth 2, 27 plus its 2-cycle flush | R44, bench and warm-up depth test |
-| Throughput 32 symbols per cycle | 32.0 | R44, workload run |
-| SLVT at most 35% of cells | slice 2.4%, top 2.8% (placed layouts) | R44, floorplan check |
+| Setup and hold closed in all four modes | slice: setup +30.6 ps, hold +12.3 ps; top: setup +89.4 ps, hold +11.1 ps, each the worst over the four modes and three corners in sign-off's timing; flat across both levels +30.50 ps and +11.86 ps | R46 |
+| Latency at most 2D + 27 cycles (33 at depth 3, 37 at depth 5, 31 at depth 2) | 35 at depth 5, the worst over all runs: 2D + 23 = 33 plus a gap of 2 cycles; 29 at depth 2, 27 plus its 2-cycle flush | R46, bench and warm-up depth test |
+| Throughput 32 symbols per cycle | 32.0 | R46, workload run |
+| SLVT at most 35% of cells | slice 2.4%, top 1.9% (placed layouts) | R46, floorplan check |
 | Starting utilization 54% in slices | 53.9% at the start, 54.3% with the spares, 57% routed | R02, R44 |
-| Channels between partitions at most 10 um | 9.792 um | R44, floorplan check |
-| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.70%; 2.4% on VSS in all scaled to 1.25 times; 1.72% with one VSS bump removed | R44, R18 |
-| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R44, goals |
-| 16 scan chains, longest within 10% of shortest | 16 chains of 1,357 or 1,358 registers, 21,719 in all, spares outside | R44, test note |
-| About 118,000 cells | 112,303 placed cells (top 19,639 and four slices of 23,166), and 1,526 spare cells apart (294 and 4 x 308) | R44 |
+| Channels between partitions at most 10 um | 9.792 um | R46, floorplan check |
+| Static IR drop at most 3% per rail at 1.25 times peak load (0.4% slice and 2.0% top at the peak load) | at the peak load (the workload's capture window): slice 0.20%, top 1.70%; 2.4% on VSS in all scaled to 1.25 times; 1.71% with one VSS bump removed | R46, R18 |
+| Die area at most 9,184 um2 (slice) and 54,967 um2 (top) | 9,183.8 um2 and 54,966 um2 | R46, goals |
+| 16 scan chains, longest within 10% of shortest | 16 chains of 1,357 or 1,358 registers, 21,719 in all, spares outside | R46, test note |
+| About 118,000 cells | 112,205 placed cells (top 19,541 and four slices of 23,166), and 1,526 spare cells apart (294 and 4 x 308) | R46 |
 
-Power at the capture window is 119.8 mW (release 1.3: 119.9 mW).
+Power at the capture window is 119.7 mW (release 1.3: 119.9 mW, release
+1.4: 119.8 mW).
 
 ## Status
 
-Closed, with SIGNOFF PASS at both levels in R44 and again in the clean
-run R45 (slice 28 checks passed, top 29 passed with the slice's verdict,
+Closed, with SIGNOFF PASS at both levels in R46 and again in the clean
+run R47 (slice 28 checks passed, top 29 passed with the slice's verdict,
 every goal of the configuration held), and `signoff run --release` at
-both levels (R45): the layouts of release 1.4, their sums in
-`release/1.4.sha256`, and the figures in `runs/signoff.csv`. The goals
+both levels (R47): the layouts of release 1.5, their sums in
+`release/1.5.sha256`, and the figures in `runs/signoff.csv`. The goals
 hold the block to release 1.3's worst path (setup at least +30.62 ps),
 the 10 ps hold margin, release 1.3's power (119.901 mW) and its exceptions
 (39, 4,600 excepted endpoints). The own checks pass on the same layouts:
 floorplan and spare rules, scan shift through all 16 chains, four-state
-reset, TAP-driven BIST, CMD_REFUSED with revision 4, flat timing, the test
+reset, TAP-driven BIST, CMD_REFUSED with revision 5, flat timing, the test
 note's tables, the hand-off with its read-back, the hand-off views equal
 to release 1.3's at both levels, and the drop with one bump removed. The
-testbench's 12 runs pass, with coverage of 96.86% of lines and 94.07% of
+testbench's 12 runs pass, with coverage of 97.11% of lines and 94.27% of
 branches, mutants 30 of 30 at both levels and 19 of 20 control mutants
 (17 of 20 over the slice's own modules).
 
-The three mends of revision 4, each with a landing test that fails on the
-RTL before it (R44):
+The mends of the RTL since release 1.3, each with a landing test that
+fails on the RTL before it:
 
-- The build's depth is set by the define `RNEQ_WARMUP_STEPS`, which gives
-  the default of `WARMUP_STEPS` in both `rneq_top` and `rneq_slice`,
-  because a hardened block takes no parameter override; `rneq_top` stops
-  a simulation whose own parameter alone differs
-  (`tests/warmup_depth.sh`, the bench at depth 2).
-- BIST_STATUS: done crosses into `tck` alone, and the fail flags load
-  while the delayed done is low (`tests/bist_status.sh`, crossing bits
-  late at random).
-- The east output registers, and the thresholds that the slicer reads in
-  the cycle before them, reset at one edge from the slicer's own copy of
-  the core reset (`tests/output_reset.sh`, reset samplers late at
-  random).
+- Revision 5 (R46): the AHB slave takes the core reset through a pair of
+  `hclk` flops that it clears at once, ahead of the two-flop synchronizer,
+  so a write that the slave holds when a core reset falls and rises
+  between two `hclk` edges ends with ERROR and is not carried out after
+  the reset (`tests/ahb_core_reset.sh`, 100 short `rst_n` pulses a seed,
+  and two pulses in the bench's resets run). The slave serves again from
+  the sixth `hclk` edge after the core reset ends, two edges later than
+  before.
+- Revision 4 (R44): the build's depth is set by the define
+  `RNEQ_WARMUP_STEPS`, which gives the default of `WARMUP_STEPS` in both
+  `rneq_top` and `rneq_slice`, because a hardened block takes no parameter
+  override; `rneq_top` stops a simulation whose own parameter alone
+  differs (`tests/warmup_depth.sh`, the bench at depth 2).
+- Revision 4: BIST_STATUS done crosses into `tck` alone, and the fail
+  flags load while the delayed done is low (`tests/bist_status.sh`,
+  crossing bits late at random).
+- Revision 4: the east output registers, and the thresholds that the
+  slicer reads in the cycle before them, reset at one edge from the
+  slicer's own copy of the core reset (`tests/output_reset.sh`, reset
+  samplers late at random).
 
 Open points that no check fails:
 
@@ -94,10 +99,17 @@ Open points that no check fails:
 - The hold trim keeps the top's hold cells on paths into memories, whose
   50 ps hold comes from a typical-only model (finding K-4), and the 1.5 ps
   gap to sign-off was checked at the worst endpoints only (finding L-10).
-- The fault tests model a late sample by one clock edge only, and the
-  output test skews no register before the slicer other than the slices'
-  reset register. They run in the simulator of the landing tests;
-  sign-off's bench runs the main bench only.
+- The fault tests of revision 4 model a late sample by one clock edge
+  only, and the output test skews no register before the slicer other
+  than the slices' reset register. They and `tests/ahb_core_reset.sh` run
+  in the simulator of the landing tests; sign-off's bench runs the main
+  bench, whose resets run holds two short `rst_n` pulses of its own. The
+  short-pulse tests model the slave's flops as ideal, so a capture of the
+  fall one edge late is not simulated.
+- In the top of R46 the trim stage's power sizing changed no cell (the
+  repair reported a tree with skew on purpose and gave no slack back), so
+  the top keeps +89 ps of setup and its leakage is 0.045 mW above R44's.
+  The cause was not pursued, since the block is within the power bound.
 - The flow's timing agrees with sign-off's within 0.1 ps on the top's
   functional setup and hold at SS and within 0.4 ps on hold everywhere, but
   outputs timed against a reference pin read 6 to 70 ps below sign-off
@@ -127,12 +139,38 @@ fixed top (`tests/release_equiv.mk`) stay in the tree outside the build of
 the present sources and the landing tests; they run at commit 91c877c,
 whose own make `make release-1.3` uses.
 
+## Release 1.5
+
+Release 1.5 (revision 5) is commit d28e732 of the main branch,
+tagged `v1.5` where tags travel. It lays the top out anew from its sources
+on the release 1.2 slice, as release 1.4 did; the slices stay as they are.
+`make signoff` rebuilds it and checks it against `release/1.5.sha256`
+(R47).
+
+- The AHB slave's copy of the core reset is a pair of `hclk` flops that
+  the core reset clears at once, ahead of the two-flop synchronizer, so a
+  core reset of any length reaches the fabric, and `core_ready` still
+  changes only on `hclk`. The slave serves from the sixth `hclk` edge after
+  the second `clk` edge after `rst_n` rises (*Lescar-RNEQ interface*,
+  section 6). The pair is in no scan chain and is bypassed in test mode.
+- The first top of the mended sources came out at 119.96 mW, over the
+  bound: placement had scattered a few registers of gated groups, and each
+  got a BUFx12 leaf of its own. The top's tree now sizes its cells by load
+  from BUFx4 to BUFx12: 1.48 mW of clock power against 1.71 and release
+  1.4's 1.57 (R46).
+- Top: 1,570 hold cells, 19,541 placed cells, 327 clock buffers, setup
+  +89.4 ps, hold +11.1 ps, 119.7 mW (R46).
+- Release 1.4's scan patterns do not fit (*Lescar-RNEQ test note*, section
+  3.4). The hand-off views of both levels equal release 1.3's in their
+  LEF, black box, pin table and pin-order file, so a chip takes release
+  1.5 without a change to its floorplan.
+
 ## Release 1.4
 
 Release 1.4 (revision 4) is commit 5102728 of the main branch, tagged
-`v1.4` where tags travel. It lays the top out anew from its sources on the
-release 1.2 slice; the slices stay as they are. `make signoff` rebuilds it
-and checks it against `release/1.4.sha256` (R45).
+`v1.4` where tags travel, and `make signoff` at that commit rebuilds it and
+checks it against `release/1.4.sha256` (R45). It lays the top out anew
+from its sources on the release 1.2 slice; the slices stay as they are.
 
 - Plan and trials (R39, R40; *Lescar-RNEQ floorplan*, sections 3.7.2 and
   3.7.3; review findings K-1 to K-11): chains ordered by clock leaf once
@@ -151,8 +189,7 @@ and checks it against `release/1.4.sha256` (R45).
   patterns do not fit.
 - The hand-off views of both levels equal release 1.3's in their LEF,
   black box, pin table and pin-order file (`make views-compare`, seen to
-  fail on a moved pin), so a chip takes release 1.4 without a change to its
-  floorplan.
+  fail on a moved pin).
 
 ## Release 1.3
 
@@ -215,12 +252,12 @@ there (94 minutes on 8 threads in R38). `make release-equivalence` proves
 release 1.3's fixed top against its RTL with the project's own
 equivalence checker. `make baseline`, `baseline-power` and
 `baseline-cells` measure a layout's clock arrival, hold cells, power and
-placed cells, release 1.3's by default (`make baseline-1.4` reads the
+placed cells, release 1.3's by default (`make baseline-1.5` reads the
 present layouts), and `make trial-NAME` builds the
 top's clock tree and global routes with the settings of
 `flow/trials/NAME.tcl`. `make signoff` rebuilds release 1.3 against its
 sums, lays out the top of the present sources on the release 1.2 slice,
-checks both levels against `release/1.4.sha256`, runs the whole sign-off of
+checks both levels against `release/1.5.sha256`, runs the whole sign-off of
 each level with `--record`, and then the project's own checks, the test
 note's tables, the hand-off and its read-back, and the comparison of the
 views with release 1.3's. The landing tests run with

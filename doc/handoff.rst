@@ -175,9 +175,9 @@ unless the layouts match the sums in ``release/1.2.sha256``. A GDS is
 summed with its dates zeroed. ``make release`` then fixes the top in the
 steps below, the routing and checks in the router (``flow/metal_fix.tcl``),
 and writes the fixed top under ``build/release``, beside the released
-slice. Since the present sources carry revision 4, those targets run in
-the tree that ``make release-1.3`` unpacks from that commit, and the
-scripts of the steps stay in the present tree for the next fix.
+slice. Since the present sources carry a later revision, those targets
+run in the tree that ``make release-1.3`` unpacks from that commit, and
+the scripts of the steps stay in the present tree for the next fix.
 
 1. The functions of the tapped gate nets are checked against the released
    netlist by random simulation (``flow/fixes/tap_nets.py`` with the list

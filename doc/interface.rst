@@ -110,7 +110,7 @@ Reads of unused bits return zero.
 Offset    Name            Access  Reset        Fields
 ========  ==============  ======  ===========  ===============================================
 0x000     ID              RO      0x524E4551   block identifier
-0x004     CONFIG          RO      0x40 + D     3:0 WARMUP_STEPS, 7:4 REVISION
+0x004     CONFIG          RO      0x50 + D     3:0 WARMUP_STEPS, 7:4 REVISION
 0x008     STATUS          RO      0            see table below
 0x00C     COMMAND         WO      0            one command bit per write, reads as 0
 0x010     CONTROL         RW      0            0 AUTO_TRAIN

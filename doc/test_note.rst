@@ -33,7 +33,7 @@ shifted in least significant bit first. The table lists the instructions.
 ===========  ======  =============  ======  ==================================================
 Instruction  Opcode  Data register  Length  Function
 ===========  ======  =============  ======  ==================================================
-IDCODE       0001    IDCODE         32      captures 0x4A5C0001
+IDCODE       0001    IDCODE         32      captures 0x5A5C0001
 SCAN_MODE    0100    bypass         1       sets test mode from Update-IR on
 BIST_RUN     0101    bypass         1       Update-IR starts a BIST run if none is running
 BIST_STATUS  0110    BIST status    13      captures done (bit 0) and the fail bits of

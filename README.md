@@ -76,8 +76,7 @@ fails on the RTL before it:
   between two `hclk` edges ends with ERROR and is not carried out after
   the reset (`tests/ahb_core_reset.sh`, 100 short `rst_n` pulses a seed,
   and two pulses in the bench's resets run). The slave serves again from
-  the sixth `hclk` edge after the core reset ends, two edges later than
-  before.
+  the sixth `hclk` edge after the core reset ends.
 - Revision 4 (R44): the build's depth is set by the define
   `RNEQ_WARMUP_STEPS`, which gives the default of `WARMUP_STEPS` in both
   `rneq_top` and `rneq_slice`, because a hardened block takes no parameter
